@@ -1,0 +1,7 @@
+# SIMULATOR RECIPES
+# $(call simulate,FILELIST,TOP,SEED,PLUSARGS,LOG): four-state run, exit status kept
+SIM ?= poppy
+simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1; status=$$?; tail -3 $(5); exit $$status
+
+# $(call simulate_random,FILELIST,TOP,SEED,PLUSARGS,LOG,MODULE): two-state run from a random start state
+simulate_random = $(SIM) sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) --two-state-module $(6) $(4) > $(5) 2>&1; status=$$?; tail -3 $(5); exit $$status
