@@ -1,0 +1,34 @@
+# SIGN-OFF
+SIGNOFF_CONFIG := signoff/krakow_thp.toml
+PLACED_DEF     ?= $(BUILD)/flow/ci/krakow_thp_placed.def
+
+.PHONY: signoff signoff-early ci-lock ci-early
+
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/krakow_thp
+
+signoff-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after a failure, so that one landing shows all that broke.
+CI_STEPS := ci-lock ci-place ci-equiv ci-early check-floorplan
+
+ci-lock:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci_early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "==== $$step failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
