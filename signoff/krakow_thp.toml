@@ -45,3 +45,7 @@ name = "scan_*"
 modes = ["func"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
+
+# The SRAMs count macro_mw from the locked limits.
+[power]
+mode = "func"
