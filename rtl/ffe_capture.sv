@@ -137,7 +137,7 @@ module ffe_capture #(parameter int TAPS = 32) (
     assign pair_settled[p] = ~lock_mask_q[p] | pair_state[1];
     assign pair_failed[p] = pair_state == 2'd3;
 
-    // Window start and fill
+    // WINDOW START AND FILL
     logic       waiting_q;        // window not yet started
     logic       filling_q;        // window started, samples still missing
     logic       trained_q;
@@ -197,7 +197,7 @@ module ffe_capture #(parameter int TAPS = 32) (
     assign ram_write[p] = write_q;
     assign ram_address[8*p +: 8] = word_q;
 
-    // Lane packing
+    // LANE PACKING
     // Each captured sample enters at lane 3 and moves down, so lane 0 holds
     // the oldest sample of the word when the fourth arrives.
     logic        lanes_clk;
@@ -218,7 +218,7 @@ module ffe_capture #(parameter int TAPS = 32) (
       assign ram_data[64*p + 16*i +: 16] = {3'b000, lanes_q[13*i +: 13]};
     end
 
-    // Window history
+    // WINDOW HISTORY
     logic            history_clk;
     logic [TAPS-1:0] history_q;
 
