@@ -1,0 +1,262 @@
+// Rebuilds the symbols that the link partner's precoder sent, one pair.
+module precoder_replica #(
+  parameter int TAPS = 32
+) (
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            scan_en,
+  input  logic            coeff_write,
+  input  logic [5:0]      coeff_index,
+  input  logic [15:0]     coeff_value,
+  input  logic            pass_start,
+  input  logic [TAPS-1:0] history,
+  input  logic            sample_valid,
+  input  logic [11:0]     sample,
+  output logic            rebuilt_valid,
+  output logic [15:0]     rebuilt
+);
+
+  localparam int COUNT_WIDTH = $clog2(TAPS - 1);
+
+  // COEFFICIENT SET
+  logic [15:0] coefficient_next;
+  logic [15:0] feedback [TAPS-1];   // b_1 to b_(K-1)
+  logic [15:0] gain;
+
+  assign coefficient_next = rst ? 16'd0 : coeff_value;
+
+  for (genvar i = 0; i < TAPS; i++) begin : g_coefficient
+    logic        write_enable;
+    logic        gated_clk;
+    logic [15:0] value_q;
+
+    assign write_enable = (coeff_write && coeff_index == 6'(i)) || rst;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value_q <= coefficient_next;
+    end
+
+    if (i < TAPS - 1) begin : g_feedback
+      assign feedback[i] = value_q;
+    end else begin : g_gain
+      assign gain = value_q;
+    end
+  end
+
+  // SLOT SEQUENCE
+  // A slot issues g*z first, then b_(K-1) down to b_2 on older symbols, and
+  // b_1 on the newest symbol last, so the loop through b_1 closes in time.
+  logic                   active_q;
+  logic [COUNT_WIDTH-1:0] count_q;
+  logic                   issue;
+  logic                   issue_last;
+
+  assign issue = sample_valid || active_q;
+  assign issue_last = active_q && count_q == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      active_q <= 1'b0;
+    end else if (sample_valid) begin
+      active_q <= 1'b1;
+    end else if (issue_last) begin
+      active_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_q <= '0;
+    end else if (sample_valid) begin
+      count_q <= COUNT_WIDTH'(TAPS - 2);
+    end else if (active_q) begin
+      count_q <= count_q - 1'b1;
+    end
+  end
+
+  // Stage flags: bit 0 operands, bit 1 products, bit 2 term
+  logic [2:0] first_q;
+  logic [2:0] last_q;
+  logic       rebuilt_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_q <= '0;
+      last_q <= '0;
+      rebuilt_valid_q <= 1'b0;
+    end else begin
+      first_q <= {first_q[1:0], sample_valid};
+      last_q <= {last_q[1:0], issue_last};
+      rebuilt_valid_q <= last_q[2];
+    end
+  end
+
+  // SYMBOL HISTORY
+  logic [15:0] newest_q;              // v[n-1], then v[n] once finished
+  logic [15:0] older_q [TAPS-2];      // v[n-2] and older during a slot
+  logic [15:0] symbol_line [TAPS-1];
+  logic [15:0] start_level [TAPS-1];
+  logic [15:0] finished_symbol;
+  logic        newest_enable;
+  logic        newest_clk;
+  logic        older_enable;
+  logic        older_clk;
+
+  for (genvar j = 0; j < TAPS - 1; j++) begin : g_start_level
+    assign start_level[j] = {{4{history[j]}}, 1'b1, 11'd0};
+  end
+
+  assign newest_enable = pass_start || last_q[2] || rst;
+
+  clock_gate u_newest_gate (
+    .clk         (clk),
+    .enable      (newest_enable),
+    .test_enable (scan_en),
+    .gated_clk   (newest_clk)
+  );
+
+  always_ff @(posedge newest_clk) begin
+    if (rst) begin
+      newest_q <= '0;
+    end else if (pass_start) begin
+      newest_q <= start_level[0];
+    end else begin
+      newest_q <= finished_symbol;
+    end
+  end
+
+  assign older_enable = pass_start || issue_last || rst;
+
+  clock_gate u_older_gate (
+    .clk         (clk),
+    .enable      (older_enable),
+    .test_enable (scan_en),
+    .gated_clk   (older_clk)
+  );
+
+  for (genvar j = 0; j < TAPS - 2; j++) begin : g_older
+    logic [15:0] shift_in;
+
+    if (j == 0) begin : g_first
+      assign shift_in = newest_q;
+    end else begin : g_next
+      assign shift_in = older_q[j - 1];
+    end
+
+    always_ff @(posedge older_clk) begin
+      if (rst) begin
+        older_q[j] <= '0;
+      end else if (pass_start) begin
+        older_q[j] <= start_level[j + 1];
+      end else begin
+        older_q[j] <= shift_in;
+      end
+    end
+  end
+
+  assign symbol_line[0] = newest_q;
+
+  for (genvar j = 1; j < TAPS - 1; j++) begin : g_symbol_line
+    assign symbol_line[j] = older_q[j - 1];
+  end
+
+  // DATAPATH CLOCK
+  logic datapath_enable;
+  logic datapath_clk;
+
+  assign datapath_enable = issue || last_q[0] || last_q[1] || rst;
+
+  clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (datapath_enable),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
+  // STAGE 0: OPERANDS
+  logic [15:0] coefficient_q;
+  logic [15:0] symbol_q;
+
+  always_ff @(posedge datapath_clk) begin
+    if (sample_valid) begin
+      coefficient_q <= gain;
+      symbol_q <= {{4{sample[11]}}, sample};
+    end else begin
+      coefficient_q <= feedback[count_q];
+      symbol_q <= symbol_line[count_q];
+    end
+  end
+
+  // STAGE 1: PARTIAL PRODUCTS
+  // The symbol is split into a signed high byte and an unsigned low byte.
+  // Only the product bits below 2^30 reach a result, so the high partial
+  // product is kept to 22 bits.
+  logic [21:0] high_product;
+  logic [23:0] low_product;
+  logic        negative;
+  logic [21:0] high_product_q;
+  logic [23:0] low_product_q;
+  logic        negative_q;
+
+  assign high_product = 22'($signed(coefficient_q) * $signed(symbol_q[15:8]));
+  assign low_product = 24'($signed(coefficient_q) * $signed({1'b0, symbol_q[7:0]}));
+  assign negative = (coefficient_q[15] ^ symbol_q[15]) && coefficient_q != '0 && symbol_q != '0;
+
+  always_ff @(posedge datapath_clk) begin
+    high_product_q <= high_product;
+    low_product_q <= low_product;
+    negative_q <= negative;
+  end
+
+  // STAGE 2: SUM AND ROUND
+  // Adding half an LSB less one for a negative product gives rna by truncation.
+  logic [13:0] half;
+  logic [13:0] rounding;
+  logic [29:0] product_sum;
+  logic [15:0] term_q;
+
+  assign half = first_q[1] ? 14'h0100 : 14'h2000;
+  assign rounding = half - 14'(negative_q);
+  assign product_sum = {high_product_q, 8'd0} + 30'($signed(low_product_q)) + 30'(rounding);
+
+  always_ff @(posedge datapath_clk) begin
+    if (first_q[1]) begin
+      term_q <= product_sum[24:9];
+    end else begin
+      term_q <= product_sum[29:14];
+    end
+  end
+
+  // STAGE 3: DECISION AND ACCUMULATE
+  // An even code of u goes to the odd level of larger magnitude, which moves
+  // the negative ones down by one level; -16 stays at -15.
+  logic       even_negative;
+  logic [3:0] decision_level;
+  logic [15:0] decision;
+  logic [15:0] accumulator_q;
+
+  assign even_negative = term_q[15] && term_q[11:0] == '0 && term_q[14:12] != '0;
+  assign decision_level = term_q[15:12] - 4'(even_negative);
+  assign decision = {decision_level, 1'b1, 11'd0};
+  assign finished_symbol = accumulator_q - term_q;
+
+  always_ff @(posedge datapath_clk) begin
+    if (first_q[2]) begin
+      accumulator_q <= decision;
+    end else begin
+      accumulator_q <= finished_symbol;
+    end
+  end
+
+  // OUTPUT
+  assign rebuilt_valid = rebuilt_valid_q;
+  assign rebuilt = newest_q;
+
+endmodule
