@@ -1,0 +1,2 @@
+model/thp_model_pkg.sv
+model/model_selftest.sv

@@ -1,0 +1,6 @@
+# REFERENCE MODEL SELF-TEST
+MODEL_BUILD = $(BUILD)/model
+
+model:
+	mkdir -p $(MODEL_BUILD)
+	$(call simulate,model/model.f,thp_model_selftest,1,,$(MODEL_BUILD)/selftest.log)
