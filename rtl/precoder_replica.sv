@@ -17,10 +17,11 @@ module precoder_replica #(
 );
 
   localparam int COUNT_WIDTH = $clog2(TAPS - 1);
+  localparam int SELECT_CODES = 2 ** COUNT_WIDTH;
 
   // COEFFICIENT SET
   logic [15:0] coefficient_next;
-  logic [15:0] feedback [TAPS-1];   // b_1 to b_(K-1)
+  logic [15:0] feedback [SELECT_CODES];   // b_1 to b_(K-1)
   logic [15:0] gain;
 
   assign coefficient_next = rst ? 16'd0 : coeff_value;
@@ -81,7 +82,7 @@ module precoder_replica #(
     end
   end
 
-  // Stage flags: bit 0 operands, bit 1 products, bit 2 term
+  // Flags of stages 0 to 2
   logic [2:0] first_q;
   logic [2:0] last_q;
   logic       rebuilt_valid_q;
@@ -101,7 +102,7 @@ module precoder_replica #(
   // SYMBOL HISTORY
   logic [15:0] newest_q;              // v[n-1], then v[n] once finished
   logic [15:0] older_q [TAPS-2];      // v[n-2] and older during a slot
-  logic [15:0] symbol_line [TAPS-1];
+  logic [15:0] symbol_line [SELECT_CODES];
   logic [15:0] start_level [TAPS-1];
   logic [15:0] finished_symbol;
   logic        newest_enable;
@@ -165,6 +166,12 @@ module precoder_replica #(
 
   for (genvar j = 1; j < TAPS - 1; j++) begin : g_symbol_line
     assign symbol_line[j] = older_q[j - 1];
+  end
+
+  // Select codes past b_(K-1) read zero, so every code has a defined value.
+  for (genvar j = TAPS - 1; j < SELECT_CODES; j++) begin : g_unused_code
+    assign feedback[j] = '0;
+    assign symbol_line[j] = '0;
   end
 
   // DATAPATH CLOCK

@@ -41,7 +41,7 @@ module renormalizer #(
   logic                       finished_q;
 
   // CURSOR CHECK
-  // The four cursors are read on back-to-back cycles and arrive two cycles later.
+  // The cursors are read on back-to-back cycles, so steps 2 to 5 bring pairs 0 to 3.
   logic cursor_low;
   logic cursor_capture;
   logic any_low;
@@ -176,10 +176,15 @@ module renormalizer #(
     end
   end
 
-  logic [31:0] words [TAPS/2];
+  logic [31:0] words [32];
 
-  for (genvar i = 0; i < TAPS / 2; i++) begin : g_word
-    assign words[i] = {results_q[2 * i + 1], results_q[2 * i]};
+  // Word indexes past the last pair of values read zero.
+  for (genvar i = 0; i < 32; i++) begin : g_word
+    if (i < TAPS / 2) begin : g_value
+      assign words[i] = {results_q[2 * i + 1], results_q[2 * i]};
+    end else begin : g_unused
+      assign words[i] = '0;
+    end
   end
 
   // SEQUENCE
