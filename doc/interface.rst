@@ -67,13 +67,13 @@ CONFIG payload
 Bits   Field       Reset   Meaning
 ====== =========== ======= ===================================================================
 3:0    mu_train    6       step shift in training mode
-7:4    mu_data     10      step shift in data mode
+7:4    mu_data     12      step shift in data mode
 8      polynomial  0       0: x^33 + x^13 + 1, 1: x^33 + x^20 + 1
 9      mode        0       0: training, 1: data
 26:16  window      1024    window length L in symbols
 ====== =========== ======= ===================================================================
 
-Other bits are ignored. The window length must be a multiple of 4 from 64 to 1,024. Otherwise the command ends with BAD_ARG and the configuration is unchanged. A CONFIG takes effect for the commands behind it. The window length is latched when a CAPTURE starts, so a CONFIG never changes the length of a window already captured.
+Other bits are ignored. The generators follow the polynomial at once, so a CONFIG that changes it should be followed by a LOCK. The window length must be a multiple of 4 from 64 to 1,024. Otherwise the command ends with BAD_ARG and the configuration is unchanged. A CONFIG takes effect for the commands behind it. The window length is latched when a CAPTURE starts, so a CONFIG never changes the length of a window already captured.
 
 LOCK payload
 ~~~~~~~~~~~~
@@ -147,13 +147,13 @@ CONFIG
    Checks and stores the configuration. ACK OK or BAD_ARG.
 
 LOCK
-   Starts the training generators of the pairs in the mask. For each such pair the lock state becomes searching, and its mismatch count and sample index are cleared. Without a seed, a pair loads its generator from 33 consecutive sign decisions of its samples and then verifies it over the next 256 samples. It locks when at most 64 of them disagree, and otherwise starts over with the next 33 samples. With a seed, the pair's generator starts from the given state at the pair's first valid sample after the command starts and is verified in the same way. A failed verification slips the generator by one sample (the next valid sample does not step it) and starts a new verification. After 64 slips the pair fails. Once a pair is locked, its mismatch count counts every later sample that disagrees. A pair's sample index is the number of its valid samples since the LOCK started, modulo 65,536, so the first valid sample after the start has index 0. LOCK ends when every pair in the mask is locked or failed, with ACK OK when all are locked and LOCK_FAILED otherwise. Pairs outside the mask keep their state.
+   Starts the training generators of the pairs in the mask. For each such pair the lock state becomes searching, and its mismatch count and sample index are cleared. Without a seed, a pair loads its generator from 33 consecutive sign decisions of its samples and then verifies it over the next 256 samples. It locks when at most 64 of them disagree, and otherwise starts over with the next 33 samples. With a seed, the pair's generator starts from the given state at the pair's first valid sample after the command starts and is verified in the same way. A failed verification slips the generator by one sample (the next valid sample neither steps it nor is compared) and a new verification starts with the sample after that. The pair fails when the verification after its 64th slip fails, so a seed can be up to 64 samples ahead of the samples. Once a pair is locked, its mismatch count counts every later sample that disagrees. A pair's sample index is the number of its valid samples since the LOCK started, modulo 65,536, so the first valid sample after the start has index 0. LOCK ends when every pair in the mask is locked or failed, with ACK OK when all are locked and LOCK_FAILED otherwise. Pairs outside the mask keep their state.
 
 CAPTURE
    Latches the window length L and clears the captured, trained, switched, coefficients-loaded and rebuilt flags. Without the switch bit, each pair's window starts at its first valid sample after the command starts. With the switch bit, it starts at the pair's first valid sample whose sample index equals the start index. The window holds the next L valid samples of each pair, together with each sample's training bit, and the K training bits that preceded the first sample are kept as the window's history. CAPTURE ends when every pair has L samples, with ACK OK. It then sets the captured flag, the trained flag when every pair was locked at the start of its window, and the switched flag when the switch bit was set and the window is trained.
 
 RUN
-   Runs N passes over the window (N from 1 to 65,535; 0 gives BAD_ARG). A RUN in training mode needs a trained window, and a RUN in data mode needs a switched window with no coefficient load since its capture. Otherwise the RUN ends at once with NO_WINDOW and the taps are unchanged. In data mode, when the rebuilt flag is clear, the first pass only rebuilds the transmitted sequence and sets the flag at its end. Every other pass adapts the taps. Each pass ends with one PASS packet. A pass never waits for the outbound stream once it has started, but the next pass starts only when its PASS packet has room, so backpressure can stretch the time between passes.
+   Runs N passes over the window (N from 1 to 65,535; 0 gives BAD_ARG). An accepted RUN clears the pass count in the status, and a rejected one leaves it. A RUN in training mode needs a trained window, and a RUN in data mode needs a switched window with no coefficient load since its capture. Otherwise the RUN ends at once with NO_WINDOW and the taps are unchanged. In data mode, when the rebuilt flag is clear, the first pass only rebuilds the transmitted sequence and sets the flag at its end. Every other pass adapts the taps. Each pass ends with one PASS packet. A pass never waits for the outbound stream once it has started, but the next pass starts only when its PASS packet has room, so backpressure can stretch the time between passes.
 
 INIT_TAPS
    Sets w_0 to 1.0 and every other tap to 0 on all pairs. ACK OK.

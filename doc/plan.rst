@@ -48,7 +48,7 @@ The update is one symbol late. The taps that form y[n] hold the updates of error
 
     w_k = sat(w_k + rna(e[n-1] * r[n-1-k], mu), 24)      for every k
 
-After the last symbol the update with e[L-1] is applied, so a pass applies exactly L updates. The step shift mu is mu_train in training mode and mu_data in data mode. The product e * r has 22 fractional bits, the tap's own.
+After the last symbol the update with e[L-1] is applied, so a pass applies exactly L updates. The step shift mu is mu_train in training mode and mu_data in data mode. In data mode the regressor is PAM-16 after the precoder, with a mean power of about 85, so mu_data must stay above about 11 for the update to be stable at K = 24 to 40. Its reset value is 12. The product e * r has 22 fractional bits, the tap's own.
 
 The regressor is r[n] = +2048 or -2048 from the training bit in training mode, and the rebuilt symbol v[n] in data mode. Before the window's first symbol the regressor is the window's history: r[-1-j] is +2048 or -2048 from the training bit that preceded the first sample by j+1 samples, for j = 0 to K-1. The training symbols are what the link partner sent before it switched to precoded data, so the same history serves both modes.
 
