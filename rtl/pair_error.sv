@@ -1,0 +1,70 @@
+// Error of one pair: joins the two slice sums, forms e[n] and holds the copy that the update applies.
+module pair_error (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        data_mode,        // wrap instead of saturate
+  input  logic        sample_load,
+  input  logic [11:0] sample,
+  input  logic        sum_valid,
+  input  logic [23:0] sum_low,          // slice 0
+  input  logic [23:0] sum_high,         // slice 1
+  input  logic        error_apply,
+  output logic [15:0] error
+);
+
+  // SAMPLE
+  logic [11:0] sample_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      sample_q <= '0;
+    else if (sample_load)
+      sample_q <= sample;
+  end
+
+  // FILTER SUM
+  logic        join_valid_q;
+  logic [23:0] filter_sum_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      join_valid_q <= 1'b0;
+      filter_sum_q <= '0;
+    end else begin
+      join_valid_q <= sum_valid;
+      if (sum_valid)
+        filter_sum_q <= sum_low + sum_high;
+    end
+  end
+
+  // FORMED ERROR
+  logic signed [24:0] difference;
+  logic [15:0]        formed_q;
+
+  assign difference = (25'(signed'(sample_q)) <<< 5) - 25'(signed'(filter_sum_q));
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      formed_q <= '0;
+    else if (join_valid_q) begin
+      if (data_mode || difference == 25'(signed'(difference[15:0])))
+        formed_q <= difference[15:0];
+      else
+        formed_q <= difference[24] ? 16'h8000 : 16'h7fff;
+    end
+  end
+
+  // APPLIED COPY
+  logic [15:0] applied_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      applied_q <= '0;
+    else if (error_apply)
+      applied_q <= formed_q;
+  end
+
+  assign error = applied_q;
+
+endmodule
