@@ -208,6 +208,18 @@ module mac_slice #(
     tap_s3_q  <= tap_s2_q;
   end
 
+  // READ-MODIFY-WRITE SPACING
+  // A tap is written four cycles after its read and carries no bypass, so no
+  // read may meet an update of the same tap still in flight.
+  logic update_in_flight;
+
+  assign update_in_flight = (s0_valid_q && !s0_filter_q && s0_index_q == tap_index_q)
+                         || (s1_valid_q && !s1_filter_q && s1_index_q == tap_index_q)
+                         || (s2_valid_q && !s2_filter_q && s2_index_q == tap_index_q)
+                         || (s3_valid_q && !s3_filter_q && s3_index_q == tap_index_q);
+
+  assert property (@(posedge clk) disable iff (rst) valid_q |-> !update_in_flight);
+
   // STAGE 4 ADDER
   // One adder accumulates the filter products and adds the update to the tap.
   logic signed [32:0] addend;

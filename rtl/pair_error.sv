@@ -56,13 +56,21 @@ module pair_error (
   end
 
   // APPLIED COPY
+  // The slices take e into their multipliers at stage 1, one cycle after the
+  // read, so the copy changes one cycle after the apply strobe. The last update
+  // of the previous phase, one read ahead, still sees the old copy.
+  logic        apply_q;
   logic [15:0] applied_q;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      apply_q   <= 1'b0;
       applied_q <= '0;
-    else if (error_apply)
-      applied_q <= formed_q;
+    end else begin
+      apply_q <= error_apply;
+      if (apply_q)
+        applied_q <= formed_q;
+    end
   end
 
   assign error = applied_q;

@@ -215,7 +215,6 @@ module pass_sequencer #(parameter int TAPS = 32) (
                 state_q         <= CAPTURE_WAIT;
               end
               OP_RUN: begin
-                pass_count_q   <= '0;
                 passes_left_q  <= header[15:0];
                 data_q         <= data_mode;
                 mu_q           <= data_mode ? mu_data : mu_train;
@@ -227,8 +226,10 @@ module pass_sequencer #(parameter int TAPS = 32) (
                 end else if (header[15:0] == 16'd0) begin
                   result_q <= RESULT_BAD_ARG;
                   done_q   <= 1'b1;
-                end else
-                  state_q <= PRIME;
+                end else begin
+                  pass_count_q <= '0;
+                  state_q      <= PRIME;
+                end
               end
               OP_INIT_TAPS: begin
                 tap_init_q <= 1'b1;
