@@ -49,3 +49,18 @@ output_pct = [0.0, 25.0]
 # The SRAMs count macro_mw from the locked limits.
 [power]
 mode = "func"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_inbound_fifo.write_gray_q", "u_inbound_fifo.read_gray_q", "u_outbound_fifo.write_gray_q", "u_outbound_fifo.read_gray_q"]
+reason = "Gray pointers of the inbound and outbound FIFOs, one bit changes at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.u_request_sync.stage2_q", "u_mgmt_reset.u_request_sync.stage2_q"]
+reason = "each domain's reset request, sent to the other domain as a notice"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_inbound_fifo.storage_q", "u_outbound_fifo.storage_q"]
+reason = "FIFO words, read only behind the synchronized write pointer"
