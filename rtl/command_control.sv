@@ -136,18 +136,12 @@ module command_control #(
 
   // COMMAND DECODE
   logic [7:0]  queue_opcode;
-  logic [3:0]  pair_mask;
   logic [10:0] window_field;
   logic        window_ok;
-  logic        lock_ok;
-  logic        run_ok;
 
   assign queue_opcode = queue_header[28:21];
-  assign pair_mask = queue_header[19:16];
   assign window_field = queue_payload[26:16];
   assign window_ok = window_field[1:0] == 2'b00 && window_field >= 11'd64 && window_field <= 11'd1024;
-  assign lock_ok = pair_mask != 4'b0000 && (!queue_header[20] || $onehot(pair_mask));
-  assign run_ok = queue_header[15:0] != 16'd0;
   assign queue_pop = state_q == IDLE && queue_valid;
 
   // OUTBOUND WORDS
@@ -252,7 +246,7 @@ module command_control #(
       wait_q <= '0;
       tap_index_q <= '0;
       mu_train_q <= 4'd6;
-      mu_data_q <= 4'd10;
+      mu_data_q <= 4'd12;
       polynomial_q <= 1'b0;
       data_mode_q <= 1'b0;
       window_length_q <= 11'd1024;
@@ -284,13 +278,8 @@ module command_control #(
                 state_q <= ACK;
               end
               OP_LOCK, OP_RUN, OP_CAPTURE, OP_INIT_TAPS: begin
-                if ((queue_opcode == OP_LOCK && !lock_ok) || (queue_opcode == OP_RUN && !run_ok)) begin
-                  result_q <= RESULT_BAD_ARG;
-                  state_q <= ACK;
-                end else begin
-                  start_q <= 1'b1;
-                  state_q <= ENGINE;
-                end
+                start_q <= 1'b1;
+                state_q <= ENGINE;
               end
               OP_LOAD_COEFF: begin
                 load_index_q <= '0;

@@ -22,35 +22,27 @@ module packet_tx (
   input  logic        fifo_full
 );
 
-  // PASS SLOTS
-  logic [16:0] pass_slot_q [2];           // {rebuild, pass number}
-  logic [1:0]  pass_pending_q;
+  // PASS WORD
+  logic [16:0] pass_word_q;               // {rebuild, pass number}
+  logic        pass_pending_q;
   logic        pass_select;
   logic        pass_send;
 
-  // A pass may start only when the PASS word of the pass before it can still be held, so a pass never waits.
-  assign pass_room = pass_pending_q == 2'd0 || (pass_pending_q == 2'd1 && !pass_done);
+  // The engine ends a pass only when its PASS word can be held, so a pass never waits for the stream.
+  assign pass_room = !pass_pending_q && !pass_done;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      pass_pending_q <= '0;
-    end else begin
-      if (pass_done && !pass_send)
-        pass_pending_q <= pass_pending_q + 2'd1;
-      else if (pass_send && !pass_done)
-        pass_pending_q <= pass_pending_q - 2'd1;
-    end
+    if (rst)
+      pass_pending_q <= 1'b0;
+    else if (pass_done)
+      pass_pending_q <= 1'b1;
+    else if (pass_send)
+      pass_pending_q <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (pass_send)
-      pass_slot_q[0] <= pass_slot_q[1];
-    if (pass_done) begin
-      if (pass_pending_q == 2'd0 || (pass_pending_q == 2'd1 && pass_send))
-        pass_slot_q[0] <= {pass_rebuild, pass_count};
-      else
-        pass_slot_q[1] <= {pass_rebuild, pass_count};
-    end
+    if (pass_done)
+      pass_word_q <= {pass_rebuild, pass_count};
   end
 
   // ARBITRATION
@@ -67,7 +59,7 @@ module packet_tx (
   assign dropping = mgmt_notice || discard_q;
   assign room = !fifo_full || dropping;
 
-  assign pass_select = !in_packet_q && pass_pending_q != 2'd0;
+  assign pass_select = !in_packet_q && pass_pending_q;
   assign pass_send = pass_select && room;
   assign stream_ready = !pass_select && room;
   assign push = pass_send || (stream_valid && stream_ready);
@@ -75,7 +67,7 @@ module packet_tx (
   assign in_packet_next = push ? !push_last : in_packet_q;
 
   assign fifo_valid = push && !dropping;
-  assign fifo_data = pass_select ? {1'b1, 8'h82, 7'b0, pass_slot_q[0]} : {stream_last, stream_data};
+  assign fifo_data = pass_select ? {1'b1, 8'h82, 7'b0, pass_word_q} : {stream_last, stream_data};
 
   always_ff @(posedge clk) begin
     if (rst) begin
