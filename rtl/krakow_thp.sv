@@ -1,6 +1,6 @@
 // Top of the Tomlinson-Harashima precoder convergence engine of one 10GBASE-T port.
 module krakow_thp #(
-  parameter int TAPS = 32
+  parameter int TAPS = 24
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
