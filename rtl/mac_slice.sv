@@ -66,6 +66,7 @@ module mac_slice #(
   logic                  s0_last_q;
   logic [INDEX_BITS-1:0] s0_index_q;
   logic [23:0]           tap_read_q;
+  logic signed [23:0]    multiplicand_q;
   logic [15:0]           regressor_read_q;
 
   always_ff @(posedge clk) begin
@@ -82,8 +83,10 @@ module mac_slice #(
     end
   end
 
+  // The update multiplies by e sign-extended, the filter by the tap.
   always_ff @(posedge clk) begin
     tap_read_q       <= tap_q[tap_index_q];
+    multiplicand_q   <= filter_q ? tap_q[tap_index_q] : {{8{error[15]}}, error};
     regressor_read_q <= regressor_q[line_index_q];
   end
 
@@ -103,17 +106,65 @@ module mac_slice #(
   );
 
   // STAGE 1 PARTIAL PRODUCTS
-  // The update multiplies by e sign-extended, the filter by the tap.
+  // Radix-4 Booth rows are reduced to a sum and a carry word here, and the
+  // carry chain is left to stage 2, because a whole 24 x 16 product does not
+  // fit a cycle. Each row carries its inverted sign bit in place of the sign
+  // extension, and SIGN_OFFSET removes the 2^25 that each of them adds.
+  localparam logic [39:0] SIGN_OFFSET = -(40'd21845 << 25);
+
   logic                  s1_filter_q;
   logic                  s1_last_q;
   logic [INDEX_BITS-1:0] s1_index_q;
-  logic signed [23:0]    multiplicand;
-  logic signed [32:0]    product_low_q;
-  logic signed [31:0]    product_high_q;
+  logic [16:0]           booth_bits;
+  logic [39:0]           rows [9];
+  logic [39:0]           level1 [6];
+  logic [39:0]           level2 [4];
+  logic [39:0]           level3 [3];
+  logic [39:0]           product_sum;
+  logic [39:0]           product_carry;
+  logic [39:0]           product_sum_q;
+  logic [39:0]           product_carry_q;
   logic [23:0]           tap_s1_q;
   logic [4:0]            shift_s1;
 
-  assign multiplicand = s0_filter_q ? tap_read_q : {{8{error[15]}}, error};
+  assign booth_bits = {regressor_read_q, 1'b0};
+
+  always_comb begin
+    rows[8] = SIGN_OFFSET;
+    for (int j = 0; j < 8; j++) begin
+      logic [2:0]  digit;
+      logic        one;
+      logic        two;
+      logic [24:0] magnitude;
+      logic [24:0] partial;
+
+      digit     = booth_bits[2*j +: 3];
+      one       = digit[0] ^ digit[1];
+      two       = digit == 3'b011 || digit == 3'b100;
+      magnitude = one ? {multiplicand_q[23], multiplicand_q} : two ? {multiplicand_q, 1'b0} : 25'd0;
+      partial   = magnitude ^ {25{digit[2]}};
+      rows[j]   = 40'({~partial[24], partial}) << (2 * j);
+      rows[8][2*j] = digit[2];
+    end
+  end
+
+  // CARRY-SAVE TREE
+  function automatic logic [79:0] compress(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
+    logic [39:0] sum;
+    logic [39:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  assign {level1[1], level1[0]} = compress(rows[0], rows[1], rows[2]);
+  assign {level1[3], level1[2]} = compress(rows[3], rows[4], rows[5]);
+  assign {level1[5], level1[4]} = compress(rows[6], rows[7], rows[8]);
+  assign {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
+  assign {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5]);
+  assign {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
+  assign level3[2]              = level2[3];
+  assign {product_carry, product_sum} = compress(level3[0], level3[1], level3[2]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -130,9 +181,9 @@ module mac_slice #(
   end
 
   always_ff @(posedge pipe_clk) begin
-    product_low_q  <= multiplicand * $signed({1'b0, regressor_read_q[7:0]});
-    product_high_q <= multiplicand * $signed(regressor_read_q[15:8]);
-    tap_s1_q       <= tap_read_q;
+    product_sum_q   <= product_sum;
+    product_carry_q <= product_carry;
+    tap_s1_q        <= tap_read_q;
   end
 
   // STAGE 2 PRODUCT
@@ -165,7 +216,7 @@ module mac_slice #(
   end
 
   always_ff @(posedge pipe_clk) begin
-    product_q    <= (40'(product_high_q) <<< 8) + 40'(product_low_q);
+    product_q    <= product_sum_q + product_carry_q;
     tap_s2_q     <= tap_s1_q;
     shift_q      <= shift_s1;
     half_q       <= half;
@@ -173,39 +224,57 @@ module mac_slice #(
   end
 
   // STAGE 3 ROUNDING
-  // rna(P, s) is floor(P / 2^s) plus one when the remainder is above half, or exactly half with P >= 0.
+  // rna(P, s) is floor(P / 2^s) plus one when the remainder is above half, or
+  // exactly half with P >= 0. The one enters the stage 4 adder as its carry.
+  // An update beyond 25 bits is clamped there, which leaves the saturated tap
+  // unchanged because the tap itself is within 2^23.
   logic                  s3_filter_q;
   logic                  s3_last_q;
-  logic [INDEX_BITS-1:0] s3_index_q;
   logic [HALF-1:0]       write_enable_q;
   logic signed [39:0]    shifted;
   logic                  round_up;
-  logic signed [31:0]    rounded_q;
-  logic [23:0]           tap_s3_q;
+  logic signed [24:0]    clamped;
+  logic signed [24:0]    rounded_q;
+  logic                  round_up_q;
+  logic signed [23:0]    addend_q;
+  logic signed [25:0]    total;
 
   assign shifted  = product_q >>> shift_q;
   assign round_up = |(product_q[21:0] & half_q) & (|(product_q[21:0] & below_half_q) | ~product_q[39]);
+
+  always_comb begin
+    if (shifted[31:24] == {8{shifted[24]}})
+      clamped = shifted[24:0];
+    else
+      clamped = shifted[31] ? 25'sh1000000 : 25'sh0ffffff;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s3_valid_q     <= 1'b0;
       s3_filter_q    <= 1'b0;
       s3_last_q      <= 1'b0;
-      s3_index_q     <= '0;
       write_enable_q <= '0;
     end else begin
       s3_valid_q  <= s2_valid_q;
       s3_filter_q <= s2_filter_q;
       s3_last_q   <= s2_last_q;
-      s3_index_q  <= s2_index_q;
       for (int t = 0; t < HALF; t++)
         write_enable_q[t] <= s2_valid_q && !s2_filter_q && s2_index_q == INDEX_BITS'(t);
     end
   end
 
+  // Filter products follow each other in consecutive cycles, so the running
+  // sum comes straight from the adder, and the first product of a slot adds to zero.
   always_ff @(posedge pipe_clk) begin
-    rounded_q <= shifted[31:0] + 32'(round_up);
-    tap_s3_q  <= tap_s2_q;
+    rounded_q  <= clamped;
+    round_up_q <= round_up;
+    if (!s2_filter_q)
+      addend_q <= tap_s2_q;
+    else if (s2_index_q == '0)
+      addend_q <= '0;
+    else
+      addend_q <= total[23:0];
   end
 
   // READ-MODIFY-WRITE SPACING
@@ -216,34 +285,21 @@ module mac_slice #(
   assign update_in_flight = (s0_valid_q && !s0_filter_q && s0_index_q == tap_index_q)
                          || (s1_valid_q && !s1_filter_q && s1_index_q == tap_index_q)
                          || (s2_valid_q && !s2_filter_q && s2_index_q == tap_index_q)
-                         || (s3_valid_q && !s3_filter_q && s3_index_q == tap_index_q);
+                         || write_enable_q[tap_index_q];
 
   assert property (@(posedge clk) disable iff (rst) valid_q |-> !update_in_flight);
 
   // STAGE 4 ADDER
   // One adder accumulates the filter products and adds the update to the tap.
-  logic signed [32:0] addend;
-  logic signed [32:0] total;
-  logic [23:0]        tap_next;
+  logic [23:0] tap_next;
+
+  assign total = 26'(addend_q) + 26'(rounded_q) + 26'(round_up_q);
 
   always_comb begin
-    if (!s3_filter_q)
-      addend = 33'(signed'(tap_s3_q));
-    else if (s3_index_q == '0)
-      addend = '0;
-    else
-      addend = 33'(signed'(accumulator_q));
-  end
-
-  assign total = addend + 33'(rounded_q);
-
-  always_comb begin
-    if (total > 33'sh7fffff)
-      tap_next = 24'h7fffff;
-    else if (total < -33'sh800000)
-      tap_next = 24'h800000;
-    else
+    if (total[25:23] == 3'b000 || total[25:23] == 3'b111)
       tap_next = total[23:0];
+    else
+      tap_next = total[25] ? 24'h800000 : 24'h7fffff;
   end
 
   // ACCUMULATOR

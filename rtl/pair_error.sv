@@ -56,21 +56,16 @@ module pair_error (
   end
 
   // APPLIED COPY
-  // The slices take e into their multipliers at stage 1, one cycle after the
-  // read, so the copy changes one cycle after the apply strobe. The last update
-  // of the previous phase, one read ahead, still sees the old copy.
-  logic        apply_q;
+  // The copy changes with the first read of the update phase, which the slices
+  // register one cycle later, so the last read of an update phase that runs
+  // straight into the next one still takes the old copy.
   logic [15:0] applied_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      apply_q   <= 1'b0;
+    if (rst)
       applied_q <= '0;
-    end else begin
-      apply_q <= error_apply;
-      if (apply_q)
-        applied_q <= formed_q;
-    end
+    else if (error_apply)
+      applied_q <= formed_q;
   end
 
   assign error = applied_q;
