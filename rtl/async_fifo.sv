@@ -2,6 +2,8 @@
 module async_fifo #(
   parameter int WIDTH = 33
 ) (
+  input  logic             scan_en,
+
   // WRITE SIDE
   input  logic             write_clk,
   input  logic             write_rst,          // own reset
@@ -34,7 +36,7 @@ module async_fifo #(
   logic       write_enable;
   logic       read_enable;
 
-  logic [WIDTH-1:0] storage_q [DEPTH];
+  logic [WIDTH-1:0] storage [DEPTH];
 
   // POINTER SYNCHRONIZERS
   for (genvar i = 0; i < 5; i++) begin : g_sync
@@ -79,16 +81,30 @@ module async_fifo #(
     write_gray_q <= write_bin_next ^ (write_bin_next >> 1);
   end
 
-  // Storage is written in the write domain and read behind the pointer handshake, so it needs no reset.
-  always_ff @(posedge write_clk) begin
-    if (write_enable)
-      storage_q[write_bin_q[3:0]] <= write_data;
+  // STORAGE
+  // Words are written in the write domain and read behind the pointer handshake, so they need no reset.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    logic             word_clk;
+    logic [WIDTH-1:0] word_q;
+
+    clock_gate u_word_gate (
+      .clk         (write_clk),
+      .enable      ((write_enable && write_bin_q[3:0] == 4'(i)) || write_rst),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_q <= write_data;
+    end
+
+    assign storage[i] = word_q;
   end
 
   // READ POINTER
   assign read_valid = read_gray_q != write_gray_sync && !read_rst && !read_partner_rst;
   assign read_enable = read_valid && read_take;
-  assign read_data = storage_q[read_bin_q[3:0]];
+  assign read_data = storage[read_bin_q[3:0]];
 
   always_comb begin
     if (read_rst && read_partner_rst)

@@ -94,6 +94,7 @@ module krakow_thp #(
   async_fifo #(
     .WIDTH (33)
   ) u_inbound_fifo (
+    .scan_en           (scan_en),
     .write_clk         (mgmt_clk),
     .write_rst         (mgmt_rst),
     .write_partner_rst (core_notice),
@@ -111,6 +112,7 @@ module krakow_thp #(
   async_fifo #(
     .WIDTH (33)
   ) u_outbound_fifo (
+    .scan_en           (scan_en),
     .write_clk         (core_clk),
     .write_rst         (core_request),
     .write_partner_rst (mgmt_notice),
@@ -144,6 +146,7 @@ module krakow_thp #(
   ) u_packet_rx (
     .clk             (core_clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .mgmt_notice     (mgmt_notice),
     .fifo_valid      (inbound_valid),
     .fifo_data       (inbound_data),

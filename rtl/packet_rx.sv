@@ -4,6 +4,7 @@ module packet_rx #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        mgmt_notice,          // management reset, synchronized
 
   // INBOUND FIFO
@@ -140,18 +141,34 @@ module packet_rx #(
   assign packet_opcode = packet_header[28:21];
 
   // COEFFICIENT BUFFER
-  logic [31:0] buffer_q [WORDS];
+  logic [31:0] buffer [WORDS];
+  logic        buffer_write;
 
-  always_ff @(posedge clk) begin
-    if (payload_word && buffer_own_q && header_q[28:21] == OP_LOAD_COEFF)
-      buffer_q[count_q[INDEX_BITS-1:0]] <= word_q;
+  assign buffer_write = payload_word && buffer_own_q && header_q[28:21] == OP_LOAD_COEFF;
+
+  for (genvar i = 0; i < WORDS; i++) begin : g_buffer
+    logic        buffer_clk;
+    logic [31:0] buffer_q;
+
+    clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      ((buffer_write && count_q[INDEX_BITS-1:0] == INDEX_BITS'(i)) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      buffer_q <= word_q;
+    end
+
+    assign buffer[i] = buffer_q;
   end
 
-  assign buffer_word = buffer_q[buffer_index];
+  assign buffer_word = buffer[buffer_index];
 
   // QUEUE
-  logic [28:0] queue_header_q [4];
-  logic [32:0] queue_payload_q [4];
+  logic [28:0] queue_headers [4];
+  logic [32:0] queue_payloads [4];
   logic [1:0]  head_q;
   logic [1:0]  tail_q;
   logic [2:0]  queue_count_q;
@@ -163,11 +180,25 @@ module packet_rx #(
   assign refuse = queue_count_q == 3'd4 || (packet_opcode == OP_LOAD_COEFF && !buffer_own_q);
   assign push = complete && !immediate && !refuse;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_header_q[tail_q] <= packet_header;
-      queue_payload_q[tail_q] <= {word_q[0], packet_opcode == OP_LOCK ? seed_low_q : word_q};
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic        entry_clk;
+    logic [28:0] header_entry_q;
+    logic [32:0] payload_entry_q;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((push && tail_q == 2'(i)) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      header_entry_q <= packet_header;
+      payload_entry_q <= {word_q[0], packet_opcode == OP_LOCK ? seed_low_q : word_q};
     end
+
+    assign queue_headers[i] = header_entry_q;
+    assign queue_payloads[i] = payload_entry_q;
   end
 
   always_ff @(posedge clk) begin
@@ -194,8 +225,8 @@ module packet_rx #(
   end
 
   assign queue_valid = queue_count_q != 0;
-  assign queue_header = queue_header_q[head_q];
-  assign queue_payload = queue_payload_q[head_q];
+  assign queue_header = queue_headers[head_q];
+  assign queue_payload = queue_payloads[head_q];
   assign queue_count = queue_count_q;
 
   // IMMEDIATE COMMANDS AND COUNTERS
