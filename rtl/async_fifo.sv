@@ -36,7 +36,7 @@ module async_fifo #(
   logic       write_enable;
   logic       read_enable;
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [WIDTH-1:0] storage_q [DEPTH];
 
   // POINTER SYNCHRONIZERS
   for (genvar i = 0; i < 5; i++) begin : g_sync
@@ -84,8 +84,7 @@ module async_fifo #(
   // STORAGE
   // Words are written in the write domain and read behind the pointer handshake, so they need no reset.
   for (genvar i = 0; i < DEPTH; i++) begin : g_word
-    logic             word_clk;
-    logic [WIDTH-1:0] word_q;
+    logic word_clk;
 
     clock_gate u_word_gate (
       .clk         (write_clk),
@@ -95,16 +94,14 @@ module async_fifo #(
     );
 
     always_ff @(posedge word_clk) begin
-      word_q <= write_data;
+      storage_q[i] <= write_data;
     end
-
-    assign storage[i] = word_q;
   end
 
   // READ POINTER
   assign read_valid = read_gray_q != write_gray_sync && !read_rst && !read_partner_rst;
   assign read_enable = read_valid && read_take;
-  assign read_data = storage[read_bin_q[3:0]];
+  assign read_data = storage_q[read_bin_q[3:0]];
 
   always_comb begin
     if (read_rst && read_partner_rst)
