@@ -84,9 +84,13 @@ module mac_slice #(
   end
 
   // The update multiplies by e sign-extended, the filter by the tap.
+  logic [23:0] tap_selected;
+
+  assign tap_selected = tap_q[tap_index_q];
+
   always_ff @(posedge clk) begin
-    tap_read_q       <= tap_q[tap_index_q];
-    multiplicand_q   <= filter_q ? tap_q[tap_index_q] : {{8{error[15]}}, error};
+    tap_read_q       <= tap_selected;
+    multiplicand_q   <= filter_q ? tap_selected : {{8{error[15]}}, error};
     regressor_read_q <= regressor_q[line_index_q];
   end
 
@@ -150,11 +154,11 @@ module mac_slice #(
 
   // CARRY-SAVE TREE
   function automatic logic [79:0] compress(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
-    logic [39:0] sum;
-    logic [39:0] carry;
-    sum   = a ^ b ^ c;
-    carry = ((a & b) | (a & c) | (b & c)) << 1;
-    return {carry, sum};
+    logic [39:0] parity;
+    logic [39:0] majority;
+    parity   = a ^ b ^ c;
+    majority = (a & b) | (a & c) | (b & c);
+    return {majority << 1, parity};
   endfunction
 
   assign {level1[1], level1[0]} = compress(rows[0], rows[1], rows[2]);
@@ -187,19 +191,14 @@ module mac_slice #(
   end
 
   // STAGE 2 PRODUCT
-  // The rounding constants are decoded here so that stage 3 starts from registers.
   logic                  s2_filter_q;
   logic                  s2_last_q;
   logic [INDEX_BITS-1:0] s2_index_q;
   logic signed [39:0]    product_q;
   logic [23:0]           tap_s2_q;
   logic [4:0]            shift_q;
-  logic [21:0]           half_q;
-  logic [21:0]           below_half_q;
-  logic [21:0]           half;
 
   assign shift_s1 = s1_filter_q ? 5'd22 : {1'b0, mu};
-  assign half     = (shift_s1 == 5'd0) ? 22'd0 : 22'd1 << (shift_s1 - 5'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -219,8 +218,6 @@ module mac_slice #(
     product_q    <= product_sum_q + product_carry_q;
     tap_s2_q     <= tap_s1_q;
     shift_q      <= shift_s1;
-    half_q       <= half;
-    below_half_q <= (half == 22'd0) ? 22'd0 : half - 22'd1;
   end
 
   // STAGE 3 ROUNDING
@@ -232,6 +229,10 @@ module mac_slice #(
   logic                  s3_last_q;
   logic [HALF-1:0]       write_enable_q;
   logic signed [39:0]    shifted;
+  logic [21:0]           mu_half;
+  logic [21:0]           mu_below_half;
+  logic [21:0]           half;
+  logic [21:0]           below_half;
   logic                  round_up;
   logic signed [24:0]    clamped;
   logic signed [24:0]    rounded_q;
@@ -240,7 +241,11 @@ module mac_slice #(
   logic signed [25:0]    total;
 
   assign shifted  = product_q >>> shift_q;
-  assign round_up = |(product_q[21:0] & half_q) & (|(product_q[21:0] & below_half_q) | ~product_q[39]);
+  assign mu_half       = (mu == 4'd0) ? 22'd0 : 22'd1 << (mu - 4'd1);
+  assign mu_below_half = (mu == 4'd0) ? 22'd0 : mu_half - 22'd1;
+  assign half          = s2_filter_q ? 22'h200000 : mu_half;
+  assign below_half    = s2_filter_q ? 22'h1fffff : mu_below_half;
+  assign round_up      = |(product_q[21:0] & half) & (|(product_q[21:0] & below_half) | ~product_q[39]);
 
   always_comb begin
     if (shifted[31:24] == {8{shifted[24]}})
@@ -353,15 +358,11 @@ module mac_slice #(
     .gated_clk   (line_clk)
   );
 
+  // The line has no reset, because every pass loads it before its first read.
   always_ff @(posedge line_clk) begin
-    if (rst) begin
-      for (int i = 0; i <= HALF; i++)
-        regressor_q[i] <= '0;
-    end else begin
-      regressor_q[0] <= line_in;
-      for (int i = 1; i <= HALF; i++)
-        regressor_q[i] <= line_load ? (line_history[i-1] ? 16'hf800 : 16'h0800) : regressor_q[i-1];
-    end
+    regressor_q[0] <= line_in;
+    for (int i = 1; i <= HALF; i++)
+      regressor_q[i] <= line_load ? (line_history[i-1] ? 16'hf800 : 16'h0800) : regressor_q[i-1];
   end
 
   assign line_out = regressor_q[HALF-1];
