@@ -1,0 +1,58 @@
+# LAYOUT FLOW
+# Each stage keeps a hash of its inputs' content and runs again only when that
+# hash changes, so a touched file with the same content costs nothing.
+FLOW_SCRIPTS  = flow/setup.tcl flow/run_stage.tcl flow/reports.tcl
+FLOW_STAGES   = floorplan place cts route finish
+
+floorplan_inputs = flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/settings/floorplan.tcl \
+                   flow/settings/scan.tcl flow/settings/pdn.tcl $(SYNTH_NETLIST)
+place_inputs     = flow/place.tcl flow/columns.tcl flow/scan.tcl flow/settings/place.tcl flow/settings/scan.tcl \
+                   flow/settings/floorplan.tcl
+cts_inputs       = flow/cts.tcl flow/settings/cts.tcl $(wildcard tools/hooks/cts*.tcl)
+route_inputs     = flow/route.tcl flow/settings/route.tcl
+finish_inputs    = flow/finish.tcl flow/settings/finish.tcl
+eco_inputs       = flow/eco.tcl $(wildcard flow/eco/*.tcl)
+
+floorplan_before =
+place_before     = floorplan
+cts_before       = place
+route_before     = cts
+finish_before    = route
+eco_before       = route
+
+# content_hash FILES UPSTREAM_HASH: rewrites $@ only when the content differs.
+define content_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)) $(2) | awk '{print $$1}'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+define stage_rules
+$(FLOW_DIR)/$(1).hash: $(if $($(1)_before),$(FLOW_DIR)/$($(1)_before).odb,$(SYNTH_NETLIST)) FORCE
+	$$(call content_hash,$($(1)_inputs) $(FLOW_SCRIPTS) $(SDC_FUNC) $(wildcard constraints/*.sdc),$(if $($(1)_before),$(FLOW_DIR)/$($(1)_before).hash))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
+	$$(call pnr_stage,$(1),$(if $($(1)_before),$(FLOW_DIR)/$($(1)_before).odb),$(SDC_FUNC))
+
+$(1): $(FLOW_DIR)/$(1).odb
+endef
+$(foreach stage,$(FLOW_STAGES) eco,$(eval $(call stage_rules,$(stage))))
+
+.PHONY: $(FLOW_STAGES) eco ci-place flow-pictures flow-sitemap
+
+# CONTINUOUS INTEGRATION
+# Through placement, then the checks; writes placed.def and placed.v.
+ci-place: $(FLOW_DIR)/place.odb
+	$(call pnr_stage,ci,$(FLOW_DIR)/place.odb,$(SDC_SHIFT),ci_shift)
+	$(call ci_messages,$(FLOW_DIR)/ci_shift.log)
+	$(call pnr_stage,ci,$(FLOW_DIR)/place.odb,$(SDC_FUNC),ci_func)
+	$(call ci_messages,$(FLOW_DIR)/ci_func.log)
+
+# PICTURES
+flow-pictures: $(foreach stage,$(FLOW_STAGES),$(wildcard $(FLOW_DIR)/$(stage).def))
+	$(foreach def,$^,$(call picture,$(def),$(def:.def=.png))
+	)
+
+# The slice site map is generated at placement and committed beside its generator.
+flow-sitemap: $(FLOW_DIR)/place.odb
+	cp $(FLOW_DIR)/slice_sites.txt flow/slice_sites.txt

@@ -1,0 +1,69 @@
+source $flow_root/settings/pdn.tcl
+
+# STACK PITCH
+# A rail fed by stacks at pitch p drops j r p^2 / 8 in the middle, with j the
+# current per um of rail.
+set core_box [$block getCoreArea]
+set core_area_um [expr {[$core_box dx] * [$core_box dy] / double($dbu * $dbu)}]
+set rail_current [expr {$block_power / $core_area_um * $row_pitch / $supply}]
+set stack_pitch [expr {sqrt(8.0 * $rail_drop / ($rail_current * $rail_resistance))}]
+
+# STACK COLUMNS
+# Every SRAM, channel and pocket gets a column of its own, since a rail is fed
+# only where a stack lands on it. Wider gaps are filled at the stack pitch.
+set core_x1 [expr {[$core_box xMin] / double($dbu)}]
+set core_x2 [expr {[$core_box xMax] / double($dbu)}]
+set edges [list $core_x1 $core_x2]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  lappend edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+}
+set keepout_west [expr {[[$block getDieArea] xMax] / double($dbu) - $keepout_size}]
+lappend edges $keepout_west
+set edges [lsort -real -unique $edges]
+set columns {}
+foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+  if {$right - $left < 0.5} { continue }
+  set count [expr {max(1, int(ceil(($right - $left) / $stack_pitch)))}]
+  set step [expr {($right - $left) / $count}]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend columns [expr {$left + ($index + 0.5) * $step}]
+  }
+}
+
+# GRID
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+set column_width [expr {2 * $m9_width + $m9_spacing}]
+foreach x $columns {
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch [expr {2 * ($core_x2 - $core_x1)}] \
+    -offset [expr {$x - $core_x1 - $column_width / 2.0}] -number_of_straps 1
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
+
+# The M8 straps form a grid of their own: in the rail grid, pdngen takes the
+# rows under them for channels that it cannot feed.
+define_pdn_grid -name mesh -voltage_domains CORE
+add_pdn_stripe -grid mesh -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset [expr {$m8_offset - $m8_width / 2.0}] -starts_with GROUND
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $stack_cut_pitch
+
+define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo 0
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $stack_cut_pitch
+
+pdngen
+
+set report [open $flow_dir/reports/pdn.txt w]
+puts $report [format "rail current      %10.3g A/um" $rail_current]
+puts $report [format "stack pitch limit %10.2f um" $stack_pitch]
+puts $report [format "stack columns     %10d" [llength $columns]]
+puts $report "column centres    [lmap x $columns {format %.2f $x}]"
+close $report

@@ -1,0 +1,9 @@
+# openroad -exit picture.tcl, with DEF_FILE and IMAGE_FILE set
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L SL R} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $::env(DEF_FILE)
+save_image -resolution 0.1 $::env(IMAGE_FILE)

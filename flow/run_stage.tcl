@@ -1,0 +1,23 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+set stage $::env(STAGE)
+
+switch $stage {
+  floorplan {
+    source $flow_root/floorplan.tcl
+    source $flow_root/scan.tcl
+    scan_swap
+    source $flow_root/pdn.tcl
+  }
+  place { source $flow_root/place.tcl }
+  cts { source $flow_root/cts.tcl }
+  route { source $flow_root/route.tcl }
+  finish { source $flow_root/finish.tcl }
+  eco { source $flow_root/eco.tcl }
+  ci { source $flow_root/ci_checks.tcl }
+  default { error "unknown stage $stage" }
+}
+
+if {$stage ne "ci"} {
+  write_db $flow_dir/$stage.odb
+  write_def $flow_dir/$stage.def
+}
