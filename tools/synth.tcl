@@ -29,8 +29,10 @@ read_lef $platform/lef/fakeram_256x64.lef
 # DFFHQx4 and DFFLQx4 have no scan twin, and no scan flop has a set or clear,
 # so only the DFFHQN flops are left for registers; they swap to SDFH after the
 # floorplan. The xp cells are barred as in the platform, to ease congestion.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* SDF* DHL* DLL*}
-# Leakier twins count 40% larger, which keeps SLVT near a seventh of the cells.
+# LVT is the base flavour and SLVT goes where a path needs it. RVT is read for
+# the drivers that the constraints name, and left to layout for idle logic.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* SDF* DHL* DLL* *_ASAP7_75t_R}
+# Leakier twins count 40% larger, so SLVT stays on the paths that need it.
 set_layout_estimate -figures {leak_price 0.4}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
