@@ -15,8 +15,11 @@ module command_control #(
   input  logic [31:0] buffer_word,
   output logic        buffer_release,
 
-  // STATUS SOURCES
+  // IMMEDIATE COMMANDS
   input  logic        status_request,
+  input  logic        abort_request,
+
+  // STATUS SOURCES
   input  logic [7:0]  dropped_count,
   input  logic [7:0]  malformed_count,
   input  logic [7:0]  lock_state,
@@ -43,6 +46,7 @@ module command_control #(
   input  logic        engine_done,
   input  logic [7:0]  engine_result,
   input  logic [7:0]  engine_detail,
+  output logic        engine_abort,
   output logic        coeff_write,
   output logic [1:0]  coeff_pair,
   output logic [5:0]  coeff_index,
@@ -421,6 +425,10 @@ module command_control #(
   assign polynomial = polynomial_q;
   assign data_mode = data_mode_q;
   assign window_length = window_length_q;
+
+  // ABORT reaches the engine only while it runs LOCK, CAPTURE or RUN.
+  assign engine_abort = abort_request && state_q == ENGINE
+                        && (opcode_q == OP_LOCK || opcode_q == OP_CAPTURE || opcode_q == OP_RUN);
 
   assign engine_start = start_q;
   assign engine_opcode = opcode_q;

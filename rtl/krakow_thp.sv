@@ -50,8 +50,8 @@ module krakow_thp #(
     .clk         (mgmt_clk),
     .rst_n       (mgmt_rst_n),
     .partner_clk (core_clk),
-    .request     (mgmt_rst),
-    .logic_rst   (),
+    .request     (),
+    .logic_rst   (mgmt_rst),
     .notice      (mgmt_notice)
   );
 
@@ -178,6 +178,7 @@ module krakow_thp #(
   logic        engine_done;
   logic [7:0]  engine_result;
   logic [7:0]  engine_detail;
+  logic        engine_abort;
   logic        pass_done;
   logic        pass_rebuild;
   logic [15:0] pass_count;
@@ -229,6 +230,7 @@ module krakow_thp #(
     .buffer_word         (buffer_word),
     .buffer_release      (buffer_release),
     .status_request      (status_request),
+    .abort_request       (abort_request),
     .dropped_count       (dropped_count),
     .malformed_count     (malformed_count),
     .lock_state          (lock_state),
@@ -251,6 +253,7 @@ module krakow_thp #(
     .engine_done         (engine_done),
     .engine_result       (engine_result),
     .engine_detail       (engine_detail),
+    .engine_abort        (engine_abort),
     .coeff_write         (coeff_write),
     .coeff_pair          (coeff_pair),
     .coeff_index         (coeff_index),
@@ -312,7 +315,7 @@ module krakow_thp #(
     .opcode          (engine_opcode),
     .header          (engine_header),
     .seed            (engine_seed),
-    .abort           (abort_request),
+    .abort           (engine_abort),
     .busy            (),
     .done            (engine_done),
     .result          (engine_result),
