@@ -83,12 +83,14 @@ module async_fifo #(
 
   // STORAGE
   // Words are written in the write domain and read behind the pointer handshake, so they need no reset.
+  // Their gates are forced open only while both sides are in reset, because a reset of the write side alone
+  // must not overwrite words that the read side can still take before it sees the notice.
   for (genvar i = 0; i < DEPTH; i++) begin : g_word
     logic word_clk;
 
     clock_gate u_word_gate (
       .clk         (write_clk),
-      .enable      ((write_enable && write_bin_q[3:0] == 4'(i)) || write_rst),
+      .enable      ((write_enable && write_bin_q[3:0] == 4'(i)) || (write_rst && write_partner_rst)),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
