@@ -303,7 +303,7 @@ module command_control #(
           end
         end
 
-        // Coefficients go to the engine one value a cycle before it is started.
+        // Coefficient writes
         LOAD: begin
           coeff_write_q <= 1'b1;
           load_index_q <= load_index_q + 6'd1;
