@@ -28,7 +28,8 @@ module mac_slice #(
 );
 
   localparam int HALF       = TAPS / 2;
-  localparam int INDEX_BITS = $clog2(HALF + 1);
+  localparam int INDEX_BITS = $clog2(HALF + 1);   // line entries 0 to K/2
+  localparam int TAP_BITS   = $clog2(HALF);
 
   logic [23:0] tap_q [HALF];
   logic [15:0] regressor_q [HALF + 1];
@@ -39,7 +40,7 @@ module mac_slice #(
   logic                  filter_q;
   logic                  last_q;
   logic                  init_q;
-  logic [INDEX_BITS-1:0] tap_index_q;
+  logic [TAP_BITS-1:0]   tap_index_q;
   logic [INDEX_BITS-1:0] line_index_q;
 
   always_ff @(posedge clk) begin
@@ -55,7 +56,7 @@ module mac_slice #(
       filter_q     <= read_filter;
       last_q       <= read_last;
       init_q       <= init;
-      tap_index_q  <= read_index;
+      tap_index_q  <= read_index[TAP_BITS-1:0];
       line_index_q <= read_filter ? read_index : read_index + 1'b1;
     end
   end
@@ -64,7 +65,7 @@ module mac_slice #(
   logic                  s0_valid_q;
   logic                  s0_filter_q;
   logic                  s0_last_q;
-  logic [INDEX_BITS-1:0] s0_index_q;
+  logic [TAP_BITS-1:0]   s0_index_q;
   logic [23:0]           tap_read_q;
   logic signed [23:0]    multiplicand_q;
   logic [15:0]           regressor_read_q;
@@ -118,7 +119,7 @@ module mac_slice #(
 
   logic                  s1_filter_q;
   logic                  s1_last_q;
-  logic [INDEX_BITS-1:0] s1_index_q;
+  logic [TAP_BITS-1:0]   s1_index_q;
   logic [16:0]           booth_bits;
   logic [39:0]           rows [9];
   logic [39:0]           level1 [6];
@@ -193,7 +194,7 @@ module mac_slice #(
   // STAGE 2 PRODUCT
   logic                  s2_filter_q;
   logic                  s2_last_q;
-  logic [INDEX_BITS-1:0] s2_index_q;
+  logic [TAP_BITS-1:0]   s2_index_q;
   logic signed [39:0]    product_q;
   logic [23:0]           tap_s2_q;
   logic [4:0]            shift_q;
@@ -228,7 +229,7 @@ module mac_slice #(
   logic                  s3_filter_q;
   logic                  s3_last_q;
   logic [HALF-1:0]       write_enable_q;
-  logic signed [39:0]    shifted;
+  logic signed [31:0]    shifted;
   logic [21:0]           mu_half;
   logic [21:0]           mu_below_half;
   logic [21:0]           half;
@@ -240,7 +241,7 @@ module mac_slice #(
   logic signed [23:0]    addend_q;
   logic signed [25:0]    total;
 
-  assign shifted  = product_q >>> shift_q;
+  assign shifted  = 32'(product_q >>> shift_q);
   assign mu_half       = (mu == 4'd0) ? 22'd0 : 22'd1 << (mu - 4'd1);
   assign mu_below_half = (mu == 4'd0) ? 22'd0 : mu_half - 22'd1;
   assign half          = s2_filter_q ? 22'h200000 : mu_half;
@@ -265,7 +266,7 @@ module mac_slice #(
       s3_filter_q <= s2_filter_q;
       s3_last_q   <= s2_last_q;
       for (int t = 0; t < HALF; t++)
-        write_enable_q[t] <= s2_valid_q && !s2_filter_q && s2_index_q == INDEX_BITS'(t);
+        write_enable_q[t] <= s2_valid_q && !s2_filter_q && s2_index_q == TAP_BITS'(t);
     end
   end
 
