@@ -42,8 +42,11 @@ set_output_delay {*}$mgmt_reference -max 1800 $mgmt_outputs
 set_output_delay {*}$mgmt_reference -min 0 $mgmt_outputs
 
 # RESETS
-# Both resets are asynchronous at the pin and enter two-flop synchronizers, so only their delay is bounded,
-# to one core_clk period.
+# The resets are asynchronous at the pin. Their input delay of 0 only gives the timer a launch clock, because a
+# path from an input without one counts as unconstrained in check_setup.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock mgmt_clk [get_ports mgmt_rst_n]
+# Both resets enter two-flop synchronizers, so only their delay is bounded, to one core_clk period.
 set_max_delay 889 -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]
 # No hold check on the resets, because a release near the clock edge is taken up by the synchronizer.
 set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
