@@ -56,9 +56,9 @@ module pair_error (
   end
 
   // APPLIED COPY
-  // The copy changes with the first read of the update phase, which the slices
-  // register one cycle later, so the last read of an update phase that runs
-  // straight into the next one still takes the old copy.
+  // The copy loads as the first read of an update phase is issued, and the
+  // slices take e a cycle later at stage 0. The last read of the update phase
+  // that runs straight into the tail still takes the old copy.
   logic [15:0] applied_q;
 
   always_ff @(posedge clk) begin

@@ -181,7 +181,8 @@ module pass_sequencer #(parameter int TAPS = 32) (
       capture_start_q <= 1'b0;
       tap_init_q      <= 1'b0;
 
-      if (abort && state_q != IDLE)
+      // The drain follows INIT_TAPS or the last pass, which ABORT no longer ends.
+      if (abort && state_q != IDLE && state_q != DRAIN)
         aborted_q <= 1'b1;
 
       unique case (state_q)
