@@ -24,5 +24,4 @@ check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-source $flow_root/reports.tcl
 stage_reports place

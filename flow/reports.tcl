@@ -24,6 +24,28 @@ proc stage_reports {stage} {
   dict for {flavour count} $flavours {
     puts $summary [format "%-4s cells      %10d  %5.1f %%" $flavour $count [expr {100.0 * $count / max(1, $cells)}]]
   }
+  if {[info exists ::clock_tree_built]} {
+    foreach clock [all_clocks] {
+      lassign [clock_spread $clock] count low mean high
+      puts $summary [format "%-9s sinks %6d  latency %6.1f to %6.1f ps, mean %6.1f, spread %6.1f" \
+        [get_name $clock] $count $low $high $mean [expr {$high - $low}]]
+    }
+  }
   close $summary
   report_design_area
+}
+
+# Late arrival at the slow corner on the clock pins of a clock's registers,
+# clock gates and SRAMs left out.
+proc clock_spread {clock} {
+  set times {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} { continue }
+    lappend times [get_property $pin arrival_max_rise]
+  }
+  if {[llength $times] == 0} { return {0 0 0 0} }
+  set times [lsort -real $times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list [llength $times] [lindex $times 0] $mean [lindex $times end]]
 }

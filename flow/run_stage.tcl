@@ -1,4 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source $flow_root/reports.tcl
 set stage $::env(STAGE)
 
 switch $stage {
@@ -14,10 +15,11 @@ switch $stage {
   finish { source $flow_root/finish.tcl }
   eco { source $flow_root/eco.tcl }
   ci { source $flow_root/ci_checks.tcl }
+  ir { source $flow_root/ir.tcl }
   default { error "unknown stage $stage" }
 }
 
-if {$stage ne "ci"} {
+if {$stage ni {ci ir}} {
   write_db $flow_dir/$stage.odb
   write_def $flow_dir/$stage.def
 }

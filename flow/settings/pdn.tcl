@@ -1,6 +1,7 @@
 # SUPPLY
 set supply 0.70               ;# V, typical corner of the IR check
 set block_power 0.120         ;# W, logic estimate plus eight SRAMs at 3 mW
+set sram_power 0.003          ;# W, each SRAM
 set rail_drop 0.005           ;# V, share of the 1% budget taken along the rails
 set rail_resistance 27.9      ;# ohm/um, M1 and M2 rails in parallel
 set row_pitch 0.54            ;# um of rows that each rail feeds

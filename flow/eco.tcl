@@ -1,0 +1,57 @@
+# One ECO round on the routed database. The edits come from flow/eco/*.tcl,
+# in name order, and may add, resize or rewire cells; repair_timing follows.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $flow_root/settings/route.tcl
+
+# EDITS
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+foreach script [lsort [glob -nocomplain $flow_root/eco/*.tcl]] {
+  source $script
+}
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin $hold_margin
+
+# Cells that stood still keep their places; only new and resized ones move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_connect
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+stage_reports eco

@@ -1,0 +1,14 @@
+# LAYERS
+set signal_layers M2-M7      ;# M1 is left to pin access
+set clock_layers M4-M7
+set layer_adjustment 0.25
+
+# REPAIR
+set hold_margin 5             ;# ps
+# Each flavour fills its own gaps, since the implants differ.
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
