@@ -1,6 +1,6 @@
 # SIGN-OFF
 SIGNOFF_CONFIG := signoff/krakow_thp.toml
-PLACED_DEF     ?= $(BUILD)/flow/ci/krakow_thp_placed.def
+PLACED_DEF     ?= $(FLOW_DIR)/placed.def
 
 .PHONY: signoff signoff-early ci-lock ci-early
 
