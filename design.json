@@ -75,7 +75,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/krakow_thp_func.sdc"
     ]
