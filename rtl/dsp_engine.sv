@@ -231,7 +231,7 @@ module dsp_engine #(parameter int TAPS = 32) (
     logic        rebuilt_pending_q;
     logic        capture_stage_clk;
     logic        rebuilt_stage_clk;
-    logic [63:0] capture_stage_q;
+    logic [12:0] capture_stage_q [4];   // bits 15:13 of a lane are zero
     logic [63:0] rebuilt_stage_q;
     logic [63:0] rebuilt_data;
 
@@ -260,7 +260,8 @@ module dsp_engine #(parameter int TAPS = 32) (
     );
 
     always_ff @(posedge capture_stage_clk) begin
-      capture_stage_q <= capture_data;
+      for (int i = 0; i < 4; i++)
+        capture_stage_q[i] <= capture_data[16*i +: 13];
     end
 
     always_ff @(posedge rebuilt_stage_clk) begin
@@ -268,11 +269,11 @@ module dsp_engine #(parameter int TAPS = 32) (
     end
 
     // SYMBOL OF THE SLOT
-    logic [15:0] capture_lane;
+    logic [12:0] capture_lane;
     logic [15:0] regressor;
     logic [11:0] sample;
 
-    assign capture_lane = capture_stage_q[16*lane +: 16];
+    assign capture_lane = capture_stage_q[lane];
     assign sample       = capture_lane[11:0];
     assign regressor    = data_pass ? rebuilt_stage_q[16*lane +: 16] : (capture_lane[12] ? 16'hf800 : 16'h0800);
 

@@ -68,7 +68,10 @@ module mac_slice #(
   logic [TAP_BITS-1:0]   s0_index_q;
   logic [23:0]           tap_read_q;
   logic signed [23:0]    multiplicand_q;
-  logic [15:0]           regressor_read_q;
+  logic [16:0]           booth_bits;
+  logic [7:0]            booth_one_q;
+  logic [7:0]            booth_two_q;
+  logic [7:0]            booth_negative_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -84,15 +87,22 @@ module mac_slice #(
     end
   end
 
-  // The update multiplies by e sign-extended, the filter by the tap.
+  // The update multiplies by e sign-extended, the filter by the tap. The
+  // regressor is registered as its radix-4 Booth digits, each a choice of
+  // one or two times the multiplicand and a sign.
   logic [23:0] tap_selected;
 
   assign tap_selected = tap_q[tap_index_q];
+  assign booth_bits   = {regressor_q[line_index_q], 1'b0};
 
   always_ff @(posedge clk) begin
-    tap_read_q       <= tap_selected;
-    multiplicand_q   <= filter_q ? tap_selected : {{8{error[15]}}, error};
-    regressor_read_q <= regressor_q[line_index_q];
+    tap_read_q     <= tap_selected;
+    multiplicand_q <= filter_q ? tap_selected : {{8{error[15]}}, error};
+    for (int j = 0; j < 8; j++) begin
+      booth_one_q[j]      <= booth_bits[2*j] ^ booth_bits[2*j+1];
+      booth_two_q[j]      <= booth_bits[2*j +: 3] == 3'b011 || booth_bits[2*j +: 3] == 3'b100;
+      booth_negative_q[j] <= booth_bits[2*j+2];
+    end
   end
 
   assign tap_read = tap_read_q;
@@ -111,16 +121,16 @@ module mac_slice #(
   );
 
   // STAGE 1 PARTIAL PRODUCTS
-  // Radix-4 Booth rows are reduced to a sum and a carry word here, and the
-  // carry chain is left to stage 2, because a whole 24 x 16 product does not
-  // fit a cycle. Each row carries its inverted sign bit in place of the sign
-  // extension, and SIGN_OFFSET removes the 2^25 that each of them adds.
+  // The Booth rows are reduced to a sum and a carry word here, and the carry
+  // chain is left to stage 2, because a whole 24 x 16 product does not fit a
+  // cycle. Row j carries its inverted sign bit in place of the sign extension,
+  // and SIGN_OFFSET takes back the 2^(25+2j) that this adds. The +1 of each
+  // negated row goes into the same spare row.
   localparam logic [39:0] SIGN_OFFSET = -(40'd21845 << 25);
 
   logic                  s1_filter_q;
   logic                  s1_last_q;
   logic [TAP_BITS-1:0]   s1_index_q;
-  logic [16:0]           booth_bits;
   logic [39:0]           rows [9];
   logic [39:0]           level1 [6];
   logic [39:0]           level2 [4];
@@ -128,28 +138,20 @@ module mac_slice #(
   logic [39:0]           product_sum;
   logic [39:0]           product_carry;
   logic [39:0]           product_sum_q;
-  logic [39:0]           product_carry_q;
+  logic [39:1]           product_carry_q;       // the carry word's bit 0 is always zero
   logic [23:0]           tap_s1_q;
   logic [4:0]            shift_s1;
-
-  assign booth_bits = {regressor_read_q, 1'b0};
 
   always_comb begin
     rows[8] = SIGN_OFFSET;
     for (int j = 0; j < 8; j++) begin
-      logic [2:0]  digit;
-      logic        one;
-      logic        two;
       logic [24:0] magnitude;
       logic [24:0] partial;
 
-      digit     = booth_bits[2*j +: 3];
-      one       = digit[0] ^ digit[1];
-      two       = digit == 3'b011 || digit == 3'b100;
-      magnitude = one ? {multiplicand_q[23], multiplicand_q} : two ? {multiplicand_q, 1'b0} : 25'd0;
-      partial   = magnitude ^ {25{digit[2]}};
-      rows[j]   = 40'({~partial[24], partial}) << (2 * j);
-      rows[8][2*j] = digit[2];
+      magnitude    = booth_one_q[j] ? {multiplicand_q[23], multiplicand_q} : booth_two_q[j] ? {multiplicand_q, 1'b0} : 25'd0;
+      partial      = magnitude ^ {25{booth_negative_q[j]}};
+      rows[j]      = 40'({~partial[24], partial}) << (2 * j);
+      rows[8][2*j] = booth_negative_q[j];
     end
   end
 
@@ -187,7 +189,7 @@ module mac_slice #(
 
   always_ff @(posedge pipe_clk) begin
     product_sum_q   <= product_sum;
-    product_carry_q <= product_carry;
+    product_carry_q <= product_carry[39:1];
     tap_s1_q        <= tap_read_q;
   end
 
@@ -216,7 +218,7 @@ module mac_slice #(
   end
 
   always_ff @(posedge pipe_clk) begin
-    product_q    <= product_sum_q + product_carry_q;
+    product_q    <= product_sum_q + {product_carry_q, 1'b0};
     tap_s2_q     <= tap_s1_q;
     shift_q      <= shift_s1;
   end
@@ -225,34 +227,40 @@ module mac_slice #(
   // rna(P, s) is floor(P / 2^s) plus one when the remainder is above half, or
   // exactly half with P >= 0. The one enters the stage 4 adder as its carry.
   // An update beyond 25 bits is clamped there, which leaves the saturated tap
-  // unchanged because the tap itself is within 2^23.
+  // unchanged because the tap itself is within 2^23. As |e * r| <= 2^30, the
+  // clamp is found from product bits 30:24 and the step shift, beside the shifter.
   logic                  s3_filter_q;
   logic                  s3_last_q;
   logic [HALF-1:0]       write_enable_q;
-  logic signed [31:0]    shifted;
+  logic signed [24:0]    shifted;
   logic [21:0]           mu_half;
   logic [21:0]           mu_below_half;
   logic [21:0]           half;
   logic [21:0]           below_half;
   logic                  round_up;
+  logic [6:0]            clamp_mask;
+  logic                  clamp;
   logic signed [24:0]    clamped;
   logic signed [24:0]    rounded_q;
   logic                  round_up_q;
   logic signed [23:0]    addend_q;
   logic signed [25:0]    total;
 
-  assign shifted  = 32'(product_q >>> shift_q);
+  assign shifted       = 25'(product_q >>> shift_q);
   assign mu_half       = (mu == 4'd0) ? 22'd0 : 22'd1 << (mu - 4'd1);
   assign mu_below_half = (mu == 4'd0) ? 22'd0 : mu_half - 22'd1;
   assign half          = s2_filter_q ? 22'h200000 : mu_half;
   assign below_half    = s2_filter_q ? 22'h1fffff : mu_below_half;
   assign round_up      = |(product_q[21:0] & half) & (|(product_q[21:0] & below_half) | ~product_q[39]);
 
+  assign clamp_mask = s2_filter_q ? 7'd0 : 7'h7f << mu;
+  assign clamp      = |((product_q[30:24] ^ {7{product_q[39]}}) & clamp_mask);
+
   always_comb begin
-    if (shifted[31:24] == {8{shifted[24]}})
+    if (!clamp)
       clamped = shifted[24:0];
     else
-      clamped = shifted[31] ? 25'sh1000000 : 25'sh0ffffff;
+      clamped = product_q[39] ? 25'sh1000000 : 25'sh0ffffff;
   end
 
   always_ff @(posedge clk) begin
