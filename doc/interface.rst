@@ -171,7 +171,7 @@ STATUS
    Sends one STATUS packet. It is placed at the next packet boundary of the outbound stream, so it never splits another packet. STATUS requests that arrive while one is still waiting are answered by that one packet.
 
 ABORT
-   Ends a running LOCK, CAPTURE or RUN and has no other effect. An aborted LOCK leaves the pairs that were still searching unlocked. An aborted CAPTURE leaves no captured window. An aborted RUN stops at a symbol boundary. Its taps then hold the updates of every symbol whose update finished, and which symbol that is depends on when ABORT arrives. An aborted rebuild pass leaves the rebuilt flag clear, so the next data-mode RUN rebuilds first. The aborted command ends with ABORTED. ABORT while no such command runs is ignored and gets no answer.
+   Ends a running LOCK, CAPTURE or RUN and has no other effect. An aborted LOCK leaves the pairs that were still searching unlocked. An aborted CAPTURE leaves no captured window. An aborted RUN stops at a symbol boundary. Its taps then hold the updates of every symbol whose update finished, and which symbol that is depends on when ABORT arrives. A pass that has already reached its last symbol finishes and sends its PASS packet, and the RUN then ends with ABORTED; the pass that was cut sends no PASS packet and is not counted. An aborted rebuild pass leaves the rebuilt flag clear, so the next data-mode RUN rebuilds first. The aborted command ends with ABORTED. ABORT while no such command runs is ignored and gets no answer.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

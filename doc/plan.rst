@@ -123,7 +123,7 @@ A tap is written back four cycles after its read and is next read at least K/2 c
 
 pair_error adds the two slice sums when the last filter product has been accumulated, and forms e[n] about seven cycles after the filter phase ends. The update phase of slot n+1 applies e[n]. Because the next error is formed while that update phase runs, the error is double-buffered: the applied copy is loaded from the formed one at the start of each update phase. The error broadcast to the slices leaves a register, so its fanout costs no logic depth.
 
-After the last slot of a pass one more update phase applies e[L-1]. The next pass may start its first filter phase right after it, because every tap that the filter reads has been written by then.
+Slot 0 of a pass has a filter phase only, since there is no earlier error. After the last slot one more update phase applies e[L-1], and the next pass starts its first filter phase right after it, because every tap that the filter reads has been written by then. A pass of back-to-back passes therefore takes exactly L K cycles. A rebuild pass takes L K cycles plus the replica's delay of K + 4 cycles.
 
 The replica uses one multiplier. In each slot it forms the older products rna(b_k v[n+1-k], 14) for k = 2 to K-1 of symbol n+1, and g z[n+1], while v[n] is being finished. The last product of the slot is b_1 v[n]. From v[n] through that product, the sum and the 16-bit truncation that is the wrap, to v[n+1] takes at most seven cycles, inside the K-cycle slot.
 
