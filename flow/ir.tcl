@@ -11,13 +11,13 @@ foreach inst [$block getInsts] {
     set_pdnsim_inst_power -inst [$inst getName] -power $sram_power
   }
 }
-report_power > $flow_dir/reports/ir_power.txt
+report_power -corner $ir_corner > $flow_dir/reports/ir_power.txt
 
 set report [open $flow_dir/reports/ir.txt w]
 foreach net {VDD VSS} {
-  set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
+  set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}] -corner $ir_corner
   with_output_to_variable result {
-    analyze_power_grid -net $net -source_type STRAPS -voltage_file $flow_dir/reports/ir_$net.csv
+    analyze_power_grid -net $net -corner $ir_corner -source_type STRAPS -voltage_file $flow_dir/reports/ir_$net.csv
   }
   puts $report $result
 }

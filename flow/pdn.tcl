@@ -53,7 +53,7 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
 # rows under them for channels that it cannot feed.
 define_pdn_grid -name mesh -voltage_domains CORE
 add_pdn_stripe -grid mesh -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
-  -offset [expr {$m8_offset - $m8_width / 2.0}] -starts_with GROUND
+  -offset $m8_offset -starts_with GROUND
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo 0

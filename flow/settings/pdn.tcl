@@ -2,17 +2,18 @@
 set supply 0.70               ;# V, typical corner of the IR check
 set block_power 0.120         ;# W, logic estimate plus eight SRAMs at 3 mW
 set sram_power 0.003          ;# W, each SRAM
-set rail_drop 0.005           ;# V, share of the 1% budget taken along the rails
+set ir_corner ss              ;# the corner whose cell power the IR analysis takes
+set rail_drop 0.0025          ;# V, a quarter of the 1% budget, taken along the rails
 set rail_resistance 27.9      ;# ohm/um, M1 and M2 rails in parallel
 set row_pitch 0.54            ;# um of rows that each rail feeds
 
 # MESH
 set m9_width 1.2
 set m9_spacing 1.0
-# Each M8 strap lies on a rail of its own net and covers no other rail, so it
-# blocks no stack of the other net.
-set m8_width 0.24
+# The M8 straps run along the middle of a row, where no stack lands, and are
+# thin enough to keep the deck's spacing to the stacks on the rails beside them.
+set m8_width 0.08
 set m8_pitch 21.6             ;# a multiple of two rows
-set m8_offset 10.8            ;# to the ground rail under the first set
-set m8_spacing [expr {5 * 0.27 - 0.24}]
+set m8_offset 10.935          ;# centre of the first ground strap, mid-row
+set m8_spacing [expr {2.7 - 0.08}]
 set stack_cut_pitch 0.114     ;# keeps the V6 and V8 arrays at the deck's spacing
