@@ -5,20 +5,20 @@ PLACED_DEF     ?= $(FLOW_DIR)/placed.def
 .PHONY: signoff signoff-early ci-lock ci-early
 
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/krakow_thp
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/krakow_thp
 
 signoff-early:
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one landing shows all that broke.
 CI_STEPS := ci-lock ci-place ci-equiv ci-early check-floorplan
 
 ci-lock:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
 
 ci-early:
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci_early
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci_early
 
 ci:
 	@passed=0; failed=0; \
