@@ -53,5 +53,8 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# The timer takes the extraction only from a SPEF that it reads back.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/eco.spef
+read_spef $flow_dir/eco.spef
 stage_reports eco

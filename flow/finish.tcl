@@ -9,11 +9,12 @@ write_verilog $flow_dir/$::env(TOP).v
 write_verilog -include_pwr_gnd $flow_dir/$::env(TOP)_power.v
 
 # PARASITICS
-# The rules file holds one set, so every corner gets the same extraction.
+# The rules hold one set, which serves both corners. The timer takes the
+# extraction only from a SPEF that it reads back.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner $view_corners {
-  write_spef -corner $corner $flow_dir/$::env(TOP)_$corner.spef
-}
+write_spef $flow_dir/$::env(TOP).spef
+read_spef $flow_dir/$::env(TOP).spef
+stage_reports finish
 
 # ABSTRACT
 write_abstract_lef -bloat_factor $abstract_bloat $flow_dir/$::env(TOP).lef

@@ -40,6 +40,17 @@ $(foreach stage,$(FLOW_STAGES) eco,$(eval $(call stage_rules,$(stage))))
 
 .PHONY: $(FLOW_STAGES) eco ci-place flow-pictures flow-sitemap
 
+# FINISH VIEWS
+# Each corner's timing view comes from a session that loads that corner alone.
+finish: $(FLOW_DIR)/$(TOP).gds $(FLOW_DIR)/$(TOP)_ss.lib $(FLOW_DIR)/$(TOP)_ff.lib
+
+$(FLOW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/finish.odb flow/view.tcl
+	$(call pnr_stage,view,$(FLOW_DIR)/finish.odb,$(SDC_FUNC),view_$*,CORNERS=$* VIEW_CORNER=$*)
+
+$(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/finish.odb flow/merge_gds.py
+	cd $(FLOW_DIR) && TOP=$(TOP) klayout -zz -rd def_file=finish.def -rd gds_file=$(TOP).gds \
+	  -r $(abspath flow/merge_gds.py) > merge_gds.log 2>&1 || { tail -5 merge_gds.log; exit 1; }
+
 # CONTINUOUS INTEGRATION
 # Through placement, then the checks; writes placed.def and placed.v.
 ci-place: $(FLOW_DIR)/place.odb

@@ -27,5 +27,8 @@ global_connect
 check_placement -verbose
 
 # REPORTS
+# The timer takes the extraction only from a SPEF that it reads back.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/route.spef
+read_spef $flow_dir/route.spef
 stage_reports route

@@ -16,10 +16,11 @@ switch $stage {
   eco { source $flow_root/eco.tcl }
   ci { source $flow_root/ci_checks.tcl }
   ir { source $flow_root/ir.tcl }
+  view { source $flow_root/view.tcl }
   default { error "unknown stage $stage" }
 }
 
-if {$stage ni {ci ir}} {
+if {$stage ni {ci ir view}} {
   write_db $flow_dir/$stage.odb
   write_def $flow_dir/$stage.def
 }

@@ -21,8 +21,10 @@ foreach flavour {L SL R} {
 }
 read_lef $platform/lef/fakeram_256x64.lef
 
-define_corners ss ff
-foreach {corner tag} {ss SS ff FF} {
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {ss ff}}]
+define_corners {*}$corners
+foreach corner $corners {
+  set tag [dict get {ss SS ff FF} $corner]
   foreach flavour {LVT SLVT RVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz
