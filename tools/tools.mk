@@ -33,12 +33,12 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
 synth: $(SYNTH_NETLIST)
 
 # LAYOUT STAGES
-# pnr_stage STAGE INPUT_DB SDC [LOG]: one stage in a session of its own, pinned to THREADS.
+# pnr_stage STAGE INPUT_DB SDC [LOG] [SETTINGS]: one stage in a session of its own, pinned to THREADS.
 define pnr_stage
 	@mkdir -p $(FLOW_DIR)
 	cd $(FLOW_DIR) && FLOW_DIR=$(abspath $(FLOW_DIR)) THREADS=$(THREADS) TOP=$(TOP) \
 	  NETLIST=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(3)) STAGE=$(1) \
-	  $(if $(2),STAGE_INPUT=$(abspath $(2))) FLOW_HOOKS=$(abspath tools/hooks) \
+	  $(if $(2),STAGE_INPUT=$(abspath $(2))) FLOW_HOOKS=$(abspath tools/hooks) $(5) \
 	  $(PNR_TOOL) -exit -no_splash -threads $(THREADS) $(abspath flow/run_stage.tcl) > $(or $(4),$(1)).log 2>&1 \
 	  || { tail -20 $(or $(4),$(1)).log; exit 1; }
 endef
