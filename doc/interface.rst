@@ -208,9 +208,9 @@ The minimum lengths follow from the synchronizers and the core's entry delay. A 
 
 **Core reset alone.** Inbound words stop at once: ``mgmt_in_ready`` falls within 4 mgmt_clk cycles of ``core_rst_n`` falling, and it stays low until the core is out of reset again. Words accepted before that but not yet executed are discarded. The management side keeps its own packet state. If the discarded words ended inside a packet, it discards the rest of that packet up to and including its ``last`` word once it accepts words again. An outbound packet that the reset cuts is closed by one CUT word with ``mgmt_out_last`` set, after the word on the port has been taken. Outbound packets not yet started are discarded. The DSP state is cleared as the table gives, and the coefficient sets in force are zero.
 
-**Management reset alone.** ``mgmt_in_ready`` and ``mgmt_out_valid`` are low during the reset. The DSP state is kept, and a running command goes on. The core drops a partly received inbound packet, and words waiting in the inbound FIFO are discarded. The rest of an outbound packet that was being written when the reset began is discarded, and so is anything waiting in the outbound FIFO. A command whose answer was discarded still completes. After the reset the next inbound word starts a new packet.
+**Management reset alone.** ``mgmt_in_ready`` and ``mgmt_out_valid`` fall within 3 mgmt_clk cycles of ``mgmt_rst_n`` falling, once the reset has passed its synchronizer, and stay low until it ends. The DSP state is kept, and a running command goes on. The core drops a partly received inbound packet, and words waiting in the inbound FIFO are discarded. The rest of an outbound packet that was being written when the reset began is discarded, and so is anything waiting in the outbound FIFO. A command whose answer was discarded still completes. After the reset the next inbound word starts a new packet.
 
-**Both together.** Everything is cleared, and the FIFO pointers return to zero. This is the power-up reset.
+**Both together.** Everything is cleared. When the two resets overlap by at least 4 mgmt_clk cycles the FIFO pointers return to zero, and a shorter overlap leaves them equal, which is just as empty. The power-up reset holds both for their minimum lengths together.
 
 After a reset ends, ``mgmt_in_ready`` rises within 8 mgmt_clk cycles once both domains are out of reset, and a word offered in that first cycle is accepted. FFE samples count from the first cycle after the core has left reset, at most 4 core_clk cycles after ``core_rst_n`` rises.
 

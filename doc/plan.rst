@@ -153,7 +153,7 @@ mgmt_clk   4 ns       10 ns      stream ports, inbound FIFO write side, outbound
 
 The clocks are asynchronous. Setup uncertainty is 27 ps on core_clk and 120 ps on mgmt_clk, and hold uncertainty 8 ps, in both modes. In func ``scan_en`` is held at 0. In shift it is an input timed at the shift clock.
 
-Each reset is synchronized by two plain flip-flops, so every functional flip-flop has a synchronous reset and is scannable. The core reset request goes to the management side at once, and the core enters reset 16 cycles later. Every clock gate's enable is forced on while its domain is in reset, so the reset reaches every gated register.
+Each reset is synchronized by two plain flip-flops, so every functional flip-flop has a synchronous reset and is scannable. The core reset request goes to the management side at once, and the core enters reset 16 cycles later. Every clock gate in front of registers with a reset has its enable forced on while its domain is in reset, so the reset reaches every gated register. The FIFO storage words have no reset, and their gates open in reset only when both domains are in reset, because a word that one side's reset overwrote could still be read by the other side. The core side of both FIFOs stops reading and writing as soon as the synchronized core reset request rises, 16 cycles before the rest of the core enters reset.
 
 The FIFOs are flushed without clearing a pointer on one side alone, because a pointer that jumps to zero can reach the other side ahead of the reset notice and be read as new data. While a side's partner is in reset, that side's pointer follows the synchronized pointer of the other side, which discards what the FIFO holds. The pointers return to zero only when both domains are in reset. The behaviour at the ports is given under Resets in the interface.
 
