@@ -23,35 +23,35 @@ module pair_error (
       sample_q <= sample;
   end
 
-  // FILTER SUM
+  // FILTER SUM AND DIFFERENCE
+  // The sample is subtracted while the slice sums are joined, so the next
+  // stage only saturates. A slice sum stays within 2^21, so the 25-bit
+  // difference equals the one from a 24-bit filter sum.
   logic        join_valid_q;
-  logic [23:0] filter_sum_q;
+  logic [24:0] difference_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       join_valid_q <= 1'b0;
-      filter_sum_q <= '0;
+      difference_q <= '0;
     end else begin
       join_valid_q <= sum_valid;
       if (sum_valid)
-        filter_sum_q <= sum_low + sum_high;
+        difference_q <= (25'(signed'(sample_q)) <<< 5) - 25'(signed'(sum_low)) - 25'(signed'(sum_high));
     end
   end
 
   // FORMED ERROR
-  logic signed [24:0] difference;
-  logic [15:0]        formed_q;
-
-  assign difference = (25'(signed'(sample_q)) <<< 5) - 25'(signed'(filter_sum_q));
+  logic [15:0] formed_q;
 
   always_ff @(posedge clk) begin
     if (rst)
       formed_q <= '0;
     else if (join_valid_q) begin
-      if (data_mode || difference == 25'(signed'(difference[15:0])))
-        formed_q <= difference[15:0];
+      if (data_mode || difference_q == 25'(signed'(difference_q[15:0])))
+        formed_q <= difference_q[15:0];
       else
-        formed_q <= difference[24] ? 16'h8000 : 16'h7fff;
+        formed_q <= difference_q[24] ? 16'h8000 : 16'h7fff;
     end
   end
 
