@@ -188,57 +188,98 @@ module precoder_replica #(
   );
 
   // STAGE 0: OPERANDS
-  logic [15:0] coefficient_q;
-  logic [15:0] symbol_q;
+  // g z is formed as 2g times 16z, which puts its rna at shift 9 on the same
+  // bits and rounding constant as that of b v at shift 14.
+  logic signed [16:0] multiplicand_q;
+  logic [15:0]        symbol_q;
 
   always_ff @(posedge datapath_clk) begin
     if (sample_valid) begin
-      coefficient_q <= gain;
-      symbol_q <= {{4{sample[11]}}, sample};
+      multiplicand_q <= {gain, 1'b0};
+      symbol_q <= {sample, 4'd0};
     end else begin
-      coefficient_q <= feedback[count_q];
+      multiplicand_q <= 17'(signed'(feedback[count_q]));
       symbol_q <= symbol_line[count_q];
     end
   end
 
   // STAGE 1: PARTIAL PRODUCTS
-  // The symbol is split into a signed high byte and an unsigned low byte.
-  // Only the product bits below 2^30 reach a result, so the high partial
-  // product is kept to 22 bits.
-  logic [21:0] high_product;
-  logic [23:0] low_product;
+  // Radix-4 Booth rows of the symbol are reduced to a sum and a carry word,
+  // and the carry chain is left to stage 2. Only product bits below 2^30
+  // reach a result. Row j carries its inverted sign bit in place of the sign
+  // extension, and SIGN_OFFSET takes back the 2^(18+2j) that this adds. The
+  // +1 of each negated row goes into the same spare row.
+  localparam logic [29:0] SIGN_OFFSET = -(30'd21845 << 18);
+
+  logic [16:0] booth_bits;
+  logic [29:0] rows [9];
+  logic [29:0] level1 [6];
+  logic [29:0] level2 [4];
+  logic [29:0] level3 [3];
+  logic [29:0] product_sum;
+  logic [29:0] product_carry;
   logic        negative;
-  logic [21:0] high_product_q;
-  logic [23:0] low_product_q;
+  logic [29:0] product_sum_q;
+  logic [29:1] product_carry_q;       // the carry word's bit 0 is always zero
   logic        negative_q;
 
-  assign high_product = 22'($signed(coefficient_q) * $signed(symbol_q[15:8]));
-  assign low_product = 24'($signed(coefficient_q) * $signed({1'b0, symbol_q[7:0]}));
-  assign negative = (coefficient_q[15] ^ symbol_q[15]) && coefficient_q != '0 && symbol_q != '0;
+  assign booth_bits = {symbol_q, 1'b0};
+
+  always_comb begin
+    rows[8] = SIGN_OFFSET;
+    for (int j = 0; j < 8; j++) begin
+      logic        one;
+      logic        two;
+      logic        flip;
+      logic [17:0] magnitude;
+      logic [17:0] partial;
+
+      one          = booth_bits[2*j] ^ booth_bits[2*j+1];
+      two          = booth_bits[2*j +: 3] == 3'b011 || booth_bits[2*j +: 3] == 3'b100;
+      flip         = booth_bits[2*j+2];
+      magnitude    = one ? {multiplicand_q[16], multiplicand_q} : two ? {multiplicand_q, 1'b0} : 18'd0;
+      partial      = magnitude ^ {18{flip}};
+      rows[j]      = 30'({~partial[17], partial}) << (2 * j);
+      rows[8][2*j] = flip;
+    end
+  end
+
+  function automatic logic [59:0] compress(input logic [29:0] a, input logic [29:0] b, input logic [29:0] c);
+    logic [29:0] parity;
+    logic [29:0] majority;
+    parity   = a ^ b ^ c;
+    majority = (a & b) | (a & c) | (b & c);
+    return {majority << 1, parity};
+  endfunction
+
+  assign {level1[1], level1[0]} = compress(rows[0], rows[1], rows[2]);
+  assign {level1[3], level1[2]} = compress(rows[3], rows[4], rows[5]);
+  assign {level1[5], level1[4]} = compress(rows[6], rows[7], rows[8]);
+  assign {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
+  assign {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5]);
+  assign {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
+  assign level3[2]              = level2[3];
+  assign {product_carry, product_sum} = compress(level3[0], level3[1], level3[2]);
+
+  assign negative = (multiplicand_q[16] ^ symbol_q[15]) && multiplicand_q != '0 && symbol_q != '0;
 
   always_ff @(posedge datapath_clk) begin
-    high_product_q <= high_product;
-    low_product_q <= low_product;
+    product_sum_q <= product_sum;
+    product_carry_q <= product_carry[29:1];
     negative_q <= negative;
   end
 
   // STAGE 2: SUM AND ROUND
-  // Adding half an LSB less one for a negative product gives rna by truncation.
-  logic [13:0] half;
-  logic [13:0] rounding;
-  logic [29:0] product_sum;
+  // Adding half an LSB less one for a negative product gives rna by
+  // truncation. The half less one is a constant, and the one for a product
+  // that is not negative enters as the carry word's bit 0.
+  logic [29:0] product_total;
   logic [15:0] term_q;
 
-  assign half = first_q[1] ? 14'h0100 : 14'h2000;
-  assign rounding = half - 14'(negative_q);
-  assign product_sum = {high_product_q, 8'd0} + 30'($signed(low_product_q)) + 30'(rounding);
+  assign product_total = product_sum_q + {product_carry_q, !negative_q} + 30'h1fff;
 
   always_ff @(posedge datapath_clk) begin
-    if (first_q[1]) begin
-      term_q <= product_sum[24:9];
-    end else begin
-      term_q <= product_sum[29:14];
-    end
+    term_q <= product_total[29:14];
   end
 
   // STAGE 3: DECISION AND ACCUMULATE
