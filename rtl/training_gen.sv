@@ -111,14 +111,20 @@ module training_gen #(parameter int TAPS = 32) (
   end
 
   // MISMATCH COUNT AND SAMPLE INDEX
+  // The count stops at all ones. A flag register marks that value, so the
+  // count's enable does not wait for a 16-input AND.
+  logic mismatch_full_q;
+
   always_ff @(posedge clk) begin
     if (rst | start) begin
       mismatch_q <= '0;
+      mismatch_full_q <= 1'b0;
       index_q <= '0;
     end else if (valid) begin
       index_q <= index_q + 16'd1;
-      if (locked & disagree & ~&mismatch_q) begin
+      if (locked & disagree & ~mismatch_full_q) begin
         mismatch_q <= mismatch_q + 16'd1;
+        mismatch_full_q <= mismatch_q == 16'hfffe;
       end
     end
   end
