@@ -6,6 +6,7 @@ synth = "build/synth/krakow_thp.v"
 def = "build/flow/final/krakow_thp.def"
 gds = "build/flow/final/krakow_thp.gds"
 
+# MODES
 [[mode]]
 name = "func"
 sdc = ["constraints/krakow_thp_func.sdc"]
@@ -14,21 +15,8 @@ sdc = ["constraints/krakow_thp_func.sdc"]
 name = "shift"
 sdc = ["constraints/krakow_thp_shift.sdc"]
 
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/fakeram_256x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched after placement"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "mgmt_rst_n"]
-reason = "asynchronous reset pins, each into its own two-flop synchronizer"
-
+# PORT BUDGETS
+# The functional ports keep their budgets in shift, and the scan ports keep their quarter period in func.
 [[timing.port]]
 name = "ffe_*"
 modes = ["shift"]
@@ -46,9 +34,23 @@ modes = ["func"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 
-# The SRAMs count macro_mw from the locked limits.
-[power]
-mode = "func"
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mgmt_rst_n"]
+reason = "asynchronous reset pins, each into its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -64,3 +66,8 @@ reason = "each domain's reset request, sent to the other domain as a notice"
 scheme = "qualified"
 from = ["u_inbound_fifo.storage_q", "u_outbound_fifo.storage_q"]
 reason = "FIFO words, read only behind the synchronized write pointer"
+
+# POWER
+# Each SRAM counts with the macro_mw of the locked limits.
+[power]
+mode = "func"
