@@ -1,0 +1,135 @@
+import argparse
+import re
+import sys
+
+FAULTS = {
+    "keepout": "a placed cell moved into the keep-out",
+    "pin": "ffe_valid[0] moved to the north edge",
+    "macro": "the western SRAM of one pair turned so that its pins face west",
+    "chain": "one flop's scan input cut from its chain",
+    "site": "one slice register moved by one site",
+    "strap": "a VDD strap added on M4",
+    "slvt": "a third of the LVT cells renamed to SLVT",
+    "scan-netlist": "one flop's scan input tied low in the netlist",
+}
+
+
+def die_size(lines):
+    for line in lines:
+        if line.startswith("DIEAREA"):
+            numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+            return numbers[2], numbers[3]
+    raise SystemExit("break_layout: no DIEAREA")
+
+
+def section(lines, name):
+    start = next(index for index, line in enumerate(lines) if line.startswith(name + " "))
+    end = next(index for index in range(start, len(lines)) if lines[index].startswith("END " + name))
+    return start, end
+
+
+def break_def(lines, fault, chains, sites):
+    width, height = die_size(lines)
+    if fault == "keepout":
+        start, end = section(lines, "COMPONENTS")
+        for index in range(start, end):
+            if "+ PLACED" in lines[index] and "FILLER" not in lines[index]:
+                lines[index] = re.sub(r"PLACED \( -?\d+ -?\d+ \)", f"PLACED ( {width - 15000} 15120 )", lines[index])
+                return lines
+    if fault == "pin":
+        start, end = section(lines, "PINS")
+        for index in range(start, end):
+            if re.match(r"\s*- ffe_valid\\?\[0\\?\]", lines[index]):
+                for other in range(index, end):
+                    if re.search(r"(PLACED|FIXED) \(", lines[other]):
+                        lines[other] = re.sub(r"\( -?\d+ -?\d+ \)", f"( {width // 2} {height} )", lines[other])
+                        return lines
+    if fault == "macro":
+        start, end = section(lines, "COMPONENTS")
+        for index in range(start, end):
+            if "fakeram_256x64" in lines[index] and lines[index].rstrip().endswith(" FN ;"):
+                lines[index] = lines[index].rstrip()[:-4] + " N ;\n"
+                return lines
+    if fault == "chain":
+        flop = chains[3][100]
+        start, end = section(lines, "NETS")
+        for index in range(start, end):
+            for match in re.finditer(r"\( (\S+) SI \) ", lines[index]):
+                if match.group(1).replace("\\", "") == flop:
+                    lines[index] = lines[index][:match.start()] + lines[index][match.end():]
+                    return lines
+    if fault == "site":
+        name = sites[0]
+        start, end = section(lines, "COMPONENTS")
+        for index in range(start, end):
+            words = lines[index].split()
+            if len(words) > 1 and words[0] == "-" and words[1].replace("\\", "") == name:
+                lines[index] = re.sub(r"(PLACED|FIXED) \( (-?\d+) ",
+                                      lambda match: f"{match.group(1)} ( {int(match.group(2)) + 54} ", lines[index])
+                return lines
+    if fault == "strap":
+        start, end = section(lines, "SPECIALNETS")
+        for index in range(start, end):
+            if "+ ROUTED" in lines[index]:
+                lines.insert(index + 1, f"      NEW M4 24 + SHAPE STRIPE ( 20000 60000 ) ( 80000 60000 )\n")
+                return lines
+    if fault == "slvt":
+        start, end = section(lines, "COMPONENTS")
+        count = 0
+        for index in range(start, end):
+            if "_ASAP7_75t_L " in lines[index] and not re.search(r"(TAPCELL|FILLER|DECAP)", lines[index]):
+                count += 1
+                if count % 3 == 0:
+                    lines[index] = lines[index].replace("_ASAP7_75t_L ", "_ASAP7_75t_SL ")
+        return lines
+    raise SystemExit(f"break_layout: fault {fault} found nothing to change")
+
+
+def break_netlist(lines, flop):
+    escaped = "\\" + flop + " "
+    for index, line in enumerate(lines):
+        if escaped in line or re.search(r"\s" + re.escape(flop) + r"\s", line):
+            for other in range(index, min(index + 12, len(lines))):
+                if ".SI(" in lines[other]:
+                    lines[other] = re.sub(r"\.SI\([^)]*\)", ".SI(1'b0)", lines[other])
+                    return lines
+    raise SystemExit(f"break_layout: no instance {flop} in the netlist")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("fault", choices=sorted(FAULTS))
+    parser.add_argument("source")
+    parser.add_argument("output")
+    parser.add_argument("--chains", help="chains written by the floorplan check")
+    parser.add_argument("--sites", help="the slice site map")
+    options = parser.parse_args()
+
+    chains = {}
+    if options.chains:
+        with open(options.chains) as handle:
+            for line in handle:
+                if line.startswith("chain "):
+                    current = int(line.split()[1])
+                    chains[current] = []
+                elif line.strip():
+                    chains[current].append(line.strip())
+    sites = []
+    if options.sites:
+        with open(options.sites) as handle:
+            sites = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+
+    with open(options.source) as handle:
+        lines = handle.readlines()
+    if options.fault == "scan-netlist":
+        lines = break_netlist(lines, chains[3][100])
+    else:
+        lines = break_def(lines, options.fault, chains, sites)
+    with open(options.output, "w") as handle:
+        handle.writelines(lines)
+    print(f"break_layout: {options.output}: {FAULTS[options.fault]}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,536 @@
+import argparse
+import collections
+import re
+import sys
+
+import layout
+from layout import CheckError, overlap
+
+ASPECT = 1.5
+UTILIZATION = 53.0
+UTILIZATION_TOLERANCE = 0.5       # points
+KEEPOUT = 30.0                    # um, square at the southeast corner
+KEEPOUT_LAYERS = {"M6", "V6", "M7"}
+CHANNEL_MIN = 15.0
+POCKET_MIN = 14.0
+EDGE_GAP_MAX = 2.16               # um, one block grid between an SRAM and its core edge
+STRAP_MAX = 2.0                   # um, longest supply shape on M3 to M7 that is only a stack landing
+SUPPLY_RAIL_LAYERS = {"M1", "M2"}
+SUPPLY_MESH_LAYERS = {"M8", "M9"}
+STRAP_LAYERS = {"M3", "M4", "M5", "M6", "M7"}
+SRAM_MASTER = "fakeram_256x64"
+CORE_CHAINS = 15
+CHAIN_SPREAD = 0.05
+SYNC_FIRST = "stage1_q"
+SYNC_SECOND = "stage2_q"
+
+INTERFACE_EDGES = [
+    (r"ffe_sample(\[\d+\])?|ffe_valid(\[\d+\])?|core_clk|core_rst_n", "west"),
+    (r"mgmt_(in|out)_\w+(\[\d+\])?|mgmt_clk|mgmt_rst_n", "north"),
+    (r"scan_en|scan_in\[\d+\]|scan_out\[\d+\]", "south"),
+]
+
+ODB_ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S",
+              "R90": "W", "MXR90": "FW", "R270": "E", "MYR90": "FE"}
+
+# side that a west-facing edge turns to under each orientation
+WEST_TURNS_TO = {"N": "west", "FS": "west", "FN": "east", "S": "east",
+                 "W": "south", "FW": "north", "E": "north", "FE": "south"}
+
+
+class Report:
+    def __init__(self, title):
+        self.title = title
+        self.failures = []
+
+    def line(self, text):
+        print(f"{self.title}: {text}")
+
+    def check(self, passed, text):
+        print(f"{self.title}: {'pass' if passed else 'FAIL'}  {text}")
+        if not passed:
+            self.failures.append(text)
+
+
+def transform(shape, x, y, orient):
+    x1, y1, x2, y2 = shape
+    if orient == "N":
+        return (x + x1, y + y1, x + x2, y + y2)
+    if orient == "S":
+        return (x - x2, y - y2, x - x1, y - y1)
+    if orient == "FN":
+        return (x - x2, y + y1, x - x1, y + y2)
+    if orient == "FS":
+        return (x + x1, y - y2, x + x2, y - y1)
+    if orient == "W":
+        return (x - y2, y + x1, x - y1, y + x2)
+    if orient == "E":
+        return (x + y1, y - x2, x + y2, y - x1)
+    if orient == "FW":
+        return (x + y1, y + x1, x + y2, y + x2)
+    return (x - y2, y - x2, x - y1, y - x1)
+
+
+# OUTLINE AND UTILIZATION
+
+def check_outline(design, report):
+    x1, y1, x2, y2 = design.die
+    width, height = design.um(x2 - x1), design.um(y2 - y1)
+    report.check(abs(width / height - ASPECT) <= 0.005 * ASPECT,
+                 f"die {width:.3f} x {height:.3f} um, aspect {width / height:.4f} (3:2)")
+
+
+def keepout_box(design):
+    x1, y1, x2, y2 = design.die
+    size = round(KEEPOUT * design.units)
+    return (x2 - size, y1, x2, y1 + size)
+
+
+def check_utilization(floorplan, report):
+    lef = floorplan.lef
+    cell_area = 0.0
+    macro_area = 0.0
+    taps = 0
+    for item in floorplan.components.values():
+        macro = lef.macros.get(item.master)
+        if macro is None:
+            raise CheckError(f"no LEF for cell {item.master}")
+        area = macro.width * macro.height
+        if macro.kind.startswith("BLOCK"):
+            macro_area += area
+        elif macro.kind == "CORE WELLTAP" or re.match(r"(TAPCELL|FILLER|DECAP)", item.master):
+            taps += 1
+        else:
+            cell_area += area
+    core = floorplan.core_box()
+    keepout = keepout_box(floorplan)
+    core_area = floorplan.um(core[2] - core[0]) * floorplan.um(core[3] - core[1])
+    cut = [max(core[0], keepout[0]), max(core[1], keepout[1]), min(core[2], keepout[2]), min(core[3], keepout[3])]
+    keepout_in_core = max(0, floorplan.um(cut[2] - cut[0])) * max(0, floorplan.um(cut[3] - cut[1]))
+    utilization = 100.0 * (cell_area + macro_area) / (core_area - keepout_in_core)
+    report.line(f"floorplan cells {cell_area:.1f} um2, SRAMs {macro_area:.1f} um2, {taps} taps left out, "
+                f"core {core_area:.1f} um2 less {keepout_in_core:.1f} um2 of keep-out")
+    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"starting utilization {utilization:.2f} % (53 % within half a point)")
+
+
+# KEEP-OUT
+
+def check_keepout(design, report):
+    box = keepout_box(design)
+    cells = [item.name for item in design.components.values()
+             if item.x is not None and overlap(design.cell_box(item), box)]
+    report.check(not cells, f"keep-out {design.um(box[0]):.3f} to {design.um(box[2]):.3f} x "
+                            f"{design.um(box[1]):.3f} to {design.um(box[3]):.3f} um holds {len(cells)} cells"
+                 + (f" (first {cells[0]})" if cells else ""))
+    supply = collections.Counter()
+    for net in design.special_nets.values():
+        for layer, x1, y1, x2, y2, kind in net.shapes:
+            if overlap((x1, y1, x2, y2), box):
+                supply[f"{net.name} {layer}"] += 1
+    report.check(not supply, f"keep-out holds {sum(supply.values())} supply shapes"
+                 + (f" ({', '.join(sorted(supply)[:4])})" if supply else ""))
+    signal = collections.Counter()
+    crossing = collections.Counter()
+    for net in design.nets.values():
+        for layer, x1, y1, x2, y2, kind in net.shapes:
+            if overlap((x1, y1, x2, y2), box):
+                if layer in KEEPOUT_LAYERS and net.use != "CLOCK":
+                    crossing[layer] += 1
+                else:
+                    signal[f"{layer} {net.name}"] += 1
+    report.check(not signal, f"keep-out holds {sum(signal.values())} wire or via shapes off M6 and M7 signal routes, "
+                             f"{sum(crossing.values())} on them"
+                 + (f" (first {sorted(signal)[0]})" if signal else ""))
+    for pin in design.pins.values():
+        for x, y, orient in pin.places:
+            for layer, *shape in pin.shapes:
+                if overlap(transform(shape, x, y, orient), box):
+                    report.check(False, f"pin {pin.name} lies in the keep-out")
+
+
+# PINS
+
+def pin_edge(design, rect):
+    x1, y1, x2, y2 = design.die
+    if rect[0] <= x1:
+        return "west"
+    if rect[2] >= x2:
+        return "east"
+    if rect[3] >= y2:
+        return "north"
+    if rect[1] <= y1:
+        return "south"
+    return "inside"
+
+
+def check_pins(design, report):
+    keepout_west = keepout_box(design)[0]
+    counts = collections.Counter()
+    wrong = []
+    for pin in design.pins.values():
+        if pin.use in ("POWER", "GROUND"):
+            continue
+        wanted = None
+        for pattern, edge in INTERFACE_EDGES:
+            if re.fullmatch(pattern, pin.name):
+                wanted = edge
+        if not pin.places or not pin.shapes:
+            wrong.append(f"{pin.name} unplaced")
+            continue
+        x, y, orient = pin.places[0]
+        rect = transform(pin.shapes[0][1:], x, y, orient)
+        edge = pin_edge(design, rect)
+        counts[edge] += 1
+        if wanted is None:
+            wrong.append(f"{pin.name} belongs to no interface")
+        elif edge != wanted:
+            wrong.append(f"{pin.name} on the {edge} edge, not {wanted}")
+        elif wanted == "south" and rect[2] > keepout_west:
+            wrong.append(f"{pin.name} east of the keep-out's west side")
+    report.check(not wrong, f"pins west {counts['west']}, north {counts['north']}, south {counts['south']}, "
+                            f"east {counts['east']}, inside {counts['inside']}"
+                 + (f"; {len(wrong)} misplaced, first: {'; '.join(wrong[:3])}" if wrong else ""))
+
+
+# SRAM TILES
+
+def pin_side(macro):
+    sides = collections.Counter()
+    for pin, shapes in macro.pins.items():
+        if macro.pin_use.get(pin) in ("POWER", "GROUND"):
+            continue
+        for layer, x1, y1, x2, y2 in shapes:
+            distances = {"west": x1, "east": macro.width - x2, "south": y1, "north": macro.height - y2}
+            sides[min(distances, key=distances.get)] += 1
+    if len(sides) != 1:
+        raise CheckError(f"{macro.name}: signal pins on {len(sides)} sides")
+    return next(iter(sides))
+
+
+def facing(side, orient):
+    if side != "west":
+        raise CheckError(f"SRAM pins on the {side} side of the LEF; only west is handled")
+    return WEST_TURNS_TO[orient]
+
+
+def check_macros(design, report):
+    lef = design.lef
+    srams = []
+    for item in design.components.values():
+        macro = lef.macros[item.master]
+        if macro.kind.startswith("BLOCK"):
+            srams.append(item)
+    report.check(len(srams) == 8 and all(item.master == SRAM_MASTER for item in srams),
+                 f"{len(srams)} macros, {sum(item.master == SRAM_MASTER for item in srams)} of them {SRAM_MASTER}")
+    if not srams:
+        return
+    side = pin_side(lef.macros[SRAM_MASTER])
+    core = design.core_box()
+    die_centre = (design.die[0] + design.die[2]) / 2
+    boxes = {item.name: design.cell_box(item) for item in srams}
+    tiles = collections.defaultdict(dict)
+    for item in srams:
+        found = re.search(r"pair_?\[?([0-3])\]?", item.name, re.IGNORECASE)
+        role = re.search(r"capture|rebuilt", item.name, re.IGNORECASE)
+        if not found or not role:
+            report.check(False, f"SRAM {item.name} names no pair and role")
+            continue
+        tiles[int(found.group(1))][role.group(0).lower()] = item
+    for pair in range(4):
+        tile = tiles.get(pair, {})
+        if set(tile) != {"capture", "rebuilt"}:
+            report.check(False, f"pair {pair} has SRAMs {sorted(tile)}")
+            continue
+        west, east = sorted(tile.values(), key=lambda item: boxes[item.name][0])
+        west_box, east_box = boxes[west.name], boxes[east.name]
+        channel = design.um(east_box[0] - west_box[2])
+        faces = (facing(side, west.orient), facing(side, east.orient))
+        level = west_box[1] == east_box[1] and west_box[3] == east_box[3]
+        tile_box = (west_box[0], min(west_box[1], east_box[1]), east_box[2], max(west_box[3], east_box[3]))
+        half = "west" if (tile_box[0] + tile_box[2]) / 2 < die_centre else "east"
+        to_south = design.um(tile_box[1] - core[1])
+        to_north = design.um(core[3] - tile_box[3])
+        report.check(faces == ("east", "west") and level and channel >= CHANNEL_MIN
+                     and half == ("west" if pair < 2 else "east") and min(to_south, to_north) <= EDGE_GAP_MAX,
+                     f"pair {pair}: {west.orient}/{east.orient}, pins face {faces[0]}/{faces[1]}, "
+                     f"channel {channel:.2f} um, {half} half, "
+                     f"{min(to_south, to_north):.2f} um from the {'south' if to_south < to_north else 'north'} core edge")
+
+    # Row pieces beside each SRAM, against the next SRAM, the keep-out or the core edge.
+    keepout = keepout_box(design)
+    obstacles = list(boxes.values()) + [keepout]
+    narrowest = None
+    for name, box in boxes.items():
+        beside = [other for other in obstacles if other != box and other[1] < box[3] and box[1] < other[3]]
+        left = max([core[0]] + [other[2] for other in beside if other[2] <= box[0]])
+        right = min([core[2]] + [other[0] for other in beside if other[0] >= box[2]])
+        for gap in (design.um(box[0] - left), design.um(right - box[2])):
+            if gap > 0 and (narrowest is None or gap < narrowest[0]):
+                narrowest = (gap, name)
+    report.check(narrowest is None or narrowest[0] >= POCKET_MIN,
+                 f"narrowest pocket or channel beside an SRAM {narrowest[0]:.2f} um ({narrowest[1]})"
+                 if narrowest else "no pocket beside an SRAM")
+
+
+# SUPPLY LAYERS
+
+def check_supply_layers(design, report):
+    straps = collections.Counter()
+    lengths = collections.Counter()
+    for net in design.special_nets.values():
+        for layer, x1, y1, x2, y2, kind in net.shapes:
+            if kind == "VIA":
+                continue
+            length = design.um(max(x2 - x1, y2 - y1))
+            lengths[layer] += length
+            if layer in STRAP_LAYERS and length > STRAP_MAX:
+                straps[layer] += 1
+            elif layer not in STRAP_LAYERS | SUPPLY_RAIL_LAYERS | SUPPLY_MESH_LAYERS:
+                straps[layer] += 1
+    figures = ", ".join(f"{layer} {lengths[layer]:.0f}" for layer in sorted(lengths))
+    report.check(not straps, f"supply wires (um): {figures}; straps on M3 to M7: {sum(straps.values())}")
+
+
+# SCAN CHAINS
+
+class Netlist:
+    def __init__(self, design):
+        self.design = design
+        self.lef = design.lef
+        self.net_of = {}          # (instance, pin) -> net
+        self.driver = {}          # net -> (instance, pin)
+        self.loads = collections.defaultdict(list)
+        for net in design.nets.values():
+            for instance, pin in net.connections:
+                self.net_of[(instance, pin)] = net.name
+                if instance == "PIN":
+                    port = design.pins.get(pin)
+                    if port and port.direction == "INPUT":
+                        self.driver[net.name] = ("PIN", pin)
+                    else:
+                        self.loads[net.name].append(("PIN", pin))
+                    continue
+                item = design.components.get(instance)
+                if item is None:
+                    raise CheckError(f"net {net.name} names no instance {instance}")
+                direction = self.lef.macros[item.master].pin_direction.get(pin, "INPUT")
+                if direction == "OUTPUT":
+                    self.driver[net.name] = (instance, pin)
+                else:
+                    self.loads[net.name].append((instance, pin))
+
+    def master(self, instance):
+        return self.design.components[instance].master
+
+    def is_scan_flop(self, instance):
+        return instance != "PIN" and self.master(instance).startswith("SDF")
+
+    def follows(self, instance):
+        # buffers and inverters pass the chain on; the value is the inversion
+        if instance == "PIN":
+            return None
+        master = self.master(instance)
+        if re.match(r"(BUF|HB)", master):
+            return 0
+        if re.match(r"INV", master):
+            return 1
+        return None
+
+    def next_element(self, net):
+        found = []
+        stack = [(net, 0)]
+        seen = set()
+        while stack:
+            current, inversions = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in self.loads.get(current, []):
+                if instance == "PIN" and pin.startswith("scan_out"):
+                    found.append(("PIN", pin, inversions))
+                elif instance != "PIN" and pin == "SI" and self.is_scan_flop(instance):
+                    found.append((instance, pin, inversions))
+                elif instance != "PIN" and self.follows(instance) is not None:
+                    output = self.output_net(instance)
+                    if output:
+                        stack.append((output, inversions + self.follows(instance)))
+        return found
+
+    def output_net(self, instance):
+        macro = self.lef.macros[self.master(instance)]
+        for pin, direction in macro.pin_direction.items():
+            if direction == "OUTPUT" and (instance, pin) in self.net_of:
+                return self.net_of[(instance, pin)]
+        return None
+
+    def clock_root(self, instance):
+        net = self.net_of.get((instance, "CLK"))
+        for _ in range(64):
+            if net is None or net not in self.driver:
+                return None
+            source, pin = self.driver[net]
+            if source == "PIN":
+                return pin
+            master = self.master(source)
+            if master.startswith("ICG"):
+                net = self.net_of.get((source, "CLK"))
+            elif re.match(r"(BUF|HB|INV)", master):
+                net = self.net_of.get((source, "A"))
+            else:
+                return f"{source}/{pin}"
+        return None
+
+
+def trace_chains(design):
+    netlist = Netlist(design)
+    chains = {}
+    problems = []
+    for index in range(16):
+        port = f"scan_in[{index}]"
+        start = design.pins.get(port)
+        if start is None or not start.net:
+            problems.append(f"{port} is missing or open")
+            continue
+        flops = []
+        inversions = 0
+        net = start.net
+        while True:
+            found = netlist.next_element(net)
+            if len(found) != 1:
+                problems.append(f"chain {index} reaches {len(found)} scan inputs after {len(flops)} flops")
+                break
+            instance, pin, inverted = found[0]
+            inversions += inverted
+            if instance == "PIN":
+                if pin != f"scan_out[{index}]":
+                    problems.append(f"chain {index} ends at {pin}")
+                break
+            if instance in flops or len(flops) > 100000:
+                problems.append(f"chain {index} loops at {instance}")
+                break
+            flops.append(instance)
+            inversions += 1           # SDFH drives QN
+            net = netlist.net_of.get((instance, "QN"))
+            if net is None:
+                problems.append(f"chain {index}: {instance} has no QN net")
+                break
+        chains[index] = (flops, inversions)
+    return netlist, chains, problems
+
+
+def check_scan(design, report, map_path=None):
+    netlist, chains, problems = trace_chains(design)
+    report.check(not problems, f"16 chains traced from scan_in to scan_out"
+                 + (f"; {len(problems)} problems, first: {'; '.join(problems[:3])}" if problems else ""))
+    if problems:
+        return chains
+    lengths = [len(chains[index][0]) for index in range(CORE_CHAINS)]
+    spread = max(lengths) / min(lengths) - 1 if min(lengths) else 1.0
+    report.check(spread <= CHAIN_SPREAD,
+                 f"core chains {min(lengths)} to {max(lengths)} flops, spread {100 * spread:.2f} % (at most 5 %), "
+                 f"mgmt chain {len(chains[15][0])}")
+    domains = []
+    for index, (flops, inversions) in chains.items():
+        wanted = "mgmt_clk" if index == 15 else "core_clk"
+        roots = collections.Counter(netlist.clock_root(flop) for flop in flops)
+        if set(roots) != {wanted}:
+            domains.append(f"chain {index}: {dict(roots)}")
+    report.check(not domains, "every flop of chains 0 to 14 on core_clk and of chain 15 on mgmt_clk"
+                 + (f"; {'; '.join(domains[:3])}" if domains else ""))
+    stitched = {flop for flops, inversions in chains.values() for flop in flops}
+    loose = [item.name for item in design.components.values()
+             if item.master.startswith("SDF") and item.name not in stitched]
+    report.check(not loose, f"{len(stitched)} scan flops in chains, {len(loose)} left out"
+                 + (f" (first {loose[0]})" if loose else ""))
+    broken = []
+    pairs = 0
+    for index, (flops, inversions) in chains.items():
+        for position, flop in enumerate(flops):
+            if SYNC_FIRST not in flop:
+                continue
+            pairs += 1
+            second = flop.replace(SYNC_FIRST, SYNC_SECOND)
+            if position == len(flops) - 1:
+                broken.append(f"chain {index} ends on {flop}")
+            elif flops[position + 1] != second:
+                broken.append(f"{flop} is followed by {flops[position + 1]}")
+    report.check(not broken, f"{pairs} synchronizers with consecutive stages, none last in a chain"
+                 + (f"; {len(broken)} broken, first: {broken[0]}" if broken else ""))
+    return chains
+
+
+def write_chains(chains, path):
+    with open(path, "w") as handle:
+        for index in sorted(chains):
+            flops, inversions = chains[index]
+            handle.write(f"chain {index} length {len(flops)} inversions {inversions}\n")
+            for flop in flops:
+                handle.write(f"  {flop}\n")
+
+
+# SLICE SITES
+
+def check_sites(design, report, path):
+    site = round(0.054 * design.units)
+    row = round(layout.ROW_HEIGHT_UM * design.units)
+    moved = []
+    count = 0
+    with layout.open_text(path) as handle:
+        for line in handle:
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = line.split()
+            if len(words) != 4:
+                raise CheckError(f"{path}: unread line '{line.strip()}'")
+            name, column, row_index, orient = words
+            count += 1
+            item = design.components.get(name)
+            if item is None:
+                moved.append(f"{name} is missing")
+                continue
+            wanted = (int(column) * site, int(row_index) * row, ODB_ORIENT[orient])
+            if (item.x, item.y, item.orient) != wanted or item.status != "FIXED":
+                moved.append(f"{name} at ({design.um(item.x):.3f}, {design.um(item.y):.3f}) {item.orient} "
+                             f"{item.status}, map ({design.um(wanted[0]):.3f}, {design.um(wanted[1]):.3f}) {wanted[2]}")
+    report.check(count > 0 and not moved, f"{count - len(moved)} of {count} slice registers fixed on their mapped sites"
+                 + (f"; first: {moved[0]}" if moved else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--floorplan")
+    parser.add_argument("--sites", required=True)
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--chains", help="where the traced chains are written")
+    options = parser.parse_args()
+
+    report = Report("check-floorplan")
+    try:
+        lef = layout.platform_lef(options.platform)
+        design = layout.Def(options.def_file, lef)
+        report.line(f"{options.def_file}: {len(design.components)} instances, {len(design.nets)} nets")
+        check_outline(design, report)
+        if options.floorplan:
+            check_utilization(layout.Def(options.floorplan, lef, read_routes=False), report)
+        check_keepout(design, report)
+        check_pins(design, report)
+        check_macros(design, report)
+        check_supply_layers(design, report)
+        report.line("signal layers are left to sign-off's routing check (top_layer M7)")
+        chains = check_scan(design, report)
+        if options.chains:
+            write_chains(chains, options.chains)
+        check_sites(design, report, options.sites)
+    except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
+        report.check(False, f"could not run: {error}")
+    if report.failures:
+        report.line(f"{len(report.failures)} checks failed")
+        return 1
+    report.line("all checks pass")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,72 @@
+# PROJECT CHECKS
+# Each check prints its figures and fails on a miss or when it cannot run.
+CHECKS_DIR      ?= $(BUILD)/checks
+PYTHON          ?= python3
+SITE_MAP        ?= flow/slice_sites.txt
+FLOORPLAN_DEF   ?= $(FLOW_DIR)/floorplan.def
+CHECK_PLACED    ?= $(FLOW_DIR)/placed.def
+CHECK_FINAL     ?= $(FLOW_DIR)/final/$(TOP).def
+SLVT_DEF        ?= $(firstword $(wildcard $(CHECK_FINAL)) $(CHECK_PLACED))
+CLOCK_DB        ?= $(firstword $(wildcard $(FLOW_DIR)/route.odb) $(FLOW_DIR)/cts.odb)
+CLOCK_SPEF      ?= $(if $(filter %route.odb,$(CLOCK_DB)),$(firstword $(wildcard $(FLOW_DIR)/route.spef $(FLOW_DIR)/final/$(TOP).spef)))
+
+.PHONY: checks check-floorplan check-floorplan-final check-slvt check-clock check-xprop check-scan check-bad
+
+checks: check-floorplan check-slvt check-clock check-xprop check-scan
+
+$(CHECKS_DIR):
+	@mkdir -p $@
+
+# FLOORPLAN
+floorplan_check = $(PYTHON) scripts/check_floorplan.py --def $(1) --floorplan $(FLOORPLAN_DEF) \
+  --sites $(SITE_MAP) --platform $(PLATFORM_DIR) --chains $(2)
+
+check-floorplan: | $(CHECKS_DIR)
+	$(call floorplan_check,$(CHECK_PLACED),$(CHECKS_DIR)/chains_placed.txt)
+
+check-floorplan-final: | $(CHECKS_DIR)
+	$(call floorplan_check,$(CHECK_FINAL),$(CHECKS_DIR)/chains_final.txt)
+
+# THRESHOLD VOLTAGE
+check-slvt:
+	$(PYTHON) scripts/check_slvt.py --def $(SLVT_DEF) --platform $(PLATFORM_DIR)
+
+# CLOCK TREE
+check-clock: | $(CHECKS_DIR)
+	$(call check_layout_session,scripts/clock_tree.tcl,$(CLOCK_DB),$(CHECKS_DIR)/clock.log,CLOCK_SPEF=$(abspath $(CLOCK_SPEF)))
+
+# SIMULATION MODELS
+# The kit ships Verilog for RVT alone, so the LVT and SLVT cells are renamed copies.
+CELL_MODELS := $(CHECKS_DIR)/cells.v
+
+$(CELL_MODELS): scripts/cell_models.py | $(CHECKS_DIR)
+	$(PYTHON) scripts/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --output $@
+
+# X PROPAGATION
+XPROP_BENCH   := tests/xprop/xprop_tb.sv
+XPROP_NETLIST ?= $(SYNTH_NETLIST)
+XPROP_RTL     ?= $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(RTL_LIST) 2>/dev/null | grep -v '^[-+]')
+
+check-xprop: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/xprop
+	@test -n "$(XPROP_RTL)" || { echo "check-xprop: FAIL  no RTL file list"; exit 1; }
+	printf '%s\n' $(XPROP_RTL) tb/fakeram_256x64.sv tb/cells/icg_cell.sv $(XPROP_BENCH) > $(CHECKS_DIR)/xprop/rtl.f
+	@echo "check-xprop: RTL"
+	$(call check_simulation,$(CHECKS_DIR)/xprop/rtl.f,xprop_tb,$(CHECKS_DIR)/xprop/rtl.log)
+	@test -f $(XPROP_NETLIST) || { echo "check-xprop: FAIL  no synthesized netlist $(XPROP_NETLIST)"; exit 1; }
+	printf '%s\n' $(CELL_MODELS) tb/fakeram_256x64.sv $(XPROP_NETLIST) $(XPROP_BENCH) > $(CHECKS_DIR)/xprop/netlist.f
+	@echo "check-xprop: synthesized netlist $(XPROP_NETLIST)"
+	$(call check_simulation,$(CHECKS_DIR)/xprop/netlist.f,xprop_tb,$(CHECKS_DIR)/xprop/netlist.log,-nospecify)
+
+# SCAN SHIFT
+SCAN_DEF     ?= $(firstword $(wildcard $(CHECK_FINAL)) $(CHECK_PLACED))
+SCAN_NETLIST ?= $(if $(wildcard $(CHECK_FINAL)),$(FLOW_DIR)/final/$(TOP).v,$(FLOW_DIR)/placed.v)
+SCAN_MAP     ?= $(FLOW_DIR)/scan_map.txt
+
+check-scan: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/scan
+	@test -f $(SCAN_NETLIST) || { echo "check-scan: FAIL  no stitched netlist $(SCAN_NETLIST)"; exit 1; }
+	$(PYTHON) scripts/scan_bench.py --def $(SCAN_DEF) --platform $(PLATFORM_DIR) --map $(SCAN_MAP) \
+	  --output $(CHECKS_DIR)/scan/scan_tb.sv
+	printf '%s\n' $(CELL_MODELS) tb/fakeram_256x64.sv $(SCAN_NETLIST) $(CHECKS_DIR)/scan/scan_tb.sv > $(CHECKS_DIR)/scan/scan.f
+	$(call check_simulation,$(CHECKS_DIR)/scan/scan.f,scan_tb,$(CHECKS_DIR)/scan/scan.log,-nospecify)
