@@ -57,3 +57,4 @@ endef
 
 .PHONY: FORCE
 FORCE:
+-include tools/checks.mk

@@ -1,0 +1,20 @@
+# CHECK RECIPES
+# check_layout_session SCRIPT DATABASE LOG [ENV]: one layout session at SS on a
+# saved stage, with the flow's libraries, corners and constraints.
+define check_layout_session
+	@mkdir -p $(CHECKS_DIR)/session
+	@test -f $(2) || { echo "$(notdir $(1)): FAIL  no database $(2)"; exit 1; }
+	cd $(CHECKS_DIR)/session && FLOW_DIR=$(abspath $(CHECKS_DIR)/session) THREADS=$(THREADS) TOP=$(TOP) \
+	  SDC_FILE=$(abspath $(SDC_FUNC)) STAGE_INPUT=$(abspath $(2)) CORNERS=ss \
+	  FLOW_SETUP=$(abspath flow/setup.tcl) $(4) \
+	  $(PNR_TOOL) -exit -no_splash -threads $(THREADS) $(abspath $(1)) > $(abspath $(3)) 2>&1; \
+	  status=$$?; grep '^check-' $(abspath $(3)); \
+	  if [ $$status -ne 0 ] && ! grep -q 'FAIL' $(abspath $(3)); then tail -5 $(abspath $(3)); \
+	    echo "$(notdir $(1)): FAIL  the session ended with status $$status"; fi; exit $$status
+endef
+
+# check_simulation FILELIST TOP LOG [OPTIONS]: four-state run; only exit 0 passes.
+define check_simulation
+	$(SIM) sim -f $(1) --top $(2) --seed 1 $(4) > $(3) 2>&1; status=$$?; \
+	  grep '^check-' $(3); if [ $$status -ne 0 ]; then tail -5 $(3); fi; exit $$status
+endef
