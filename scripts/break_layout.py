@@ -1,6 +1,10 @@
 import argparse
+import os
 import re
 import sys
+
+import layout
+from check_floorplan import trace_chains
 
 FAULTS = {
     "keepout": "a placed cell moved into the keep-out",
@@ -101,19 +105,16 @@ def main():
     parser.add_argument("fault", choices=sorted(FAULTS))
     parser.add_argument("source")
     parser.add_argument("output")
-    parser.add_argument("--chains", help="chains written by the floorplan check")
+    parser.add_argument("--layout", help="the DEF whose chains are traced, when not the source")
     parser.add_argument("--sites", help="the slice site map")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     options = parser.parse_args()
 
     chains = {}
-    if options.chains:
-        with open(options.chains) as handle:
-            for line in handle:
-                if line.startswith("chain "):
-                    current = int(line.split()[1])
-                    chains[current] = []
-                elif line.strip():
-                    chains[current].append(line.strip())
+    if options.fault in ("chain", "scan-netlist"):
+        design = layout.Def(options.layout or options.source, layout.platform_lef(options.platform), read_routes=False)
+        traced = trace_chains(design)[1]
+        chains = {index: flops for index, (flops, inversions) in traced.items()}
     sites = []
     if options.sites:
         with open(options.sites) as handle:

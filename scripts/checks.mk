@@ -70,3 +70,39 @@ check-scan: $(CELL_MODELS)
 	  --output $(CHECKS_DIR)/scan/scan_tb.sv
 	printf '%s\n' $(CELL_MODELS) tb/fakeram_256x64.sv $(SCAN_NETLIST) $(CHECKS_DIR)/scan/scan_tb.sv > $(CHECKS_DIR)/scan/scan.f
 	$(call check_simulation,$(CHECKS_DIR)/scan/scan.f,scan_tb,$(CHECKS_DIR)/scan/scan.log,-nospecify)
+
+# FAILURE RUNS
+# Each check runs on a copy with one known fault and must fail with the
+# expected finding. The real inputs are left as they are.
+BAD_DIR := $(CHECKS_DIR)/bad
+LAYOUT_FAULTS := keepout:keep-out.*holds pin:pins macro:pair chain:chains.traced site:slice.registers strap:supply.wires
+
+# expect_failure LOG PATTERN COMMAND
+define expect_failure
+	@echo "==== $(1)"
+	@if $(3) > $(1) 2>&1; then echo "check-bad: FAIL  passed on a bad input ($(1))"; exit 1; fi
+	@grep -E '$(2)' $(1) || { tail -5 $(1); echo "check-bad: FAIL  no '$(2)' in $(1)"; exit 1; }
+endef
+
+check-bad: $(CELL_MODELS)
+	@mkdir -p $(BAD_DIR)
+	@for entry in $(LAYOUT_FAULTS); do \
+	  fault=$${entry%%:*}; pattern=$${entry#*:}; \
+	  $(PYTHON) scripts/break_layout.py $$fault $(CHECK_PLACED) $(BAD_DIR)/$$fault.def --sites $(SITE_MAP) \
+	    --platform $(PLATFORM_DIR) || exit 1; \
+	  if $(call floorplan_check,$(BAD_DIR)/$$fault.def,$(BAD_DIR)/$$fault.chains) > $(BAD_DIR)/$$fault.log 2>&1; then \
+	    echo "check-bad: FAIL  check-floorplan passed on $$fault"; exit 1; fi; \
+	  grep -E "FAIL  .*$$pattern" $(BAD_DIR)/$$fault.log || { echo "check-bad: FAIL  $$fault not found"; exit 1; }; \
+	done
+	$(PYTHON) scripts/break_layout.py slvt $(SLVT_DEF) $(BAD_DIR)/slvt.def
+	$(call expect_failure,$(BAD_DIR)/slvt.log,FAIL  SLVT,$(MAKE) --no-print-directory check-slvt SLVT_DEF=$(BAD_DIR)/slvt.def)
+	sed -f tests/cases/xprop_mgmt_link.sed rtl/mgmt_link.sv > $(BAD_DIR)/mgmt_link.sv
+	$(call expect_failure,$(BAD_DIR)/xprop.log,check-xprop: FAIL,$(MAKE) --no-print-directory check-xprop \
+	  CHECKS_DIR=$(BAD_DIR) XPROP_RTL="$(subst rtl/mgmt_link.sv,$(BAD_DIR)/mgmt_link.sv,$(XPROP_RTL))")
+	$(PYTHON) scripts/break_layout.py scan-netlist $(SCAN_NETLIST) $(BAD_DIR)/scan_netlist.v --layout $(SCAN_DEF) \
+	  --platform $(PLATFORM_DIR)
+	$(call expect_failure,$(BAD_DIR)/scan.log,check-scan: FAIL  chain 3,$(MAKE) --no-print-directory check-scan \
+	  CHECKS_DIR=$(BAD_DIR) SCAN_NETLIST=$(BAD_DIR)/scan_netlist.v)
+	$(call expect_failure,$(BAD_DIR)/clock.log,check-clock: FAIL,$(MAKE) --no-print-directory check-clock \
+	  CHECKS_DIR=$(BAD_DIR) CLOCK_DB=$(FLOW_DIR)/place.odb)
+	@echo "check-bad: every check failed on its bad input"
