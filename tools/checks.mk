@@ -8,13 +8,16 @@ define check_layout_session
 	  SDC_FILE=$(abspath $(SDC_FUNC)) STAGE_INPUT=$(abspath $(2)) CORNERS=ss \
 	  FLOW_SETUP=$(abspath flow/setup.tcl) $(4) \
 	  $(PNR_TOOL) -exit -no_splash -threads $(THREADS) $(abspath $(1)) > $(abspath $(3)) 2>&1; \
-	  status=$$?; grep '^check-' $(abspath $(3)); \
-	  if [ $$status -ne 0 ] && ! grep -q 'FAIL' $(abspath $(3)); then tail -5 $(abspath $(3)); \
-	    echo "$(notdir $(1)): FAIL  the session ended with status $$status"; fi; exit $$status
+	  status=$$?; $(call check_verdict,$(abspath $(3)),$(notdir $(1)))
 endef
 
 # check_simulation FILELIST TOP LOG [OPTIONS]: four-state run; only exit 0 passes.
 define check_simulation
-	$(SIM) sim -f $(1) --top $(2) --seed 1 $(4) > $(3) 2>&1; status=$$?; \
-	  grep '^check-' $(3); if [ $$status -ne 0 ]; then tail -5 $(3); fi; exit $$status
+	$(SIM) sim -f $(1) --top $(2) --seed 1 $(4) > $(3) 2>&1; \
+	  status=$$?; $(call check_verdict,$(3),$(2))
 endef
+
+# check_verdict LOG NAME: a run passes on exit 0 with a pass line and no FAIL line.
+check_verdict = grep '^check-' $(1); \
+  if [ $$status -eq 0 ] && grep -q '^check-[a-z]*: pass ' $(1) && ! grep -q '^check-[a-z]*: FAIL ' $(1); then exit 0; fi; \
+  tail -5 $(1); echo "$(2): FAIL  exit status $$status, see $(1)"; exit 1
