@@ -8,9 +8,9 @@ FLAVOURS = ["R", "L", "SL"]
 PHYSICAL = ["TAPCELL", "TAPCELL_WITH_FILLER", "FILLER", "FILLERxp5",
             "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10"]
 
-# The clock tree has no delay in a simulation without specify blocks, so a flop
-# whose clock comes through more buffers could see its neighbour's new output.
-# A register output that changes 10 ps after the edge avoids that race.
+# Register outputs change 10 ps after the clock edge. Without specify blocks the
+# clock tree has no delay, and a flop behind more buffers than its neighbour
+# could otherwise take the neighbour's new value in the same time step.
 REGISTER_OUTPUT = re.compile(r"^(\s*)buf \((Q|QN), (int_fwire_IQN?)\);", re.MULTILINE)
 
 

@@ -419,7 +419,7 @@ def trace_chains(design):
     return netlist, chains, problems
 
 
-def check_scan(design, report, map_path=None):
+def check_scan(design, report):
     netlist, chains, problems = trace_chains(design)
     report.check(not problems, f"16 chains traced from scan_in to scan_out"
                  + (f"; {len(problems)} problems, first: {'; '.join(problems[:3])}" if problems else ""))

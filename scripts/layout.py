@@ -20,7 +20,7 @@ def plain(name):
 
 
 def statements(handle):
-    # DEF statements end at ';' outside a quoted string; names hold no ';'.
+    # A statement ends at the next ';', which no name in the flow's DEF holds.
     buffer = []
     for line in handle:
         if ";" not in line:
@@ -441,7 +441,7 @@ class Def:
                                max(x1, x2) + half, max(y1, y2) + half, kind))
         return index
 
-    # geometry
+    # GEOMETRY
 
     def cell_box(self, item):
         macro = self.lef.macros.get(item.master)
