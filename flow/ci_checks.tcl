@@ -1,5 +1,6 @@
 # Checks of the placed design for continuous integration. Each failure is
 # counted, and any failure ends the run with an error after the reports.
+source $flow_root/settings/scan.tcl
 set failures {}
 
 # CONSTRAINTS
@@ -42,6 +43,15 @@ foreach inst [$block getInsts] {
 # OUTPUTS
 write_def $flow_dir/placed.def
 write_verilog $flow_dir/placed.v
+
+# The equivalence check compares the functional ports alone, so its copy of
+# the netlist leaves the scan outputs out.
+foreach bterm [$block getBTerms] {
+  if {[string match "$scan_output\\\[*" [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog $flow_dir/placed_equiv.v
 
 if {[llength $failures] > 0} {
   foreach failure $failures { puts "ci-place: $failure" }

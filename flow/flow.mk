@@ -42,13 +42,13 @@ $(foreach stage,$(FLOW_STAGES) eco,$(eval $(call stage_rules,$(stage))))
 
 # FINISH VIEWS
 # Each corner's timing view comes from a session that loads that corner alone.
-finish: $(FLOW_DIR)/$(TOP).gds $(FLOW_DIR)/$(TOP)_ss.lib $(FLOW_DIR)/$(TOP)_ff.lib
+finish: $(FLOW_DIR)/final/$(TOP).gds $(FLOW_DIR)/final/$(TOP)_ss.lib $(FLOW_DIR)/final/$(TOP)_ff.lib
 
-$(FLOW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/finish.odb flow/view.tcl
+$(FLOW_DIR)/final/$(TOP)_%.lib: $(FLOW_DIR)/finish.odb flow/view.tcl
 	$(call pnr_stage,view,$(FLOW_DIR)/finish.odb,$(SDC_FUNC),view_$*,CORNERS=$* VIEW_CORNER=$*)
 
-$(FLOW_DIR)/$(TOP).gds: $(FLOW_DIR)/finish.odb flow/merge_gds.py
-	cd $(FLOW_DIR) && TOP=$(TOP) klayout -zz -rd def_file=finish.def -rd gds_file=$(TOP).gds \
+$(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/finish.odb flow/merge_gds.py
+	cd $(FLOW_DIR) && TOP=$(TOP) klayout -zz -rd def_file=final/$(TOP).def -rd gds_file=final/$(TOP).gds \
 	  -r $(abspath flow/merge_gds.py) > merge_gds.log 2>&1 || { tail -5 merge_gds.log; exit 1; }
 
 # CONTINUOUS INTEGRATION
@@ -60,9 +60,10 @@ ci-place: $(FLOW_DIR)/place.odb
 	$(call ci_messages,$(FLOW_DIR)/ci_func.log)
 
 # PICTURES
-flow-pictures: $(foreach stage,$(FLOW_STAGES),$(wildcard $(FLOW_DIR)/$(stage).def))
-	$(foreach def,$^,$(call picture,$(def),$(def:.def=.png))
-	)
+flow-pictures: $(patsubst %.def,%.png,$(wildcard $(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(stage).def)))
+
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
+	$(call picture,$<,$@)
 
 # The slice site map is generated at placement and committed beside its generator.
 flow-sitemap: $(FLOW_DIR)/place.odb

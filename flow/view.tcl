@@ -6,5 +6,5 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 # The view must not count the test driver of the clock port into its arcs.
 set_drive 0 [all_inputs]
-read_spef $flow_dir/$::env(TOP).spef
-write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $flow_dir/$::env(TOP)_$corner.lib
+read_spef $flow_dir/final/$::env(TOP).spef
+write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $flow_dir/final/$::env(TOP)_$corner.lib
