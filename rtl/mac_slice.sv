@@ -69,9 +69,9 @@ module mac_slice #(
   logic [23:0]           tap_read_q;
   logic signed [23:0]    multiplicand_q;
   logic [16:0]           booth_bits;
-  logic [7:0]            booth_one_q;
-  logic [7:0]            booth_two_q;
-  logic [7:0]            booth_negative_q;
+  logic [7:0]            booth_one_q [2];      // one copy for each half of a row
+  logic [7:0]            booth_two_q [2];
+  logic [7:0]            booth_negative_q [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -89,7 +89,9 @@ module mac_slice #(
 
   // The update multiplies by e sign-extended, the filter by the tap. The
   // regressor is registered as its radix-4 Booth digits, each a choice of
-  // one or two times the multiplicand and a sign.
+  // one or two times the multiplicand and a sign. Each digit is registered
+  // twice, and each copy drives half of its row, because one scan flop
+  // driving a whole row of 26 cells took a quarter of stage 1.
   logic [23:0] tap_selected;
 
   assign tap_selected = tap_q[tap_index_q];
@@ -98,10 +100,12 @@ module mac_slice #(
   always_ff @(posedge clk) begin
     tap_read_q     <= tap_selected;
     multiplicand_q <= filter_q ? tap_selected : {{8{error[15]}}, error};
-    for (int j = 0; j < 8; j++) begin
-      booth_one_q[j]      <= booth_bits[2*j] ^ booth_bits[2*j+1];
-      booth_two_q[j]      <= booth_bits[2*j +: 3] == 3'b011 || booth_bits[2*j +: 3] == 3'b100;
-      booth_negative_q[j] <= booth_bits[2*j+2];
+    for (int c = 0; c < 2; c++) begin
+      for (int j = 0; j < 8; j++) begin
+        booth_one_q[c][j]      <= booth_bits[2*j] ^ booth_bits[2*j+1];
+        booth_two_q[c][j]      <= booth_bits[2*j +: 3] == 3'b011 || booth_bits[2*j +: 3] == 3'b100;
+        booth_negative_q[c][j] <= booth_bits[2*j+2];
+      end
     end
   end
 
@@ -145,13 +149,15 @@ module mac_slice #(
   always_comb begin
     rows[8] = SIGN_OFFSET;
     for (int j = 0; j < 8; j++) begin
-      logic [24:0] magnitude;
+      logic [12:0] low;
+      logic [11:0] high;
       logic [24:0] partial;
 
-      magnitude    = booth_one_q[j] ? {multiplicand_q[23], multiplicand_q} : booth_two_q[j] ? {multiplicand_q, 1'b0} : 25'd0;
-      partial      = magnitude ^ {25{booth_negative_q[j]}};
+      low          = booth_one_q[0][j] ? multiplicand_q[12:0] : booth_two_q[0][j] ? {multiplicand_q[11:0], 1'b0} : 13'd0;
+      high         = booth_one_q[1][j] ? {multiplicand_q[23], multiplicand_q[23:13]} : booth_two_q[1][j] ? multiplicand_q[23:12] : 12'd0;
+      partial      = {high ^ {12{booth_negative_q[1][j]}}, low ^ {13{booth_negative_q[0][j]}}};
       rows[j]      = 40'({~partial[24], partial}) << (2 * j);
-      rows[8][2*j] = booth_negative_q[j];
+      rows[8][2*j] = booth_negative_q[0][j];
     end
   end
 
