@@ -341,6 +341,7 @@ module dsp_engine #(parameter int TAPS = 32) (
     pair_error u_error (
       .clk         (clk),
       .rst         (rst),
+      .scan_en     (scan_en),
       .data_mode   (data_pass),
       .sample_load (error_sample),
       .sample      (sample),

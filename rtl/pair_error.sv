@@ -2,6 +2,7 @@
 module pair_error (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        data_mode,        // wrap instead of saturate
   input  logic        sample_load,
@@ -26,19 +27,32 @@ module pair_error (
   // FILTER SUM AND DIFFERENCE
   // The sample is subtracted while the slice sums are joined, so the next
   // stage only saturates. A slice sum stays within 2^21, so the 25-bit
-  // difference equals the one from a 24-bit filter sum.
+  // difference equals the one from a 24-bit filter sum. The difference is
+  // clocked through a gate, like the slice sums that it takes, which keeps
+  // the enable mux and the skew of a gated launch off this path.
   logic        join_valid_q;
+  logic        join_clk;
   logic [24:0] difference_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       join_valid_q <= 1'b0;
-      difference_q <= '0;
-    end else begin
+    else
       join_valid_q <= sum_valid;
-      if (sum_valid)
-        difference_q <= (25'(signed'(sample_q)) <<< 5) - 25'(signed'(sum_low)) - 25'(signed'(sum_high));
-    end
+  end
+
+  clock_gate u_join_gate (
+    .clk         (clk),
+    .enable      (sum_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (join_clk)
+  );
+
+  always_ff @(posedge join_clk) begin
+    if (rst)
+      difference_q <= '0;
+    else
+      difference_q <= (25'(signed'(sample_q)) <<< 5) - 25'(signed'(sum_low)) - 25'(signed'(sum_high));
   end
 
   // FORMED ERROR
