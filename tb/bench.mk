@@ -1,0 +1,21 @@
+# TESTBENCH RUNS
+BENCH_BUILD  = $(BUILD)/bench
+BENCH_RUNS   = workload reset_core reset_mgmt reset_both lock commands windows numerics packets
+BENCH_PERIOD = 0.889
+
+.PHONY: bench bench-verilator
+
+bench: $(addprefix bench-run-,$(BENCH_RUNS))
+
+bench-run-%:
+	mkdir -p $(BENCH_BUILD)
+	$(call simulate,tb/bench.f,krakow_thp_tb,1,+test=$* +period_ns=$(BENCH_PERIOD),$(BENCH_BUILD)/$*.log)
+
+bench-verilator:
+	mkdir -p $(BENCH_BUILD)
+	$(call verilate,tb/bench.f,krakow_thp_tb,$(BENCH_BUILD)/verilator)
+	status=0; for run in $(BENCH_RUNS); do \
+	  $(BENCH_BUILD)/verilator/krakow_thp_tb +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/$$run.verilator.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(BENCH_BUILD)/$$run.verilator.log && ! grep -q "BENCH FAIL" $(BENCH_BUILD)/$$run.verilator.log; \
+	  then echo "$$run: pass"; else echo "$$run: FAIL"; status=1; fi; \
+	done; exit $$status
