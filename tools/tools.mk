@@ -57,4 +57,59 @@ endef
 
 .PHONY: FORCE
 FORCE:
--include tools/checks.mk
+
+# EQUIVALENCE
+# Two proofs: the RTL against the synthesized netlist, guided by the stages
+# that synthesis writes, and that netlist against the placed one, register by
+# register, with the scan chains stitched and scan_en held low. eqcheck refuses
+# paths through links and inputs in its own folder, so each job runs in the
+# real build folder with its inputs one level down.
+EQUIV_DIR   = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
+EQUIV_LIBS  = $(foreach flavour,LVT SLVT RVT,$(foreach group,INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+                SIMPLE_$(flavour)_SS_nldm_211120.lib.gz AO_$(flavour)_SS_nldm_211120.lib.gz \
+                OA_$(flavour)_SS_nldm_211120.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib,\
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+RTL_SOURCES = $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(RTL_LIST) 2>/dev/null | grep -v '^[-+]')
+comma      := ,
+space      := $(subst ,, )
+
+# equiv_reference FOLDER SOURCES [OPTIONS]: the word-level reference in FOLDER/in.
+define equiv_reference
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(3) --findings $(1)/in/findings.txt \
+	  -o $(1)/in/reference.v $(2) > $(1)/reference.log 2>&1 || { tail -5 $(1)/reference.log; exit 1; }
+endef
+
+# equiv_run FOLDER CANDIDATE SETTINGS: writes the job and proves it; only exit 0 passes.
+define equiv_run
+	cp $(2) $(1)/in/candidate.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/candidate.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: $(TOP)"; \
+	  echo "verilog_design2_top: $(TOP)"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))]"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [core_clk, mgmt_clk]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  for line in $(3); do echo "$$line" | tr '~' ' '; done; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; } > $(1)/job.yaml
+	cd $(1) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep Verdict run.log | tail -1; exit $$status
+endef
+
+equiv-synth: $(SYNTH_NETLIST)
+	$(call equiv_reference,$(EQUIV_DIR)/synth,$(RTL_SOURCES))
+	$(call equiv_run,$(EQUIV_DIR)/synth,$(SYNTH_NETLIST),"mode:~reset" "reset:~{core_rst_n:~0$(comma)~mgmt_rst_n:~0}" \
+	  "reset_cycles:~40" "golden_x:~dont_care" "hints:~['$$(cd $(SYNTH_DIR) && pwd -P)/stages']")
+
+equiv-layout: ci-place
+	$(call equiv_reference,$(EQUIV_DIR)/layout,$(SYNTH_NETLIST),--remove-port scan_out)
+	$(call equiv_run,$(EQUIV_DIR)/layout,$(FLOW_DIR)/placed_equiv.v,)
+
+ci-equiv: equiv-synth equiv-layout
+
+.PHONY: equiv-synth equiv-layout ci-equiv
