@@ -21,7 +21,8 @@ foreach inst [$block getInsts] {
 
 # OUTLINE
 # The keep-out sits in the die corner, so the core loses only its inner part.
-# Die height h solves (1.5 h - 2 m) (h - 2 m) - (k - m)^2 = area / utilization.
+# Die height h solves (a h - 2 m) (h - 2 m) - (k - m)^2 = area / utilization,
+# with a the aspect ratio, m the core margin and k the keep-out side.
 foreach library [[ord::get_db] getLibs] {
   set site [$library findSite asap7sc7p5t]
   if {$site ne "NULL"} { break }

@@ -22,7 +22,6 @@ proc port_net {name} {
 # store the complement and drive it on QN, so the function is unchanged. SI
 # stays open until the chains are stitched after global placement.
 proc scan_swap {} {
-  set ::db [ord::get_db]
   set scan_net [port_net $::scan_enable]
   set swapped 0
   foreach inst [$::block getInsts] {
@@ -30,7 +29,6 @@ proc scan_swap {} {
     if {![regexp {^(DFFHQNx\d)_ASAP7_75t_(\w+)$} [$master getName] -> plain flavour]} { continue }
     set twin [dict get $::scan_swaps $plain]
     set name [$inst getName]
-    set location [$inst getLocation]
     set nets {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
