@@ -24,10 +24,10 @@ set cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
 stage_hook cts
 clock_tree_synthesis {*}$cts_options
 
-# The leaf nets of a tree are found from its root through the buffers that
-# the builder added.
-proc tree_leaves {root} {
-  set leaves {}
+# The nets of a tree are found from its root through the buffers that the
+# builder added; a leaf net drives register clock pins.
+proc tree_nets {root} {
+  set nets {}
   set pending [list $root]
   set seen {}
   while {[llength $pending] > 0} {
@@ -35,47 +35,65 @@ proc tree_leaves {root} {
     set pending [lrange $pending 1 end]
     if {[dict exists $seen [$net getId]]} { continue }
     dict set seen [$net getId] 1
-    set sinks 0
+    set sinks {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} { continue }
       set master [[$iterm getInst] getMaster]
       if {[$master isSequential] && ![$master isBlock] && ![regexp {^ICG} [$master getName]]} {
-        incr sinks
+        lappend sinks $iterm
       } elseif {[regexp {^BUF} [$master getName]]} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
         }
       }
     }
-    if {$sinks > 0} { lappend leaves $net }
+    lappend nets [list $net $sinks]
   }
-  return $leaves
+  return $nets
 }
 
-proc net_driver_location {net} {
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
+    if {[$iterm isOutputSignal]} { return $iterm }
   }
-  return {}
+  return ""
 }
 
+proc late_arrival {iterm} { return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise] }
+
+# Each SRAM takes the tree net from which its own buffer and wire bring the
+# clock closest to the registers' mean arrival, less the set lead.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set sram_count 0
 foreach entry $sram_clocks {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found x y
-  set best ""
+  set nets [tree_nets $root]
+  set arrivals {}
+  foreach item $nets {
+    foreach sink [lindex $item 1] { lappend arrivals [late_arrival $sink] }
+  }
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / max(1, [llength $arrivals]) - $sram_clock_lead}]
+  set best $root
+  set best_error ""
   set best_distance 0
-  foreach leaf [tree_leaves $root] {
-    set place [net_driver_location $leaf]
-    if {$place eq ""} { continue }
-    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
+  foreach item $nets {
+    set net [lindex $item 0]
+    set driver [net_driver $net]
+    if {$driver eq ""} { continue }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+    if {$distance > $sram_reach} { continue }
+    set arrival [expr {[late_arrival $driver] + $sram_buffer_delay + $sram_wire_delay * $distance}]
+    set error [expr {abs($arrival - $target)}]
+    if {$best_error eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
       set best_distance $distance
     }
   }
-  if {$best eq ""} { set best $root }
-  # A buffer of its own at the pin keeps the SRAM's load and wire off the leaf.
+  # A buffer of its own at the pin keeps the SRAM's load and wire off the net.
   set name "sram_clock_buffer_[incr sram_count]"
   set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] $name]
   set branch [odb::dbNet_create $block "${name}_net"]
@@ -84,8 +102,14 @@ foreach entry $sram_clocks {
   $iterm connect $branch
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s, %.1f um from its driver" [plain_name [$iterm getInst]] [plain_name $best] \
-    [expr {$best_distance / double($dbu)}]]
+  puts [format "cts: %s on %s, %.1f um from its driver, aimed at %.1f ps" [plain_name [$iterm getInst]] \
+    [plain_name $best] $best_distance $target]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach entry $sram_clocks {
+  lassign $entry iterm
+  puts [format "cts: %s clock at %.1f ps" [plain_name [$iterm getInst]] [late_arrival $iterm]]
 }
 
 # CONSTRAINTS AFTER THE TREE

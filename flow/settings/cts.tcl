@@ -2,6 +2,10 @@
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set sram_clock_buffer BUFx8_ASAP7_75t_SL  ;# drives the 25 fF clock pin of one SRAM
+set sram_buffer_delay 30      ;# ps, that buffer into the SRAM pin
+set sram_wire_delay 0.4       ;# ps per um from the tree net's driver to the SRAM
+set sram_reach 40             ;# um, farthest driver that an SRAM may hang on
+set sram_clock_lead 20        ;# ps, SRAMs clocked ahead of the registers, for hold into their pins
 set cluster_size 24
 set cluster_diameter 40
 set clock_skew_target 30      ;# ps, core_clk at SS
