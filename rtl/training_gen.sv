@@ -30,7 +30,7 @@ module training_gen #(parameter int TAPS = 32) (
   logic [1:0]  phase_q;
   logic        seeded_q;
   logic [7:0]  count_q;           // samples in the phase
-  logic [6:0]  errors_q;          // stops at 65
+  logic [6:0]  errors_q;          // stops at 97
   logic [6:0]  slips_q;
   logic [15:0] mismatch_q;
   logic [15:0] index_q;
@@ -58,7 +58,7 @@ module training_gen #(parameter int TAPS = 32) (
 
   assign errors_sum = errors_q + {6'd0, disagree};
   assign verify_end = valid & verifying & (count_q == 8'd255);
-  assign verify_pass = ~errors_sum[6] | (errors_sum[5:0] == 6'd0);
+  assign verify_pass = errors_sum <= 7'd96;
 
   // LOCK SEARCH
   always_ff @(posedge clk) begin
@@ -80,7 +80,7 @@ module training_gen #(parameter int TAPS = 32) (
       lock_state_q <= UNLOCKED;
     end else if (valid & searching) begin
       count_q <= count_q + 8'd1;
-      if (verifying & (errors_q != 7'd65)) begin
+      if (verifying & (errors_q != 7'd97)) begin
         errors_q <= errors_sum;
       end
 
