@@ -8,7 +8,7 @@ floorplan_inputs = flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/settings/f
                    flow/settings/scan.tcl flow/settings/pdn.tcl $(SYNTH_NETLIST)
 place_inputs     = flow/place.tcl flow/columns.tcl flow/scan.tcl flow/settings/place.tcl flow/settings/scan.tcl \
                    flow/settings/floorplan.tcl
-cts_inputs       = flow/cts.tcl flow/settings/cts.tcl $(wildcard tools/hooks/cts*.tcl)
+cts_inputs       = flow/cts.tcl flow/shift_hold.tcl flow/settings/cts.tcl $(wildcard tools/hooks/cts*.tcl)
 route_inputs     = flow/route.tcl flow/settings/route.tcl
 finish_inputs    = flow/finish.tcl flow/settings/finish.tcl
 eco_inputs       = flow/eco.tcl $(wildcard flow/eco/*.tcl)
@@ -19,6 +19,10 @@ cts_before       = place
 route_before     = cts
 finish_before    = route
 eco_before       = route
+
+# The tree stage ends with hold repair in shift mode, in a session of its own.
+cts_after        = $(call pnr_stage,shift_hold,$(FLOW_DIR)/cts.odb,$(SDC_SHIFT),cts_shift,STAGE_OUTPUT=cts)
+route_after      = $(call pnr_stage,report,$(FLOW_DIR)/route.odb,$(SDC_SHIFT),route_shift,REPORT_SOURCE=route REPORT_NAME=route_shift)
 
 # content_hash FILES UPSTREAM_HASH: rewrites $@ only when the content differs.
 define content_hash
@@ -33,6 +37,7 @@ $(FLOW_DIR)/$(1).hash: $(if $($(1)_before),$(FLOW_DIR)/$($(1)_before).odb,$(SYNT
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
 	$$(call pnr_stage,$(1),$(if $($(1)_before),$(FLOW_DIR)/$($(1)_before).odb),$(SDC_FUNC))
+	$$($(1)_after)
 
 $(1): $(FLOW_DIR)/$(1).odb
 endef

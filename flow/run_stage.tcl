@@ -11,6 +11,8 @@ switch $stage {
   }
   place { source $flow_root/place.tcl }
   cts { source $flow_root/cts.tcl }
+  shift_hold { source $flow_root/shift_hold.tcl }
+  report { source $flow_root/report_stage.tcl }
   route { source $flow_root/route.tcl }
   finish { source $flow_root/finish.tcl }
   eco { source $flow_root/eco.tcl }
@@ -20,7 +22,9 @@ switch $stage {
   default { error "unknown stage $stage" }
 }
 
-if {$stage ni {ci ir view}} {
-  write_db $flow_dir/$stage.odb
-  write_def $flow_dir/$stage.def
+# A step that completes a stage writes that stage's database.
+set output [expr {[info exists ::env(STAGE_OUTPUT)] ? $::env(STAGE_OUTPUT) : $stage}]
+if {$stage ni {ci ir view report}} {
+  write_db $flow_dir/$output.odb
+  write_def $flow_dir/$output.def
 }

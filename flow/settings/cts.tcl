@@ -14,3 +14,4 @@ set clock_skew_bound 20       ;# ps, what the tree is built to, leaving room for
 
 # REPAIR
 set hold_margin 5             ;# ps, for the crosstalk and extraction still to come
+set shift_hold_margin 10      ;# ps, shift mode, repaired once before routing
