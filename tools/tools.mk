@@ -1,7 +1,7 @@
 # TOOLS
 # gatesyn synthesizes, laypnr places and routes, eqcheck proves equivalence,
 # openroad draws pictures of a DEF.
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 SYNTH_TOOL   ?= gatesyn
 PNR_TOOL     ?= laypnr
 EQUIV_TOOL   ?= eqcheck
