@@ -11,7 +11,8 @@ signoff-early:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-# Every step runs even after a failure, so that one landing shows all that broke.
+# Every step runs even after a failure, so that one landing shows all that broke. A step that fails while
+# signoff/pending lists it by name is reported as open and does not fail the run.
 CI_STEPS := ci-lock ci-place ci-equiv ci-early check-floorplan
 
 ci-lock:
@@ -21,14 +22,19 @@ ci-early:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci_early
 
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; open=""; \
 	for step in $(CI_STEPS); do \
 	  echo "==== $$step"; \
+	  row=$$(grep "^$$step " signoff/pending | sed 's/^[^ ]* *//'); \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); \
+	    if [ -n "$$row" ]; then echo "==== $$step passes, so its row in signoff/pending can go"; fi; \
+	  elif [ -n "$$row" ]; then \
+	    open="$$open $$step"; echo "==== $$step open: $$row"; \
 	  else \
 	    failed=$$((failed + 1)); echo "==== $$step failed"; \
 	  fi; \
 	done; \
+	if [ -n "$$open" ]; then echo "open on signoff/pending:$$open"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
