@@ -53,9 +53,10 @@ S1   The replica started each window from zero history, so with b_1 = 1   high  
      wrong way.                                                                     the partner's first precoded symbol, and other windows    NO_WINDOW)
                                                                                     are refused in data mode.
 S2   Lock needed 33 correct raw signs in a row, which a channel such as   high     A loaded generator is verified over 256 samples and       bench test=lock (harsh channel: unseeded lock keeps
-     1, 0.75, 0.5 almost never gives, and one wrong sign loaded another             locks only with at most 64 disagreements. LOCK can also   failing verification, seeded lock with slips locks,
-     phase of the sequence.                                                         take a seed from the controller and slips the generator   failure after 64 slips)
-                                                                                    one sample at a time until a verification passes.
+     1, 0.75, 0.5 almost never gives, and one wrong sign loaded another             locks with at most 96 disagreements. LOCK can also take a failing verification, seeded lock with slips locks,
+     phase of the sequence.                                                         seed from the controller and slips the generator one      failure after 64 slips). Still open: a lagging seed
+                                                                                    sample at a time until a verification passes.             or an unseeded lock can lock one or two samples late
+                                                                                                                                              on such a channel (see LOCK in the interface).
 S3   A silent pair held LOCK until a reset, and a full command queue      medium   ABORT ends LOCK too. The inbound stream is always         bench test=lock (ABORT of LOCK with a silent pair);
      stopped the inbound stream so that ABORT could not enter.                      consumed; a command that finds the queue full is dropped  bench test=commands (queue full, drop counted, ABORT
                                                                                     and counted.                                              gets through)
