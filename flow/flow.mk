@@ -8,7 +8,7 @@ floorplan_inputs = flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/settings/f
                    flow/settings/scan.tcl flow/settings/pdn.tcl $(SYNTH_NETLIST)
 place_inputs     = flow/place.tcl flow/columns.tcl flow/scan.tcl flow/settings/place.tcl flow/settings/scan.tcl \
                    flow/settings/floorplan.tcl
-cts_inputs       = flow/cts.tcl flow/shift_hold.tcl flow/settings/cts.tcl $(wildcard tools/hooks/cts*.tcl)
+cts_inputs       = flow/cts.tcl flow/shift_hold.tcl flow/settings/cts.tcl flow/settings/place.tcl $(wildcard tools/hooks/cts*.tcl)
 route_inputs     = flow/route.tcl flow/settings/route.tcl
 finish_inputs    = flow/finish.tcl flow/settings/finish.tcl
 eco_inputs       = flow/eco.tcl $(wildcard flow/eco/*.tcl)

@@ -15,7 +15,7 @@ global_connect
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 repair_timing -setup
 detailed_placement

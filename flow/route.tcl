@@ -10,11 +10,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_report_file $flow_dir/reports/route_congestion.rpt
 
+# Cells that the repair adds or moves get their routes in the same round.
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $flow_dir/reports/route_congestion_repair.rpt
 
 # DETAILED ROUTE

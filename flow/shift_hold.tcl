@@ -3,11 +3,15 @@
 # SI paths get no hold repair there. These paths have no functional timing,
 # so their buffers cost the functional mode nothing.
 source $flow_root/settings/cts.tcl
+source $flow_root/settings/place.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $shift_hold_margin
+# The scan_en tree takes most of these buffers, and its slew at the SE pins
+# stood at the limit without a margin.
+repair_design -slew_margin $slew_margin
 detailed_placement
 global_connect
 check_placement -verbose

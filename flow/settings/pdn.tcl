@@ -8,7 +8,9 @@ set rail_resistance 27.9      ;# ohm/um, M1 and M2 rails in parallel
 set row_pitch 0.54            ;# um of rows that each rail feeds
 
 # MESH
-set m9_width 1.2
+# A stack is as wide as its M9 strap on every layer, and the deck allows M7
+# no more than 0.64 um across its direction.
+set m9_width 0.6
 set m9_spacing 1.0
 # The M8 straps run along the middle of a row, where no stack lands, and are
 # thin enough to keep the deck's spacing to the stacks on the rails beside them.

@@ -9,3 +9,4 @@ set centre_gap 0.54                   ;# kept free on each side of the die centr
 
 # PLACEMENT
 set place_density 0.65
+set slew_margin 10            ;# percent of each slew limit kept for routing
