@@ -113,3 +113,6 @@ equiv-layout: ci-place
 ci-equiv: equiv-synth equiv-layout
 
 .PHONY: equiv-synth equiv-layout ci-equiv
+
+# PROJECT CHECKS
+-include tools/checks.mk
