@@ -173,4 +173,4 @@ The die size and the derivation of the outline are recorded here after the first
 Timing and threshold voltage
 ----------------------------
 
-The slow corner is SS at 0.63 V and 100 C with 5% OCV, and hold is also checked at FF. LVT is the base flavour, SLVT goes only where a path needs it and stays at most 28% of cells, and RVT may take idle logic. Our own targets are a core_clk skew of at most 30 ps and an insertion delay of at most 300 ps at SS.
+The slow corner is SS at 0.63 V and 100 C with 5% OCV, and hold is also checked at FF. LVT is the base flavour, SLVT goes only where a path needs it and stays at most 28% of cells, and RVT may take idle logic. Our own targets are a core_clk skew of at most 30 ps over the registers and an insertion delay of at most 300 ps at SS. The SRAM clock pins are aimed 20 ps ahead of the registers' mean arrival, within 15 ps, because their inputs need about 50 ps of hold at every corner and an early clock saves hold buffers in the channels.

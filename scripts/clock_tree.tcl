@@ -1,7 +1,9 @@
 source $::env(FLOW_SETUP)
 
-set skew_max 30.0                 ;# ps, core_clk at SS
-set latency_max 300.0             ;# ps, core_clk at SS
+set skew_max 30.0                 ;# ps, core_clk at SS, over the registers
+set latency_max 300.0             ;# ps, core_clk at SS, every sink
+set sram_lead 20.0                ;# ps, SRAM pins aimed ahead of the registers' mean
+set sram_window 15.0              ;# ps, either side of that aim
 set clock_name core_clk
 
 # PARASITICS
@@ -54,16 +56,33 @@ if {[llength $srams] > 0} {
   puts [format "check-clock: SRAMs     %6d  latency %6.1f to %6.1f ps" \
     [llength $srams] [lindex $sram_low 0] [lindex $sram_high 0]]
 }
-lassign [spread [concat $registers $srams]] low high
+lassign [spread $registers] low high
 set skew [expr {[lindex $high 0] - [lindex $low 0]}]
+puts "check-clock: earliest register [lindex $low 1], latest [lindex $high 1]"
+lassign [spread [concat $registers $srams]] low high
 set latency [lindex $high 0]
-puts "check-clock: earliest sink [lindex $low 1], latest [lindex $high 1]"
 report_clock_skew -clock $clock_name -setup
 
+# The SRAM pins are clocked early on purpose, for hold into their inputs, so
+# they are held to their own aim instead of the registers' skew.
+set total 0.0
+foreach sink $registers { set total [expr {$total + [lindex $sink 0]}] }
+set aim [expr {$total / [llength $registers] - $sram_lead}]
+set sram_offset 0.0
+foreach sink $srams {
+  set offset [expr {abs([lindex $sink 0] - $aim)}]
+  if {$offset > $sram_offset} { set sram_offset $offset }
+}
+
 set failed 0
-foreach {figure value limit} [list skew $skew $skew_max "insertion delay" $latency $latency_max] {
+foreach {figure value limit} [list "register skew" $skew $skew_max "insertion delay" $latency $latency_max \
+    "SRAM offset from aim" $sram_offset $sram_window] {
   set verdict [expr {$value <= $limit ? "pass" : "FAIL"}]
   if {$verdict eq "FAIL"} { incr failed }
   puts [format "check-clock: %s  %s %.1f ps (at most %.0f ps)" $verdict $figure $value $limit]
+}
+if {[llength $srams] != 8} {
+  puts "check-clock: FAIL  [llength $srams] SRAM clock pins on $clock_name, expected 8"
+  incr failed
 }
 exit [expr {$failed > 0}]
