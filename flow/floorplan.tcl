@@ -5,11 +5,17 @@ proc snap_down {value grid} { return [expr {floor($value / $grid + 1e-9) * $grid
 proc snap_up {value grid} { return [expr {ceil($value / $grid - 1e-9) * $grid}] }
 
 # CELL AREA
+# The flops are swapped for their scan twins later in this stage, so each one
+# counts at its twin's area and the outline starts at its utilization with scan in.
+source $flow_root/settings/scan.tcl
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(DFFHQNx\d)_ASAP7_75t_(\w+)$} [$master getName] -> plain flavour]} {
+    set master [[ord::get_db] findMaster "[dict get $scan_swaps $plain]_ASAP7_75t_$flavour"]
+  }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
