@@ -18,4 +18,4 @@ set m8_width 0.08
 set m8_pitch 21.6             ;# a multiple of two rows
 set m8_offset 10.935          ;# centre of the first ground strap, mid-row
 set m8_spacing [expr {2.7 - 0.08}]
-set stack_cut_pitch 0.12      ;# V6 and V8 at the deck's spacing, M5 pads an odd number of widths
+set stack_cut_pitch 0.130     ;# V6 and V8 at the deck's spacing; M5 and M7 pads no even multiple of their widths
