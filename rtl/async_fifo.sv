@@ -36,7 +36,7 @@ module async_fifo #(
   logic       write_enable;
   logic       read_enable;
 
-  logic [WIDTH-1:0] storage_q [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage_q;         // packed, since each word has a clock of its own
 
   // POINTER SYNCHRONIZERS
   for (genvar i = 0; i < 5; i++) begin : g_sync

@@ -31,7 +31,7 @@ module mac_slice #(
   localparam int INDEX_BITS = $clog2(HALF + 1);   // line entries 0 to K/2
   localparam int TAP_BITS   = $clog2(HALF);
 
-  logic [23:0] tap_q [HALF];
+  logic [HALF-1:0][23:0] tap_q;                   // packed, since each tap has a clock of its own
   logic [15:0] regressor_q [HALF + 1];
   logic [23:0] accumulator_q;
 
