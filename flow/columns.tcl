@@ -17,6 +17,11 @@ foreach inst [$block getInsts] {
     set numbers [regexp -all -inline {\d+} $indexes]
     set bit [lindex $numbers end]
     set word [expr {[llength $numbers] > 1 ? [lindex $numbers 0] : 0}]
+    if {[llength $numbers] == 1 && [dict exists $packed_width $register]} {
+      set width [dict get $packed_width $register]
+      set word [expr {$bit / $width}]
+      set bit [expr {$bit % $width}]
+    }
     dict lappend register_words $slice [list $register $word $bit $inst]
   }
 }

@@ -1,6 +1,7 @@
 # SLICE COLUMNS
 set slice_pattern {*u_slice*}         ;# mac_slice instances, by the path before the register
 set column_order {tap_q accumulator_q regressor_q}
+set packed_width {tap_q 24}           ;# packed arrays: word and bit share one index
 set column_pitch 2.16                 ;# a flop and room beside it for its mux and adder cells
 set band_gap 0.54                     ;# rows left between two bands of one slice
 set slice_gap 4.32                    ;# between the slices of one pair
