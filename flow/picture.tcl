@@ -6,4 +6,6 @@ foreach flavour {L SL R} {
 }
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(DEF_FILE)
-save_image -resolution 0.1 $::env(IMAGE_FILE)
+set resolution 0.1             ;# um a pixel
+if {[info exists ::env(IMAGE_RESOLUTION)]} { set resolution $::env(IMAGE_RESOLUTION) }
+save_image -resolution $resolution $::env(IMAGE_FILE)
