@@ -88,18 +88,18 @@ The payload holds K values of 16 bits, two per word, the lower half first: value
 Outbound packets
 ----------------
 
-=========== ======= ================ =================================================================
-Type (31:24) Packet  Words            Contents
-=========== ======= ================ =================================================================
-0x80        ACK     1                bits 23:16 opcode answered, 15:8 result, 7:0 detail
-0x81        STATUS  7                see below
-0x82        PASS    1                bit 16 rebuild pass, bits 15:0 pass number within the RUN, from 1
-0x83        COEFF   K/2 + 1          header bits 17:16 pair, 15:8 saturated count; payload as LOAD_COEFF
-0x84        TAPS    K + 1            header bits 17:16 pair; word k+1 holds tap w_k sign-extended
-0x8F        CUT     1                the rest of the packet was lost to a core reset (see Resets)
-=========== ======= ================ =================================================================
+==== ====== ======= ===================================================================
+Type Packet Words   Contents
+==== ====== ======= ===================================================================
+0x80 ACK    1       bits 23:16 opcode answered, 15:8 result, 7:0 detail
+0x81 STATUS 7       see below
+0x82 PASS   1       bit 16 rebuild pass, bits 15:0 pass number within the RUN, from 1
+0x83 COEFF  K/2 + 1 header bits 17:16 pair, 15:8 saturated count; payload as LOAD_COEFF
+0x84 TAPS   K + 1   header bits 17:16 pair; word k+1 holds tap w_k sign-extended
+0x8F CUT    1       the rest of the packet was lost to a core reset (see Resets)
+==== ====== ======= ===================================================================
 
-Fields that the table does not name are zero.
+The type is in bits 31:24 of the first word. Fields that the table does not name are zero.
 
 Results
 ~~~~~~~

@@ -170,17 +170,17 @@ Signals route on M1 to M7 and clocks on M4 to M7. Power is on M1 and M2 rails an
 
 The outline is derived from the synthesized netlist at ``TAPS`` = 24, with each flop counted at the area of the scan flop that replaces it:
 
-======================================== ==============
-Quantity                                 Value
-======================================== ==============
-standard cells, scan flops counted       9,088.9 um2
-eight SRAMs                              5,617.9 um2
-keep-out inside the core                 775.1 um2
-core area (cells and SRAMs / 0.53 + keep-out) 28,523.8 um2
-core, rows and sites rounded             207.90 x 137.16 um
-core margin                              2.16 um
-die                                      212.22 x 141.48 um
-======================================== ==============
+============================================ ==================
+Quantity                                     Value
+============================================ ==================
+standard cells, scan flops counted           9,088.9 um2
+eight SRAMs                                  5,617.9 um2
+keep-out inside the core                     775.1 um2
+core area, (cells + SRAMs) / 0.53 + keep-out 28,523.8 um2
+core, rows and sites rounded                 207.90 x 137.16 um
+core margin                                  2.16 um
+die                                          212.22 x 141.48 um
+============================================ ==================
 
 The die height h solves (1.5 h - 2 m) (h - 2 m) - (30 - m)^2 = (cells + SRAMs) / 0.53, with m the core margin, and the core is then rounded to whole rows and sites. The margin is a multiple of both the row height (0.27 um) and the M4 track pitch (0.048 um). Hold buffers, repair buffers and the clock trees add about 15% to the cells after this point, which the 47% of free area takes up.
 

@@ -1,0 +1,20 @@
+Runs
+====
+
+Every run that decided something, with the stage it reached. Slack is at SS with 5% OCV and the constraints of mode func, hold is the worst of SS and FF, and overflow is the global router's after its repair. Area is the die. A record of each decision is in the file named in the last column.
+
+===== ======= ============ ========= ======== ======== ========== ====== ============ ========== ======================
+Run   Commit  Stage        WNS (ps)  TNS (ps) Hold     Overflow   DRC    Area (um2)   Cells      Record
+===== ======= ============ ========= ======== ======== ========== ====== ============ ========== ======================
+S1    05fda9a synthesis    0 (est.)  0        n/a      n/a        n/a    13,819 (1)   50,859     r01_first_synthesis
+T0    70efaea route        +35.9     0        +6.0     0          0      n/a          54,819     r05_timing
+T1    3372d2f route        +84.7     0        +6.3     0          0      n/a          56,500     r05_timing
+F1    1f06114 sign-off     +92.5     0        +8.1     0 (2)      5,323  30,025       54,035     r04_first_signoff
+F2    eeebb5d sign-off     +72.2     0        +7.8     0 (2)      1      30,025       53,779     r04_first_signoff
+===== ======= ============ ========= ======== ======== ========== ====== ============ ========== ======================
+
+(1) Cell and SRAM area at synthesis, TAPS = 24, before the outline existed.
+
+(2) 251 gcell edges stay over the derated capacity after repair, each with free tracks left, and the detailed router ends with no violation.
+
+S1 synthesized the first full RTL at three tap counts. T0 and T1 are the routed timing before and after the RTL timing fixes, on the flow of their day with the earlier outline of 204.5 x 136.4 um. F1 and F2 are whole sign-off runs on the 212.2 x 141.5 um outline. Their WNS, hold, DRC and cell counts are the sign-off command's figures, from its own extraction.

@@ -1,0 +1,51 @@
+First whole sign-off runs
+=========================
+
+Run F1 (commit 1f06114) was the first whole sign-off of the routed block, in both modes and at every corner. It built the layout from a clean folder with the outline of 212.2 x 141.5 um, which counts every flop at its scan twin's area. Run F2 (commit eeebb5d) followed with the fixes below.
+
+F1
+--
+
+Twenty-four checks passed, among them placement, grid, structure, crossings, equiv, macros, LVS, routing, power, IR, gatesim, coverage and mutants. Setup slack was +92.5 ps at SS and hold +8.1 ps at FF. Five checks failed::
+
+    ERROR rtl          read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+    FAIL  drc          fail rule/M7.W.3: 5323 of 'M7 horizontal width may not be an even integer
+                       multiple of its minimum width' ... stock blocks have none
+    FAIL  electrical   nothing fails under the pending row krakow_thp:electrical:port_buffers
+    FAIL  slack        nothing fails under the pending row krakow_thp:slack:hold/shift/*
+    ERROR record       runs/signoff.csv has no row for krakow_thp
+
+- rtl: every tap register of a slice and every FIFO word has a clock gate of its own, so their unpacked arrays read as memories with several write clocks, which the register check's reader can't map. We declared them as packed arrays (commit fe7752c). The netlist names become one index per array, and the slice column script now splits it into tap and bit (commit eeebb5d).
+- drc: the via stacks of the power grid left M7 pads whose width was an even multiple of the minimum width. The flow already carried a cut pitch of 0.13 um (commit b50d1a8) that F1 had not yet used.
+- electrical and slack: two open items, the scan_en port buffer and shift-mode hold, had been fixed by the flow, and their rows were removed.
+- record: F2 was run with ``--record``.
+
+F2
+--
+
+Twenty-seven checks passed, rtl among them, and the record of figures was written to ``runs/signoff.csv``. One check failed::
+
+    FAIL  drc          fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the
+                       direction perpendicular to the M1 length' at (71.68, 60.34) in krakow_thp;
+                       stock blocks have none
+
+The M7.W.3 markers are gone. The one marker left lies inside an OAI21x1 cell, where the router's M1 patch on the net that the cell drives widens M1 over the cell's own V0. The deck ran on 66 of the 330 windows of the die, so other windows can hold more of the same. It stays open in ``signoff/pending``.
+
+Figures
+-------
+
+================================ ============ ============
+Figure                           F1           F2
+================================ ============ ============
+setup slack, SS (ps)             +92.5        +72.2
+hold slack, FF (ps)              +8.1         +7.8
+placed cells                     54,035       53,779
+cell area (um2)                  9,841.9      9,824.0
+utilization (%)                  54.7         54.6
+power at the workload (mW)       67.9         67.8
+static IR drop (%)               0.69         0.68
+DRC markers outside stock rules  5,323        1
+mutants caught, all / control    28/30, 18/20 30/30, 19/20
+================================ ============ ============
+
+The IR figure rests on 3 mW for each SRAM, since the macro views carry no power, and is an estimate. The DRC deck ran on a sample of the die's windows (66 of 330 in F1), as the sign-off command does for a die of this size.
