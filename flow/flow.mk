@@ -17,7 +17,7 @@ floorplan_before =
 place_before     = floorplan
 cts_before       = place
 route_before     = cts
-finish_before    = route
+finish_before    = eco
 eco_before       = route
 
 # The tree stage ends with hold repair in shift mode, in a session of its own.
