@@ -16,7 +16,7 @@ signoff-early:
 CI_STEPS := ci-lock ci-place ci-equiv ci-early check-floorplan
 
 ci-lock:
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 ci-early:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci_early
