@@ -7,8 +7,8 @@ FLOORPLAN_DEF   ?= $(FLOW_DIR)/floorplan.def
 CHECK_PLACED    ?= $(FLOW_DIR)/placed.def
 CHECK_FINAL     ?= $(FLOW_DIR)/final/$(TOP).def
 SLVT_DEF        ?= $(firstword $(wildcard $(CHECK_FINAL)) $(CHECK_PLACED))
-CLOCK_DB        ?= $(firstword $(wildcard $(FLOW_DIR)/route.odb) $(FLOW_DIR)/cts.odb)
-CLOCK_SPEF      ?= $(if $(filter %route.odb,$(CLOCK_DB)),$(firstword $(wildcard $(FLOW_DIR)/route.spef $(FLOW_DIR)/final/$(TOP).spef)))
+CLOCK_DB        ?= $(firstword $(wildcard $(FLOW_DIR)/finish.odb $(FLOW_DIR)/route.odb) $(FLOW_DIR)/cts.odb)
+CLOCK_SPEF      ?= $(if $(filter %finish.odb,$(CLOCK_DB)),$(wildcard $(FLOW_DIR)/final/$(TOP).spef),$(if $(filter %route.odb,$(CLOCK_DB)),$(wildcard $(FLOW_DIR)/route.spef)))
 
 .PHONY: checks check-floorplan check-floorplan-final check-slvt check-clock check-xprop check-scan check-bad
 
