@@ -11,10 +11,13 @@ T0    70efaea route        +35.9     0        +6.0     0          0      n/a    
 T1    3372d2f route        +84.7     0        +6.3     0          0      n/a          56,500     r05_timing
 F1    1f06114 sign-off     +92.5     0        +8.1     0 (2)      5,323  30,025       54,035     r04_first_signoff
 F2    eeebb5d sign-off     +72.2     0        +7.8     0 (2)      1      30,025       53,779     r04_first_signoff
+F3    99bb8cc sign-off     +72.4     0        +7.7     0 (2)      1      30,025       54,076     r04_first_signoff
+F4    ce0b34b sign-off     +72.4     0        +7.7     0 (2)      0      30,025       54,076     r04_first_signoff
+F5    ce0b34b sign-off     +72.4     0        +7.7     0 (2)      0      30,025       54,076     r04_first_signoff
 ===== ======= ============ ========= ======== ======== ========== ====== ============ ========== ======================
 
 (1) Cell and SRAM area at synthesis, TAPS = 24, before the outline existed.
 
 (2) 251 gcell edges stay over the derated capacity after repair, each with free tracks left, and the detailed router ends with no violation.
 
-S1 synthesized the first full RTL at three tap counts. T0 and T1 are the routed timing before and after the RTL timing fixes, on the flow of their day with the earlier outline of 204.5 x 136.4 um. F1 and F2 are whole sign-off runs on the 212.2 x 141.5 um outline. Their WNS, hold, DRC and cell counts are the sign-off command's figures, from its own extraction.
+S1 synthesized the first full RTL at three tap counts. T0 and T1 are the routed timing before and after the RTL timing fixes, on the flow of their day with the earlier outline of 204.5 x 136.4 um. F1 to F5 are whole sign-off runs on the 212.2 x 141.5 um outline, F3 to F5 after the ECO round on the routed block. F5 repeated F4 on the same layout with the marker's row gone and gave SIGNOFF PASS. Their WNS, hold, DRC and cell counts are the sign-off command's figures, from its own extraction.
