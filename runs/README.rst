@@ -1,20 +1,20 @@
 Runs
 ====
 
-Every run that decided something, with the stage it reached. Slack is at SS with 5% OCV and the constraints of mode func, hold is the worst of SS and FF, and overflow is the global router's after its repair. Area is the die. A record of each decision is in the file named in the last column.
+Every run that decided something, with the stage it reached. Slack is at SS with 5% OCV and the constraints of mode func, hold is the worst of SS and FF, and overflow is the global router's after its repair. Area is the die. The last column names the record of each decision by its title.
 
-===== ======= ============ ========= ======== ======== ========== ====== ============ ========== ======================
-Run   Commit  Stage        WNS (ps)  TNS (ps) Hold     Overflow   DRC    Area (um2)   Cells      Record
-===== ======= ============ ========= ======== ======== ========== ====== ============ ========== ======================
-S1    05fda9a synthesis    0 (est.)  0        n/a      n/a        n/a    13,819 (1)   50,859     r01_first_synthesis
-T0    70efaea route        +35.9     0        +6.0     0          0      n/a          54,819     r05_timing
-T1    3372d2f route        +84.7     0        +6.3     0          0      n/a          56,500     r05_timing
-F1    1f06114 sign-off     +92.5     0        +8.1     0 (2)      5,323  30,025       54,035     r04_first_signoff
-F2    eeebb5d sign-off     +72.2     0        +7.8     0 (2)      1      30,025       53,779     r04_first_signoff
-F3    99bb8cc sign-off     +72.4     0        +7.7     0 (2)      1      30,025       54,076     r04_first_signoff
-F4    ce0b34b sign-off     +72.4     0        +7.7     0 (2)      0      30,025       54,076     r04_first_signoff
-F5    ce0b34b sign-off     +72.4     0        +7.7     0 (2)      0      30,025       54,076     r04_first_signoff
-===== ======= ============ ========= ======== ======== ========== ====== ============ ========== ======================
+=== ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================
+Run Commit  Stage     WNS (ps) TNS (ps) Hold Overflow DRC   Area (um2) Cells  Record
+=== ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================
+S1  05fda9a synthesis 0 (est.) 0        n/a  n/a      n/a   13,819 (1) 50,859 First synthesis
+T0  70efaea route     +35.9    0        +6.0 n/a      n/a   n/a        54,819 RTL timing fixes
+T1  3372d2f route     +84.7    0        +6.3 n/a      n/a   n/a        56,500 RTL timing fixes
+F1  1f06114 sign-off  +92.5    0        +8.1 0 (2)    5,323 30,025     54,035 First sign-off runs
+F2  eeebb5d sign-off  +72.2    0        +7.8 0 (2)    1     30,025     53,779 First sign-off runs
+F3  99bb8cc sign-off  +72.4    0        +7.7 0 (2)    1     30,025     54,076 First sign-off runs
+F4  ce0b34b sign-off  +72.4    0        +7.7 0 (2)    0     30,025     54,076 First sign-off runs
+F5  ce0b34b sign-off  +72.4    0        +7.7 0 (2)    0     30,025     54,076 First sign-off runs
+=== ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================
 
 (1) Cell and SRAM area at synthesis, TAPS = 24, before the outline existed.
 
