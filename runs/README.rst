@@ -16,6 +16,8 @@ F4  ce0b34b sign-off  +72.4    0        +7.7 0 (2)    0     30,025     54,076 Fi
 F5  ce0b34b sign-off  +72.4    0        +7.7 0 (2)    0     30,025     54,076 First sign-off runs
 === ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================
 
+n/a marks a figure that the stage does not give or that was not recorded for that run.
+
 (1) Cell and SRAM area at synthesis, TAPS = 24, before the outline existed.
 
 (2) 251 gcell edges stay over the derated capacity after repair, each with free tracks left, and the detailed router ends with no violation.
