@@ -4,8 +4,10 @@ PLACED_DEF     ?= $(FLOW_DIR)/placed.def
 
 .PHONY: signoff signoff-early ci-lock ci-early
 
+# The project checks follow the sign-off command on the same layout, and both must pass.
 signoff: finish
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/krakow_thp
+	$(MAKE) --no-print-directory check-floorplan-final check-slvt check-clock check-xprop check-scan
 
 signoff-early:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
