@@ -66,3 +66,8 @@ mutants caught, all / control    28/30, 18/20 30/30, 19/20 30/30, 19/20
 ================================ ============ ============ ============
 
 The IR figure rests on 3 mW for each SRAM, since the macro views carry no power, and is an estimate. The DRC deck ran on a sample of the die's windows (66 of 330 in F1), as the sign-off command does for a die of this size.
+
+Clean checkout
+--------------
+
+``make signoff`` on a clean checkout of commit 53acaf4 rebuilt synthesis, layout, ECO round and views from committed files and ran the sign-off command and the project checks. It ended ``SIGNOFF PASS krakow_thp: 28 passed`` (lock not applicable, since that checkout had no lock folder beside it), the record check found all 18 figures within their bounds of F4, and every project check passed.
