@@ -184,6 +184,8 @@ die                                          212.22 x 141.48 um
 
 The die height h solves (1.5 h - 2 m) (h - 2 m) - (30 - m)^2 = (cells + SRAMs) / 0.53, with m the core margin, and the core is then rounded to whole rows and sites. The margin is a multiple of both the row height (0.27 um) and the M4 track pitch (0.048 um). Hold buffers, repair buffers and the clock trees add about 15% to the cells after this point, which the 47% of free area takes up.
 
+The requirements estimate about 50,000 placed cells, and ``TAPS`` is the parameter that moves the count most. The sign-off limits set a ceiling of 100,000 cells instead, twice the estimate, because synthesis settings alone move the count by up to half. The ceiling is what sign-off judges. The estimate is ours to compare, at the smallest ``TAPS`` that the architecture accepts, and the README gives the placed count of the release run against it.
+
 Timing and threshold voltage
 ----------------------------
 
@@ -192,4 +194,4 @@ The slow corner is SS at 0.63 V and 100 C with 5% OCV, and hold is also checked 
 RTL freeze
 ----------
 
-The RTL is frozen at commit fe7752c, with ``TAPS`` = 24. The frozen outline is a die of 212.22 x 141.48 um (30,024.9 um2) with a core of 207.90 x 137.16 um (28,515.6 um2), sized for 53% starting utilization as derived above. Every later change of the RTL needs a reason from a sign-off report, a review finding or a failing test, and gets a review of its own when it changes the architecture.
+The RTL is frozen at commit fe7752c, with ``TAPS`` = 24. The frozen outline is a die of 212.22 x 141.48 um (30,024.9 um2) with a core of 207.90 x 137.16 um (28,515.6 um2), sized for 53% starting utilization as derived above. The sign-off limits hold it as a goal, a die area of at most 30,025 um2. Every later change of the RTL needs a reason from a sign-off report, a review finding or a failing test, and gets a review of its own when it changes the architecture.
