@@ -24,15 +24,15 @@ eco_before       = route
 cts_after        = $(call pnr_stage,shift_hold,$(FLOW_DIR)/cts.odb,$(SDC_SHIFT),cts_shift,STAGE_OUTPUT=cts)
 route_after      = $(call pnr_stage,report,$(FLOW_DIR)/route.odb,$(SDC_SHIFT),route_shift,REPORT_SOURCE=route REPORT_NAME=route_shift)
 
-# content_hash FILES UPSTREAM_HASH: rewrites $@ only when the content differs.
+# content_hash FILES UPSTREAM_HASH [SETTINGS]: rewrites $@ only when the content differs.
 define content_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(1)) $(2) | awk '{print $$1}'; } | sha256sum > $@.new
+	@{ sha256sum $(sort $(1)) $(2) | awk '{print $$1}'; $(if $(3),echo '$(3)';) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
 define stage_rules
-$(FLOW_DIR)/$(1).hash: $(if $($(1)_before),$(FLOW_DIR)/$($(1)_before).odb,$(SYNTH_NETLIST)) FORCE
+$(FLOW_DIR)/$(1).hash: layout-taps $(if $($(1)_before),$(FLOW_DIR)/$($(1)_before).odb,$(SYNTH_NETLIST)) FORCE
 	$$(call content_hash,$($(1)_inputs) $(FLOW_SCRIPTS) $(SDC_FUNC) $(wildcard constraints/*.sdc),$(if $($(1)_before),$(FLOW_DIR)/$($(1)_before).hash))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
@@ -43,7 +43,12 @@ $(1): $(FLOW_DIR)/$(1).odb
 endef
 $(foreach stage,$(FLOW_STAGES) eco,$(eval $(call stage_rules,$(stage))))
 
-.PHONY: $(FLOW_STAGES) eco ci-place flow-pictures flow-sitemap
+# TAP COUNT
+# Checked ahead of synthesis, so a layout at another TAPS stops before any run.
+layout-taps:
+	@test "$(TAPS)" = "$(LAYOUT_TAPS)" || { echo "layout: the outline and site map hold for TAPS=$(LAYOUT_TAPS) only, not TAPS=$(TAPS)"; exit 1; }
+
+.PHONY: $(FLOW_STAGES) eco ci-place flow-pictures flow-sitemap layout-taps
 
 # FINISH VIEWS
 # Each corner's timing view comes from a session that loads that corner alone.
