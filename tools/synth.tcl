@@ -1,5 +1,5 @@
-# gatesyn tools/synth.tcl TOP FILELIST SDC OUTDIR THREADS
-lassign $argv top file_list sdc_file out_dir threads
+# gatesyn tools/synth.tcl TOP FILELIST SDC OUTDIR THREADS TAPS
+lassign $argv top file_list sdc_file out_dir threads taps
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 file mkdir $out_dir
@@ -63,7 +63,7 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 set include_options {}
 foreach dir $includes { lappend include_options -include $dir }
-read_rtl -top $top {*}$include_options {*}$sources
+read_rtl -top $top -parameter TAPS=$taps {*}$include_options {*}$sources
 
 read_sdc -read_dir /opt/signoff $sdc_file
 

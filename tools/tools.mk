@@ -10,7 +10,7 @@ PICTURE_TOOL ?= openroad
 RTL_LIST  ?= $(firstword $(wildcard rtl/$(TOP).f rtl/*.f))
 SDC_FUNC  ?= constraints/$(TOP)_func.sdc
 SDC_SHIFT ?= constraints/$(TOP)_shift.sdc
-SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_DIR ?= $(BUILD)/synth$(TAPS_SUFFIX)
 FLOW_DIR  ?= $(BUILD)/flow
 
 export PLATFORM_DIR
@@ -22,11 +22,11 @@ SYNTH_INPUTS   = tools/synth.tcl $(RTL_LIST) $(SDC_FUNC) $(wildcard constraints/
                    while read f; do [ -f "$$f" ] && echo "$$f" || { [ -n "$$f" ] && echo "$(dir $(RTL_LIST))$$f"; }; done)
 
 $(SYNTH_DIR)/inputs.hash: FORCE
-	$(call content_hash,$(SYNTH_INPUTS),)
+	$(call content_hash,$(SYNTH_INPUTS),,TAPS=$(TAPS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
 	@test -n "$(RTL_LIST)" || { echo "synth: no file list in rtl/"; exit 1; }
-	$(SYNTH_TOOL) tools/synth.tcl $(TOP) $(RTL_LIST) $(SDC_FUNC) $(SYNTH_DIR) $(THREADS) \
+	$(SYNTH_TOOL) tools/synth.tcl $(TOP) $(RTL_LIST) $(SDC_FUNC) $(SYNTH_DIR) $(THREADS) $(TAPS) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040' $(SYNTH_DIR)/synth.log || true
 
@@ -64,7 +64,7 @@ FORCE:
 # register, with the scan chains stitched and scan_en held low. eqcheck refuses
 # paths through links and inputs in its own folder, so each job runs in the
 # real build folder with its inputs one level down.
-EQUIV_DIR   = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
+EQUIV_DIR   = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv$(TAPS_SUFFIX)
 EQUIV_LIBS  = $(foreach flavour,LVT SLVT RVT,$(foreach group,INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
                 SIMPLE_$(flavour)_SS_nldm_211120.lib.gz AO_$(flavour)_SS_nldm_211120.lib.gz \
                 OA_$(flavour)_SS_nldm_211120.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib,\
@@ -102,7 +102,7 @@ define equiv_run
 endef
 
 equiv-synth: $(SYNTH_NETLIST)
-	$(call equiv_reference,$(EQUIV_DIR)/synth,$(RTL_SOURCES))
+	$(call equiv_reference,$(EQUIV_DIR)/synth,$(RTL_SOURCES),-G TAPS=$(TAPS))
 	$(call equiv_run,$(EQUIV_DIR)/synth,$(SYNTH_NETLIST),"mode:~reset" "reset:~{core_rst_n:~0$(comma)~mgmt_rst_n:~0}" \
 	  "reset_cycles:~40" "golden_x:~dont_care" "hints:~['$$(cd $(SYNTH_DIR) && pwd -P)/stages']")
 
