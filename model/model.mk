@@ -1,6 +1,6 @@
 # REFERENCE MODEL SELF-TEST
-MODEL_BUILD = $(BUILD)/model
+MODEL_BUILD = $(BUILD)/model$(TAPS_SUFFIX)
 
 model:
 	mkdir -p $(MODEL_BUILD)
-	$(call simulate,model/model.f,thp_model_selftest,1,,$(MODEL_BUILD)/selftest.log)
+	$(call simulate,model/model.f,thp_model_selftest,1,,$(MODEL_BUILD)/selftest.log,TAPS=$(TAPS))
