@@ -1,0 +1,16 @@
+# UNIT PICTURES
+PYTHON          ?= python3
+PICTURE_DEF     ?= $(FLOW_DIR)/place.def
+PICTURE_SCALE   ?= 4
+PICTURE_LEFS    := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+                   asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef)
+unit_map         = $(PYTHON) scripts/unit_map.py --def $(PICTURE_DEF) --lef $(PICTURE_LEFS) --scale $(PICTURE_SCALE)
+
+.PHONY: unit-pictures
+
+# The second call draws the markers left after the repair round in a picture of their own.
+unit-pictures:
+	$(unit_map) --png $(FLOW_DIR)/place_units.png --congestion $(FLOW_DIR)/reports/route_congestion.rpt \
+	  --congestion-png $(FLOW_DIR)/congestion.png
+	$(unit_map) --congestion $(FLOW_DIR)/reports/route_congestion_repair.rpt \
+	  --congestion-png $(FLOW_DIR)/congestion_repair.png > $(FLOW_DIR)/congestion_repair.txt
