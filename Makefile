@@ -24,6 +24,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include signoff/signoff.mk
 -include scripts/checks.mk
+-include scripts/pictures.mk
 
 clean:
 	rm -rf $(BUILD)/*
