@@ -13,7 +13,7 @@ THREADS  ?= 4
 LAYOUT_TAPS := 24
 TAPS_SUFFIX := $(if $(filter-out $(LAYOUT_TAPS),$(TAPS)),_taps$(TAPS))
 
-.PHONY: all rtl model bench synth floorplan place cts route finish signoff ci clean
+.PHONY: all rtl model bench synth floorplan place cts route finish handoff signoff ci clean
 all: finish
 
 # TOOL AND STAGE RECIPES
@@ -22,6 +22,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include signoff/signoff.mk
 -include scripts/checks.mk
 -include scripts/pictures.mk

@@ -1,5 +1,3 @@
-source $flow_root/settings/finish.tcl
-
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -18,6 +16,3 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/$::env(TOP).spef
 read_spef $final_dir/$::env(TOP).spef
 stage_reports finish
-
-# ABSTRACT
-write_abstract_lef -bloat_factor $abstract_bloat $final_dir/$::env(TOP).lef

@@ -10,7 +10,7 @@ place_inputs     = flow/place.tcl flow/columns.tcl flow/scan.tcl flow/settings/p
                    flow/settings/floorplan.tcl
 cts_inputs       = flow/cts.tcl flow/shift_hold.tcl flow/settings/cts.tcl flow/settings/place.tcl $(wildcard tools/hooks/cts*.tcl)
 route_inputs     = flow/route.tcl flow/settings/route.tcl
-finish_inputs    = flow/finish.tcl flow/settings/finish.tcl
+finish_inputs    = flow/finish.tcl
 eco_inputs       = flow/eco.tcl $(wildcard flow/eco/*.tcl)
 
 floorplan_before =
@@ -50,12 +50,8 @@ layout-taps:
 
 .PHONY: $(FLOW_STAGES) eco ci-place flow-pictures flow-sitemap layout-taps
 
-# FINISH VIEWS
-# Each corner's timing view comes from a session that loads that corner alone.
-finish: $(FLOW_DIR)/final/$(TOP).gds $(FLOW_DIR)/final/$(TOP)_ss.lib $(FLOW_DIR)/final/$(TOP)_ff.lib
-
-$(FLOW_DIR)/final/$(TOP)_%.lib: $(FLOW_DIR)/finish.odb flow/view.tcl
-	$(call pnr_stage,view,$(FLOW_DIR)/finish.odb,$(SDC_FUNC),view_$*,CORNERS=$* VIEW_CORNER=$*)
+# GDS
+finish: $(FLOW_DIR)/final/$(TOP).gds
 
 $(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/finish.odb flow/merge_gds.py
 	cd $(FLOW_DIR) && TOP=$(TOP) klayout -zz -rd def_file=final/$(TOP).def -rd gds_file=final/$(TOP).gds \

@@ -19,12 +19,13 @@ switch $stage {
   ci { source $flow_root/ci_checks.tcl }
   ir { source $flow_root/ir.tcl }
   view { source $flow_root/view.tcl }
+  handoff { source $flow_root/handoff.tcl }
   default { error "unknown stage $stage" }
 }
 
 # A step that completes a stage writes that stage's database.
 set output [expr {[info exists ::env(STAGE_OUTPUT)] ? $::env(STAGE_OUTPUT) : $stage}]
-if {$stage ni {ci ir view report}} {
+if {$stage ni {ci ir view report handoff}} {
   write_db $flow_dir/$output.odb
   write_def $flow_dir/$output.def
 }

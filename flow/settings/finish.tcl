@@ -1,2 +1,0 @@
-# VIEWS
-set abstract_bloat 0
