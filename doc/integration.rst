@@ -3,43 +3,104 @@ Krakow-THP integration notes
 
 Krakow-THP is delivered as a hard block for the quad-port PHY, one instance per port. These notes give what the top level needs to place, power, clock and time it. The behaviour at the ports is in the Krakow-THP interface.
 
-Views
------
+Hand-off views
+--------------
 
-======================== =====================================================================
-View                     Use
-======================== =====================================================================
-GDS                      the routed block, merged with the kit's cells
-LEF abstract             pins on their edges, obstructions on M1 to M7, supply pins on M9
-Liberty, SS and FF       timing views written one corner a session from the signed-off layout
-netlist                  the signed-off netlist, scan chains stitched
-SPEF                     parasitics of the signed-off layout
-SDC                      the constraints of modes func and shift
-placement script         the slice columns, with the site map it writes
-======================== =====================================================================
+``make handoff`` builds every view of the signed-off layout into ``build/handoff``, from a clean checkout through the layout's finish stage. Each file is named for the block and, where it has one, for its corner or mode. One view alone is made by naming its file, for example ``make build/handoff/krakow_thp.lef``.
 
-The make targets that build them are listed in the README.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - File
+     - Built from
+     - Use at the top level
+   * - ``krakow_thp.gds``
+     - the finished layout, merged with the kit's cell layouts
+     - merged into the chip's GDS for DRC, LVS and tape-out
+   * - ``krakow_thp.lef``
+     - the finished database by write_abstract_lef, with shapes merged and the keep-out's reservations taken out
+     - placement and routing of the instance, with signal pins on M4 and M5 at the west, north and south edges and supply pins on M9
+   * - ``krakow_thp_ss.lib``, ``krakow_thp_ff.lib``
+     - one session per corner, from the functional constraints without their driving cells
+     - timing of the ports at SS and FF, with the insertion delay on the clock pins
+   * - ``krakow_thp.v``, ``krakow_thp_power.v``
+     - the finished database, without and with supply pins, scan chains stitched
+     - flat timing, gate-level simulation and LVS of the top
+   * - ``krakow_thp.spef``
+     - extraction of the finished database
+     - flat timing, read for each instance with read_spef -path
+   * - ``krakow_thp_func.sdc``, ``krakow_thp_shift.sdc``
+     - the constraints of each mode, written from the finished database with the tree built
+     - the block's exceptions and budgets, for timing it alone or flat from its netlist and SPEF
+   * - ``krakow_thp_scan.txt``
+     - a trace of the finished database from each scan input through the SI pins
+     - hook-up of the chains to the test controller and the polarity of the patterns
+   * - ``krakow_thp_columns.tcl``, ``krakow_thp_slice_sites.txt``
+     - the site map that the slice columns wrote, and a script that places the slice registers on it
+     - placing the slice registers again if the block is laid out anew
+
+The sign-off command reads the synthesized netlist, the finished DEF and the GDS, and the constraints of both modes from ``constraints/``. It extracts its own parasitics. It reads none of the abstract, the Liberty views, the SPEF, the standalone SDC or the scan map, so the flow checks these itself while it writes them:
+
+- The abstract must carry no obstruction over the keep-out on any layer other than M6 and M7.
+- Each standalone SDC is read back in a fresh session without the sign-off helper. Every constraint must find its objects, and the worst setup and hold slack at SS and FF must equal those of the original constraints.
+- The scan trace must reach exactly one SI pin from each scan input and each flop, and end on its own scan output.
+- The script must place every slice register of the finished database on the site where it already is.
+
+The netlist in the hand-off is written from the finished database, so it holds the clock tree, the repair buffers and the stitched chains, which the synthesized netlist of the sign-off run does not.
 
 Placement at the top
 --------------------
 
 - The FFE pins are on the west edge, where the equalizer abuts. The management stream and mgmt_clk are on the north edge. The scan pins are on the south edge, west of the keep-out.
-- The 30 x 30 um keep-out at the block's southeast corner is reserved for the port's process and temperature monitor, which the top level places beside the analog front end. The block leaves it empty on every layer except for M6 and M7 signal routes, so the top may route over it on M6 and M7 only.
-- The block uses M1 to M7 for signals. M8 and M9 carry the block's power mesh, and the top level must not route signals on them over the block.
+- The 30 x 30 um keep-out at the block's southeast corner is reserved for the port's process and temperature monitor, which the top level places beside the analog front end. No cell of the block is placed there, and only M6 and M7 signal routes of the block may cross it. The signed-off layout has none, so the abstract has no obstruction over the keep-out on any layer. Its outline still covers the corner, since the kit's technology defines no overlap layer to cut it, and the monitor is placed over that part of the outline.
+- The block uses M1 to M7 for signals. M8 and M9 carry the block's power mesh, and the top level must not route signals on them over the block. The abstract obstructs only the straps on M8 and M9, so the top level keeps its signals off these layers with a routing blockage over the block.
 
 Power
 -----
 
-The block's power pins are its M9 straps, VDD and VSS. The top level's grid joins them from above. The sign-off limit on static IR drop is 2% of the supply per rail, and that limit covers the drop of the PHY's grid and the block's together. We size the block's own grid for 1% from its M9 straps to the cells, so that the top level has the other 1% from its bumps to those straps. Every SRAM is counted at 3 mW, because the macro views carry no power, so every IR figure of the block is an estimate.
+The block's power pins are its M9 straps, VDD and VSS. The top level's grid joins them from above. At the sign-off workload the block draws 67.8 mW from VDD (run F5). The release run's figure replaces this one.
+
+The sign-off limit on static IR drop is 2% of the supply per rail, and that limit covers the drop of the PHY's grid and the block's together. We size the block's own grid for 1% from its M9 straps to the cells, and it drops 0.68% in run F5. The top level keeps the other 1% from its bumps to those straps. Every SRAM is counted at 3 mW, because the macro views carry no power, so every IR figure of the block is an estimate.
 
 Clocks and resets
 -----------------
 
 - core_clk (889 ps) and mgmt_clk (4 ns) are asynchronous. The block's only crossings are its two FIFOs and the reset notices, bounded inside the block to one core_clk period.
 - Both resets are asynchronous at the pins and must be held for the minimum lengths that the interface gives, with both clocks running. The power-up reset holds both together.
-- Port budgets count from the mean arrival of the clock at the block's registers. The top level must account for the block's clock insertion delay, which the Liberty views give.
+
+The clock insertion delay below is read from the Liberty views at a transition of 20 ps at the clock pin, rising edge, in ps. The top level balances its tree against it.
+
+========= ============ ============ ============ ============
+Clock     SS, min      SS, max      FF, min      FF, max
+========= ============ ============ ============ ============
+core_clk  170.5        207.8        116.1        140.7
+mgmt_clk  84.0         91.9         56.0         60.8
+========= ============ ============ ============ ============
+
+Timing at the pins
+------------------
+
+Port budgets count from the mean arrival of the clock at the block's registers, so the top level must account for the block's insertion delay, which the Liberty views give. The standalone SDC resolves that reference as a ``-reference_pin``, the clock pin of the register nearest the mean at SS and FF at once. This is ``u_dsp.pair[3].u_replica.g_coefficient[18].value_q[15]$_DFF_P_/CLK`` for core_clk and ``u_inbound_fifo.storage_q[174]$_DFF_P_/CLK`` for mgmt_clk. With the constraints' driving cell on the clock port, the mean is 210.8 ps (core_clk) and 103.2 ps (mgmt_clk) at SS, and 137.2 ps and 64.1 ps at FF.
+
+================================================================ ========== ======= ============= ==============
+Ports                                                            Clock      Mode    Input, ps     Output, ps
+================================================================ ========== ======= ============= ==============
+ffe_sample, ffe_valid                                            core_clk   both    0 to 355
+mgmt_in_data, mgmt_in_valid, mgmt_in_last, mgmt_out_ready        mgmt_clk   both    0 to 1,800
+mgmt_in_ready, mgmt_out_data, mgmt_out_valid, mgmt_out_last      mgmt_clk   both                  0 to 1,800
+scan_in[0] to [14], scan_out[0] to [14]                          core_clk   func    0 to 222.25   0 to 222.25
+scan_in[15], scan_out[15]                                        mgmt_clk   func    0 to 1,000    0 to 1,000
+scan_in, scan_out                                                its chain  shift   0 to 2,500    0 to 2,500
+scan_en                                                          both       shift   0 to 2,500
+core_rst_n, mgmt_rst_n                                           own clock  both    0
+================================================================ ========== ======= ============= ==============
+
+The scan ports keep a quarter of their clock's period in func, and the functional ports keep their budgets in shift. scan_en is held low by case analysis in func. The resets have no hold check, and their paths to the synchronizers are bounded to 889 ps without clock latency.
 
 Scan
 ----
 
-The block has 16 chains. Chains 0 to 14 are on core_clk and chain 15 on mgmt_clk. scan_en is timed in mode shift at 10 ns on both clocks. The clock gates pass the clock whenever scan_en is high. The chain lengths and each chain's inversion count are in the scan map that the flow writes.
+The block has 16 chains. Chains 0 to 14 are on core_clk and chain 15 on mgmt_clk. scan_en is timed in mode shift at 10 ns on both clocks. The clock gates pass the clock whenever scan_en is high.
+
+Chains 0 to 14 hold 980 flops each, chain 7 one more, and chain 15 holds 611. Every flop drives QN alone, so each one inverts, and every scan output carries the inverted state of its chain's last flop. Chains 1, 3, 4, 6, 9, 10, 12 and 14 hold two inverters besides, and chains 11, 13 and 15 four. The scan map gives each chain's ports, length and inversion count, and its flops in shift order with the inversions ahead of each one's state.
