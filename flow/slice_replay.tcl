@@ -18,6 +18,7 @@ while {[gets $map line] >= 0} {
   lassign [split $line " "] name column row orient
   if {![dict exists $replay_insts $name]} { error "columns: no register $name in the design" }
   set inst [dict get $replay_insts $name]
+  $inst setPlacementStatus PLACED
   $inst setOrient $orient
   $inst setLocation [expr {$column * $site_width}] [expr {$row * $row_height}]
   $inst setPlacementStatus FIRM
