@@ -1,6 +1,12 @@
 // Top of the Tomlinson-Harashima precoder convergence engine of one 10GBASE-T port.
+
+// A trial at another tap count defines KRAKOW_THP_TAPS; the layout holds for 24 only.
+`ifndef KRAKOW_THP_TAPS
+`define KRAKOW_THP_TAPS 24
+`endif
+
 module krakow_thp #(
-  parameter int TAPS = 24
+  parameter int TAPS = `KRAKOW_THP_TAPS
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

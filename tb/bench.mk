@@ -2,6 +2,8 @@
 BENCH_BUILD  = $(BUILD)/bench$(TAPS_SUFFIX)
 BENCH_RUNS   = workload reset_core reset_mgmt reset_both lock commands windows numerics packets
 BENCH_PERIOD = 0.889
+# Another TAPS reaches the design and the bench through the top's macro.
+BENCH_DEFINES = $(if $(TAPS_SUFFIX),KRAKOW_THP_TAPS=$(TAPS))
 
 .PHONY: bench bench-verilator
 
@@ -9,11 +11,11 @@ bench: $(addprefix bench-run-,$(BENCH_RUNS))
 
 bench-run-%:
 	mkdir -p $(BENCH_BUILD)
-	$(call simulate,tb/bench.f,krakow_thp_tb,1,+test=$* +period_ns=$(BENCH_PERIOD),$(BENCH_BUILD)/$*.log,TAPS=$(TAPS))
+	$(call simulate,tb/bench.f,krakow_thp_tb,1,+test=$* +period_ns=$(BENCH_PERIOD),$(BENCH_BUILD)/$*.log,,$(BENCH_DEFINES))
 
 bench-verilator:
 	mkdir -p $(BENCH_BUILD)
-	$(call verilate,tb/bench.f,krakow_thp_tb,$(BENCH_BUILD)/verilator,TAPS=$(TAPS))
+	$(call verilate,tb/bench.f,krakow_thp_tb,$(BENCH_BUILD)/verilator,,$(BENCH_DEFINES))
 	status=0; for run in $(BENCH_RUNS); do \
 	  $(BENCH_BUILD)/verilator/krakow_thp_tb +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/$$run.verilator.log 2>&1; \
 	  if grep -q "^BENCH PASS" $(BENCH_BUILD)/$$run.verilator.log && ! grep -q "BENCH FAIL" $(BENCH_BUILD)/$$run.verilator.log; \
