@@ -157,7 +157,7 @@ Each reset is synchronized by two plain flip-flops, so every functional flip-flo
 
 The FIFOs are flushed without clearing a pointer on one side alone, because a pointer that jumps to zero can reach the other side ahead of the reset notice and be read as new data. While a side's partner is in reset, that side's pointer follows the synchronized pointer of the other side, which discards what the FIFO holds. The pointers return to zero only when both domains are in reset. The behaviour at the ports is given under Resets in the interface.
 
-Clock gating is explicit, through the ``clock_gate`` wrapper on the kit's ICG with its test enable tied to ``scan_en``. Each tap register has its own gate, and so do each regressor line, each replica and each idle unit. Full scan uses 16 chains, 15 on core_clk balanced within 5% and one on mgmt_clk, stitched by location after the first global placement. The stages of each synchronizer follow each other in their chain, and no chain ends on a first stage.
+Clock gating is explicit, through the ``clock_gate`` wrapper on the kit's ICG with its test enable tied to ``scan_en``. Each tap register has its own gate, and so do each regressor line, each replica and each idle unit. Full scan uses 16 chains, 15 on core_clk balanced within 5% and one on mgmt_clk, stitched by location after the first global placement. Once the clock tree is built the chains are stitched again, with the flops of each clock leaf in one run, because only a hop between two leaves can need a hold buffer. The stages of each synchronizer follow each other in their chain, and no chain ends on a first stage.
 
 Floorplan
 ---------
@@ -165,6 +165,10 @@ Floorplan
 The outline is 3:2, sized for 53% starting utilization over the core less the keep-out. The 30 x 30 um keep-out at the southeast corner holds no cell, rail, via or wire except M6 and M7 signal routes. Pairs 0 and 1 take the west half and pairs 2 and 3 the east half. Each pair's tile has its two SRAMs against the nearest north or south edge, pins facing a shared channel of at least 15 um that holds the staging registers and room for hold buffers. The tile's slices, error unit and replica sit between its SRAMs and the die centre. The capture unit lies along the west edge behind the FFE pins, the sequencer and renormalizer at the centre, and the packet units and FIFOs behind the north pins.
 
 Our placement script puts each slice's tap registers, accumulator and regressor flops in bit-ordered columns, with bit k of every tap in the row beside bit k of the slice adder, and fixes them before global placement. It writes the site map that the floorplan check compares after placement and after routing.
+
+Each slice has two bands of columns. The 13 regressor columns of 16 bits form the band beside the SRAMs, whose reads land in them, and the 12 tap columns and the accumulator of 24 bits form the band towards the die centre, where the error unit sits. Bit k of a column takes two rows, so every tap's bit k shares one row pair with its mux and write-back wiring. With one row a bit and three bands, that wiring needed more horizontal tracks than a row holds, and the global router's overflow sat in the columns. The two bands with their gaps take 22.7 um, which is what the 24.3 um between the SRAM halo and the centre line leave after 1.08 um under the halo and 0.54 um at the centre line. Each slice is then 28.1 um wide, and the two pairs on one edge fit side by side with room to spare.
+
+The standard cells take about 38% of the core that the SRAMs and the keep-out leave. Global placement aims at a density of 0.5, so the cells spread over most of the core, and the edge bands carry logic too. The placer sees the router's capacity, derated by a quarter on every signal layer, when it judges congestion.
 
 Signals route on M1 to M7 and clocks on M4 to M7. Power is on M1 and M2 rails and an M8 and M9 mesh joined by via stacks, with no straps on M3 to M7. Every SRAM channel and every pocket beside a macro or the keep-out gets its own VDD and VSS stacks. The block's power pins are its M9 straps. The sign-off limit is 2% per rail, and the PHY's grid adds its own drop, so the stack pitch is sized for 1% at the block. Each SRAM counts 3 mW, and IR figures are estimates.
 
@@ -189,9 +193,9 @@ The requirements estimate about 50,000 placed cells, and ``TAPS`` is the paramet
 Timing and threshold voltage
 ----------------------------
 
-The slow corner is SS at 0.63 V and 100 C with 5% OCV, and hold is also checked at FF. LVT is the base flavour, SLVT goes only where a path needs it and stays at most 28% of cells, and RVT may take idle logic. Our own targets are a core_clk skew of at most 30 ps over the registers and an insertion delay of at most 300 ps at SS. The SRAM clock pins are aimed 20 ps ahead of the registers' mean arrival, within 15 ps, because their inputs need about 50 ps of hold at every corner and an early clock saves hold buffers in the channels.
+The slow corner is SS at 0.63 V and 100 C with 5% OCV, and hold is also checked at FF. LVT is the base flavour, SLVT goes only where a path needs it and stays at most 28% of cells, and RVT may take idle logic. Our own targets are a core_clk skew of at most 30 ps over the registers and an insertion delay of at most 300 ps at SS. The SRAM clock pins are aimed 60 ps ahead of the registers' mean arrival, because their inputs need about 50 ps of hold at every corner and an early clock saves hold buffers in the channels. Setup into the SRAM inputs has about 390 ps to spare at SS, and the reads gain what the writes lose. The tree reaches an SRAM only at the nets that run near it, so the aim is held within 35 ps.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit fe7752c, with ``TAPS`` = 24. The frozen outline is a die of 212.22 x 141.48 um (30,024.9 um2) with a core of 207.90 x 137.16 um (28,515.6 um2), sized for 53% starting utilization as derived above. The sign-off limits hold it as a goal, a die area of at most 30,025 um2. Every later change of the RTL needs a reason from a sign-off report, a review finding or a failing test, and gets a review of its own when it changes the architecture.
+The RTL is frozen at commit fe7752c, with ``TAPS`` = 24. The frozen outline is a die of 212.22 x 141.48 um (30,024.9 um2) with a core of 207.90 x 137.16 um (28,515.6 um2), sized for 53% starting utilization as derived above. The sign-off limits hold it as a goal, a die area of at most 30,025 um2. Every later change of the RTL needs a reason from a sign-off report, a review finding or a failing test, and gets a review of its own when it changes the architecture. After the freeze, the top's default tap count moved into a macro that the testbench shares, because the sign-off command rejects a bench that overrides a parameter of the design. The netlist at 24 taps is the same.

@@ -106,21 +106,62 @@ foreach {pair slices} $pair_slices {
         if {$name eq $register} { dict lappend words $word [list $bit $inst] }
       }
       foreach word [lsort -integer [dict keys $words]] {
-        lappend columns [lsort -integer -index 0 [dict get $words $word]]
+        lappend columns [list $register [lsort -integer -index 0 [dict get $words $word]]]
         set bits [expr {max($bits, [llength [dict get $words $word]])}]
       }
     }
     dict set slice_columns $slice $columns
     set widest [expr {max($widest, [llength $columns])}]
   }
-  set band_height [expr {$bits * 0.27 + $band_gap}]
-  set bands [expr {max(1, int(floor(($room + $band_gap) / $band_height)))}]
-  set per_band [expr {int(ceil($widest / double($bands)))}]
+
+  # Each slice's columns go into bands, from the SRAMs towards the centre line:
+  # one band for each group of column_bands, or bands of equal height.
+  set slice_bands {}
+  if {[llength $column_bands]} {
+    dict for {slice columns} $slice_columns {
+      set grouped {}
+      foreach group $column_bands {
+        lappend grouped [lmap column $columns {expr {[lindex $column 0] in $group ? [lindex $column 1] : [continue]}}]
+      }
+      dict set slice_bands $slice $grouped
+    }
+  } else {
+    set band_height [expr {$bits * $bit_rows * 0.27 + $band_gap}]
+    set count [expr {max(1, int(floor(($room + $band_gap) / $band_height)))}]
+    set per_band [expr {int(ceil($widest / double($count)))}]
+    dict for {slice columns} $slice_columns {
+      set grouped [lrepeat $count {}]
+      set index 0
+      foreach column $columns {
+        set band [expr {$index / $per_band}]
+        lset grouped $band [concat [lindex $grouped $band] [list [lindex $column 1]]]
+        incr index
+      }
+      dict set slice_bands $slice $grouped
+    }
+  }
+
+  # Band heights follow the tallest column of each band.
+  set heights {}
+  set band_bits {}
+  set per_band 0
+  foreach band [lindex [dict values $slice_bands] 0] {
+    set tallest 0
+    foreach column $band { set tallest [expr {max($tallest, [llength $column])}] }
+    lappend band_bits $tallest
+    lappend heights [expr {$tallest * $bit_rows * 0.27 + $band_gap}]
+  }
+  dict for {slice grouped} $slice_bands {
+    foreach band $grouped { set per_band [expr {max($per_band, [llength $band])}] }
+  }
+  if {[tcl::mathop::+ {*}$heights] > $room + $band_gap + 1e-6} {
+    error "the slice bands of pair $pair need [tcl::mathop::+ {*}$heights] um of the $room um between the SRAMs and the centre line"
+  }
   set slice_width [expr {$per_band * $column_pitch}]
   set total_width [expr {[llength $slices] * ($slice_width + $slice_gap) - $slice_gap}]
   set left [expr {($tile_x1 + $tile_x2 - $total_width) / 2.0}]
-  puts [format "columns: pair %d, %d bands of %d columns, %.2f um wide from %.2f" $pair $bands $per_band $total_width $left]
-  dict set layouts $pair [list $north $left $total_width $slice_width $per_band $band_height $bits $slice_columns]
+  puts [format "columns: pair %d, %d bands of at most %d columns, %.2f um wide from %.2f" $pair [llength $heights] $per_band $total_width $left]
+  dict set layouts $pair [list $north $left $total_width $slice_width $heights $band_bits $slice_bands]
 }
 
 # The two blocks on one edge move apart where they meet, within the core.
@@ -143,30 +184,32 @@ foreach {west east} {0 2 1 3} {
 
 set sites {}
 dict for {pair layout} $layouts {
-  lassign $layout north slice_x total_width slice_width per_band band_height bits slice_columns
+  lassign $layout north slice_x total_width slice_width heights band_bits slice_bands
   lassign $tile($pair) tile_x1 tile_y1 tile_x2 tile_y2
-  dict for {slice columns} $slice_columns {
-    set index 0
-    foreach column $columns {
-      set band [expr {$index / $per_band}]
-      set place [expr {$index % $per_band}]
-      set x [expr {round(($slice_x + $place * $column_pitch) / 0.054) * $site_dbu}]
-      if {$north} {
-        set top [expr {$tile_y1 - $macro_halo_y - $tile_gap - $band * $band_height}]
-        set base_row [expr {int(floor(($top - $bits * 0.27) / 0.27))}]
-      } else {
-        set base_row [expr {int(ceil(($tile_y2 + $macro_halo_y + $tile_gap + $band * $band_height) / 0.27))}]
+  dict for {slice grouped} $slice_bands {
+    set offset 0.0
+    foreach band $grouped height $heights tallest $band_bits {
+      set place 0
+      foreach column $band {
+        set x [expr {round(($slice_x + $place * $column_pitch) / 0.054) * $site_dbu}]
+        if {$north} {
+          set top [expr {$tile_y1 - $macro_halo_y - $tile_gap - $offset}]
+          set base_row [expr {int(floor(($top - $tallest * $bit_rows * 0.27) / 0.27))}]
+        } else {
+          set base_row [expr {int(ceil(($tile_y2 + $macro_halo_y + $tile_gap + $offset) / 0.27))}]
+        }
+        foreach entry $column {
+          lassign $entry bit inst
+          set y [expr {($base_row + $bit * $bit_rows) * $row_dbu}]
+          set cell_x [free_x $x $y [[$inst getMaster] getWidth]]
+          $inst setOrient [dict get $row_origin $y]
+          $inst setLocation $cell_x $y
+          $inst setPlacementStatus FIRM
+          lappend sites [list [plain_name $inst] [expr {$cell_x / $site_dbu}] [expr {$y / $row_dbu}] [dict get $row_origin $y]]
+        }
+        incr place
       }
-      foreach entry $column {
-        lassign $entry bit inst
-        set y [expr {($base_row + $bit) * $row_dbu}]
-        set cell_x [free_x $x $y [[$inst getMaster] getWidth]]
-        $inst setOrient [dict get $row_origin $y]
-        $inst setLocation $cell_x $y
-        $inst setPlacementStatus FIRM
-        lappend sites [list [plain_name $inst] [expr {$cell_x / $site_dbu}] [expr {$y / $row_dbu}] [dict get $row_origin $y]]
-      }
-      incr index
+      set offset [expr {$offset + $height}]
     }
     set slice_x [expr {$slice_x + $slice_width + $slice_gap}]
   }

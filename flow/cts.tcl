@@ -105,6 +105,10 @@ foreach entry $sram_clocks {
   puts [format "cts: %s on %s, %.1f um from its driver, aimed at %.1f ps" [plain_name [$iterm getInst]] \
     [plain_name $best] $best_distance $target]
 }
+# SCAN CHAINS BY CLOCK LEAF
+source $flow_root/scan.tcl
+scan_stitch 1
+
 detailed_placement
 estimate_parasitics -placement
 foreach entry $sram_clocks {
@@ -120,7 +124,7 @@ set_propagated_clock [all_clocks]
 
 # REPAIR
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_connect
 check_placement -verbose

@@ -7,8 +7,9 @@ FLOW_STAGES   = floorplan place cts route finish
 floorplan_inputs = flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/settings/floorplan.tcl \
                    flow/settings/scan.tcl flow/settings/pdn.tcl $(SYNTH_NETLIST)
 place_inputs     = flow/place.tcl flow/columns.tcl flow/scan.tcl flow/settings/place.tcl flow/settings/scan.tcl \
-                   flow/settings/floorplan.tcl
-cts_inputs       = flow/cts.tcl flow/shift_hold.tcl flow/settings/cts.tcl flow/settings/place.tcl $(wildcard tools/hooks/cts*.tcl)
+                   flow/settings/floorplan.tcl flow/settings/route.tcl
+cts_inputs       = flow/cts.tcl flow/shift_hold.tcl flow/scan.tcl flow/settings/cts.tcl flow/settings/place.tcl \
+                   flow/settings/scan.tcl $(wildcard tools/hooks/cts*.tcl)
 route_inputs     = flow/route.tcl flow/settings/route.tcl
 finish_inputs    = flow/finish.tcl
 eco_inputs       = flow/eco.tcl $(wildcard flow/eco/*.tcl)
@@ -74,3 +75,13 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
 # The slice site map is generated at placement and committed beside its generator.
 flow-sitemap: $(FLOW_DIR)/place.odb
 	cp $(FLOW_DIR)/slice_sites.txt flow/slice_sites.txt
+
+# CELL GROUPS
+# The cells that each stage has added, by the pins that they serve.
+cell-groups: $(addprefix cell-groups-,place cts route eco)
+
+cell-groups-%: $(FLOW_DIR)/%.odb
+	$(call pnr_stage,groups,$<,$(SDC_FUNC),groups_$*)
+	@echo "==== $*"; sed -n '/^cell_groups:/,$$p' $(FLOW_DIR)/groups_$*.log
+
+.PHONY: cell-groups

@@ -1,11 +1,15 @@
 source $flow_root/settings/place.tcl
+source $flow_root/settings/route.tcl
 source $flow_root/scan.tcl
 
 # SLICE COLUMNS
 source $flow_root/columns.tcl
 
 # GLOBAL PLACEMENT
-set_routing_layers -signal M2-M7 -clock M4-M7
+# The placer judges congestion by global routes of its own, so it gets the
+# capacity that the router will have.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
@@ -17,7 +21,7 @@ estimate_parasitics -placement
 buffer_ports
 repair_design -slew_margin $slew_margin
 detailed_placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_connect
 check_placement -verbose

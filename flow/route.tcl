@@ -13,7 +13,7 @@ global_route -congestion_report_file $flow_dir/reports/route_congestion.rpt
 # Cells that the repair adds or moves get their routes in the same round.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $flow_dir/reports/route_congestion_repair.rpt

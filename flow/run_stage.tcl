@@ -17,6 +17,7 @@ switch $stage {
   finish { source $flow_root/finish.tcl }
   eco { source $flow_root/eco.tcl }
   ci { source $flow_root/ci_checks.tcl }
+  groups { source $flow_root/cell_groups.tcl }
   ir { source $flow_root/ir.tcl }
   view { source $flow_root/view.tcl }
   handoff { source $flow_root/handoff.tcl }
@@ -25,7 +26,7 @@ switch $stage {
 
 # A step that completes a stage writes that stage's database.
 set output [expr {[info exists ::env(STAGE_OUTPUT)] ? $::env(STAGE_OUTPUT) : $stage}]
-if {$stage ni {ci ir view report handoff}} {
+if {$stage ni {ci ir view report handoff groups}} {
   write_db $flow_dir/$output.odb
   write_def $flow_dir/$output.def
 }

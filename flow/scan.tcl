@@ -69,8 +69,10 @@ proc clock_source {net} {
 # STITCH
 # Core flops are ordered by bands of rows, snaking east and west, and cut into
 # chains of equal length. The stages of a synchronizer move as one unit, so a
-# chain never ends on a first stage.
-proc scan_stitch {} {
+# chain never ends on a first stage. Once the clock tree stands, the chains are
+# stitched again with the flops of each clock leaf in one run, because a hop
+# between two leaves is what needs hold buffers.
+proc scan_stitch {{by_leaf 0}} {
   set units_core {}
   set units_mgmt {}
   set second_of {}
@@ -90,9 +92,10 @@ proc scan_stitch {} {
       set second [string map [list $::sync_first $::sync_second] $name]
       if {[dict exists $flops $second]} { lappend members [dict get $flops $second] }
     }
-    set clock [clock_source [[$inst findITerm CLK] getNet]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set clock [clock_source $clock_net]
     lassign [$inst getLocation] x y
-    set unit [list $x $y $members]
+    set unit [list $x $y $members [$clock_net getId]]
     if {$clock eq $::core_clock} {
       lappend units_core $unit
     } elseif {$clock eq $::mgmt_clock} {
@@ -102,15 +105,7 @@ proc scan_stitch {} {
     }
   }
 
-  set band [expr {round($::chain_band * $::dbu)}]
-  set ordered {}
-  foreach unit $units_core {
-    lassign $unit x y
-    set row [expr {$y / $band}]
-    lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $unit]
-  }
-  set ordered [lsort -integer -index 1 $ordered]
-  set ordered [lsort -integer -index 0 $ordered]
+  set ordered [expr {$by_leaf ? [leaf_order $units_core] : [band_order $units_core]}]
 
   set total 0
   foreach entry $ordered { incr total [llength [lindex $entry 2 2]] }
@@ -130,7 +125,11 @@ proc scan_stitch {} {
   }
   lappend chains $chain
   set mgmt {}
-  foreach unit [lsort -integer -index 0 $units_mgmt] { lappend mgmt {*}[lindex $unit 2] }
+  if {$by_leaf} {
+    foreach entry [leaf_order $units_mgmt] { lappend mgmt {*}[lindex $entry 2 2] }
+  } else {
+    foreach unit [lsort -integer -index 0 $units_mgmt] { lappend mgmt {*}[lindex $unit 2] }
+  }
 
   set lengths {}
   set number 0
@@ -144,17 +143,85 @@ proc scan_stitch {} {
   return [list $lengths [llength $mgmt]]
 }
 
+# ORDERS
+# Each returns {key key unit} entries in chain order.
+proc band_order {units} {
+  set band [expr {round($::chain_band * $::dbu)}]
+  set ordered {}
+  foreach unit $units {
+    lassign $unit x y
+    set row [expr {$y / $band}]
+    lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $unit]
+  }
+  set ordered [lsort -integer -index 1 $ordered]
+  return [lsort -integer -index 0 $ordered]
+}
+
+# Leaves snake by their centroids through the bands, and the flops of one leaf
+# snake through rows of their own.
+proc leaf_order {units} {
+  foreach unit $units {
+    lassign $unit x y members leaf
+    dict lappend leaves $leaf $unit
+  }
+  set band [expr {round($::chain_band * $::dbu)}]
+  set row_pitch [expr {round($::leaf_band * $::dbu)}]
+  set ordered {}
+  set leaf_keys {}
+  dict for {leaf members} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach unit $members {
+      incr sum_x [lindex $unit 0]
+      incr sum_y [lindex $unit 1]
+    }
+    set count [llength $members]
+    set row [expr {$sum_y / $count / $band}]
+    set centre [expr {$sum_x / $count}]
+    lappend leaf_keys [list $row [expr {$row % 2 ? -$centre : $centre}] $leaf]
+  }
+  set rank 0
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $leaf_keys]] {
+    set inner {}
+    foreach unit [dict get $leaves [lindex $entry 2]] {
+      lassign $unit x y
+      set row [expr {$y / $row_pitch}]
+      lappend inner [list $row [expr {$row % 2 ? -$x : $x}] $unit]
+    }
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $inner]] {
+      lappend ordered [list $rank 0 [lindex $item 2]]
+    }
+    incr rank
+  }
+  return $ordered
+}
+
+# CONNECT
+# A flop's SI leaves its old net; a buffer or inverter that then drives
+# nothing goes too.
 proc connect_chain {number chain} {
-  set previous [port_net "$::scan_input\[$number\]"]
+  set previous [chain_head $number]
   foreach inst $chain {
     set si [$inst findITerm SI]
+    set old [$si getNet]
     $si disconnect
+    if {$old ne "NULL" && $old ne $previous} { drop_unloaded $old }
     $si connect $previous
     set previous [[$inst findITerm QN] getNet]
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $::block "[string map {\\ {}} [$inst getName]]_scan"]
       [$inst findITerm QN] connect $previous
     }
+  }
+  # A chain stitched again keeps its output buffer and moves its input.
+  set buffer [$::block findInst "scan_out_buffer_$number"]
+  if {$buffer ne "NULL"} {
+    set input [$buffer findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $previous
+    if {$old ne "NULL" && $old ne $previous} { drop_unloaded $old }
+    return
   }
   # The output port loses its tie cell and gets a buffer from the last flop.
   set port [port_net "$::scan_output\[$number\]"]
@@ -183,7 +250,42 @@ proc drop_driver {inst} {
       if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
     }
     if {$loads == 0 && [llength [$net getBTerms]] == 0} {
-      foreach driver $drivers { drop_driver $driver }
+      foreach driver $drivers {
+        if {[regexp {^(BUF|INV|HB|TIE)} [[$driver getMaster] getName]]} { drop_driver $driver }
+      }
     }
+  }
+}
+
+# The net that feeds a chain's first SI: the port's, or the output of the
+# port's input buffer.
+proc chain_head {number} {
+  set net [port_net "$::scan_input\[$number\]"]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} { return [$output getNet] }
+    }
+  }
+  return $net
+}
+
+# A port's own input buffer stays, since the chain that it heads is
+# connected later.
+proc drop_unloaded {net} {
+  if {[llength [$net getBTerms]]} { return }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { continue }
+    set fed_by_port 0
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]} { set fed_by_port 1 }
+    }
+    if {!$fed_by_port} { drop_driver $inst }
   }
 }

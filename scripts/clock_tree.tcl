@@ -2,8 +2,8 @@ source $::env(FLOW_SETUP)
 
 set skew_max 30.0                 ;# ps, core_clk at SS, over the registers
 set latency_max 300.0             ;# ps, core_clk at SS, every sink
-set sram_lead 20.0                ;# ps, SRAM pins aimed ahead of the registers' mean
-set sram_window 15.0              ;# ps, either side of that aim
+set sram_lead 60.0                ;# ps, SRAM pins aimed ahead of the registers' mean
+set sram_window 35.0              ;# ps, either side of that aim
 set clock_name core_clk
 
 # PARASITICS

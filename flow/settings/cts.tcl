@@ -4,8 +4,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set sram_clock_buffer BUFx8_ASAP7_75t_SL  ;# drives the 25 fF clock pin of one SRAM
 set sram_buffer_delay 30      ;# ps, that buffer into the SRAM pin
 set sram_wire_delay 0.4       ;# ps per um from the tree net's driver to the SRAM
-set sram_reach 40             ;# um, farthest driver that an SRAM may hang on
-set sram_clock_lead 20        ;# ps, SRAMs clocked ahead of the registers, for hold into their pins
+set sram_reach 90             ;# um, farthest driver that an SRAM may hang on
+set sram_clock_lead 60        ;# ps, SRAMs clocked ahead of the registers, for hold into their pins
 set cluster_size 24
 set cluster_diameter 40
 set clock_skew_target 30      ;# ps, core_clk at SS
@@ -14,4 +14,5 @@ set clock_skew_bound 20       ;# ps, what the tree is built to, leaving room for
 
 # REPAIR
 set hold_margin 5             ;# ps, for the crosstalk and extraction still to come
+set setup_margin 70           ;# ps, kept in hand for extraction and the sign-off timer
 set shift_hold_margin 10      ;# ps, shift mode, repaired once before routing

@@ -13,3 +13,4 @@ set scan_swaps {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set sync_first {stage1_q}
 set sync_second {stage2_q}
 set scan_out_buffer BUFx2_ASAP7_75t_L
+set leaf_band 1.08            ;# height of the rows that the flops of one clock leaf snake through
