@@ -3,9 +3,9 @@ Runs
 
 Every run that decided something, with the stage it reached. Slack is at SS with 5% OCV and the constraints of mode func, hold is the worst of SS and FF, and overflow is the global router's after its repair. Area is the die. The last column names the record of each decision by its title.
 
-=== ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================
+=== ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
 Run Commit  Stage     WNS (ps) TNS (ps) Hold Overflow DRC   Area (um2) Cells  Record
-=== ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================
+=== ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
 S1  05fda9a synthesis 0 (est.) 0        n/a  n/a      n/a   13,819 (1) 50,859 First synthesis
 T0  70efaea route     +35.9    0        +6.0 n/a      n/a   n/a        54,819 RTL timing fixes
 T1  3372d2f route     +84.7    0        +6.3 n/a      n/a   n/a        56,500 RTL timing fixes
@@ -14,7 +14,9 @@ F2  eeebb5d sign-off  +72.2    0        +7.8 0 (2)    1     30,025     53,779 Fi
 F3  99bb8cc sign-off  +72.4    0        +7.7 0 (2)    1     30,025     54,076 First sign-off runs
 F4  ce0b34b sign-off  +72.4    0        +7.7 0 (2)    0     30,025     54,076 First sign-off runs
 F5  ce0b34b sign-off  +72.4    0        +7.7 0 (2)    0     30,025     54,076 First sign-off runs
-=== ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================
+G1  487ae61 sign-off  +120.4   0        +8.0 0 (3)    0     30,025     50,376 Closure of congestion, hold buffers and cell count (failed, bench)
+G2  487ae61 sign-off  +120.4   0        +8.0 0 (3)    0     30,025     50,376 Closure of congestion, hold buffers and cell count
+=== ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
 
@@ -22,4 +24,8 @@ n/a marks a figure that the stage does not give or that was not recorded for tha
 
 (2) 251 gcell edges stay over the derated capacity after repair, each with free tracks left, and the detailed router ends with no violation.
 
+(3) 19 gcell edges stay over the derated capacity after repair, all where a power stack crosses the rows, each with free tracks left, and the detailed router ends with no violation.
+
 S1 synthesized the first full RTL at three tap counts. T0 and T1 are the routed timing before and after the RTL timing fixes, on the flow of their day with the earlier outline of 204.5 x 136.4 um. F1 to F5 are whole sign-off runs on the 212.2 x 141.5 um outline, F3 to F5 after the ECO round on the routed block. F5 repeated F4 on the same layout with the marker's row gone and gave SIGNOFF PASS. Their WNS, hold, DRC and cell counts are the sign-off command's figures, from its own extraction.
+
+G1 and G2 are whole sign-off runs of the layout after the closure work. G1 ran it with the bench of commit 9f07f2f and failed on the bench alone, which then set the design's tap count by a parameter override (design, gatesim, power, IR and mutants could not build it); its layout figures are those of G2. G2 passed with the bench taking the tap count from the design's macro, and recorded the figures in ``signoff.csv``.
