@@ -17,6 +17,8 @@ options.lefdef_config.lef_files = [
                  "fakeram_256x64.lef")
 ]
 options.lefdef_config.read_lef_with_def = False
+# The keep-out's placement blockage has no layer in the kit's map, so it stays out of the GDS.
+options.lefdef_config.produce_placement_blockages = False
 
 layout = pya.Layout()
 layout.read(def_file, options)
