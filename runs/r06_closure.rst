@@ -23,7 +23,7 @@ hold buffers                     4,957      870
   ending at a scan SE pin        8          9
 repair buffers                   1,413      1,674
   of them in the scan_en tree    348        337
-clock tree and SRAM clock       730        877
+clock tree and SRAM clock        730        877
 remapped cells                   39         162
 port and slew buffers            172        166
 ================================ ========== ==========
