@@ -1,7 +1,7 @@
 Krakow-THP release 1.0
 ======================
 
-Release 1.0 delivers Krakow-THP, the Tomlinson-Harashima precoder convergence engine of one 10GBASE-T PHY port, as a hard block closed flat in ASAP7 at 889 ps with eight 256x64 SRAMs and 24 taps per pair. Its layout is that of run G2 (commit 487ae61), and the release commit builds it unchanged.
+Release 1.0 delivers Krakow-THP, the Tomlinson-Harashima precoder convergence engine of one 10GBASE-T PHY port, as a hard block closed flat in ASAP7 at 889 ps with eight 256x64 SRAMs and 24 taps per pair. The release commit is 14d2754. Run R1, ``make signoff`` in a clean clone of it with the locked limits beside it, rebuilt the layout of run G2 (commit 487ae61) to the same DEF and ended ``SIGNOFF PASS krakow_thp: 29 passed``. Every project check passed on the same layout, and ``make handoff`` in that clone built every view. Continuous integration on a fresh clone of the same commit ended with 5 passed and 0 failed in 6.4 minutes.
 
 Views delivered
 ---------------
@@ -21,7 +21,7 @@ Targets against the release run
 -------------------------------
 
 =================================== ======================== =====================
-Target                              Limit                    Run G2
+Target                              Limit                    Run R1
 =================================== ======================== =====================
 setup at SS, func                   889 ps                   +120.4 ps
 hold, worst corner                  0                        +8.0 ps (FF)
@@ -42,10 +42,10 @@ The README gives the full table, with the project's own checks.
 Checks that ran
 ---------------
 
-- The sign-off command, whole: lock, placement, size, structure, grid, design, crossings, equivalence, LVS, macros, coverage, parasitics, electrical, slack, corners, bench, RTL, routing, power, exceptions, constrained paths, clocks, SDC, IR, gate-level simulation, DRC, mutants and goals passed. Frozen views, antenna, rebuilt views, levels and faults had nothing to judge, and the record compares the figures with ``runs/signoff.csv``.
+- The sign-off command, whole: lock, placement, size, structure, grid, design, crossings, equivalence, LVS, macros, coverage, parasitics, electrical, slack, corners, bench, RTL, routing, power, exceptions, constrained paths, clocks, SDC, IR, gate-level simulation, DRC, mutants and goals passed. Frozen views, antenna, rebuilt views, levels and faults had nothing to judge. The lock matched, and the record found every main figure within its tolerance of ``runs/signoff.csv``.
 - The project checks on the same layout: floorplan (outline, utilization, keep-out, pins, macros, supply layers, scan chains, slice sites), SLVT share, clock tree (skew, insertion delay, SRAM aim), X after reset and scan shift.
 - The hand-off checks that ``make handoff`` makes: no obstruction over the keep-out in the abstract, the standalone constraints read back alone with the same worst slack, the scan map traced through the SI pins, and the slice script placing every register on its own site.
-- Continuous integration (``make ci``) on a fresh clone.
+- Continuous integration (``.ci/run``, which calls ``make ci``) on a fresh clone with an empty home folder.
 
 Checks that did not run, or ran in part
 ---------------------------------------

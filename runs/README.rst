@@ -16,6 +16,7 @@ F4  ce0b34b sign-off  +72.4    0        +7.7 0 (2)    0     30,025     54,076 Fi
 F5  ce0b34b sign-off  +72.4    0        +7.7 0 (2)    0     30,025     54,076 First sign-off runs
 G1  487ae61 sign-off  +120.4   0        +8.0 0 (3)    0     30,025     50,376 Closure of congestion, hold buffers and cell count (failed, bench)
 G2  487ae61 sign-off  +120.4   0        +8.0 0 (3)    0     30,025     50,376 Closure of congestion, hold buffers and cell count
+R1  14d2754 sign-off  +120.4   0        +8.0 0 (3)    0     30,025     50,376 Closure of congestion, hold buffers and cell count (release run)
 === ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
@@ -29,3 +30,5 @@ n/a marks a figure that the stage does not give or that was not recorded for tha
 S1 synthesized the first full RTL at three tap counts. T0 and T1 are the routed timing before and after the RTL timing fixes, on the flow of their day with the earlier outline of 204.5 x 136.4 um. F1 to F5 are whole sign-off runs on the 212.2 x 141.5 um outline, F3 to F5 after the ECO round on the routed block. F5 repeated F4 on the same layout with the marker's row gone and gave SIGNOFF PASS. Their WNS, hold, DRC and cell counts are the sign-off command's figures, from its own extraction.
 
 G1 and G2 are whole sign-off runs of the layout after the closure work. G1 ran it with the bench of commit 9f07f2f and failed on the bench alone, which then set the design's tap count by a parameter override (design, gatesim, power, IR and mutants could not build it); its layout figures are those of G2. G2 passed with the bench taking the tap count from the design's macro, and recorded the figures in ``signoff.csv``.
+
+R1 is the release run: ``make signoff`` in a clean clone of release commit 14d2754 with the locked limits beside it, so the lock and record checks applied. It rebuilt the layout with 4 threads, gave the same DEF as G2 and ``SIGNOFF PASS krakow_thp: 29 passed``, and every project check passed (excerpt in ``r1_release_signoff_excerpt.txt``). ``make handoff`` in the same clone gave the same abstract, timing views, constraints and scan map as on G2's layout.
