@@ -61,6 +61,7 @@
       "+test=reset_mgmt",
       "+test=reset_both",
       "+test=lock",
+      "+test=phase",
       "+test=commands",
       "+test=windows",
       "+test=numerics",

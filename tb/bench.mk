@@ -1,6 +1,6 @@
 # TESTBENCH RUNS
 BENCH_BUILD  = $(BUILD)/bench$(TAPS_SUFFIX)
-BENCH_RUNS   = workload reset_core reset_mgmt reset_both lock commands windows numerics packets
+BENCH_RUNS   = workload reset_core reset_mgmt reset_both lock phase commands windows numerics packets
 BENCH_PERIOD = 0.889
 # Another TAPS reaches the design and the bench through the top's macro.
 BENCH_DEFINES = $(if $(TAPS_SUFFIX),KRAKOW_THP_TAPS=$(TAPS))
