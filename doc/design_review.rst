@@ -120,3 +120,65 @@ Second review
      - bench test=commands (ABORT during the rebuild pass, next data RUN rebuilds first)
 
 The first review also recomputed and found to hold the pass budget at K = 24, 32 and 40, the tap read-modify-write spacing, the replica's seven-cycle loop, the wrap as a 16-bit truncation, the SRAM read into the staging registers with its derate, the FFE input path after 355 ps, the management stream after 1.8 ns, the pin counts on each edge and the fit of each pair's SRAMs in its tile.
+
+Review of the lock search
+-------------------------
+
+Release 1.1 replaces the sign count of LOCK by a correlation of the sample values (Krakow-THP plan, Lock search). The change was read once more from the plan and the interface, before the RTL was written, for failures at limits, errors and mode changes. The reviewer's own program of the search, written from the plan alone, reproduced the plan's figures: C_0 - C_1 one step behind on 1, 0.75, 0.5 averages -4,089 with a standard deviation of 928 against the 4,609 that a lock needs, the lock times of 257, 514 and 16,705 samples, and the share of training bits that one wrong loaded bit changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A window of zero samples gives A = 0 and every C_j = 0, so every compare passes as 0 >= 0. A silent pair locked after 257 samples with any seed, and noise under one LSB locked 72 of 200 seeded searches at a wrong phase.
+     - high
+     - Both tests need A of at least 4,096, a mean magnitude of 0.25.
+     - model self-test (silent samples fail after 16,705); bench test=phase (silent samples, seeded fails and unseeded keeps searching)
+   * - L2
+     - The text gave the register widths but not the compare arithmetic. Formed at 21 bits, 4 C_0 wraps once the mean magnitude passes 16, and with A compared unsigned a negative C_0 passes.
+     - medium
+     - The plan gives the compares as 24-bit signed differences with A zero-extended.
+     - model self-test (full-scale windows of -2048 and +2047)
+   * - L3
+     - At the edge of the class a window at the true phase fails now and then, so a seed 64 ahead, which needs all 64 adjustments, fails on one bad window, and a seed 2 behind whose advance fails slips to 3 behind and never recovers.
+     - medium
+     - The class edge moves to h_0 >= 0.85 m, and the lock study gives the failure rates at and beyond it.
+     - lock study (run record Lock phase)
+   * - L4
+     - "Never locks at another phase" and "an unseeded search never ends on 1, -0.75, 0.5" were stated as certain. Both rest on window statistics, and the sequence holds one 35-symbol stretch per period from which an unseeded lock on that channel succeeds.
+     - medium
+     - The plan states the margins and the study's counts, and calls the unseeded lock on such channels practically absent rather than impossible.
+     - lock study; bench test=phase (checks every lock's offset, never asserts the rates)
+   * - L5
+     - An unseeded window after the third, after an advance in the third, matched no row of the outcome table.
+     - medium
+     - The table reads "the third or a later window", and the window count does not restart at an advance.
+     - model and RTL (count stops at 3)
+   * - L6
+     - An ABORT in the cycle after the last pair's decision can end LOCK with ABORTED although every pair is locked, as in release 1.0, while the model answers OK.
+     - medium
+     - Stated in the interface as a race in which STATUS gives the lock states. Not changed.
+     - not covered; listed in the release note
+   * - L7
+     - The plan described a CONFIG during LOCK, which the command queue never allows. The real case is a CONFIG after a lock, whose new polynomial moves locked pairs off the sequence while they stay locked.
+     - low
+     - The plan describes the real case, and the interface already asks for a LOCK after such a CONFIG.
+     - interface (CONFIG)
+   * - L8
+     - With valid samples back to back, the decision, with its compares and up to three generator steps, falls in one cycle.
+     - low
+     - The plan says so. The compares read only registers, and synthesis and layout close the path with the rest of the core.
+     - sign-off slack
+   * - L9
+     - Whether an advance of two counts as one adjustment or two was not stated.
+     - low
+     - One per advance, so the limit counts the decision samples that adjust.
+     - model self-test (advance of two); bench test=phase (seed 64 ahead locks, 65 fails)
+
+Wording: every nonzero state lies on the sequence, because both polynomials are primitive, so a wrong load is a distant phase rather than a state off the sequence. The plan says so, and it gives the unseeded time on 1, 0.75, 0.5 at the bench's noise.

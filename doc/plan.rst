@@ -76,7 +76,53 @@ with exact quotients. A main cursor w_0 of 2^21 (0.5) or less gives the error CU
 Training generator
 ~~~~~~~~~~~~~~~~~~
 
-Each pair has a 33-bit generator with state s, where s[0] is the newest bit. A step produces the training bit ``t = s[12] xor s[32]`` for x^33 + x^13 + 1 (``s[19] xor s[32]`` for x^33 + x^20 + 1) and shifts it in at s[0]. The sign decision of a sample is its sign bit. Without a seed, LOCK shifts 33 sign decisions into s. With a seed, s is the given state. Then the generator steps on every valid sample of the pair, captured or not, and a sample disagrees when its sign decision differs from the training bit. The lock search and the counters are described under LOCK in the interface. The generator also keeps its last K training bits, which become a window's history.
+Each pair has a 33-bit generator with state s, where s[0] is the newest bit. A step produces the training bit ``t = s[12] xor s[32]`` for x^33 + x^13 + 1 (``s[19] xor s[32]`` for x^33 + x^20 + 1) and shifts it in at s[0]. The sign decision of a sample is its sign bit. Without a seed, LOCK shifts 33 sign decisions into s. With a seed, s is the given state. Then the generator steps on every valid sample of the pair, captured or not, and a sample disagrees when its sign decision differs from the training bit. The generator also keeps its last K training bits, which become a window's history.
+
+Lock search
+~~~~~~~~~~~
+
+A pair decides its phase by correlating the sample values with the generator at three neighbouring phases. A window is 256 valid samples of the pair. For each sample z of a window the generator gives three bits: b0, the sample's own training bit, and b1 and b2, the bits that it will produce one and two steps later (``s[11] xor s[31]`` and ``s[10] xor s[30]`` for x^33 + x^13 + 1, ``s[18] xor s[31]`` and ``s[17] xor s[30]`` for x^33 + x^20 + 1, read before the step). The window accumulates::
+
+    C_j = sum of (b_j ? -z : z)     for j = 0, 1, 2
+    A   = sum of |z|
+
+Each C_j is a 21-bit signed register and A a 20-bit unsigned one, which hold 256 samples of any 12-bit value (the magnitude of -2048 is 2048) without wrapping.
+
+The pair's next valid sample after a window is the decision sample, and it is not accumulated. Two tests are made on the window, both only when A is at least 4,096 (a mean magnitude of 0.25), since a window of zero samples would pass every compare as 0 >= 0. The lock test passes when C_0 is at least three quarters of A and exceeds C_1 and C_2 each by at least a quarter of A (``4 C_0 - 3 A >= 0``, ``4 (C_0 - C_1) - A >= 0`` and ``4 (C_0 - C_2) - A >= 0``). The best phase j* is 0, unless C_1 > C_0 and C_1 >= C_2 (j* = 1) or C_2 > C_0 and C_2 > C_1 (j* = 2), so a tie keeps the smaller step, and the advance test passes when j* > 0 and ``4 C_j* - 3 A >= 0``. Every compare is a 24-bit signed difference with A zero-extended, which holds its whole range. The decision sample then does one of the following:
+
+========= ==================================================== ============================= ===========
+Outcome   Condition                                            Decision sample               Then
+========= ==================================================== ============================= ===========
+lock      lock test, seeded or the third or a later window     steps the generator           locked
+continue  lock test, unseeded before the third window          steps the generator           next window
+advance   advance test, fewer than 64 adjustments if seeded    steps the generator 1 + j*    next window
+slip      neither test, seeded, fewer than 64 adjustments      does not step                 next window
+fail      seeded, 64 adjustments, no lock                                                    failed
+reload    neither test, unseeded                               first of the 33 sign bits     load
+========= ==================================================== ============================= ===========
+
+Slips and advances are the adjustments of a seeded search, one for each decision sample that makes one. An unseeded search counts none. Its windows are counted from the load, an advance does not restart the count, and it locks only at the end of the third or a later window. A load with a wrong sign is a distant phase of the sequence (both polynomials are primitive, so every nonzero state lies on it) whose output agrees with the true one for a long time. The polynomial is a trinomial, so one wrong bit of the 33 changes only about 20% of the next 256 training bits and 36% of the 256 after them. On a channel such as 1, 0.75, 0.5 such a load passes a first window, and release 1.0, which counted sign disagreements over one window, locked there in most unseeded searches. Mismatches are counted from the sample after the decision sample.
+
+The decision reads only the registered sums, and with valid samples back to back it falls in one cycle together with up to three generator steps. The K bits of history are the generator's own bits, and after an advance the bits beyond the 33 of the state miss the j* skipped ones until they shift out. A trained window opens at least 257 samples after the last adjustment, so no window sees them.
+
+A seeded lock at the true phase takes 257 valid samples, one more than in release 1.0, and each adjustment adds 257. An unseeded lock takes at least 33 + 3 x 257 = 804 valid samples, where release 1.0 took 289.
+
+Let h_k be the channel's cursors as seen at the samples, with h_0 the main cursor and k < 0 the pre-cursors, and m the mean sample magnitude over the training sequence, noise included. The expected C_j of a window is 256 times the cursor that the generator's bit j lines up with, and A is 256 m. Our lock class holds the channels with
+
+- h_0 >= 0.85 m, so that the true phase passes with margin,
+- ``h_-1`` and ``h_-2`` at most h_0 - 0.4 m, so that the lock test at the true phase has margin,
+- h_1 and h_2 at most 0.75 h_0, so that a generator one or two steps behind advances, and
+- ``|h_k| <= 0.5 h_0`` for every other k.
+
+The seed's offset is counted at the pair's first valid sample after the command starts, whose index is 0. On a channel of the class a pair locks at the true phase for every seed from 2 samples behind to 64 ahead. A seed that lags advances once, and a seed that leads slips once a sample, as in release 1.0. A seed 3 or more behind either reaches the true phase by advances, which strong post-cursors allow, or slips away and fails.
+
+A pair locks at another phase only when a window there passes the lock test, and on the class that takes an excursion of many standard deviations. One or two steps behind, C_1 or C_2 lines up with the main cursor and exceeds C_0, where a lock needs C_0 above both by a quarter of A. On 1, 0.75, 0.5 one step behind, C_0 - C_1 averages -4,100 over windows with a standard deviation of 920, against the +4,600 that a lock needs, which is more than nine standard deviations. Further away, or ahead, the cursor that C_0 lines up with is too small for the first part of the lock test. The lock study (run record Lock phase) ran every channel of the class named here from 2 behind to 64 ahead, 5,000 times each, and 1,000 unseeded searches, and found no lock at another phase.
+
+An unseeded pair locks at the true phase once a load's 33 signs follow the symbols at the true phase or one or two places earlier. With small post-cursors that is the first or second load. On 1, 0.75, 0.5 only a lagging run of 33 comes, on average after about 280,000 samples at the bench's noise, and later with more noise. On 1, -0.75, 0.5 such a run needs a 35-symbol stretch that the sequence holds once a period, so an unseeded lock is practically absent. That is the limit of an unseeded lock, and a seed is needed on such channels.
+
+Outside the class a pair ends in one of three ways. When no phase passes, as with noise of the size of the main cursor or silent samples, a seeded pair fails after 64 adjustments (LOCK_FAILED) and an unseeded one searches until ABORT. A seed 3 or more behind on a channel without strong post-cursors fails the same way. A pre-cursor or post-cursor at least as large as the main one can win the correlation, and the pair can then lock at that cursor's phase. The FFE ahead of the block keeps the main cursor the largest, and the study gives the outcome on such channels. Near the edge of the class a true-phase window fails now and then, and a seed that needs all its adjustments can then fail, but the study found no lock at another phase there either.
+
+ABORT makes a searching pair unlocked at once, and a core reset clears the search. Idle cycles between valid samples change nothing, since a window and its decision count only valid samples. Commands run one at a time, so no CONFIG, CAPTURE or second LOCK meets a running search. A CONFIG after a lock that changes the polynomial moves the locked pairs off the partner's sequence while they stay locked, so their mismatch counts climb, and a LOCK should follow it.
 
 Throughput
 ~~~~~~~~~~
@@ -90,7 +136,7 @@ Units and pipeline
 Unit                Count Function
 =================== ===== ===================================================================
 ffe_capture         1     input registers, packing four samples a word, capture SRAM writes
-training_gen        4     generator, lock search, sample index, mismatch count, history
+training_gen        4     generator, lock search and its correlators, sample index, mismatch count, history
 pass_sequencer      1     slot and phase counters, SRAM read schedule, RUN and pass control
 mac_slice           8     K/2 taps, regressor line, one multiplier, one adder, accumulator
 pair_error          4     joins the two slice sums, forms e, holds the applied copy
