@@ -107,20 +107,17 @@ module ffe_capture #(parameter int TAPS = 32) (
 
   // PAIRS
   for (genvar p = 0; p < 4; p++) begin : g_pair
-    logic            sign;
     logic            training_bit;
     logic [1:0]      pair_state;
     logic [15:0]     sample_index;
     logic [TAPS-1:0] pair_history;
-
-    assign sign = sample_q[12*p+11];
 
     training_gen #(.TAPS(TAPS)) u_training (
       .clk            (clk),
       .rst            (rst),
       .scan_en        (scan_en),
       .valid          (valid_q[p]),
-      .sign           (sign),
+      .sample         (sample_q[12*p +: 12]),
       .polynomial     (polynomial),
       .start          (lock_start & lock_mask[p]),
       .seeded         (lock_seeded),
