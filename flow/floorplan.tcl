@@ -44,8 +44,11 @@ set b [expr {-2.0 * $margin * ($a + 1.0)}]
 set c [expr {4.0 * $margin * $margin - $needed}]
 set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set core_height [expr {round(($height - 2 * $margin) / $row_height) * $row_height}]
+set core_width [expr {round(($a * ($core_height + 2 * $margin) - 2 * $margin) / $site_width) * $site_width}]
+if {[llength $frozen_core] == 2} {
+  lassign $frozen_core core_width core_height
+}
 set die_height [expr {$core_height + 2 * $margin}]
-set core_width [expr {round(($a * $die_height - 2 * $margin) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 
 initialize_floorplan -site asap7sc7p5t \

@@ -7,8 +7,8 @@ import layout
 from layout import CheckError, overlap
 
 ASPECT = 1.5
-UTILIZATION = 53.0
-UTILIZATION_TOLERANCE = 0.5       # points
+FROZEN_DIE = (212.22, 141.48)     # um, the outline frozen with the RTL
+UTILIZATION_MAX = 56.0            # percent at the start, three points over the outline's derivation
 KEEPOUT = 30.0                    # um, square at the southeast corner
 KEEPOUT_LAYERS = {"M6", "V6", "M7"}
 CHANNEL_MIN = 15.0
@@ -78,6 +78,8 @@ def check_outline(design, report):
     width, height = design.um(x2 - x1), design.um(y2 - y1)
     report.check(abs(width / height - ASPECT) <= 0.005 * ASPECT,
                  f"die {width:.3f} x {height:.3f} um, aspect {width / height:.4f} (3:2)")
+    report.check(abs(width - FROZEN_DIE[0]) < 0.001 and abs(height - FROZEN_DIE[1]) < 0.001,
+                 f"die {width:.3f} x {height:.3f} um against the frozen {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
 
 
 def keepout_box(design):
@@ -110,8 +112,8 @@ def check_utilization(floorplan, report):
     utilization = 100.0 * (cell_area + macro_area) / (core_area - keepout_in_core)
     report.line(f"floorplan cells {cell_area:.1f} um2, SRAMs {macro_area:.1f} um2, {taps} taps left out, "
                 f"core {core_area:.1f} um2 less {keepout_in_core:.1f} um2 of keep-out")
-    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"starting utilization {utilization:.2f} % (53 % within half a point)")
+    report.check(utilization <= UTILIZATION_MAX,
+                 f"starting utilization {utilization:.2f} % (at most {UTILIZATION_MAX} %)")
 
 
 # KEEP-OUT

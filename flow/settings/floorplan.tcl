@@ -4,6 +4,10 @@ set aspect_ratio 1.5          ;# width over height
 set core_margin 2.16          ;# die edge to core, a multiple of rows and M4 tracks
 set keepout_size 30.0         ;# southeast corner, square
 
+# The core was frozen with the RTL, so later RTL changes fill it rather than
+# move the outline. Left empty, the core is derived from the utilization above.
+set frozen_core {207.90 137.16}
+
 # SRAM TILES
 set sram_master fakeram_256x64
 set channel_width 17.28       ;# between the two SRAMs of a pair, pin edge to pin edge
