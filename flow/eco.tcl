@@ -16,7 +16,7 @@ foreach script [lsort [glob -nocomplain $flow_root/eco/*.tcl]] {
   source $script
 }
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 
 # Cells that stood still keep their places; only new and resized ones move.
 set locked {}

@@ -2,9 +2,8 @@
 # Marker boxes in um from the sign-off DRC of the routed block. The cell under
 # a marker moves a few sites into free room of its row, so that the router
 # meets its pins afresh, and its nets are routed again.
-set marker_boxes {
-  {71.673 60.335 71.691 60.353}
-}
+# The list is empty until the sign-off DRC of this layout reports a marker.
+set marker_boxes {}
 set nudge_sites 4
 
 set site_width [expr {round(0.054 * $dbu)}]

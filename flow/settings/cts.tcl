@@ -14,5 +14,5 @@ set clock_skew_bound 20       ;# ps, what the tree is built to, leaving room for
 
 # REPAIR
 set hold_margin 5             ;# ps, for the crosstalk and extraction still to come
-set setup_margin 70           ;# ps, kept in hand for extraction and the sign-off timer
+set setup_margin 110          ;# ps, kept in hand for extraction and the sign-off timer
 set shift_hold_margin 10      ;# ps, shift mode, repaired once before routing

@@ -5,7 +5,7 @@ set layer_adjustment 0.25
 
 # REPAIR
 set hold_margin 5             ;# ps
-set setup_margin 70           ;# ps, kept in hand for extraction and the sign-off timer
+set setup_margin 110          ;# ps, kept in hand for extraction and the sign-off timer
 # Each flavour fills its own gaps, since the implants differ.
 set fill_cells {}
 foreach flavour {L SL} {
