@@ -26,6 +26,7 @@ include tools/tools.mk
 -include signoff/signoff.mk
 -include scripts/checks.mk
 -include scripts/pictures.mk
+-include scripts/study.mk
 
 clean:
 	rm -rf $(BUILD)/*
