@@ -21,6 +21,7 @@ NUMBER = re.compile(r"-?\d+")
 
 # UNITS AND COLOURS
 UNIT_RULES = [
+    (r"u_dsp\.u_capture\.g_pair\[\d\]\.u_training\.", "lock search"),
     (r"u_dsp\.u_capture|u_dsp\.pair\[\d\]\.(u_)?capture_", "capture"),
     (r"u_dsp\.pair\[(\d)\]\.u_slice[01]\.", "pair{} slices"),
     (r"u_dsp\.pair\[(\d)\]\.", "pair{} replica"),
@@ -34,7 +35,7 @@ BUFFER_RULES = [
 ]
 PAIR_HUES = [((30, 90, 220), (120, 170, 255)), ((25, 145, 50), (130, 220, 120)),
              ((215, 115, 10), (255, 190, 110)), ((135, 55, 190), (205, 150, 245))]
-COLOURS = {"capture": (225, 45, 45)}
+COLOURS = {"capture": (225, 45, 45), "lock search": (255, 140, 160)}
 for pair, (slices, replica) in enumerate(PAIR_HUES):
     COLOURS.update({f"pair{pair} slices": slices, f"pair{pair} replica": replica})
 COLOURS.update({"sequencer": (235, 225, 50), "packets": (20, 200, 200), "clock buffers": (255, 255, 255),
