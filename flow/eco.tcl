@@ -11,6 +11,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 remove_fillers
+# The keep-out lets only signals cross it on M6 and M7. Clocks route on M4 to
+# M7 too, so M6 and M7 lose their capacity over it and nothing new crosses.
+set keepout_um [expr {[[$block getDieArea] xMax] / double($dbu) - $keepout_size}]
+foreach layer {M6 M7} {
+  set_global_routing_region_adjustment [list $keepout_um 0 [expr {$keepout_um + $keepout_size}] $keepout_size] \
+    -layer $layer -adjustment 1.0
+}
 global_route -start_incremental
 foreach script [lsort [glob -nocomplain $flow_root/eco/*.tcl]] {
   source $script
@@ -46,7 +53,15 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
+# A gcell that straddles the keep-out's edge still let a clock wire in, so the
+# detailed router sees M6 and M7 obstructed there for this step alone.
+set keepout_blocks {}
+foreach layer {M6 M7} {
+  lappend keepout_blocks [odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [expr {round($keepout_um * $dbu)}] 0 [[$block getDieArea] xMax] [expr {round($keepout_size * $dbu)}]]
+}
 detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+foreach obstruction $keepout_blocks { odb::dbObstruction_destroy $obstruction }
 
 # FILL
 filler_placement $fill_cells

@@ -8,6 +8,13 @@ set_propagated_clock [all_clocks]
 # global_route stops on overflow, so a congested die never reaches detailed routing.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+# The keep-out lets only signals cross it on M6 and M7. Clocks route on M4 to
+# M7 too, so M6 and M7 lose their capacity over it and nothing new crosses.
+set keepout_um [expr {[[$block getDieArea] xMax] / double($dbu) - $keepout_size}]
+foreach layer {M6 M7} {
+  set_global_routing_region_adjustment [list $keepout_um 0 [expr {$keepout_um + $keepout_size}] $keepout_size] \
+    -layer $layer -adjustment 1.0
+}
 global_route -congestion_report_file $flow_dir/reports/route_congestion.rpt
 
 # Cells that the repair adds or moves get their routes in the same round.
@@ -19,7 +26,15 @@ global_connect
 global_route -end_incremental -congestion_report_file $flow_dir/reports/route_congestion_repair.rpt
 
 # DETAILED ROUTE
+# A gcell that straddles the keep-out's edge still let a clock wire in, so the
+# detailed router sees M6 and M7 obstructed there for this step alone.
+set keepout_blocks {}
+foreach layer {M6 M7} {
+  lappend keepout_blocks [odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [expr {round($keepout_um * $dbu)}] 0 [[$block getDieArea] xMax] [expr {round($keepout_size * $dbu)}]]
+}
 detailed_route -output_drc $flow_dir/reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+foreach obstruction $keepout_blocks { odb::dbObstruction_destroy $obstruction }
 check_antennas -report_file $flow_dir/reports/route_antennas.rpt
 
 # FILL

@@ -2,6 +2,7 @@
 set signal_layers M2-M7      ;# M1 is left to pin access
 set clock_layers M4-M7
 set layer_adjustment 0.25
+set keepout_size 30.0         ;# um, southeast corner, as the floorplan has it
 
 # REPAIR
 set hold_margin 5             ;# ps
