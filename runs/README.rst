@@ -17,9 +17,13 @@ F5  ce0b34b sign-off  +72.4    0        +7.7 0 (2)    0     30,025     54,076 Fi
 G1  487ae61 sign-off  +120.4   0        +8.0 0 (3)    0     30,025     50,376 Closure of congestion, hold buffers and cell count (failed, bench)
 G2  487ae61 sign-off  +120.4   0        +8.0 0 (3)    0     30,025     50,376 Closure of congestion, hold buffers and cell count
 R1  14d2754 sign-off  +120.4   0        +8.0 0 (3)    0     30,025     50,376 Closure of congestion, hold buffers and cell count (release run)
+H1  6008c4a sign-off  +147.8   0        +9.9 0 (4)    0     30,025     n/a    Lock phase (failed, record)
+H2  605cbf0 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Lock phase
 === ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
+
+(4) 9 gcell edges stay over the derated capacity after repair, each with free tracks left, and the detailed router ends with no violation.
 
 (1) Cell and SRAM area at synthesis, TAPS = 24, before the outline existed.
 
@@ -32,3 +36,5 @@ S1 synthesized the first full RTL at three tap counts. T0 and T1 are the routed 
 G1 and G2 are whole sign-off runs of the layout after the closure work. G1 ran it with the bench of commit 9f07f2f and failed on the bench alone, which then set the design's tap count by a parameter override (design, gatesim, power, IR and mutants could not build it); its layout figures are those of G2. G2 passed with the bench taking the tap count from the design's macro, and recorded the figures in ``signoff.csv``.
 
 R1 is the release run: ``make signoff`` in a clean clone of release commit 14d2754 with the locked limits beside it, so the lock and record checks applied. It rebuilt the layout with 4 threads, gave the same DEF as G2 and ``SIGNOFF PASS krakow_thp: 29 passed``, and every project check passed (excerpt in ``r1_release_signoff_excerpt.txt``). ``make handoff`` in the same clone gave the same abstract, timing views, constraints and scan map as on G2's layout.
+
+H1 and H2 are whole sign-off runs of release 1.1, whose lock search correlates the sample values (Lock phase). H1 passed every check but the record, whose figures had moved with the new RTL, and our floorplan check then found a clock wire across the keep-out's edge. H2 is the layout with that fixed, and it wrote the record (excerpt in ``h2_signoff_excerpt.txt``), with every project check passing on the same layout.
