@@ -3,6 +3,8 @@ Krakow-THP integration notes
 
 Krakow-THP is delivered as a hard block for the quad-port PHY, one instance per port. These notes give what the top level needs to place, power, clock and time it. The behaviour at the ports is in the Krakow-THP interface.
 
+Release 1.1 changed the lock search inside the capture unit and nothing at the ports. The pins keep their layers and positions (the abstract's 159 signal pins are the same as in release 1.0), and the port budgets are unchanged. The clock insertion delays, the reference registers and the power and IR figures below moved with the new layout and are those of run H2, whose layout release 1.1 signs off.
+
 Hand-off views
 --------------
 
@@ -59,9 +61,9 @@ Placement at the top
 Power
 -----
 
-The block's power pins are its M9 straps, VDD and VSS. The top level's grid joins them from above. At the sign-off workload the block draws 68.2 mW from VDD at TT (run G2), of which the sign-off command puts 49.2 mW in the eight SRAMs.
+The block's power pins are its M9 straps, VDD and VSS. The top level's grid joins them from above. At the sign-off workload the block draws 68.3 mW from VDD at TT (run H2), of which the sign-off command puts 49.2 mW in the eight SRAMs.
 
-The sign-off limit on static IR drop is 2% of the supply per rail, and that limit covers the drop of the PHY's grid and the block's together. We size the block's own grid for 1% from its M9 straps to the cells, and it drops 0.77% on VSS and 0.51% on VDD in run G2. The top level keeps the other 1% from its bumps to those straps. Every SRAM is counted at 3 mW, because the macro views carry no power, so every IR figure of the block is an estimate.
+The sign-off limit on static IR drop is 2% of the supply per rail, and that limit covers the drop of the PHY's grid and the block's together. We size the block's own grid for 1% from its M9 straps to the cells, and it drops 0.82% on VDD and 0.66% on VSS in run H2. The top level keeps the other 1% from its bumps to those straps. Every SRAM is counted at 3 mW, because the macro views carry no power, so every IR figure of the block is an estimate.
 
 Clocks and resets
 -----------------
@@ -69,13 +71,13 @@ Clocks and resets
 - core_clk (889 ps) and mgmt_clk (4 ns) are asynchronous. The block's only crossings are its two FIFOs and the reset notices, bounded inside the block to one core_clk period.
 - Both resets are asynchronous at the pins and must be held for the minimum lengths that the interface gives, with both clocks running. The power-up reset holds both together.
 
-The clock insertion delay below is read from the Liberty views of run G2's layout at a transition of 20 ps at the clock pin, rising edge, in ps. The top level balances its tree against it.
+The clock insertion delay below is read from the Liberty views of run H2's layout at a transition of 20 ps at the clock pin, rising edge, in ps. The top level balances its tree against it.
 
 ========= ============ ============ ============ ============
 Clock     SS, min      SS, max      FF, min      FF, max
 ========= ============ ============ ============ ============
-core_clk  143.7        226.5        98.8         152.8
-mgmt_clk  92.1         100.7        60.6         67.7
+core_clk  149.0        226.2        102.6        156.0
+mgmt_clk  85.5         93.5         56.7         61.7
 ========= ============ ============ ============ ============
 
 The minimum of core_clk is at the SRAM clock pins, which the tree clocks about 60 ps ahead of the registers on purpose.
@@ -83,7 +85,7 @@ The minimum of core_clk is at the SRAM clock pins, which the tree clocks about 6
 Timing at the pins
 ------------------
 
-Port budgets count from the mean arrival of the clock at the block's registers, so the top level must account for the block's insertion delay, which the Liberty views give. The standalone SDC resolves that reference as a ``-reference_pin``, the clock pin of the register nearest the mean at SS and FF at once. On the layout of run G2 this is ``u_dsp.pair[1].u_replica.g_coefficient[5].value_q[6]$_DFF_P_/CLK`` for core_clk and ``u_inbound_fifo.storage_q[296]$_DFF_P_/CLK`` for mgmt_clk. With the constraints' driving cell on the clock port, the mean is 225.0 ps (core_clk) and 109.8 ps (mgmt_clk) at SS, and 148.0 ps and 68.6 ps at FF.
+Port budgets count from the mean arrival of the clock at the block's registers, so the top level must account for the block's insertion delay, which the Liberty views give. The standalone SDC resolves that reference as a ``-reference_pin``, the clock pin of the register nearest the mean at SS and FF at once. On the layout of run H2 this is ``u_dsp.pair[0].rebuilt_stage_q[7]$_DFF_P_/CLK`` for core_clk and ``u_inbound_fifo.storage_q[365]$_DFF_P_/CLK`` for mgmt_clk. With the constraints' driving cell on the clock port, the mean is 228.2 ps (core_clk) and 103.9 ps (mgmt_clk) at SS, and 151.8 ps and 64.6 ps at FF.
 
 ================================================================ ========== ======= ============= ==============
 Ports                                                            Clock      Mode    Input, ps     Output, ps
@@ -105,4 +107,4 @@ Scan
 
 The block has 16 chains. Chains 0 to 14 are on core_clk and chain 15 on mgmt_clk. scan_en is timed in mode shift at 10 ns on both clocks. The clock gates pass the clock whenever scan_en is high.
 
-Chains 0 to 14 hold 980 flops each, chain 7 one more, and chain 15 holds 611. The chains are stitched again by clock leaf after the tree is built, so the order of the flops follows the layout, and the scan map of each release gives it. Every flop drives QN alone, so each one inverts, and every scan output carries the inverted state of its chain's last flop. In run G2's layout, chains 0, 4 and 6 hold no inverter besides, chains 1, 9 and 14 four, chain 13 six, and the others two. The scan map gives each chain's ports, length and inversion count, and its flops in shift order with the inversions ahead of each one's state.
+Chains 0 to 14 hold 1,001 flops each, chains 3 and 11 one fewer, and chain 15 holds 611. The chains are stitched again by clock leaf after the tree is built, so the order of the flops follows the layout, and the scan map of each release gives it. Every flop drives QN alone, so each one inverts, and every scan output carries the inverted state of its chain's last flop. In run H2's layout, chains 6, 7 and 12 hold no inverter besides, chains 1, 5 and 15 two, chains 3, 4 and 10 four, chains 8 and 13 six, chain 11 eight, chain 9 ten, chains 0 and 2 sixteen, and chain 14 thirty. The scan map gives each chain's ports, length and inversion count, and its flops in shift order with the inversions ahead of each one's state.

@@ -245,3 +245,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit fe7752c, with ``TAPS`` = 24. The frozen outline is a die of 212.22 x 141.48 um (30,024.9 um2) with a core of 207.90 x 137.16 um (28,515.6 um2), sized for 53% starting utilization as derived above. The sign-off limits hold it as a goal, a die area of at most 30,025 um2. Every later change of the RTL needs a reason from a sign-off report, a review finding or a failing test, and gets a review of its own when it changes the architecture. After the freeze, the top's default tap count moved into a macro that the testbench shares, because the sign-off command rejects a bench that overrides a parameter of the design. The netlist at 24 taps is the same.
+
+Release 1.1 changed the lock search, for the weakness of LOCK that release 1.0 listed, and the change had its own review (Krakow-THP design review, Review of the lock search). It keeps the frozen outline, which its netlist fills to 54.9% at the start (9,617.9 um2 of cells with scan flops counted), and the floorplan step now takes the frozen core instead of deriving one. Our floorplan check holds the die to the frozen outline and the starting utilization to at most 56%.
