@@ -101,8 +101,8 @@ Second review
    * - S2
      - Lock needed 33 correct raw signs in a row, which a channel such as 1, 0.75, 0.5 almost never gives, and one wrong sign loaded another phase of the sequence.
      - high
-     - A loaded generator is verified over 256 samples and locks with at most 96 disagreements. LOCK can also take a seed from the controller and slips the generator one sample at a time until a verification passes. Still open: a lagging seed, or an unseeded lock, can lock one or two samples late on such a channel (see LOCK in the interface).
-     - bench test=lock (harsh channel: seeded lock with slips locks; slip limit on pair 3; failure from a zero seed)
+     - A loaded generator is verified over 256 samples and locks with at most 96 disagreements. LOCK can also take a seed from the controller and slips the generator one sample at a time until a verification passes. Release 1.0 left open that a lagging seed, or an unseeded lock, could lock one or two samples late on such a channel. Release 1.1 locks by correlation instead (Review of the lock search, below).
+     - bench test=lock (harsh channel: seeded lock with slips locks; slip limit on pair 3; failure from a zero seed); bench test=phase
    * - S3
      - A silent pair held LOCK until a reset, and a full command queue stopped the inbound stream so that ABORT could not enter.
      - medium

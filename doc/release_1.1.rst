@@ -1,7 +1,7 @@
 Krakow-THP release 1.1
 ======================
 
-Release 1.1 is the first functional change of Krakow-THP after release 1.0. LOCK now decides a pair's phase by correlating the sample values with the training generator, and a pair locks at the true phase on channels with large first post-cursors, where release 1.0 could lock one or two samples late. The outline, the floorplan, the slice columns, the power grid and every port of release 1.0 stay. Run H2, the whole sign-off of the layout of commit 605cbf0, ended ``SIGNOFF PASS krakow_thp: 28 passed`` and wrote the record, and every project check passed on the same layout.
+Release 1.1 is the first functional change of Krakow-THP after release 1.0. LOCK now decides a pair's phase by correlating the sample values with the training generator, and a pair locks at the true phase on channels with large first post-cursors, where release 1.0 could lock one or two samples late. The outline, the floorplan, the slice columns, the power grid and every port of release 1.0 stay. Release 1.1 is commit e99cc95. Run H2, the whole sign-off of the layout of commit 605cbf0, ended ``SIGNOFF PASS krakow_thp: 28 passed`` and wrote the record, and every project check passed on the same layout. Run R2, ``make signoff`` in a clean clone of commit e99cc95 with the locked limits beside it, rebuilt the same layout (the same DEF as H2) and ended ``SIGNOFF PASS krakow_thp: 29 passed``, the lock and record checks included, with every project check passing; ``make handoff`` passed in the same clone.
 
 The failing case
 ----------------
@@ -29,6 +29,8 @@ Tests and runs
 - The model's self-test has 283 cases at 24 taps. The RTL is bit-exact against the model in every run.
 - Coverage is 98.5% of lines and 98.3% of branches (run H2). Every line of the lock search is covered by the bench runs.
 - Mutants: 28 of 30 caught and 19 of 20 control mutants (93.3% and 95.0%, limits 85% and 70%). One survivor of run H1 lay in the lock search and now has a test. The three that remain change nothing at the ports (run record Lock phase).
+- Run R2 (release run, clean clone of e99cc95): ``SIGNOFF PASS krakow_thp: 29 passed``, figures equal to H2's (excerpt in ``runs/r2_release_signoff_excerpt.txt``).
+- CI on a fresh clone of e99cc95 with an empty HOME: 5 passed, 0 failed in 10.7 minutes, bench run phase included.
 - The lock study: over 13 channels, seeds from 4 behind to 65 ahead (5,000 tries each) and 1,000 unseeded searches, release 1.1 locked at no wrong phase.
 
 Figures against release 1.0

@@ -19,6 +19,7 @@ G2  487ae61 sign-off  +120.4   0        +8.0 0 (3)    0     30,025     50,376 Cl
 R1  14d2754 sign-off  +120.4   0        +8.0 0 (3)    0     30,025     50,376 Closure of congestion, hold buffers and cell count (release run)
 H1  6008c4a sign-off  +147.8   0        +9.9 0 (4)    0     30,025     n/a    Lock phase (failed, record)
 H2  605cbf0 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Lock phase
+R2  e99cc95 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Lock phase (release run)
 === ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
@@ -38,3 +39,5 @@ G1 and G2 are whole sign-off runs of the layout after the closure work. G1 ran i
 R1 is the release run: ``make signoff`` in a clean clone of release commit 14d2754 with the locked limits beside it, so the lock and record checks applied. It rebuilt the layout with 4 threads, gave the same DEF as G2 and ``SIGNOFF PASS krakow_thp: 29 passed``, and every project check passed (excerpt in ``r1_release_signoff_excerpt.txt``). ``make handoff`` in the same clone gave the same abstract, timing views, constraints and scan map as on G2's layout.
 
 H1 and H2 are whole sign-off runs of release 1.1, whose lock search correlates the sample values (Lock phase). H1 passed every check but the record, whose figures had moved with the new RTL, and our floorplan check then found a clock wire across the keep-out's edge. H2 is the layout with that fixed, and it wrote the record (excerpt in ``h2_signoff_excerpt.txt``), with every project check passing on the same layout.
+
+R2 is the release run of release 1.1: ``make finish THREADS=4`` and ``make signoff`` in a clean clone of release commit e99cc95 with the locked limits beside it, so the lock and record checks applied. It gave the same DEF as H2 and ``SIGNOFF PASS krakow_thp: 29 passed`` with the record's figures unchanged, and every project check passed (excerpt in ``r2_release_signoff_excerpt.txt``). ``make handoff`` passed in the same clone. CI on a fresh clone of e99cc95 with an empty HOME ended 5 passed, 0 failed in 641 s, bench run phase included.
