@@ -163,8 +163,8 @@ Release 1.1 replaces the sign count of LOCK by a correlation of the sample value
    * - L6
      - An ABORT in the cycle after the last pair's decision can end LOCK with ABORTED although every pair is locked, as in release 1.0, while the model answers OK.
      - medium
-     - Stated in the interface as a race in which STATUS gives the lock states. Not changed.
-     - not covered; listed in the release note
+     - Stated in the interface as a race of one core_clk cycle, in which STATUS gives the lock states. The RTL is not changed; the model gives the race's ACK when the bench tells it of such an ABORT.
+     - bench test=lock (ABORT at LOCK's end, swept over 41 core_clk cycles: ACK OK, then at most one cycle of the race, then ABORTED with the pair unlocked); model self-test (late ABORT keeps the lock)
    * - L7
      - The plan described a CONFIG during LOCK, which the command queue never allows. The real case is a CONFIG after a lock, whose new polynomial moves locked pairs off the sequence while they stay locked.
      - low

@@ -122,7 +122,7 @@ An unseeded pair locks at the true phase once a load's 33 signs follow the symbo
 
 Outside the class a pair ends in one of three ways. When no phase passes, as with noise of the size of the main cursor or silent samples, a seeded pair fails after 64 adjustments (LOCK_FAILED) and an unseeded one searches until ABORT. A seed 3 or more behind on a channel without strong post-cursors fails the same way. A pre-cursor or post-cursor at least as large as the main one can win the correlation, and the pair can then lock at that cursor's phase. The FFE ahead of the block keeps the main cursor the largest, and the study gives the outcome on such channels. Near the edge of the class a true-phase window fails now and then, and a seed that needs all its adjustments can then fail, but the study found no lock at another phase there either.
 
-ABORT makes a searching pair unlocked at once, and a core reset clears the search. Idle cycles between valid samples change nothing, since a window and its decision count only valid samples. Commands run one at a time, so no CONFIG, CAPTURE or second LOCK meets a running search. A CONFIG after a lock that changes the polynomial moves the locked pairs off the partner's sequence while they stay locked, so their mismatch counts climb, and a LOCK should follow it.
+ABORT makes a searching pair unlocked at once, and a core reset clears the search. An ABORT that reaches the engine in the core_clk cycle after the last pair's decision ends the LOCK with ABORTED while every pair stays locked, since the LOCK's result is taken one cycle after the end is seen (Krakow-THP interface, LOCK). Idle cycles between valid samples change nothing, since a window and its decision count only valid samples. Commands run one at a time, so no CONFIG, CAPTURE or second LOCK meets a running search. A CONFIG after a lock that changes the polynomial moves the locked pairs off the partner's sequence while they stay locked, so their mismatch counts climb, and a LOCK should follow it.
 
 Throughput
 ~~~~~~~~~~

@@ -74,3 +74,8 @@ Known weaknesses
 - The sign-off DRC deck checks 66 of the die's 330 windows. The abstract's outline covers the keep-out corner, and it obstructs only the block's straps on M8 and M9.
 
 Release 1.0 stays buildable at its commit, 14d2754, and its note is Krakow-THP release 1.0.
+
+After the release
+-----------------
+
+Commit 89e7c62, after release 1.1, covers the ABORT race of the third weakness above in bench run lock, and the Krakow-THP interface now gives the race as one core_clk cycle. The RTL, the layout and the figures of release 1.1 are unchanged: run J1 on that commit gave the same DEF as H2 and ``SIGNOFF PASS krakow_thp: 29 passed`` (run record ABORT at LOCK's end).

@@ -20,6 +20,7 @@ R1  14d2754 sign-off  +120.4   0        +8.0 0 (3)    0     30,025     50,376 Cl
 H1  6008c4a sign-off  +147.8   0        +9.9 0 (4)    0     30,025     n/a    Lock phase (failed, record)
 H2  605cbf0 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Lock phase
 R2  e99cc95 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Lock phase (release run)
+J1  89e7c62 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 ABORT at LOCK's end
 === ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
@@ -41,3 +42,5 @@ R1 is the release run: ``make signoff`` in a clean clone of release commit 14d27
 H1 and H2 are whole sign-off runs of release 1.1, whose lock search correlates the sample values (Lock phase). H1 passed every check but the record, whose figures had moved with the new RTL, and our floorplan check then found a clock wire across the keep-out's edge. H2 is the layout with that fixed, and it wrote the record (excerpt in ``h2_signoff_excerpt.txt``), with every project check passing on the same layout.
 
 R2 is the release run of release 1.1: ``make finish THREADS=4`` and ``make signoff`` in a clean clone of release commit e99cc95 with the locked limits beside it, so the lock and record checks applied. It gave the same DEF as H2 and ``SIGNOFF PASS krakow_thp: 29 passed`` with the record's figures unchanged, and every project check passed (excerpt in ``r2_release_signoff_excerpt.txt``). ``make handoff`` passed in the same clone. CI on a fresh clone of e99cc95 with an empty HOME ended 5 passed, 0 failed in 641 s, bench run phase included.
+
+J1 is the whole sign-off of commit 89e7c62, whose bench run lock covers the ABORT race at LOCK's end (ABORT at LOCK's end). ``make finish THREADS=4`` and ``make signoff`` with the locked limits beside the checkout gave the same DEF as H2 and ``SIGNOFF PASS krakow_thp: 29 passed``, with coverage, mutants and every layout figure equal to H2's, and every project check passed (excerpt in ``j1_signoff_excerpt.txt``). The bench's lock run in the sign-off printed the race at one of 41 cycles.
