@@ -13,10 +13,15 @@
 
 typedef uint64_t state_t;
 
-/* LINK PARTNER */
+/* LINK PARTNER
+ * The channel's first pre cursors are pre-cursors, given as pN on the command
+ * line, and the main cursor follows them. The main cursor multiplies the symbol
+ * sent pre samples ago, so the true phase of a generator lies pre steps behind
+ * the partner's state. */
 static uint32_t noise_seed;
 static double channel[16];
 static int channel_length;
+static int pre;
 static double noise = 0.02;
 static state_t partner;
 static double sent[16];
@@ -49,11 +54,20 @@ static int next_sample(void)
   return q;
 }
 
-/* Offset of a generator against the partner: ahead > 0, behind < 0, 99 further than 70 either way. */
+/* The generator state at the true phase: the partner's, pre steps back. */
+static state_t true_phase(void)
+{
+  state_t s = partner;
+  for (int i = 0; i < pre; i++) s = step_back(s);
+  return s;
+}
+
+/* Offset of a generator against the true phase: ahead > 0, behind < 0, 99 further than 70 either way. */
 static int offset_of(state_t g)
 {
-  state_t ahead = partner, behind = partner;
-  if (g == partner) return 0;
+  state_t reference = true_phase();
+  state_t ahead = reference, behind = reference;
+  if (g == reference) return 0;
   for (int k = 1; k <= 70; k++) {
     ahead = step(ahead);
     behind = step_back(behind);
@@ -159,8 +173,9 @@ int main(int argc, char **argv)
   long at[141] = {0}, locked_distant = 0, failed = 0, running = 0, samples = 0;
 
   if (argc < 6) {
-    fprintf(stderr, "usage: lock_study RULE SEED TRIALS RANDOM_SEED H0 [H1 ...]\n"
-                    "  RULE 10 or 11, SEED u for an unseeded lock or the seed's lead in samples\n");
+    fprintf(stderr, "usage: lock_study RULE SEED TRIALS RANDOM_SEED [pH-n ... pH-1] H0 [H1 ...]\n"
+                    "  RULE 10 or 11, SEED u for an unseeded lock or the seed's lead in samples,\n"
+                    "  pre-cursors marked with a leading p\n");
     return 2;
   }
   rule = atoi(argv[1]);
@@ -173,7 +188,22 @@ int main(int argc, char **argv)
     fprintf(stderr, "lock_study: bad rule or channel\n");
     return 2;
   }
-  for (int i = 0; i < channel_length; i++) channel[i] = atof(argv[5 + i]);
+  for (int i = 0; i < channel_length; i++) {
+    const char *cursor = argv[5 + i];
+    if (cursor[0] == 'p') {
+      if (i != pre) {
+        fprintf(stderr, "lock_study: pre-cursors come first\n");
+        return 2;
+      }
+      pre++;
+      cursor++;
+    }
+    channel[i] = atof(cursor);
+  }
+  if (pre == channel_length) {
+    fprintf(stderr, "lock_study: no main cursor\n");
+    return 2;
+  }
   if (getenv("NOISE")) noise = atof(getenv("NOISE"));
 
   partner = 0x1ABCDEF01ULL;
@@ -184,7 +214,7 @@ int main(int argc, char **argv)
     int skip = (int)(draw() % 1000), outcome;
     for (int i = 0; i < skip; i++) next_sample();
     if (seeded) {
-      s.g = partner;
+      s.g = true_phase();
       for (int i = 0; i < lead; i++) s.g = step(s.g);
       for (int i = 0; i < -lead; i++) s.g = step_back(s.g);
     }
@@ -205,6 +235,14 @@ int main(int argc, char **argv)
   for (int i = 0; i < channel_length; i++) printf(" %s", argv[5 + i]);
   printf(" | trials %d locked_true %ld locked_wrong %ld locked_distant %ld failed %ld running %ld", trials, at[70],
          trials - at[70] - locked_distant - failed - running, locked_distant, failed, running);
-  printf(" mean_samples_to_lock %.0f\n", trials - failed - running ? (double)samples / (trials - failed - running) : 0.0);
+  printf(" mean_samples_to_lock %.0f", trials - failed - running ? (double)samples / (trials - failed - running) : 0.0);
+  /* The class bounds a pre-cursor by h_0 - 0.4 m, so such lines also give m, the
+   * mean sample magnitude, over 65,536 samples that the trials never see. */
+  if (pre > 0) {
+    double sum = 0.0;
+    for (int i = 0; i < 65536; i++) sum += abs(next_sample()) / 64.0;
+    printf(" mean_magnitude %.3f", sum / 65536.0);
+  }
+  printf("\n");
   return 0;
 }

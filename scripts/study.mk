@@ -1,6 +1,7 @@
 # LOCK STUDY
-# Each line of the table is one channel, rule and seed; the run record on the
-# lock phase quotes the table that this target writes.
+# Each line of the table is one channel, rule and seed; the run records on the
+# lock phase and on pre-cursors quote the table that this target writes. A
+# cursor marked p is a pre-cursor, and the main cursor follows the last of them.
 STUDY_BUILD    = $(BUILD)/study
 STUDY_CC      ?= gcc
 STUDY_TRIALS  ?= 5000
@@ -8,7 +9,11 @@ STUDY_UNSEEDED_TRIALS ?= 1000
 STUDY_SEEDS    = -4 -3 -2 -1 0 1 2 64 65
 STUDY_CHANNELS = "0.02 1 0.75 0.5" "0.25 1 0.75 0.5" "0.02 1 -0.75 0.5" "0.02 1 0.45 -0.2 0.1 0.05" \
                  "0.25 1 0.45 -0.2 0.1 0.05" "0.02 1" "0.02 1 0.6 0.3 0.2 -0.1" "0.02 1 0.75 0.5 0.3" \
-                 "0.02 1 0.75 0.75" "0.02 1 1.0" "0.02 1 1.2 0.3" "1.0 0.2" "0.004 0"
+                 "0.02 1 0.75 0.75" "0.02 1 1.0" "0.02 1 1.2 0.3" "1.0 0.2" "0.004 0" \
+                 "0.02 p0.3 1 0.45 -0.2 0.1 0.05" "0.25 p0.3 1 0.45 -0.2 0.1 0.05" "0.02 p0.2 p0.3 1 0.45 -0.2" \
+                 "0.02 p0.3 1 0.75 0.5" "0.02 p0.4 1 0.45 -0.2 0.1 0.05" "0.02 p0.4 1 0.75 0.5" \
+                 "0.02 p0.4 p0 p0 1 0.45 -0.2 0.1 0.05" "0.02 p0.55 1 0.45 -0.2 0.1 0.05" \
+                 "0.02 p0.5 p0 p0 1 0.45 -0.2 0.1 0.05" "0.02 p0.75 1 0.45 -0.2 0.1 0.05" "0.02 p1.0 1 0.45 -0.2 0.1 0.05"
 
 .PHONY: lock-study
 
