@@ -181,9 +181,9 @@ Release 1.1 replaces the sign count of LOCK by a correlation of the sample value
      - One per advance, so the limit counts the decision samples that adjust.
      - model self-test (advance of two); bench test=phase (seed 64 ahead locks, 65 fails)
    * - L10
-     - Found after release 1.1, when the lock study first ran pre-cursor channels. The class allowed h_-1 and h_-2 up to h_0 - 0.4 m and further pre-cursors up to 0.5 h_0, but a seed ahead slips through each pre-cursor's phase, where only C_0 >= 0.75 A stands against a lock. On 0.55, 1, 0.45, -0.2, 0.1, 0.05 (h_-1 = 0.52 m) two of 30,000 seeded searches from 2 behind to 64 ahead locked at a wrong phase, and on 0.5, 0, 0, 1, 0.45, -0.2, 0.1, 0.05 one did.
+     - Found after release 1.1, when the lock study first ran pre-cursor channels. The class allowed ``h_-1`` and ``h_-2`` up to h_0 - 0.4 m and further pre-cursors up to 0.5 h_0, but a seed ahead slips through each pre-cursor's phase, where only C_0 >= 0.75 A stands against a lock. On 0.55, 1, 0.45, -0.2, 0.1, 0.05 (``h_-1`` = 0.52 m) two of 30,000 seeded searches from 2 behind to 64 ahead locked at a wrong phase, and on 0.5, 0, 0, 1, 0.45, -0.2, 0.1, 0.05 one did.
      - high
      - The class bounds every pre-cursor by 0.4 m, which leaves about five standard deviations. The RTL is unchanged; a fourth correlator one step before the generator would keep the wider bound, and is not made.
-     - lock study (run record Pre-cursors: no wrong lock on seven cases of six channels with pre-cursors up to 0.4 m); bench test=phase (pre-cursors 0.3, and 0.2 and 0.3, seeded and unseeded)
+     - lock study (run record Pre-cursors: no wrong lock on nine cases of eight channels with pre-cursors up to 0.4 m in magnitude); bench test=phase (pre-cursors 0.3, and 0.2 and 0.3, seeded and unseeded)
 
 Wording: every nonzero state lies on the sequence, because both polynomials are primitive, so a wrong load is a distant phase rather than a state off the sequence. The plan says so, and it gives the unseeded time on 1, 0.75, 0.5 at the bench's noise.

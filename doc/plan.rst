@@ -116,7 +116,7 @@ Let h_k be the channel's cursors as seen at the samples, with h_0 the main curso
 
 The seed's offset is counted at the pair's first valid sample after the command starts, whose index is 0. On a channel of the class a pair locks at the true phase for every seed from 2 samples behind to 64 ahead. A seed that lags advances once, and a seed that leads slips once a sample, as in release 1.0. A seed 3 or more behind either reaches the true phase by advances, which strong post-cursors allow, or slips away and fails.
 
-A pair locks at another phase only when a window there passes the lock test, and on the class that takes an excursion of at least five standard deviations. One or two steps behind, C_1 or C_2 lines up with the main cursor and exceeds C_0, where a lock needs C_0 above both by a quarter of A. On 1, 0.75, 0.5 one step behind, C_0 - C_1 averages -4,100 over windows with a standard deviation of 920, against the +4,600 that a lock needs, which is more than nine standard deviations. Further away the cursor that C_0 lines up with is too small for the first part of the lock test. A seed k samples ahead slips through the phases k to 1 ahead, and at each of them C_0 lines up with a pre-cursor h_-j, C_1 and C_2 with the pre-cursors further out; only the first part of the lock test, 0.75 m, stands against a lock there. A pre-cursor of 0.4 m leaves 0.35 m of margin, about five standard deviations of a window on the study's channels. The class of release 1.1 first allowed h_-1 and h_-2 up to h_0 - 0.4 m and further pre-cursors up to 0.5 h_0, which left three to four standard deviations: on 0.55, 1, 0.45, -0.2, 0.1, 0.05 two of 30,000 seeded searches locked at a wrong phase (Krakow-THP design review, finding L10). The lock study (run records Lock phase and Pre-cursors) ran every channel of the class named here from 2 behind to 64 ahead, 5,000 times each, and 1,000 unseeded searches, with one and two pre-cursors up to the class edge, and found no lock at another phase.
+A pair locks at another phase only when a window there passes the lock test, and on the class that takes an excursion of at least five standard deviations. One or two steps behind, C_1 or C_2 lines up with the main cursor and exceeds C_0, where a lock needs C_0 above both by a quarter of A. On 1, 0.75, 0.5 one step behind, C_0 - C_1 averages -4,100 over windows with a standard deviation of 920, against the +4,600 that a lock needs, which is more than nine standard deviations. Further away the cursor that C_0 lines up with is too small for the first part of the lock test. A seed k samples ahead slips through the phases k to 1 ahead, and at each of them C_0 lines up with a pre-cursor ``h_-j``, C_1 and C_2 with the pre-cursors further out; only the first part of the lock test, 0.75 m, stands against a lock there. A pre-cursor of 0.4 m leaves 0.35 m of margin, about five standard deviations of a window on the study's channels. The class of release 1.1 first allowed ``h_-1`` and ``h_-2`` up to h_0 - 0.4 m and further pre-cursors up to 0.5 h_0, which left three to four standard deviations: on 0.55, 1, 0.45, -0.2, 0.1, 0.05 two of 30,000 seeded searches locked at a wrong phase (Krakow-THP design review, finding L10). The lock study (run records Lock phase and Pre-cursors) ran every channel of the class named here from 2 behind to 64 ahead, 5,000 times each, and 1,000 unseeded searches, with one and two pre-cursors up to the class edge, and found no lock at another phase.
 
 An unseeded pair locks at the true phase once a load's 33 signs follow the symbols at the true phase or one or two places earlier. With small post-cursors that is the first or second load. On 1, 0.75, 0.5 only a lagging run of 33 comes, on average after about 280,000 samples at the bench's noise, and later with more noise. On 1, -0.75, 0.5 such a run needs a 35-symbol stretch that the sequence holds once a period, so an unseeded lock is practically absent. That is the limit of an unseeded lock, and a seed is needed on such channels.
 

@@ -78,4 +78,4 @@ Release 1.0 stays buildable at its commit, 14d2754, and its note is Krakow-THP r
 After the release
 -----------------
 
-Commit 89e7c62, after release 1.1, covers the ABORT race of the third weakness above in bench run lock, and the Krakow-THP interface now gives the race as one core_clk cycle. The lock study, run on channels with pre-cursors after the release, found that the class stated with this release was too wide for pre-cursors: with h_-1 up to h_0 - 0.4 m, or a further pre-cursor up to 0.5 h_0, a seed ahead locked at a wrong phase in about 1 of 15,000 searches. The plan's class now bounds every pre-cursor by 0.4 m (Krakow-THP design review, finding L10; run record Pre-cursors). Release 1.1's RTL is unchanged by this; its class statement is corrected. The RTL, the layout and the figures of release 1.1 are unchanged: run J1 on that commit gave the same DEF as H2 and ``SIGNOFF PASS krakow_thp: 29 passed`` (run record ABORT at LOCK's end).
+Commit 89e7c62, after release 1.1, covers the ABORT race of the third weakness above in bench run lock, and the Krakow-THP interface now gives the race as one core_clk cycle. The lock study, run on channels with pre-cursors after the release, found that the class stated with this release was too wide for pre-cursors: with ``h_-1`` up to h_0 - 0.4 m, or a further pre-cursor up to 0.5 h_0, a seed ahead locked at a wrong phase in about 1 of 15,000 searches. The plan's class now bounds every pre-cursor by 0.4 m (Krakow-THP design review, finding L10; run record Pre-cursors). Release 1.1's RTL is unchanged by this; its class statement is corrected. The RTL, the layout and the figures of release 1.1 are unchanged: run J1 on that commit gave the same DEF as H2 and ``SIGNOFF PASS krakow_thp: 29 passed`` (run record ABORT at LOCK's end).
