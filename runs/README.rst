@@ -21,6 +21,7 @@ H1  6008c4a sign-off  +147.8   0        +9.9 0 (4)    0     30,025     n/a    Lo
 H2  605cbf0 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Lock phase
 R2  e99cc95 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Lock phase (release run)
 J1  89e7c62 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 ABORT at LOCK's end
+J2  0bc381c sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Pre-cursors
 === ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
@@ -44,3 +45,5 @@ H1 and H2 are whole sign-off runs of release 1.1, whose lock search correlates t
 R2 is the release run of release 1.1: ``make finish THREADS=4`` and ``make signoff`` in a clean clone of release commit e99cc95 with the locked limits beside it, so the lock and record checks applied. It gave the same DEF as H2 and ``SIGNOFF PASS krakow_thp: 29 passed`` with the record's figures unchanged, and every project check passed (excerpt in ``r2_release_signoff_excerpt.txt``). ``make handoff`` passed in the same clone. CI on a fresh clone of e99cc95 with an empty HOME ended 5 passed, 0 failed in 641 s, bench run phase included.
 
 J1 is the whole sign-off of commit 89e7c62, whose bench run lock covers the ABORT race at LOCK's end (ABORT at LOCK's end). ``make finish THREADS=4`` and ``make signoff`` with the locked limits beside the checkout gave the same DEF as H2 and ``SIGNOFF PASS krakow_thp: 29 passed``, with coverage, mutants and every layout figure equal to H2's, and every project check passed (excerpt in ``j1_signoff_excerpt.txt``). The bench's lock run in the sign-off printed the race at one of 41 cycles.
+
+J2 is the whole sign-off of commit 0bc381c, whose bench run phase also locks channels with pre-cursors (Pre-cursors). ``make signoff`` reused J1's layout, since no input of the layout had changed, and ended ``SIGNOFF PASS krakow_thp: 29 passed`` with every figure equal to H2's and every project check passing (excerpt in ``j2_signoff_excerpt.txt``). The commits after it change only the lock study and documents.

@@ -51,7 +51,7 @@ Keeping the wider bound would take a fourth correlator per pair, one step before
 Bench
 -----
 
-The bench's link partner now takes pre-cursors, and bench run phase locks pair 3 on 0.3, 1, 0.45, -0.2, 0.1, 0.05 from seeds 2 and 1 behind, in phase and 64 ahead, and unseeded, and on 0.2, 0.3, 1, 0.45, -0.2 from 2 behind and 64 ahead and unseeded, each at offset 0. It passes at ``TAPS`` = 24, 28, 32 and 40 and in Verilator. With the partner's pre-cursor count left at 0 on the first channel, the run failed with every lock reported one sample late, which shows that the offset check follows the pre-cursors. The bench runs no channel outside the class with pre-cursors, since it fails any lock at a wrong phase; those are the study's.
+The bench's link partner now takes pre-cursors, and bench run phase locks pair 3 on 0.3, 1, 0.45, -0.2, 0.1, 0.05 from seeds 2 and 1 behind, in phase and 64 ahead, and unseeded, and on 0.2, 0.3, 1, 0.45, -0.2 from 2 behind and 64 ahead and unseeded, each at offset 0. It passes at ``TAPS`` = 24, 28, 32 and 40 and in Verilator. With the partner's pre-cursor count left at 0 on the first channel, the run failed with every lock reported one sample late, which shows that the offset check follows the pre-cursors. The bench runs no channel outside the class with pre-cursors, since it fails any lock at a wrong phase; those are the study's. Run J2, the whole sign-off of commit 0bc381c, ran these scenarios in its bench check and passed, 29 checks, with coverage, mutants and the layout's figures equal to H2's.
 
 What is still open
 ------------------
