@@ -46,4 +46,4 @@ R2 is the release run of release 1.1: ``make finish THREADS=4`` and ``make signo
 
 J1 is the whole sign-off of commit 89e7c62, whose bench run lock covers the ABORT race at LOCK's end (ABORT at LOCK's end). ``make finish THREADS=4`` and ``make signoff`` with the locked limits beside the checkout gave the same DEF as H2 and ``SIGNOFF PASS krakow_thp: 29 passed``, with coverage, mutants and every layout figure equal to H2's, and every project check passed (excerpt in ``j1_signoff_excerpt.txt``). The bench's lock run in the sign-off printed the race at one of 41 cycles.
 
-J2 is the whole sign-off of commit 0bc381c, whose bench run phase also locks channels with pre-cursors (Pre-cursors). ``make signoff`` reused J1's layout, since no input of the layout had changed, and ended ``SIGNOFF PASS krakow_thp: 29 passed`` with every figure equal to H2's and every project check passing (excerpt in ``j2_signoff_excerpt.txt``). The commits after it change only the lock study and documents.
+J2 is the whole sign-off of commit 0bc381c, whose bench run phase also locks channels with pre-cursors (Pre-cursors). ``make signoff`` reused J1's layout, since no input of the layout had changed, and ended ``SIGNOFF PASS krakow_thp: 29 passed`` with every figure equal to H2's and every project check passing (excerpt in ``j2_signoff_excerpt.txt``). The commits after it change only the lock study and documents. CI on a fresh clone of commit f7cd949 with an empty HOME ended 5 passed, 0 failed in 567 s, and on commit 2067472 in 637 s.
