@@ -22,6 +22,7 @@ H2  605cbf0 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Lo
 R2  e99cc95 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Lock phase (release run)
 J1  89e7c62 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 ABORT at LOCK's end
 J2  0bc381c sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Pre-cursors
+K1  ad45435 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Power at the workload (failed, power goal)
 === ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
@@ -47,3 +48,5 @@ R2 is the release run of release 1.1: ``make finish THREADS=4`` and ``make signo
 J1 is the whole sign-off of commit 89e7c62, whose bench run lock covers the ABORT race at LOCK's end (ABORT at LOCK's end). ``make finish THREADS=4`` and ``make signoff`` with the locked limits beside the checkout gave the same DEF as H2 and ``SIGNOFF PASS krakow_thp: 29 passed``, with coverage, mutants and every layout figure equal to H2's, and every project check passed (excerpt in ``j1_signoff_excerpt.txt``). The bench's lock run in the sign-off printed the race at one of 41 cycles.
 
 J2 is the whole sign-off of commit 0bc381c, whose bench run phase also locks channels with pre-cursors (Pre-cursors). ``make signoff`` reused J1's layout, since no input of the layout had changed, and ended ``SIGNOFF PASS krakow_thp: 29 passed`` with every figure equal to H2's and every project check passing (excerpt in ``j2_signoff_excerpt.txt``). The commits after it change only the lock study and documents. CI on a fresh clone of commit f7cd949 with an empty HOME ended 5 passed, 0 failed in 567 s, and on commit 2067472 in 637 s.
+
+K1 is the whole sign-off of commit ad45435, whose limits add the power goal, on a fresh build of release 1.1's design (Power at the workload). It gave the same DEF as H2 and failed on the power goal alone, 68.26 mW against at most 45, with every other figure equal to H2's (excerpt in ``k1_signoff_excerpt.txt``). Its power by class is the baseline of release 1.2.

@@ -106,3 +106,18 @@ check-bad: $(CELL_MODELS)
 	$(call expect_failure,$(BAD_DIR)/clock.log,check-clock: FAIL,$(MAKE) --no-print-directory check-clock \
 	  CHECKS_DIR=$(BAD_DIR) CLOCK_DB=$(FLOW_DIR)/place.odb)
 	@echo "check-bad: every check failed on its bad input"
+
+# POWER BY CLASS AND UNIT
+# A report, not a check: it reads the power and activity of the last whole sign-off run.
+POWER_RUN  ?= $(BUILD)/signoff/krakow_thp
+POWER_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+              asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef)
+SRAM_MW    ?= 3
+
+.PHONY: power-classes
+
+power-classes: | $(CHECKS_DIR)
+	cd scripts && $(PYTHON) power_classes.py --instances $(abspath $(POWER_RUN))/power/instances.tsv \
+	  --activity $(abspath $(POWER_RUN))/activity/activity.tcl --def $(abspath $(CHECK_FINAL)) \
+	  --lef $(POWER_LEFS) --macro-mw $(SRAM_MW) > $(abspath $(CHECKS_DIR))/power_classes.txt
+	@cat $(CHECKS_DIR)/power_classes.txt

@@ -1,0 +1,71 @@
+Power at the workload
+=====================
+
+The four instances of the quad-port PHY train together at link-up, so the sign-off workload (bench run workload: LOCK, three training passes, export, a data-mode capture and three data passes) is this block's peak. Release 1.1 took 68.3 mW there at TT, against a goal of at most 45.0 mW that the sign-off limits now hold, judged over the whole run of at least 137,000 ns. This record holds the power of release 1.1 by class and by unit, the causes, and the estimate of each change before the RTL changed.
+
+Baseline
+--------
+
+Run K1 is the whole sign-off of commit ad45435, which is release 1.1's design with the new limits, on a fresh build. It gave the same DEF as run H2 (md5 ff8d4c92) and failed on the power goal alone::
+
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail power_mw: 68.26 (at most 45)
+    SIGNOFF FAIL krakow_thp (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures: power_mw 68.26, macro_power_mw 49.21, sequential 8.70, clock 5.17, combinational 5.18, leakage 1.21 (mW), over workload_ns 139,756. These equal H2's.
+
+``make power-classes`` groups the sign-off's instance power (``power/instances.tsv``) with its activity (``activity/activity.tcl``). A flop's class is the share of its domain's clock edges that reach its clock pin. The clock tree is every buffer and inverter between a clock port and a clock pin, and other logic is all the rest. Run K1:
+
+================================== ======= ============ ========== ==========
+Class                              Cells   Dynamic (mW) Leak (mW)  Total (mW)
+================================== ======= ============ ========== ==========
+SRAM allowance, 3 mW each          0       24.00        0.00       24.00
+SRAM Liberty                       8       24.18        1.03       25.21
+flops clocked > 90% of cycles      2,588   4.42         0.01       4.43
+flops clocked 10% to 90% of cycles 2,468   3.53         0.01       3.54
+flops clocked < 10% of cycles      10,568  0.69         0.04       0.73
+clock tree                         818     4.83         0.04       4.88
+clock gates                        315     0.28         0.01       0.29
+other logic                        39,208  5.11         0.08       5.18
+total                              55,973  67.05        1.21       68.26
+================================== ======= ============ ========== ==========
+
+Leakage holds the SRAMs' Liberty leakage of 1.03 mW, so the cells leak 0.18 mW. By unit, where a cell without a hierarchical name joins the unit of the named cells on its nets:
+
+============== ======= ==========
+Unit           Cells   Total (mW)
+============== ======= ==========
+SRAMs          8       49.21
+clock tree     1,133   5.17
+slices, each   5,800   2.40
+lock search    4,679   1.08
+sequencer      3,161   0.59
+capture        2,149   0.56
+repair buffers 4,225   0.53
+packets        3,812   0.33
+replica, each  3,150   0.27
+hold buffers   1,009   0.11
+============== ======= ==========
+
+Causes
+------
+
+- The SRAM clock pins take every core_clk edge. The macro's Liberty charges 1.345 pJ on each edge, enabled or not, so each SRAM draws 3.02 mW, while CE is high in 1.31% of cycles on a capture SRAM and 0.49% on a rebuilt SRAM.
+- Of the 2,588 flops clocked in more than 90% of cycles, each slice holds 142: its tap read register (24), the multiplicand (24) and the Booth digits (48) of stage 0, and the stage indices and tap write enables. Stage 0 loads behind a read, which is issued in 78.3% of cycles. The tap read register also serves the tap read port while the slice is idle, so it stays ungated.
+- Each error unit clocks its sample (12 flops), formed error (16) and applied copy (16) in every cycle, and each loads in 3.3% of cycles.
+- The training generators (132 flops) run at every valid sample, which is almost every cycle, and their index and mismatch counters with them. The packet and command staging registers (about 180 flops, 0.26 mW) load once a command.
+
+Planned changes and estimates
+-----------------------------
+
+Each estimate is the class power of the cells concerned, times the share of cycles in which the new gate stays closed:
+
+============================================ ======================= ===============
+Change                                       Cells                   Estimate (mW)
+============================================ ======================= ===============
+a gate at each SRAM's clock pin, open on CE  8 macros, 8 BUFx8       -24.1
+a gate for each error unit's three registers 4 x 44 flops            -0.23
+a gate for each slice's stage 0 operands     8 x 72 flops            -0.24
+============================================ ======================= ===============
+
+Together they give about 43.7 mW at the workload. The training generators must follow the partner at every sample and stay as they are. The staging registers of the packet and command units are left for a later change, because they save about half of one percent of the goal. The clock tree and the flops that stay clocked are what remains between retrainings, which the locked workload does not measure.
