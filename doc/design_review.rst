@@ -187,3 +187,48 @@ Release 1.1 replaces the sign count of LOCK by a correlation of the sample value
      - lock study (run record Pre-cursors: no wrong lock on nine cases of eight channels with pre-cursors up to 0.4 m in magnitude); bench test=phase (pre-cursors 0.3, and 0.2 and 0.3, seeded and unseeded)
 
 Wording: every nonzero state lies on the sequence, because both polynomials are primitive, so a wrong load is a distant phase rather than a state off the sequence. The plan says so, and it gives the unseeded time on 1, 0.75, 0.5 at the bench's noise.
+
+Review of the power change
+--------------------------
+
+Release 1.2 gates the SRAM clocks and three groups of registers that load rarely (Krakow-THP plan, Power). The change was read from the plan and the interface before the RTL was committed, for failures in ordinary operation, at reset, scan shift, the change from capture to pass, LOCK and ABORT, and against the enable's timing, hold, the SRAM clock's aim and IR. The reviewer found ordinary operation, the three resets, shift and back, LOCK, ABORT and capture to pass sound, and the gate's enable timing too, and reproduced the activity shares (1.30%, 0.49%, 78.0% and 3.25% of the workload's cycles) from the pass lengths at ``TAPS`` = 24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The goal was said to hold 3 mW for each SRAM, while the estimate counted the gated SRAMs at their Liberty power of about 0.14 mW each. Read one way, release 1.2 would stand at 66.5 mW, and read the other way release 1.1 would already have met the goal.
+     - high
+     - The plan states how the figure adds up: the sign-off command adds the 3 mW allowance of each SRAM to the Liberty power of every instance, the SRAMs' pin power included, and the goal applies to that sum. The allowance stays at 24 mW, and only the Liberty part moves with the clock.
+     - sign-off goals (power_mw); ``make power-classes`` (allowance and Liberty power in rows of their own)
+   * - P2
+     - If the IR run took the SRAMs' power from the gated Liberty figures alone, each SRAM would count about 0.14 mW and the drop would fall with no change to the grid.
+     - medium
+     - The sign-off's IR run takes each SRAM at its allowance plus its Liberty power (6.15 mW each in run K1), so each counts more than 3 mW after the change too. The plan says so.
+     - sign-off ir (instance powers of the release run)
+   * - P3
+     - 1.345 pJ on each rising edge gives 12.1 mW for the eight SRAMs, not 25.2 mW, and the estimate's method applied to 25.2 mW gives 25.1 mW, not 24.1 mW.
+     - low
+     - The energy is charged on both edges (24.2 mW), the macros leak 1.0 mW, and the estimate takes the dynamic part alone. The figures are marked as estimates, since the macro's Liberty is typical only.
+     - run record Power at the workload
+   * - P4
+     - If the gated operands were loaded one stage earlier than their enable, the first read after a gap would use stale operands and y[0] of every RUN would be wrong.
+     - low
+     - The plan names the stage and the cycle: the operands load at the edge that ends a cycle with ``valid_q`` high, the same edges as before. Every pass starts after a gap.
+     - bench test=workload and test=numerics (bit-exact taps after every pass, first pass after reset and INIT_TAPS included)
+   * - P5
+     - The plan said that every functional flip-flop has a synchronous reset, which the operands and other datapath registers never had.
+     - low
+     - The plan says that every reset is synchronous and lists the registers without one.
+     - our four-state check after reset (``make check-xprop``)
+   * - P6
+     - Setup slack into the SRAM inputs was given as about 390 ps in one section and about 350 ps in another.
+     - low
+     - One figure, read from the release layout.
+     - sign-off slack

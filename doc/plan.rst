@@ -185,7 +185,7 @@ capture     bits 11:0 sample z, bit 12 training bit, bits 15:13 zero
 rebuilt     rebuilt symbol v[n]
 =========== ===============================================================
 
-During a pass each SRAM is accessed at most once every four slots. A read lands in a staging register beside the macro, which feeds the slices and the error unit one symbol a slot, so no path runs from a macro output to a slice in one cycle. The macro drives unknown data whenever ``ce_in`` is low, so the staging register loads only in the cycle after a read. The kit's behavioural model ORs each write into the old word, so the testbench uses our own model of the macro with plain writes. The Liberty view is typical only and carries a 10% derate at every corner.
+During a pass each SRAM is accessed at most once every four slots. A read lands in a staging register beside the macro, which feeds the slices and the error unit one symbol a slot, so no path runs from a macro output to a slice in one cycle. Each macro is clocked through a gate of its own that opens only in the cycles in which ``ce_in`` is high (Power). The macro's model drives unknown data after an edge with ``ce_in`` low, and the gated macro holds its last read instead, so the staging register loads only in the cycle after a read, whichever the macro does. The kit's behavioural model ORs each write into the old word, so the testbench uses our own model of the macro with plain writes. The Liberty view is typical only and carries a 10% derate at every corner.
 
 Clocks, resets and modes
 ------------------------
@@ -199,11 +199,11 @@ mgmt_clk   4 ns       10 ns      stream ports, inbound FIFO write side, outbound
 
 The clocks are asynchronous. Setup uncertainty is 27 ps on core_clk and 120 ps on mgmt_clk, and hold uncertainty 8 ps, in both modes. In func ``scan_en`` is held at 0. In shift it is an input timed at the shift clock.
 
-Each reset is synchronized by two plain flip-flops, so every functional flip-flop has a synchronous reset and is scannable. The core reset request goes to the management side at once, and the core enters reset 16 cycles later. Every clock gate in front of registers with a reset has its enable forced on while its domain is in reset, so the reset reaches every gated register. The FIFO storage words have no reset, and their gates open in reset only when both domains are in reset, because a word that one side's reset overwrote could still be read by the other side. The core side of both FIFOs stops reading and writing as soon as the synchronized core reset request rises, 16 cycles before the rest of the core enters reset.
+Each reset is synchronized by two plain flip-flops, so every functional flip-flop with a reset has a synchronous one and is scannable. The datapath registers that every use qualifies by a valid flag have no reset: the regressor lines, the slices' stage 0 operands and later pipeline words, the staging registers and the FIFO words. The core reset request goes to the management side at once, and the core enters reset 16 cycles later. Every clock gate in front of registers with a reset has its enable forced on while its domain is in reset, so the reset reaches every gated register. The FIFO storage words have no reset, and their gates open in reset only when both domains are in reset, because a word that one side's reset overwrote could still be read by the other side. The core side of both FIFOs stops reading and writing as soon as the synchronized core reset request rises, 16 cycles before the rest of the core enters reset.
 
 The FIFOs are flushed without clearing a pointer on one side alone, because a pointer that jumps to zero can reach the other side ahead of the reset notice and be read as new data. While a side's partner is in reset, that side's pointer follows the synchronized pointer of the other side, which discards what the FIFO holds. The pointers return to zero only when both domains are in reset. The behaviour at the ports is given under Resets in the interface.
 
-Clock gating is explicit, through the ``clock_gate`` wrapper on the kit's ICG with its test enable tied to ``scan_en``. Each tap register has its own gate, and so do each regressor line, each replica and each idle unit. Full scan uses 16 chains, 15 on core_clk balanced within 5% and one on mgmt_clk, stitched by location after the first global placement. Once the clock tree is built the chains are stitched again, with the flops of each clock leaf in one run, because only a hop between two leaves can need a hold buffer. The stages of each synchronizer follow each other in their chain, and no chain ends on a first stage.
+Clock gating is explicit, through the ``clock_gate`` wrapper on the kit's ICG with its test enable tied to ``scan_en``. Each tap register has its own gate, and so do each regressor line, each replica and each idle unit. The SRAM gates are the exception, with the test enable tied low (Power). Full scan uses 16 chains, 15 on core_clk balanced within 5% and one on mgmt_clk, stitched by location after the first global placement. Once the clock tree is built the chains are stitched again, with the flops of each clock leaf in one run, because only a hop between two leaves can need a hold buffer. The stages of each synchronizer follow each other in their chain, and no chain ends on a first stage.
 
 Floorplan
 ---------
@@ -239,7 +239,45 @@ The requirements estimate about 50,000 placed cells, and ``TAPS`` is the paramet
 Timing and threshold voltage
 ----------------------------
 
-The slow corner is SS at 0.63 V and 100 C with 5% OCV, and hold is also checked at FF. LVT is the base flavour, SLVT goes only where a path needs it and stays at most 28% of cells, and RVT may take idle logic. Our own targets are a core_clk skew of at most 30 ps over the registers and an insertion delay of at most 300 ps at SS. The SRAM clock pins are aimed 60 ps ahead of the registers' mean arrival, because their inputs need about 50 ps of hold at every corner and an early clock saves hold buffers in the channels. Setup into the SRAM inputs has about 390 ps to spare at SS, and the reads gain what the writes lose. The tree reaches an SRAM only at the nets that run near it, so the aim is held within 35 ps.
+The slow corner is SS at 0.63 V and 100 C with 5% OCV, and hold is also checked at FF. LVT is the base flavour, SLVT goes only where a path needs it and stays at most 28% of cells, and RVT may take idle logic. Our own targets are a core_clk skew of at most 30 ps over the registers and an insertion delay of at most 300 ps at SS. The SRAM clock pins are aimed 60 ps ahead of the registers' mean arrival, because their inputs need about 50 ps of hold at every corner and an early clock saves hold buffers in the channels. Setup into the SRAM inputs has about 350 ps to spare at SS, and the reads gain what the writes lose. The tree reaches an SRAM only at the nets that run near it, so the aim is held within 35 ps.
+
+Power
+-----
+
+Power is judged at the sign-off workload (bench run workload: LOCK, three training passes, export, a data-mode capture and three data passes, about 140 us), at TT with extracted parasitics. The four instances of the quad-port PHY train together at link-up, so this is the block's peak. The sign-off's figure is the Liberty power of every instance, the SRAM macros' own pin power among them, plus the 3 mW for each SRAM that the requirements count because the macro models carry no array power. The goal of at most 45.0 mW applies to that sum, and the 24 mW of the SRAMs' allowance does not move with their clocks. The IR check takes the same power for each instance, so every SRAM also counts there at 3 mW and more. Both figures rest on a Liberty view of the macro that is typical only, so they are estimates.
+
+Release 1.1 took 68.3 mW there. Of that, 25.2 mW was the SRAMs' Liberty power. The macro's Liberty charges 1.345 pJ on each rising and each falling clock edge whether or not it is enabled, 24.2 mW for the eight, and it leaks 1.0 mW, while CE is high in 1.3% of cycles on a capture SRAM and 0.5% on a rebuilt one (run record Power at the workload).
+
+Release 1.2 adds these gates, each on the ``clock_gate`` wrapper:
+
+============================ ======================== ============================== ==============
+Gate                         Registers                Open in the cycles with        Estimate (mW)
+============================ ======================== ============================== ==============
+SRAM clock, one per macro    the macro's clock pin    the macro's CE (read or write) -24.1
+error sample                 12 flops a pair          the sample load                -0.23 for the
+formed error                 16 flops a pair          the join's valid               three
+applied error                16 flops a pair          the error apply
+stage 0 operands             72 flops a slice         a read issued (``valid_q``)    -0.24
+============================ ======================== ============================== ==============
+
+The estimates take the dynamic power of each register in release 1.1 times the share of cycles that its gate stays closed, and give about 43.7 mW. The SRAM gate's estimate includes the clock buffer at each macro pin, which the gate replaces, and leaves the macros' leakage as it is.
+
+SRAM clock gate
+~~~~~~~~~~~~~~~
+
+The gate sits at the macro's clock pin and drives it alone. Its enable is the net that drives the macro's CE, so the macro sees an edge exactly in the cycles in which it reads or writes. The clock tree stage takes each SRAM gate off the clock net for the build and then joins it to the tree net that brings the macro pin closest to its aim, 60 ps ahead of the registers' mean arrival, so the aim and its 35 ps window are as before. The gate's own clock pin is then about 60 ps plus its delay ahead of the registers that launch the enable. At SS its setup loses that much against a register-to-register path. On the layout of release 1.2 the enable has at least 290 ps of setup slack at SS, where the macro's own CE pin has at least 350 ps. Its hold gains the same amount, because the registers' launching edge comes after the gate's latch has closed. The macro's input pins keep their hold, because the macro pin's arrival is unchanged. A gate that drives the pin is stronger than a register leaf, and the tree stage sizes it (ICGx4) for the 25 fF pin.
+
+In shift the SRAM gate's test enable is tied low. The SRAM holds no scan state and is clocked only when the shifted state happens to set its CE. In release 1.1 the macro took every shift edge with CE and WE from the same shifted state, so its contents after a shift were undefined then too. In reset every CE source is reset, so the SRAMs take no edge. The gate holds nothing across a reset, because its latch follows the enable in every low phase of the clock. At LOCK, ABORT and the change from capture to pass, CE is what it was in release 1.1, so the macro takes its edges in the same cycles. The lower power also lowers the IR drop, which stays an estimate.
+
+Other gates
+~~~~~~~~~~~
+
+Each error unit's sample, formed error and applied copy load once in a slot, in about 3.3% of cycles, and each now has a gate opened by its load enable, with reset as for every other gated register. Each slice's multiplicand and Booth digits are stage 0 registers. They load at the edge that ends a cycle in which ``valid_q`` is high, which is the cycle after the sequencer issued the read, and their gate is opened by ``valid_q``, so they load at exactly the edges at which they loaded before. A read is issued in 78% of the workload's cycles. These registers have no reset, as before, and no stage reads them without a valid flag behind them. The slice's tap read register stays on the ungated clock, because it also serves the tap read port while the slice is idle.
+
+What stays clocked
+~~~~~~~~~~~~~~~~~~
+
+The training generators and their index and mismatch counters run at every valid sample, because a locked pair must follow the partner's sequence. The capture unit's sample registers, the slices' tap read registers and pipeline controls, the FIFO pointers and their synchronizers, the packet and command staging registers and the clock tree above every gate also stay clocked. That is what the block draws while the engine waits between retrainings, besides the leakage and the SRAMs' 3 mW each, and the locked workload does not measure it.
 
 RTL freeze
 ----------
