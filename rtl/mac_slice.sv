@@ -97,8 +97,22 @@ module mac_slice #(
   assign tap_selected = tap_q[tap_index_q];
   assign booth_bits   = {regressor_q[line_index_q], 1'b0};
 
+  // The operands load only behind a read, while the tap read register also
+  // serves the tap read port when the slice is idle.
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
   always_ff @(posedge clk) begin
-    tap_read_q     <= tap_selected;
+    tap_read_q <= tap_selected;
+  end
+
+  always_ff @(posedge operand_clk) begin
     multiplicand_q <= filter_q ? tap_selected : {{8{error[15]}}, error};
     for (int c = 0; c < 2; c++) begin
       for (int j = 0; j < 8; j++) begin

@@ -15,12 +15,22 @@ module pair_error (
 );
 
   // SAMPLE
+  // The sample, the formed error and its applied copy load once in a slot,
+  // so each is clocked only in the cycles in which it loads.
+  logic        sample_clk;
   logic [11:0] sample_q;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     if (rst)
       sample_q <= '0;
-    else if (sample_load)
+    else
       sample_q <= sample;
   end
 
@@ -56,29 +66,43 @@ module pair_error (
   end
 
   // FORMED ERROR
+  logic        formed_clk;
   logic [15:0] formed_q;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_formed_gate (
+    .clk         (clk),
+    .enable      (join_valid_q | rst),
+    .test_enable (scan_en),
+    .gated_clk   (formed_clk)
+  );
+
+  always_ff @(posedge formed_clk) begin
     if (rst)
       formed_q <= '0;
-    else if (join_valid_q) begin
-      if (data_mode || difference_q == 25'(signed'(difference_q[15:0])))
-        formed_q <= difference_q[15:0];
-      else
-        formed_q <= difference_q[24] ? 16'h8000 : 16'h7fff;
-    end
+    else if (data_mode || difference_q == 25'(signed'(difference_q[15:0])))
+      formed_q <= difference_q[15:0];
+    else
+      formed_q <= difference_q[24] ? 16'h8000 : 16'h7fff;
   end
 
   // APPLIED COPY
   // The copy loads as the first read of an update phase is issued, and the
   // slices take e a cycle later at stage 0. The last read of the update phase
   // that runs straight into the tail still takes the old copy.
+  logic        applied_clk;
   logic [15:0] applied_q;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_applied_gate (
+    .clk         (clk),
+    .enable      (error_apply | rst),
+    .test_enable (scan_en),
+    .gated_clk   (applied_clk)
+  );
+
+  always_ff @(posedge applied_clk) begin
     if (rst)
       applied_q <= '0;
-    else if (error_apply)
+    else
       applied_q <= formed_q;
   end
 

@@ -1,4 +1,4 @@
-// Single-port 256x64 SRAM wrapper on the fakeram macro.
+// Single-port 256x64 SRAM wrapper on the fakeram macro, clocked only in enabled cycles.
 module sram_256x64 (
   input  logic        clk,
   input  logic        enable,
@@ -8,8 +8,22 @@ module sram_256x64 (
   output logic [63:0] read_data
 );
 
+  // CLOCK GATE
+  // The macro's Liberty charges every clock edge whether or not it is
+  // enabled, so its clock runs only in enabled cycles. It holds no scan
+  // state, so shift needs no clock here either.
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
+  // MACRO
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
