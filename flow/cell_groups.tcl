@@ -94,7 +94,7 @@ foreach inst [$block getInsts] {
     continue
   }
   regsub {[0-9_]+.*$} $name {} prefix
-  if {$prefix in {clkbuf sram_clock_buffer}} {
+  if {$prefix eq "clkbuf"} {
     dict incr groups "clock tree"
     continue
   }

@@ -2,10 +2,18 @@ source $flow_root/settings/cts.tcl
 
 proc plain_name {object} { return [string map {\\ {}} [$object getName]] }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
 # SRAM CLOCKS
-# The tree builder would give the SRAMs a macro tree of their own, clocked well
-# ahead of the registers. Their clock pins leave the net for the build and join
-# the nearest leaf of the register tree after it.
+# Each SRAM is clocked through a gate of its own, which the tree builder would
+# balance as a register leaf and so clock the macro late. The gates leave the
+# net for the build and join the tree net after it that brings the macro pin
+# nearest its aim.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
@@ -13,8 +21,15 @@ foreach inst [$block getInsts] {
     if {![$iterm isClocked] && [[$iterm getMTerm] getName] ne "clk"} { continue }
     set net [$iterm getNet]
     if {$net eq "NULL"} { continue }
-    lappend sram_clocks [list $iterm $net]
-    $iterm disconnect
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+      puts "cts: ERROR [plain_name $inst] clock pin is not driven by a clock gate"
+      exit 1
+    }
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    lappend sram_clocks [list $iterm $gate [$gate_clock getNet]]
+    $gate_clock disconnect
   }
 }
 
@@ -52,22 +67,15 @@ proc tree_nets {root} {
   return $nets
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-
 proc late_arrival {iterm} { return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise] }
 
-# Each SRAM takes the tree net from which its own buffer and wire bring the
-# clock closest to the registers' mean arrival, less the set lead.
+# Each SRAM's gate takes the tree net from which its own delay and wire bring
+# the clock closest to the registers' mean arrival, less the set lead. The gate
+# then sits at the macro's clock pin.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set sram_count 0
 foreach entry $sram_clocks {
-  lassign $entry iterm root
+  lassign $entry iterm gate root
   lassign [$iterm getAvgXY] found x y
   set nets [tree_nets $root]
   set arrivals {}
@@ -85,7 +93,7 @@ foreach entry $sram_clocks {
     lassign [$driver getAvgXY] found driver_x driver_y
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
     if {$distance > $sram_reach} { continue }
-    set arrival [expr {[late_arrival $driver] + $sram_buffer_delay + $sram_wire_delay * $distance}]
+    set arrival [expr {[late_arrival $driver] + $sram_gate_delay + $sram_wire_delay * $distance}]
     set error [expr {abs($arrival - $target)}]
     if {$best_error eq "" || $error < $best_error} {
       set best $net
@@ -93,16 +101,11 @@ foreach entry $sram_clocks {
       set best_distance $distance
     }
   }
-  # A buffer of its own at the pin keeps the SRAM's load and wire off the net.
-  set name "sram_clock_buffer_[incr sram_count]"
-  set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] $name]
-  set branch [odb::dbNet_create $block "${name}_net"]
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $branch
-  $iterm connect $branch
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s, %.1f um from its driver, aimed at %.1f ps" [plain_name [$iterm getInst]] \
+  $gate swapMaster [$db findMaster $sram_clock_gate]
+  [$gate findITerm CLK] connect $best
+  $gate setLocation [expr {round($x)}] [expr {round($y)}]
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %s gated from %s, %.1f um from its driver, aimed at %.1f ps" [plain_name [$iterm getInst]] \
     [plain_name $best] $best_distance $target]
 }
 # SCAN CHAINS BY CLOCK LEAF

@@ -1,8 +1,8 @@
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set sram_clock_buffer BUFx8_ASAP7_75t_SL  ;# drives the 25 fF clock pin of one SRAM
-set sram_buffer_delay 30      ;# ps, that buffer into the SRAM pin
+set sram_clock_gate ICGx4_ASAP7_75t_L  ;# drives the 25 fF clock pin of one SRAM
+set sram_gate_delay 35        ;# ps, that gate into the SRAM pin
 set sram_wire_delay 0.4       ;# ps per um from the tree net's driver to the SRAM
 set sram_reach 90             ;# um, farthest driver that an SRAM may hang on
 set sram_clock_lead 60        ;# ps, SRAMs clocked ahead of the registers, for hold into their pins
