@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $flow_root/settings/route.tcl
+source $flow_root/settings/eco.tcl
 
 # EDITS
 set before {}
@@ -23,7 +24,7 @@ foreach script [lsort [glob -nocomplain $flow_root/eco/*.tcl]] {
   source $script
 }
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin
 
 # Cells that stood still keep their places; only new and resized ones move.
 set locked {}

@@ -12,7 +12,7 @@ cts_inputs       = flow/cts.tcl flow/shift_hold.tcl flow/scan.tcl flow/settings/
                    flow/settings/scan.tcl $(wildcard tools/hooks/cts*.tcl)
 route_inputs     = flow/route.tcl flow/settings/route.tcl
 finish_inputs    = flow/finish.tcl
-eco_inputs       = flow/eco.tcl flow/settings/route.tcl $(wildcard flow/eco/*.tcl)
+eco_inputs       = flow/eco.tcl flow/settings/route.tcl flow/settings/eco.tcl $(wildcard flow/eco/*.tcl)
 
 floorplan_before =
 place_before     = floorplan
