@@ -94,7 +94,7 @@ foreach inst [$block getInsts] {
     continue
   }
   regsub {[0-9_]+.*$} $name {} prefix
-  if {$prefix eq "clkbuf"} {
+  if {$prefix eq "clkbuf" || [string match sram_clock_tap_* $name]} {
     dict incr groups "clock tree"
     continue
   }

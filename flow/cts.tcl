@@ -69,23 +69,32 @@ proc tree_nets {root} {
 
 proc late_arrival {iterm} { return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise] }
 
-# Each SRAM's gate takes the tree net from which its own delay and wire bring
-# the clock closest to the registers' mean arrival, less the set lead. The gate
-# then sits at the macro's clock pin.
+# Each SRAM's gate sits at the macro's clock pin and takes the tree net that
+# brings the pin closest to the registers' mean arrival, less the set lead. A
+# net farther than the direct reach feeds the gate through a tap buffer at the
+# net's driver, so that the long branch loads the buffer and not the tree,
+# whose skew it would otherwise spoil. The choices are ranked by a rough delay
+# and the best few are timed with the gate joined, because the tree's levels
+# lie 20 to 40 ps apart.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set sram_count 0
 foreach entry $sram_clocks {
   lassign $entry iterm gate root
   lassign [$iterm getAvgXY] found x y
+  $gate swapMaster [$db findMaster $sram_clock_gate]
+  $gate setLocation [expr {round($x)}] [expr {round($y)}]
+  $gate setPlacementStatus PLACED
+  set gate_clock [$gate findITerm CLK]
+
   set nets [tree_nets $root]
   set arrivals {}
   foreach item $nets {
     foreach sink [lindex $item 1] { lappend arrivals [late_arrival $sink] }
   }
   set target [expr {[tcl::mathop::+ {*}$arrivals] / max(1, [llength $arrivals]) - $sram_clock_lead}]
-  set best $root
-  set best_error ""
-  set best_distance 0
+
+  set choices {}
   foreach item $nets {
     set net [lindex $item 0]
     set driver [net_driver $net]
@@ -93,21 +102,56 @@ foreach entry $sram_clocks {
     lassign [$driver getAvgXY] found driver_x driver_y
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
     if {$distance > $sram_reach} { continue }
-    set arrival [expr {[late_arrival $driver] + $sram_gate_delay + $sram_wire_delay * $distance}]
-    set error [expr {abs($arrival - $target)}]
-    if {$best_error eq "" || $error < $best_error} {
-      set best $net
-      set best_error $error
-      set best_distance $distance
+    set rough [expr {[late_arrival $driver] + $sram_gate_delay + $sram_wire_delay * $distance}]
+    if {$distance <= $sram_direct_reach} {
+      lappend choices [list [expr {abs($rough - $target)}] $net $distance 0 $driver_x $driver_y]
     }
+    set rough [expr {$rough + $sram_tap_delay}]
+    lappend choices [list [expr {abs($rough - $target)}] $net $distance 1 $driver_x $driver_y]
   }
-  $gate swapMaster [$db findMaster $sram_clock_gate]
-  [$gate findITerm CLK] connect $best
-  $gate setLocation [expr {round($x)}] [expr {round($y)}]
-  $gate setPlacementStatus PLACED
-  puts [format "cts: %s gated from %s, %.1f um from its driver, aimed at %.1f ps" [plain_name [$iterm getInst]] \
-    [plain_name $best] $best_distance $target]
+  if {[llength $choices] == 0} {
+    puts "cts: ERROR no tree net within $sram_reach um of [plain_name [$iterm getInst]]"
+    exit 1
+  }
+
+  set name "sram_clock_tap_[incr sram_count]"
+  set tap [odb::dbInst_create $block [$db findMaster $sram_tap_buffer] $name]
+  set branch [odb::dbNet_create $block "${name}_net"]
+  [$tap findITerm Y] connect $branch
+  set best ""
+  foreach choice [lrange [lsort -real -index 0 $choices] 0 [expr {$sram_candidates - 1}]] {
+    lassign $choice rough net distance tapped driver_x driver_y
+    if {$tapped} {
+      $tap setLocation [expr {round($driver_x)}] [expr {round($driver_y)}]
+      $tap setPlacementStatus PLACED
+      [$tap findITerm A] connect $net
+      $gate_clock connect $branch
+    } else {
+      $gate_clock connect $net
+    }
+    estimate_parasitics -placement
+    set error [expr {abs([late_arrival $iterm] - $target)}]
+    $gate_clock disconnect
+    [$tap findITerm A] disconnect
+    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error {*}[lrange $choice 1 end]] }
+  }
+  lassign $best error net distance tapped driver_x driver_y
+  if {$tapped} {
+    $tap setLocation [expr {round($driver_x)}] [expr {round($driver_y)}]
+    $tap setPlacementStatus PLACED
+    [$tap findITerm A] connect $net
+    $gate_clock connect $branch
+  } else {
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $branch
+    $gate_clock connect $net
+  }
+  puts [format "cts: %s gated from %s%s, %.1f um from its driver, aimed at %.1f ps, %.1f ps off" \
+    [plain_name [$iterm getInst]] [plain_name $net] [expr {$tapped ? " through a tap buffer" : ""}] \
+    $distance $target $error]
 }
+estimate_parasitics -placement
+
 # SCAN CHAINS BY CLOCK LEAF
 source $flow_root/scan.tcl
 scan_stitch 1

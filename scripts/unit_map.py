@@ -29,7 +29,7 @@ UNIT_RULES = [
     (r"u_packet_|u_inbound_fifo\.|u_outbound_fifo\.|u_mgmt_link\.|u_\w+_reset\.", "packets"),
 ]
 BUFFER_RULES = [
-    (r"clkbuf_", "clock buffers"),
+    (r"clkbuf_|sram_clock_tap_", "clock buffers"),
     (r"hold\d", "hold buffers"),
     (r"(rebuffer|input|output|load_slew|remap|split|wire|scan_out_buffer_)\d", "repair buffers"),
 ]
