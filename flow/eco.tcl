@@ -9,7 +9,7 @@ source $flow_root/settings/eco.tcl
 # EDITS
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 remove_fillers
 # The keep-out lets only signals cross it on M6 and M7. Clocks route on M4 to
@@ -24,7 +24,7 @@ foreach script [lsort [glob -nocomplain $flow_root/eco/*.tcl]] {
   source $script
 }
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 
 # Cells that stood still keep their places; only new and resized ones move.
 set locked {}
@@ -41,7 +41,7 @@ global_connect
 # Nets whose pins changed or moved lose their wires and are routed again.
 set touched {}
 foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
   foreach iterm [$inst getITerms] {
