@@ -1,14 +1,22 @@
 # DRC MARKERS
 # Marker boxes in um from the sign-off DRC of the routed block. The cell under
-# a marker moves a few sites into free room of its row, so that the router
-# meets its pins afresh, and its nets are routed again.
-# The list is empty until the sign-off DRC of this layout reports a marker.
-set marker_boxes {}
-set nudge_sites 4
+# a marker moves a few sites into free room of its row, or trades places with
+# a cell of its width where the row is full, so that the router meets its pins
+# afresh, and its nets are routed again. A box marked flip mirrors its cell in
+# place instead, for a marker that followed its cell to the new site.
+# The boxes are the V0.M1.AUX.3 markers of the layout of release 1.2, at the
+# places of their cells before this round.
+set marker_boxes {
+  {116.925 97.865 116.943 97.883}
+  {155.628 92.736 155.646 92.754}
+  {98.280 36.576 98.298 36.594 flip}
+}
+set mirror {R0 MY MY R0 MX R180 R180 MX}
+set nudge_sites 8
 
 set site_width [expr {round(0.054 * $dbu)}]
 foreach box $marker_boxes {
-  lassign $box x1 y1 x2 y2
+  lassign $box x1 y1 x2 y2 action
   set x [expr {round(($x1 + $x2) / 2.0 * $dbu)}]
   set y [expr {round(($y1 + $y2) / 2.0 * $dbu)}]
   set under {}
@@ -20,6 +28,12 @@ foreach box $marker_boxes {
     if {$x >= [$cell xMin] && $x <= [$cell xMax] && ![[$inst getMaster] isBlock]} { set under $inst }
   }
   if {$under eq ""} { puts "eco: no cell under the marker at $box"; continue }
+  if {$action eq "flip"} {
+    set orient [dict get $mirror [$under getOrient]]
+    $under setOrient $orient
+    puts "eco: [$under getName] mirrored to $orient for the marker at $box"
+    continue
+  }
 
   # Farthest first, right before left, and the first place that overlaps nothing.
   set cell [$under getBBox]
@@ -42,5 +56,28 @@ foreach box $marker_boxes {
       break
     }
   }
-  if {!$moved} { puts "eco: no free room beside [$under getName] for the marker at $box" }
+  if {$moved} { continue }
+
+  # In a full row the cell trades places with the nearest cell of its width.
+  set partner ""
+  set partner_distance ""
+  foreach other $row_cells {
+    if {$other eq $under || [$other getPlacementStatus] ne "PLACED" || [[$other getMaster] isBlock]} { continue }
+    set box2 [$other getBBox]
+    if {[$box2 getDX] != [$cell getDX] || [$box2 yMin] != [$cell yMin]} { continue }
+    set distance [expr {abs([$box2 xMin] - [$cell xMin]) / $site_width}]
+    if {$distance > $nudge_sites} { continue }
+    if {$partner eq "" || $distance < $partner_distance} {
+      set partner $other
+      set partner_distance $distance
+    }
+  }
+  if {$partner eq ""} {
+    puts "eco: no free room or partner beside [$under getName] for the marker at $box"
+    continue
+  }
+  set partner_x [[$partner getBBox] xMin]
+  $partner setLocation [$cell xMin] [$cell yMin]
+  $under setLocation $partner_x [$cell yMin]
+  puts "eco: [$under getName] traded places with [$partner getName] for the marker at $box"
 }
