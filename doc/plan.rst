@@ -265,7 +265,7 @@ The estimates take the dynamic power of each register in release 1.1 times the s
 SRAM clock gate
 ~~~~~~~~~~~~~~~
 
-The gate sits at the macro's clock pin and drives it alone. Its enable is the net that drives the macro's CE, so the macro sees an edge exactly in the cycles in which it reads or writes. The clock tree stage takes each SRAM gate off the clock net for the build and then joins it to the tree net that brings the macro pin closest to its aim, 60 ps ahead of the registers' mean arrival, so the aim and its 35 ps window are as before. The gate's own clock pin is then about 60 ps plus its delay ahead of the registers that launch the enable. At SS its setup loses that much against a register-to-register path. On the layout of release 1.2 the enable has at least 290 ps of setup slack at SS, where the macro's own CE pin has at least 350 ps. Its hold gains the same amount, because the registers' launching edge comes after the gate's latch has closed. The macro's input pins keep their hold, because the macro pin's arrival is unchanged. A gate that drives the pin is stronger than a register leaf, and the tree stage sizes it (ICGx4) for the 25 fF pin.
+The gate sits at the macro's clock pin and drives it alone. Its enable is the net that drives the macro's CE, so the macro sees an edge exactly in the cycles in which it reads or writes. The clock tree stage takes each SRAM gate off the clock net for the build and then joins it to the tree net that brings the macro pin closest to its aim, 60 ps ahead of the registers' mean arrival, so the aim and its 35 ps window are as before. The gate's own clock pin is then about 60 ps plus its delay ahead of the registers that launch the enable. At SS its setup loses that much against a register-to-register path. On the layout of release 1.2 the enable has at least 290 ps of setup slack at SS, where the macro's own CE pin has at least 350 ps. Its hold gains the same amount, because the registers' launching edge comes after the gate's latch has closed. The macro's input pins keep their hold, because the macro pin's arrival is unchanged. The tree stage sizes the gate to ICGx5 in SLVT, whose delay into the 25 fF pin is about 47 ps at SS, because near some SRAMs the tree offers few nets early enough for a slower gate. A tree net whose driver lies more than 30 um from the macro feeds the gate through a tap buffer beside that driver, so that the long branch loads the buffer and not the tree. Without the tap buffers the branches on two upper tree nets raised the register skew from 20 to 30 ps.
 
 In shift the SRAM gate's test enable is tied low. The SRAM holds no scan state and is clocked only when the shifted state happens to set its CE. In release 1.1 the macro took every shift edge with CE and WE from the same shifted state, so its contents after a shift were undefined then too. In reset every CE source is reset, so the SRAMs take no edge. The gate holds nothing across a reset, because its latch follows the enable in every low phase of the clock. At LOCK, ABORT and the change from capture to pass, CE is what it was in release 1.1, so the macro takes its edges in the same cycles. The lower power also lowers the IR drop, which stays an estimate.
 

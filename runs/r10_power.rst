@@ -69,3 +69,24 @@ a gate for each slice's stage 0 operands     8 x 72 flops            -0.24
 ============================================ ======================= ===============
 
 Together they give about 43.7 mW at the workload. The training generators must follow the partner at every sample and stay as they are. The staging registers of the packet and command units are left for a later change, because they save about half of one percent of the goal. The clock tree and the flops that stay clocked are what remains between retrainings, which the locked workload does not measure.
+
+Layout
+------
+
+Run L1 is the whole sign-off of commit 455084f, the gated RTL with the tree stage's first rule for the SRAM gates, on a fresh layout. Power fell to 43.71 mW and the goal passed. Everything else passed but three checks (excerpt in ``l1_signoff_excerpt.txt``)::
+
+    FAIL  drc          3 of 4 items passed, 1041 s
+            fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (116.93, 97.87) in krakow_thp, (46.09, 95.18) in krakow_thp; stock blocks have none
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail pending/power_mw: nothing fails under the pending row krakow_thp:goals:power_mw: remove the row
+    FAIL  record       16 of 18 items passed, 0 s
+            fail power_mw: 43.711, recorded as 68.26 (within 1.37)
+            fail wire_length_um: 3.7492e+05, recorded as 3.8881e+05 (within 7.78e+03)
+
+Setup at SS ended at +143.0 ps, below release 1.1's +149.1 ps, and the worst path of mode shift, the outbound FIFO's crossing into the management side, at +573.6 ps against +577.2 ps. Our clock check, on a trial of the same SRAM clocks, found one SRAM 39.8 ps late, outside its 35 ps window. Each cause and its fix:
+
+- SRAM clock aim. The tree stage's rough figure took 35 ps for the gate into the macro pin, as for the clock buffer that the gate replaced, while an ICGx4 takes about 60 ps there at SS. The SRAMs that hung on leaf nets came out late. Each choice is now timed with the gate joined. A faster gate, ICGx8DC, met the aim within 6.9 ps but raised the register skew to 34.5 ps, because its 5.75 fF clock pin and the long branches loaded two upper tree nets. ICGx5 in SLVT (2.2 fF, about 47 ps) gave 29.6 ps of skew. Since then a tree net more than 30 um from the macro feeds the gate through a tap buffer beside the net's driver, which brought the skew back to 19.6 ps with every SRAM within 27.9 ps of its aim.
+- Setup. The ECO round repaired to the routing stage's margin of 110 ps, where its global-route estimate already stood at +125 ps, so it changed nothing. It now repairs to 125 ps.
+- Hold. The routing stage repairs hold to 5 ps, and the scan paths between neighbouring flops ended at +7.8 ps at FF in one trial. The ECO round repairs hold to 10 ps.
+- Shift. The outbound FIFO's read mux is bounded by a max delay of one core_clk period in both modes, far above any repair margin. An ECO script swaps each LVT cell on the worst path into a word bit below 580 ps to its SLVT twin (120 cells).
+- DRC. The ECO round moves the cell under each V0.M1.AUX.3 marker of the trial layout by 8 sites, or trades its place with a cell of its width where the row is full, and routes its nets again.
