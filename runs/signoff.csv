@@ -1,17 +1,17 @@
 name,figure,value
 krakow_thp,bench_pass_cycles,24575
 krakow_thp,bench_taps,24
-krakow_thp,cell_area_um2,10151.3
+krakow_thp,cell_area_um2,10159.9
 krakow_thp,core_area_um2,28515.6
 krakow_thp,die_area_um2,30024.9
 krakow_thp,excepted_endpoints,364
 krakow_thp,exceptions,7
-krakow_thp,hold_slack_ns,0.008738
+krakow_thp,hold_slack_ns,0.009895
 krakow_thp,max_delays_ns,0.889
 krakow_thp,pass_cycles_per_tap,1023.96
 krakow_thp,period_ns,0.889
-krakow_thp,power_mw,68.2597
-krakow_thp,setup_slack_ns,0.149129
-krakow_thp,synth_cells,50798
-krakow_thp,timed_endpoints,80183
-krakow_thp,wire_length_um,388812
+krakow_thp,power_mw,43.7197
+krakow_thp,setup_slack_ns,0.158436
+krakow_thp,synth_cells,50284
+krakow_thp,timed_endpoints,80259
+krakow_thp,wire_length_um,374291
