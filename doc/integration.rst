@@ -3,7 +3,7 @@ Krakow-THP integration notes
 
 Krakow-THP is delivered as a hard block for the quad-port PHY, one instance per port. These notes give what the top level needs to place, power, clock and time it. The behaviour at the ports is in the Krakow-THP interface.
 
-Release 1.1 changed the lock search inside the capture unit and nothing at the ports. The pins keep their layers and positions (the abstract's 159 signal pins are the same as in release 1.0), and the port budgets are unchanged. The clock insertion delays, the reference registers and the power and IR figures below moved with the new layout and are those of run H2, whose layout release 1.1 signs off.
+Release 1.2 gates the SRAM clocks and three groups of registers (Krakow-THP plan, Power) and changes nothing at the ports. The pins keep their layers and positions (the abstract's 159 signal pins are the same as in release 1.0), and the port budgets are unchanged. The power at the sign-off workload fell from 68.3 mW to 43.7 mW. The IR drop, the clock insertion delays, the reference registers and the scan chains' inversions below moved with the new layout and are those of run L2, whose layout release 1.2 signs off.
 
 Hand-off views
 --------------
@@ -61,9 +61,9 @@ Placement at the top
 Power
 -----
 
-The block's power pins are its M9 straps, VDD and VSS. The top level's grid joins them from above. At the sign-off workload the block draws 68.3 mW from VDD at TT (run H2), of which the sign-off command puts 49.2 mW in the eight SRAMs.
+The block's power pins are its M9 straps, VDD and VSS. The top level's grid joins them from above. At the sign-off workload the block draws 43.7 mW from VDD at TT (run L2), of which the sign-off command puts 25.3 mW in the eight SRAMs: the 3 mW that the plan counts for each and 1.3 mW of their Liberty power, most of it leakage, since each SRAM's clock now runs only in the cycles in which it is enabled. Release 1.1 drew 68.3 mW there. The workload is the block's peak, because the four instances of the PHY train together at link-up. Between retrainings the SRAM clocks and most gated registers stop, which the sign-off workload does not measure.
 
-The sign-off limit on static IR drop is 2% of the supply per rail, and that limit covers the drop of the PHY's grid and the block's together. We size the block's own grid for 1% from its M9 straps to the cells, and it drops 0.82% on VDD and 0.66% on VSS in run H2. The top level keeps the other 1% from its bumps to those straps. Every SRAM is counted at 3 mW, because the macro views carry no power, so every IR figure of the block is an estimate.
+The sign-off limit on static IR drop is 2% of the supply per rail, and that limit covers the drop of the PHY's grid and the block's together. We size the block's own grid for 1% from its M9 straps to the cells, and it drops 0.67% on VDD and on VSS in run L2 (0.82% on VDD in release 1.1). The top level keeps the other 1% from its bumps to those straps. Every SRAM is counted at 3 mW, because the macro views carry no power, so every IR figure of the block is an estimate.
 
 Clocks and resets
 -----------------
@@ -71,21 +71,21 @@ Clocks and resets
 - core_clk (889 ps) and mgmt_clk (4 ns) are asynchronous. The block's only crossings are its two FIFOs and the reset notices, bounded inside the block to one core_clk period.
 - Both resets are asynchronous at the pins and must be held for the minimum lengths that the interface gives, with both clocks running. The power-up reset holds both together.
 
-The clock insertion delay below is read from the Liberty views of run H2's layout at a transition of 20 ps at the clock pin, rising edge, in ps. The top level balances its tree against it.
+The clock insertion delay below is read from the Liberty views of run L2's layout at a transition of 20 ps at the clock pin, rising edge, in ps. The top level balances its tree against it.
 
 ========= ============ ============ ============ ============
 Clock     SS, min      SS, max      FF, min      FF, max
 ========= ============ ============ ============ ============
-core_clk  149.0        226.2        102.6        156.0
-mgmt_clk  85.5         93.5         56.7         61.7
+core_clk  145.5        228.3        93.8         156.6
+mgmt_clk  85.6         95.9         55.7         63.8
 ========= ============ ============ ============ ============
 
-The minimum of core_clk is at the SRAM clock pins, which the tree clocks about 60 ps ahead of the registers on purpose.
+The minimum of core_clk is at the SRAM clock gates, which clock their macros about 60 ps ahead of the registers on purpose.
 
 Timing at the pins
 ------------------
 
-Port budgets count from the mean arrival of the clock at the block's registers, so the top level must account for the block's insertion delay, which the Liberty views give. The standalone SDC resolves that reference as a ``-reference_pin``, the clock pin of the register nearest the mean at SS and FF at once. On the layout of run H2 this is ``u_dsp.pair[0].rebuilt_stage_q[7]$_DFF_P_/CLK`` for core_clk and ``u_inbound_fifo.storage_q[365]$_DFF_P_/CLK`` for mgmt_clk. With the constraints' driving cell on the clock port, the mean is 228.2 ps (core_clk) and 103.9 ps (mgmt_clk) at SS, and 151.8 ps and 64.6 ps at FF.
+Port budgets count from the mean arrival of the clock at the block's registers, so the top level must account for the block's insertion delay, which the Liberty views give. The standalone SDC resolves that reference as a ``-reference_pin``, the clock pin of the register nearest the mean at SS and FF at once. On the layout of run L2 this is ``u_dsp.pair[0].u_slice0.write_enable_q[4]$_DFF_P_/CLK`` for core_clk and ``u_inbound_fifo.storage_q[402]$_DFF_P_/CLK`` for mgmt_clk. With the constraints' driving cell on the clock port, the mean is 230.2 ps (core_clk) and 109.5 ps (mgmt_clk) at SS, and 151.9 ps and 66.7 ps at FF.
 
 ================================================================ ========== ======= ============= ==============
 Ports                                                            Clock      Mode    Input, ps     Output, ps
@@ -107,4 +107,4 @@ Scan
 
 The block has 16 chains. Chains 0 to 14 are on core_clk and chain 15 on mgmt_clk. scan_en is timed in mode shift at 10 ns on both clocks. The clock gates pass the clock whenever scan_en is high.
 
-Chains 0 to 14 hold 1,001 flops each, chains 3 and 11 one fewer, and chain 15 holds 611. The chains are stitched again by clock leaf after the tree is built, so the order of the flops follows the layout, and the scan map of each release gives it. Every flop drives QN alone, so each one inverts, and every scan output carries the inverted state of its chain's last flop. In run H2's layout, chains 6, 7 and 12 hold no inverter besides, chains 1, 5 and 15 two, chains 3, 4 and 10 four, chains 8 and 13 six, chain 11 eight, chain 9 ten, chains 0 and 2 sixteen, and chain 14 thirty. The scan map gives each chain's ports, length and inversion count, and its flops in shift order with the inversions ahead of each one's state.
+Chains 0 to 14 hold 1,001 flops each, chains 3 and 11 one fewer, and chain 15 holds 611. The chains are stitched again by clock leaf after the tree is built, so the order of the flops follows the layout, and the scan map of each release gives it. Every flop drives QN alone, so each one inverts, and every scan output carries the inverted state of its chain's last flop. In run L2's layout, chains 0, 1 and 2 hold two inverters besides, chains 9 and 13 four, and the others none. The scan map gives each chain's ports, length and inversion count, and its flops in shift order with the inversions ahead of each one's state.

@@ -234,12 +234,12 @@ die                                          212.22 x 141.48 um
 
 The die height h solves (1.5 h - 2 m) (h - 2 m) - (30 - m)^2 = (cells + SRAMs) / 0.53, with m the core margin, and the core is then rounded to whole rows and sites. The margin is a multiple of both the row height (0.27 um) and the M4 track pitch (0.048 um). Hold buffers, repair buffers and the clock trees add about 15% to the cells after this point, which the 47% of free area takes up.
 
-The requirements estimate about 50,000 placed cells, and ``TAPS`` is the parameter that moves the count most. The sign-off limits set a ceiling of 100,000 cells instead, twice the estimate, because synthesis settings alone move the count by up to half. The ceiling is what sign-off judges. The estimate is ours to compare, at the smallest ``TAPS`` that the architecture accepts, and the README gives the placed count of the release run against it.
+The requirements estimate about 50,000 placed cells, and ``TAPS`` is the parameter that moves the count most. At ``TAPS`` = 24, the smallest count that the architecture accepts, release 1.0 placed 50,376 cells. Release 1.1's lock search added 4,006 cells at synthesis, in the correlators, window sums and decision logic of the four pairs, and raising the repair margin from 70 to 110 ps added about 1,100 placed cells, which brought that release to 55,965. The planned size is therefore about 55,000 placed cells at ``TAPS`` = 24, 10% above the requirements' estimate for those two reasons. Release 1.2 places 54,893 cells, with 28 more clock gates and 6 tap buffers. Function is neither cut nor padded to come nearer the estimate. The sign-off limits set a ceiling of 100,000 cells, twice the estimate, because synthesis settings alone move the count by up to half, and the ceiling is what sign-off judges.
 
 Timing and threshold voltage
 ----------------------------
 
-The slow corner is SS at 0.63 V and 100 C with 5% OCV, and hold is also checked at FF. LVT is the base flavour, SLVT goes only where a path needs it and stays at most 28% of cells, and RVT may take idle logic. Our own targets are a core_clk skew of at most 30 ps over the registers and an insertion delay of at most 300 ps at SS. The SRAM clock pins are aimed 60 ps ahead of the registers' mean arrival, because their inputs need about 50 ps of hold at every corner and an early clock saves hold buffers in the channels. Setup into the SRAM inputs has about 350 ps to spare at SS, and the reads gain what the writes lose. The tree reaches an SRAM only at the nets that run near it, so the aim is held within 35 ps.
+The slow corner is SS at 0.63 V and 100 C with 5% OCV, and hold is also checked at FF. LVT is the base flavour, SLVT goes only where a path needs it and stays at most 28% of cells, and RVT may take idle logic. Our own targets are a core_clk skew of at most 30 ps over the registers and an insertion delay of at most 300 ps at SS. The SRAM clock pins are aimed 60 ps ahead of the registers' mean arrival, because their inputs need about 50 ps of hold at every corner and an early clock saves hold buffers in the channels. Setup into the SRAM inputs has about 340 ps to spare at SS, and the reads gain what the writes lose. The tree reaches an SRAM only at the nets that run near it, so the aim is held within 35 ps.
 
 Power
 -----
@@ -265,7 +265,7 @@ The estimates take the dynamic power of each register in release 1.1 times the s
 SRAM clock gate
 ~~~~~~~~~~~~~~~
 
-The gate sits at the macro's clock pin and drives it alone. Its enable is the net that drives the macro's CE, so the macro sees an edge exactly in the cycles in which it reads or writes. The clock tree stage takes each SRAM gate off the clock net for the build and then joins it to the tree net that brings the macro pin closest to its aim, 60 ps ahead of the registers' mean arrival, so the aim and its 35 ps window are as before. The gate's own clock pin is then about 60 ps plus its delay ahead of the registers that launch the enable. At SS its setup loses that much against a register-to-register path. On the layout of release 1.2 the enable has at least 290 ps of setup slack at SS, where the macro's own CE pin has at least 350 ps. Its hold gains the same amount, because the registers' launching edge comes after the gate's latch has closed. The macro's input pins keep their hold, because the macro pin's arrival is unchanged. The tree stage sizes the gate to ICGx5 in SLVT, whose delay into the 25 fF pin is about 47 ps at SS, because near some SRAMs the tree offers few nets early enough for a slower gate. A tree net whose driver lies more than 30 um from the macro feeds the gate through a tap buffer beside that driver, so that the long branch loads the buffer and not the tree. Without the tap buffers the branches on two upper tree nets raised the register skew from 20 to 30 ps.
+The gate sits at the macro's clock pin and drives it alone. Its enable is the net that drives the macro's CE, so the macro sees an edge exactly in the cycles in which it reads or writes. The clock tree stage takes each SRAM gate off the clock net for the build and then joins it to the tree net that brings the macro pin closest to its aim, 60 ps ahead of the registers' mean arrival, so the aim and its 35 ps window are as before. The gate's own clock pin is then about 60 ps plus its delay ahead of the registers that launch the enable. At SS its setup loses that much against a register-to-register path. On the layout of release 1.2 the enable has at least 303 ps of setup slack at SS, where the macro's own CE pin, its tightest input, has at least 341 ps. Its hold gains the same amount, because the registers' launching edge comes after the gate's latch has closed. The macro's input pins keep their hold, because the macro pin's arrival is unchanged. The tree stage sizes the gate to ICGx5 in SLVT, whose delay into the 25 fF pin is about 47 ps at SS, because near some SRAMs the tree offers few nets early enough for a slower gate. A tree net whose driver lies more than 30 um from the macro feeds the gate through a tap buffer beside that driver, so that the long branch loads the buffer and not the tree. Without the tap buffers the branches on two upper tree nets raised the register skew from 20 to 30 ps.
 
 In shift the SRAM gate's test enable is tied low. The SRAM holds no scan state and is clocked only when the shifted state happens to set its CE. In release 1.1 the macro took every shift edge with CE and WE from the same shifted state, so its contents after a shift were undefined then too. In reset every CE source is reset, so the SRAMs take no edge. The gate holds nothing across a reset, because its latch follows the enable in every low phase of the clock. At LOCK, ABORT and the change from capture to pass, CE is what it was in release 1.1, so the macro takes its edges in the same cycles. The lower power also lowers the IR drop, which stays an estimate.
 
@@ -284,4 +284,4 @@ RTL freeze
 
 The RTL is frozen at commit fe7752c, with ``TAPS`` = 24. The frozen outline is a die of 212.22 x 141.48 um (30,024.9 um2) with a core of 207.90 x 137.16 um (28,515.6 um2), sized for 53% starting utilization as derived above. The sign-off limits hold it as a goal, a die area of at most 30,025 um2. Every later change of the RTL needs a reason from a sign-off report, a review finding or a failing test, and gets a review of its own when it changes the architecture. After the freeze, the top's default tap count moved into a macro that the testbench shares, because the sign-off command rejects a bench that overrides a parameter of the design. The netlist at 24 taps is the same.
 
-Release 1.1 changed the lock search, for the weakness of LOCK that release 1.0 listed, and the change had its own review (Krakow-THP design review, Review of the lock search). It keeps the frozen outline, which its netlist fills to 54.9% at the start (9,617.9 um2 of cells with scan flops counted), and the floorplan step now takes the frozen core instead of deriving one. Our floorplan check holds the die to the frozen outline and the starting utilization to at most 56%.
+Release 1.1 changed the lock search, for the weakness of LOCK that release 1.0 listed, and the change had its own review (Krakow-THP design review, Review of the lock search). It keeps the frozen outline, which its netlist fills to 54.9% at the start (9,617.9 um2 of cells with scan flops counted), and the floorplan step now takes the frozen core instead of deriving one. Our floorplan check holds the die to the frozen outline and the starting utilization to at most 56%. Release 1.2 adds the clock gates given under Power and changes nothing at the ports. Its netlist fills the frozen outline to 54.76% at the start (9,573.4 um2 of cells with scan flops counted).

@@ -23,11 +23,15 @@ R2  e99cc95 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Lo
 J1  89e7c62 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 ABORT at LOCK's end
 J2  0bc381c sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Pre-cursors
 K1  ad45435 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Power at the workload (failed, power goal)
+L1  455084f sign-off  +143.0   0        +9.8 n/a      2     30,025     55,128 Power at the workload (failed, drc and record)
+L2  caaf1a2 sign-off  +158.4   0        +9.9 7 (5)    0     30,025     54,893 Power at the workload
 === ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
 
 (4) 9 gcell edges stay over the derated capacity after repair, each with free tracks left, and the detailed router ends with no violation.
+
+(5) 7 gcell edges stay over the derated capacity after repair, and the detailed router ends with no violation.
 
 (1) Cell and SRAM area at synthesis, TAPS = 24, before the outline existed.
 
@@ -50,3 +54,5 @@ J1 is the whole sign-off of commit 89e7c62, whose bench run lock covers the ABOR
 J2 is the whole sign-off of commit 0bc381c, whose bench run phase also locks channels with pre-cursors (Pre-cursors). ``make signoff`` reused J1's layout, since no input of the layout had changed, and ended ``SIGNOFF PASS krakow_thp: 29 passed`` with every figure equal to H2's and every project check passing (excerpt in ``j2_signoff_excerpt.txt``). The commits after it change only the lock study and documents. CI on a fresh clone of commit f7cd949 with an empty HOME ended 5 passed, 0 failed in 567 s, and on commit 2067472 in 637 s.
 
 K1 is the whole sign-off of commit ad45435, whose limits add the power goal, on a fresh build of release 1.1's design (Power at the workload). It gave the same DEF as H2 and failed on the power goal alone, 68.26 mW against at most 45, with every other figure equal to H2's (excerpt in ``k1_signoff_excerpt.txt``). Its power by class is the baseline of release 1.2.
+
+L1 is the whole sign-off of commit 455084f, the first layout with release 1.2's clock gates. It met the power goal at 43.71 mW and failed on two DRC markers and the record, whose figures had moved. L2 is the whole sign-off of commit caaf1a2, after the fixes of the clock tree stage and the ECO round (Power at the workload). It ended ``SIGNOFF PASS krakow_thp: 28 passed`` at 43.72 mW, wrote the record with ``--record``, and every project check passed on the same layout (excerpt in ``l2_signoff_excerpt.txt``). The global router's overflow of L1 was not read before its layout was rebuilt.

@@ -90,3 +90,48 @@ Setup at SS ended at +143.0 ps, below release 1.1's +149.1 ps, and the worst pat
 - Hold. The routing stage repairs hold to 5 ps, and the scan paths between neighbouring flops ended at +7.8 ps at FF in one trial. The ECO round repairs hold to 10 ps.
 - Shift. The outbound FIFO's read mux is bounded by a max delay of one core_clk period in both modes, far above any repair margin. An ECO script swaps each LVT cell on the worst path into a word bit below 580 ps to its SLVT twin (120 cells).
 - DRC. The ECO round moves the cell under each V0.M1.AUX.3 marker of the trial layout by 8 sites, or trades its place with a cell of its width where the row is full, and routes its nets again.
+
+Result
+------
+
+Run L2 is the whole sign-off of commit caaf1a2, with ``--record``, on the layout of these fixes. It ended ``SIGNOFF PASS krakow_thp: 28 passed`` with the power goal met, and every project check passed on the same layout (excerpt in ``l2_signoff_excerpt.txt``). By class, from ``make power-classes``:
+
+================================== ============== ==============
+Class                              K1 (mW)        L2 (mW)
+================================== ============== ==============
+SRAM allowance, 3 mW each          24.00          24.00
+SRAM Liberty                       25.21          1.25
+flops clocked > 90% of cycles      4.43           3.07
+flops clocked 10% to 90% of cycles 3.54           4.52
+flops clocked < 10% of cycles      0.73           0.74
+clock tree                         4.88           4.72
+clock gates                        0.29           0.34
+other logic                        5.18           5.07
+total                              68.26          43.72
+================================== ============== ==============
+
+The SRAMs' Liberty power fell by 23.96 mW, and the clock tree by 0.16 mW, most of it the eight clock buffers that the SRAM gates replace, against 24.1 mW estimated for the two together. The flops fell by 0.38 mW and the other logic by 0.11 mW, against 0.47 mW estimated for the error and operand gates, and the new gates draw 0.05 mW. The slices' stage 0 operands moved from the busiest flop class to the middle one, since their clock now runs in 78% of cycles.
+
+=================================== ========================= ============== ==============
+Figure                              Limit or target           K1 (= H2)      L2
+=================================== ========================= ============== ==============
+power at the workload, TT           at most 45.0 mW           68.26 mW       43.72 mW
+workload length                     at least 137,000 ns       139,756 ns     139,756 ns
+setup at SS, func                   889 ps                    +149.1 ps      +158.4 ps
+hold, worst corner                  0                         +8.7 ps (FF)   +9.9 ps (FF)
+shift mode, setup and hold          10 ns                     +577.2, +8.7   +589.3, +9.9
+static IR drop, worst rail          2% (1% at the block)      0.82%          0.67%
+cells at synthesis                                            50,798         50,284
+placed cells                        about 50,000              55,965         54,893
+starting utilization                at most 56%               54.90%         54.76%
+SLVT share                          at most 28%               9.5%           9.5%
+core_clk skew, insertion, SS        30 ps, 300 ps             19.2, 255.2 ps 19.5, 258.8 ps
+SRAM clock from its aim             within 35 ps              25.1 ps        28.3 ps
+routed wire length                                            388,812 um     374,291 um
+line and branch coverage            90%                       98.5%, 98.3%   98.5%, 98.3%
+mutants caught, all and control     85%, 70%                  93.3%, 95.0%   96.7%, 95.0%
+=================================== ========================= ============== ==============
+
+The new logic adds 28 clock gates and 6 tap buffers. Synthesis gives 514 fewer cells than release 1.1 and the layout 1,072 fewer placed cells. Mutant 25 of the draw, a survivor in release 1.1, is set aside by the sign-off in this run's mutant table. The draw put two mutants in the new logic, in the error unit's applied copy and at an SRAM's write enable, and the bench caught both. The survivors are mutant 30 and control mutant 98, as before, outside the new logic.
+
+Not measured: the power while the engine waits between retrainings, which the locked workload does not cover, and the SRAMs' own power, which the macro's typical Liberty view and the 3 mW allowance only estimate.
