@@ -1,7 +1,7 @@
 Krakow-THP release 1.2
 ======================
 
-Release 1.2 brings the block's power at the sign-off workload from 68.3 mW to 43.7 mW, under the goal of at most 45.0 mW that the sign-off limits now hold. The workload (bench run workload: LOCK, three training passes, export, a data-mode capture and three data passes) is the block's peak, because the four instances of the quad-port PHY train together at link-up. The function, the ports, the packets, the outline, the floorplan, the slice columns and the power grid of release 1.1 stay. Run L2, the whole sign-off of commit caaf1a2, ended ``SIGNOFF PASS krakow_thp: 28 passed`` and wrote the record, and every project check passed on the same layout. The release run is named in the README.
+Release 1.2 brings the block's power at the sign-off workload from 68.3 mW to 43.7 mW, under the goal of at most 45.0 mW that the sign-off limits now hold. The workload (bench run workload: LOCK, three training passes, export, a data-mode capture and three data passes) is the block's peak, because the four instances of the quad-port PHY train together at link-up. The function, the ports, the packets, the outline, the floorplan, the slice columns and the power grid of release 1.1 stay. Run L2, the whole sign-off of commit caaf1a2, ended ``SIGNOFF PASS krakow_thp: 28 passed`` and wrote the record, and every project check passed on the same layout. Release 1.2 is commit 2579aee. Run R3, ``make finish``, ``make signoff`` and ``make handoff`` in a clean clone of that commit with the locked limits beside it, rebuilt the same layout (the same DEF as L2) and ended ``SIGNOFF PASS krakow_thp: 29 passed``, the lock and record checks included, with every project check and the hand-off passing.
 
 The cause
 ---------
@@ -27,6 +27,8 @@ Tests and runs
 - The final netlist's equivalence to the synthesized one, the RTL check, gate-level simulation, LVS and DRC pass in run L2.
 - Run K1, the whole sign-off of release 1.1's design under the new limits, failed on the power goal alone at 68.26 mW. Run L1, the first gated layout, met the goal at 43.71 mW and failed on DRC and the record, with setup below release 1.1's (run record Power at the workload).
 - Run L2: ``SIGNOFF PASS krakow_thp: 28 passed``, power 43.72 mW, the record renewed with ``--record`` (excerpt in ``runs/l2_signoff_excerpt.txt``).
+- Run R3 (release run, clean clone of 2579aee): ``SIGNOFF PASS krakow_thp: 29 passed``, figures equal to L2's (excerpt in ``runs/r3_release_signoff_excerpt.txt``).
+- CI on a fresh clone of 2579aee with an empty HOME: 5 passed, 0 failed in 11.5 minutes. Its equivalence step proved the synthesized netlist equal to the RTL, and the sign-off's equiv and RTL checks prove the final netlist equal to both.
 
 Power by class
 --------------

@@ -25,6 +25,7 @@ J2  0bc381c sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Pr
 K1  ad45435 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Power at the workload (failed, power goal)
 L1  455084f sign-off  +143.0   0        +9.8 n/a      2     30,025     55,128 Power at the workload (failed, drc and record)
 L2  caaf1a2 sign-off  +158.4   0        +9.9 7 (5)    0     30,025     54,893 Power at the workload
+R3  2579aee sign-off  +158.4   0        +9.9 7 (5)    0     30,025     54,893 Power at the workload (release run)
 === ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
@@ -56,3 +57,5 @@ J2 is the whole sign-off of commit 0bc381c, whose bench run phase also locks cha
 K1 is the whole sign-off of commit ad45435, whose limits add the power goal, on a fresh build of release 1.1's design (Power at the workload). It gave the same DEF as H2 and failed on the power goal alone, 68.26 mW against at most 45, with every other figure equal to H2's (excerpt in ``k1_signoff_excerpt.txt``). Its power by class is the baseline of release 1.2.
 
 L1 is the whole sign-off of commit 455084f, the first layout with release 1.2's clock gates. It met the power goal at 43.71 mW and failed on two DRC markers and the record, whose figures had moved. L2 is the whole sign-off of commit caaf1a2, after the fixes of the clock tree stage and the ECO round (Power at the workload). It ended ``SIGNOFF PASS krakow_thp: 28 passed`` at 43.72 mW, wrote the record with ``--record``, and every project check passed on the same layout (excerpt in ``l2_signoff_excerpt.txt``). The global router's overflow of L1 was not read before its layout was rebuilt.
+
+R3 is the release run of release 1.2: ``make finish THREADS=8``, ``make signoff THREADS=8`` and ``make handoff THREADS=8`` in a clean clone of release commit 2579aee with the locked limits beside it, so the lock and record checks applied. It gave the same DEF as L2 and ``SIGNOFF PASS krakow_thp: 29 passed`` with the record's figures unchanged, and every project check and the hand-off passed (excerpt in ``r3_release_signoff_excerpt.txt``). CI on a fresh clone of 2579aee with an empty HOME ended 5 passed, 0 failed in 691 s.

@@ -132,6 +132,6 @@ line and branch coverage            90%                       98.5%, 98.3%   98.
 mutants caught, all and control     85%, 70%                  93.3%, 95.0%   96.7%, 95.0%
 =================================== ========================= ============== ==============
 
-The new logic adds 28 clock gates and 6 tap buffers. Synthesis gives 514 fewer cells than release 1.1 and the layout 1,072 fewer placed cells. Mutant 25 of the draw, a survivor in release 1.1, is set aside by the sign-off in this run's mutant table. The draw put two mutants in the new logic, in the error unit's applied copy and at an SRAM's write enable, and the bench caught both. The survivors are mutant 30 and control mutant 98, as before, outside the new logic.
+The new logic adds 28 clock gates and 6 tap buffers. Each SRAM's gate sits within 2.5 um of its macro's clock pin. Synthesis gives 514 fewer cells than release 1.1 and the layout 1,072 fewer placed cells. Mutants 12 and 25 of the draw, 25 a survivor in release 1.1, are set aside by the sign-off's rule, without proof, and redrawn, as changing only a RAM's idle pins, unused reads or order of words, or scan mode. The draw put two mutants in the new logic, in the error unit's applied copy and at an SRAM's write enable, and the bench caught both. The survivors are mutant 30 and control mutant 98, as before, outside the new logic.
 
 Not measured: the power while the engine waits between retrainings, which the locked workload does not cover, and the SRAMs' own power, which the macro's typical Liberty view and the 3 mW allowance only estimate.
