@@ -279,6 +279,43 @@ What stays clocked
 
 The training generators and their index and mismatch counters run at every valid sample, because a locked pair must follow the partner's sequence. The capture unit's sample registers, the slices' tap read registers and pipeline controls, the FIFO pointers and their synchronizers, the packet and command staging registers and the clock tree above every gate also stay clocked. That is what the block draws while the engine waits between retrainings, besides the leakage and the SRAMs' 3 mW each, and the locked workload does not measure it.
 
+Speed grades
+------------
+
+The block is built in two speed grades. The 1.4 GHz grade serves the PHY's faster port variant, whose port clock runs at 714 ps, and uses the same RTL, constraints, testbench and flow as the 1.125 GHz grade. The grade is chosen when the block is built (``GRADE`` in make, with ``1g125`` the default and ``1g4`` the faster grade), and each grade has its own build folder, sign-off level and views.
+
+====================== ===================== =====================
+Quantity               1.125 GHz grade       1.4 GHz grade
+====================== ===================== =====================
+sign-off level         ``krakow_thp``        ``krakow_thp_1g4``
+core_clk in func       889 ps                714 ps
+core_clk in shift      10 ns                 10 ns
+mgmt_clk               4 ns                  4 ns
+FFE input delay        355 ps                355 ps
+management budgets     1.8 ns                1.8 ns
+scan ports in func     25% of core_clk       25% of core_clk
+crossings and resets   at most 889 ps        at most 714 ps
+power at the workload  at most 45.0 mW       at most 56.0 mW
+workload               at least 137,000 ns   at least 110,000 ns
+====================== ===================== =====================
+
+The constraints take core_clk's period from the variable ``CORE_CLK_PERIOD``, which each grade's build and sign-off configuration set, and refuse to read without it. Nothing else in them differs between the grades. The port budgets stay in absolute time, because the abutting equalizer and the management controller do not get faster with the port clock. The FFE inputs then leave 332 ps of the 714 ps period after their input delay and uncertainty, which suits the capture unit's first register at the west pins. The crossings and the reset pins are bounded by one core_clk period of the grade, as in the 1.125 GHz grade. That bound keeps a Gray pointer one bit wide at the sampling edge and a FIFO word settled before the synchronized pointer lets it be read, and it is tighter than the management side needs. The synchronizers lose 175 ps of resolution time at 714 ps, and we compute no MTBF figure because the kit gives no metastability data.
+
+The grades behave alike at the ports, cycle for cycle, so a pass takes as many core_clk cycles in both and the throughput in cycles is unchanged. The power goal keeps the 1.125 GHz grade's energy over the workload's cycles: 45.0 mW times 889/714. The clocked power rises by that ratio at the same activity, while leakage and the SRAMs' allowance of 3 mW each do not, so the faster grade has more headroom in proportion than the slower one. Its extra SLVT cells and repair buffers add leakage and clock load, and the estimate from release 1.2's classes is about 49 mW. IR drop rises with the power and is expected to stay near 0.8% against the 2% limit.
+
+A grade may differ in what the build derives from the period:
+
+- the synthesis target, which synthesis reads from the constraints, so the netlists differ in their logic but keep every register and its name
+- repair margins at placement, routing and ECO, and the cells that repair chooses, with SLVT at most 28% of cells in both grades
+- the clock tree's buffers and settings, the SRAM gates' tree nets and the scan chains' order, which follow the placement
+- the ECO round's edits
+
+A grade may not differ in the RTL, the behaviour at the ports, the pins and their positions, the outline and die area, the floorplan with its SRAM tiles and keep-out, the slice columns (4,160 flops on their sites), the power grid or the SLVT budget. The layout scripts enforce the settings part of that: a grade's own settings may change only the placement, clock tree, routing and ECO stages, and the floorplan, power grid and scan settings are shared.
+
+The SRAM clock pins keep their aim 60 ps ahead of the registers' mean arrival, with the window of 35 ps. The hold that the macro inputs need, about 50 ps at every corner, does not shrink with the period. Setup into the SRAM inputs had about 340 ps to spare at 889 ps and keeps about 165 ps at 714 ps, and the read path from each macro to its staging register gains the lead. The SRAM gate's enable had 303 ps of setup slack at 889 ps and keeps about 128 ps. Hold at FF does not depend on the period, so the hold margins and OCV are as in the 1.125 GHz grade.
+
+Every check of the 1.125 GHz grade applies to the faster one on its own layout: sign-off, the floorplan check with the same site map, the SLVT share, our clock check (register skew at most 30 ps, insertion at most 300 ps, each SRAM within 35 ps of its aim), X after reset and scan shift. Equivalence is proved for each grade's netlist against the RTL.
+
 RTL freeze
 ----------
 
