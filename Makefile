@@ -2,8 +2,28 @@
 
 TOP      ?= krakow_thp
 TAPS     ?= 24
-BUILD    ?= build
+GRADE    ?= 1g125
 THREADS  ?= 4
+
+# SPEED GRADES
+# One RTL, one set of constraints and one flow build two grades of the block.
+# GRADE names the grade; each has its own sign-off level, core_clk period
+# (CORE_CLK_PERIOD, in ps, read by the constraints) and build folder. The
+# 1.125 GHz grade is the default; GRADE=1g4 builds the 1.4 GHz one.
+GRADES             := 1g125 1g4
+grade_level_1g125  := krakow_thp
+grade_level_1g4    := krakow_thp_1g4
+grade_period_1g125 := 889
+grade_period_1g4   := 714
+grade_build_1g125  := build
+grade_build_1g4    := build/grade_1g4
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is not one of the grades: $(GRADES))
+endif
+LEVEL           := $(grade_level_$(GRADE))
+CORE_CLK_PERIOD := $(grade_period_$(GRADE))
+BUILD           ?= $(grade_build_$(GRADE))
+export GRADE CORE_CLK_PERIOD
 
 # TAP COUNT
 # The frozen outline, the site map and the floorplan were derived at 24 taps, so

@@ -46,8 +46,8 @@ set_output_delay {*}$mgmt_reference -min 0 $mgmt_outputs
 # path from an input without one counts as unconstrained in check_setup.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock mgmt_clk [get_ports mgmt_rst_n]
-# Both resets enter two-flop synchronizers, so only their delay is bounded, to one core_clk period.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]
+# Both resets enter two-flop synchronizers, so only their delay is bounded, to one core_clk period of the grade.
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]
 # No hold check on the resets, because a release near the clock edge is taken up by the synchronizer.
 set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
 
@@ -55,8 +55,8 @@ set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
 set core_crossings [get_cells {u_inbound_fifo.write_gray_q* u_inbound_fifo.storage_q* u_outbound_fifo.read_gray_q*
     u_mgmt_reset.u_request_sync.stage2_q*}]
 # Gray pointers, inbound FIFO words and the management reset notice into core_clk synchronizers and the word's
-# readers. One core_clk period without the trees keeps the pointer one bit wide and the word settled before it is used.
-set_max_delay 889 -ignore_clock_latency -from $core_crossings -to [get_clocks core_clk]
+# readers. One core_clk period of the grade without the trees keeps the pointer one bit wide and the word settled before it is used.
+set_max_delay $core_clk_period -ignore_clock_latency -from $core_crossings -to [get_clocks core_clk]
 # No hold check across the crossing, because the clocks have no fixed phase.
 set_false_path -hold -from $core_crossings -to [get_clocks core_clk]
 
@@ -64,6 +64,6 @@ set_false_path -hold -from $core_crossings -to [get_clocks core_clk]
 set mgmt_crossings [get_cells {u_outbound_fifo.write_gray_q* u_outbound_fifo.storage_q* u_inbound_fifo.read_gray_q*
     u_core_reset.u_request_sync.stage2_q*}]
 # Gray pointers, outbound FIFO words and the core reset notice into mgmt_clk, bounded as in the other direction.
-set_max_delay 889 -ignore_clock_latency -from $mgmt_crossings -to [get_clocks mgmt_clk]
+set_max_delay $core_clk_period -ignore_clock_latency -from $mgmt_crossings -to [get_clocks mgmt_clk]
 # No hold check across the crossing, because the clocks have no fixed phase.
 set_false_path -hold -from $mgmt_crossings -to [get_clocks mgmt_clk]

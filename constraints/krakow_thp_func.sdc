@@ -1,5 +1,10 @@
+# SPEED GRADE
+# The grade sets core_clk's period in ps through CORE_CLK_PERIOD: 889 for the 1.125 GHz grade, 714 for the
+# 1.4 GHz one. Nothing else in the constraints differs between the grades.
+source [file join [file dirname [info script]] krakow_thp_grade.sdc]
+
 # CLOCKS
-create_clock -name core_clk -period 889 [get_ports core_clk]
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 create_clock -name mgmt_clk -period 4000 [get_ports mgmt_clk]
 
 # TEST CONTROL

@@ -1,3 +1,7 @@
+# SPEED GRADE
+# The grade's core_clk period still bounds the crossings and resets in shift (see the common constraints).
+source [file join [file dirname [info script]] krakow_thp_grade.sdc]
+
 # CLOCKS
 # The tester drives both clocks in phase from one source during shift, so they are timed together here.
 create_clock -name core_clk -period 10000 [get_ports core_clk]

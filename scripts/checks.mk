@@ -10,12 +10,30 @@ SLVT_DEF        ?= $(firstword $(wildcard $(CHECK_FINAL)) $(CHECK_PLACED))
 CLOCK_DB        ?= $(firstword $(wildcard $(FLOW_DIR)/finish.odb $(FLOW_DIR)/route.odb) $(FLOW_DIR)/cts.odb)
 CLOCK_SPEF      ?= $(if $(filter %finish.odb,$(CLOCK_DB)),$(wildcard $(FLOW_DIR)/final/$(TOP).spef),$(if $(filter %route.odb,$(CLOCK_DB)),$(wildcard $(FLOW_DIR)/route.spef)))
 
-.PHONY: checks check-floorplan check-floorplan-final check-slvt check-clock check-xprop check-scan check-bad
+.PHONY: designs check-designs checks check-floorplan check-floorplan-final check-slvt check-clock check-xprop check-scan check-bad
 
 checks: check-floorplan check-slvt check-clock check-xprop check-scan
 
 $(CHECKS_DIR):
 	@mkdir -p $@
+
+# GRADE DESCRIPTIONS
+# Each grade other than the default has a design description written from design.json, committed in designs/.
+DESIGN_BASE     ?= design.json
+DESIGN_GRADES    = $(filter-out 1g125,$(GRADES))
+grade_period_ns  = $(shell echo $(grade_period_$(1)) | awk '{ printf "%.3f", $$1 / 1000 }')
+grade_design     = $(PYTHON) scripts/grade_design.py --base $(DESIGN_BASE) --period-ns $(call grade_period_ns,$(1)) --output $(2)
+
+designs:
+	$(foreach grade,$(DESIGN_GRADES),$(call grade_design,$(grade),designs/$(grade_level_$(grade)).json) &&) true
+
+check-designs: $(addprefix check-design-,$(DESIGN_GRADES))
+
+check-design-%: | $(CHECKS_DIR)
+	$(call grade_design,$*,$(CHECKS_DIR)/$(grade_level_$*).json)
+	@if cmp -s designs/$(grade_level_$*).json $(CHECKS_DIR)/$(grade_level_$*).json; then \
+	  echo "check-designs: pass  designs/$(grade_level_$*).json"; else \
+	  echo "check-designs: FAIL  designs/$(grade_level_$*).json is not what $(DESIGN_BASE) gives at $(call grade_period_ns,$*) ns"; exit 1; fi
 
 # FLOORPLAN
 floorplan_check = $(PYTHON) scripts/check_floorplan.py --def $(1) --floorplan $(FLOORPLAN_DEF) \
@@ -103,13 +121,16 @@ check-bad: $(CELL_MODELS)
 	  --platform $(PLATFORM_DIR)
 	$(call expect_failure,$(BAD_DIR)/scan.log,check-scan: FAIL  chain 3,$(MAKE) --no-print-directory check-scan \
 	  CHECKS_DIR=$(BAD_DIR) SCAN_NETLIST=$(BAD_DIR)/scan_netlist.v)
+	sed 's@"rtl/krakow_thp.sv"@"rtl/krakow_thp.sv", "rtl/spare.sv"@' $(DESIGN_BASE) > $(BAD_DIR)/design.json
+	$(call expect_failure,$(BAD_DIR)/designs.log,check-designs: FAIL,$(MAKE) --no-print-directory check-designs \
+	  CHECKS_DIR=$(BAD_DIR) DESIGN_BASE=$(BAD_DIR)/design.json)
 	$(call expect_failure,$(BAD_DIR)/clock.log,check-clock: FAIL,$(MAKE) --no-print-directory check-clock \
 	  CHECKS_DIR=$(BAD_DIR) CLOCK_DB=$(FLOW_DIR)/place.odb)
 	@echo "check-bad: every check failed on its bad input"
 
 # POWER BY CLASS AND UNIT
 # A report, not a check: it reads the power and activity of the last whole sign-off run.
-POWER_RUN  ?= $(BUILD)/signoff/krakow_thp
+POWER_RUN  ?= $(BUILD)/signoff/$(LEVEL)
 POWER_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
               asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef)
 SRAM_MW    ?= 3

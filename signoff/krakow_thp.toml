@@ -7,13 +7,16 @@ def = "build/flow/final/krakow_thp.def"
 gds = "build/flow/final/krakow_thp.gds"
 
 # MODES
+# CORE_CLK_PERIOD gives the constraints the grade's core_clk period in ps.
 [[mode]]
 name = "func"
 sdc = ["constraints/krakow_thp_func.sdc"]
+vars = { CORE_CLK_PERIOD = "889" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/krakow_thp_shift.sdc"]
+vars = { CORE_CLK_PERIOD = "889" }
 
 # PORT BUDGETS
 # The functional ports keep their budgets in shift, and the scan ports keep their quarter period in func.

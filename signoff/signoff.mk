@@ -1,12 +1,12 @@
 # SIGN-OFF
-SIGNOFF_CONFIG := signoff/krakow_thp.toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 PLACED_DEF     ?= $(FLOW_DIR)/placed.def
 
 .PHONY: signoff signoff-early ci-lock ci-early
 
 # The project checks follow the sign-off command on the same layout, and both must pass.
 signoff: finish
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/krakow_thp
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(LEVEL)
 	$(MAKE) --no-print-directory check-floorplan-final check-slvt check-clock check-xprop check-scan
 
 signoff-early:
