@@ -1,6 +1,6 @@
 # Checks of the placed design for continuous integration. Each failure is
 # counted, and any failure ends the run with an error after the reports.
-source $flow_root/settings/scan.tcl
+load_settings scan
 set failures {}
 
 # CONSTRAINTS

@@ -1,6 +1,6 @@
 # Places the slice registers in bit-ordered columns and writes the site map.
-source $flow_root/settings/floorplan.tcl
-source $flow_root/settings/place.tcl
+load_settings floorplan
+load_settings place
 
 proc plain_name {inst} { return [string map {\\ {}} [$inst getName]] }
 

@@ -1,4 +1,4 @@
-source $flow_root/settings/cts.tcl
+load_settings cts
 
 proc plain_name {object} { return [string map {\\ {}} [$object getName]] }
 

@@ -3,8 +3,8 @@
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $flow_root/settings/route.tcl
-source $flow_root/settings/eco.tcl
+load_settings route
+load_settings eco
 
 # EDITS
 set before {}

@@ -1,4 +1,4 @@
-source $flow_root/settings/floorplan.tcl
+load_settings floorplan
 
 proc microns {value} { return [expr {round($value * $::dbu)}] }
 proc snap_down {value grid} { return [expr {floor($value / $grid + 1e-9) * $grid}] }
@@ -7,7 +7,7 @@ proc snap_up {value grid} { return [expr {ceil($value / $grid - 1e-9) * $grid}] 
 # CELL AREA
 # The flops are swapped for their scan twins later in this stage, so each one
 # counts at its twin's area and the outline starts at its utilization with scan in.
-source $flow_root/settings/scan.tcl
+load_settings scan
 set cell_area 0.0
 set macro_area 0.0
 set macros {}

@@ -32,9 +32,12 @@ define content_hash
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
+# A grade's own settings of a stage count among that stage's inputs.
+grade_settings = $(wildcard $(patsubst flow/settings/%,flow/settings/grade_$(GRADE)/%,$(filter flow/settings/%,$(1))))
+
 define stage_rules
 $(FLOW_DIR)/$(1).hash: layout-taps $(if $($(1)_before),$(FLOW_DIR)/$($(1)_before).odb,$(SYNTH_NETLIST)) FORCE
-	$$(call content_hash,$($(1)_inputs) $(FLOW_SCRIPTS) $(SDC_FUNC) $(wildcard constraints/*.sdc),$(if $($(1)_before),$(FLOW_DIR)/$($(1)_before).hash))
+	$$(call content_hash,$($(1)_inputs) $(call grade_settings,$($(1)_inputs)) $(FLOW_SCRIPTS) $(SDC_FUNC) $(wildcard constraints/*.sdc),$(if $($(1)_before),$(FLOW_DIR)/$($(1)_before).hash),GRADE=$(GRADE) CORE_CLK_PERIOD=$(CORE_CLK_PERIOD))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
 	$$(call pnr_stage,$(1),$(if $($(1)_before),$(FLOW_DIR)/$($(1)_before).odb),$(SDC_FUNC))

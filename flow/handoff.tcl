@@ -1,5 +1,5 @@
-source $flow_root/settings/floorplan.tcl
-source $flow_root/settings/handoff.tcl
+load_settings floorplan
+load_settings handoff
 
 set top $::env(TOP)
 set work_dir $flow_dir/handoff

@@ -1,6 +1,6 @@
 # Static IR drop of a saved stage, for the stack pitch. The SRAMs count at
 # their set power, the logic at the default activity of the constraints' clock.
-source $flow_root/settings/pdn.tcl
+load_settings pdn
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -1,4 +1,4 @@
-source $flow_root/settings/pdn.tcl
+load_settings pdn
 
 # STACK PITCH
 # A rail fed by stacks at pitch p drops j r p^2 / 8 in the middle, with j the

@@ -1,5 +1,5 @@
-source $flow_root/settings/place.tcl
-source $flow_root/settings/route.tcl
+load_settings place
+load_settings route
 source $flow_root/scan.tcl
 
 # SLICE COLUMNS

@@ -1,4 +1,4 @@
-source $flow_root/settings/route.tcl
+load_settings route
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -1,4 +1,4 @@
-source $flow_root/settings/scan.tcl
+load_settings scan
 
 proc master_of {name} {
   set master [$::db findMaster $name]

@@ -2,8 +2,8 @@
 # functional constraints hold scan_en at 0, so its tree and the chains'
 # SI paths get no hold repair there. These paths have no functional timing,
 # so their buffers cost the functional mode nothing.
-source $flow_root/settings/cts.tcl
-source $flow_root/settings/place.tcl
+load_settings cts
+load_settings place
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -1,16 +1,9 @@
 # DRC MARKERS
-# Marker boxes in um from the sign-off DRC of the routed block. The cell under
-# a marker moves a few sites into free room of its row, or trades places with
-# a cell of its width where the row is full, so that the router meets its pins
-# afresh, and its nets are routed again. A box marked flip mirrors its cell in
-# place instead, for a marker that followed its cell to the new site.
-# The boxes are the V0.M1.AUX.3 markers of the layout of release 1.2, at the
-# places of their cells before this round.
-set marker_boxes {
-  {116.925 97.865 116.943 97.883}
-  {155.628 92.736 155.646 92.754}
-  {98.280 36.576 98.298 36.594 flip}
-}
+# The cell under each marker box of the settings moves a few sites into free
+# room of its row, or trades places with a cell of its width where the row is
+# full, so that the router meets its pins afresh, and its nets are routed
+# again. A box marked flip mirrors its cell in place instead, for a marker that
+# followed its cell to the new site.
 set mirror {R0 MY MY R0 MX R180 R180 MX}
 set nudge_sites 8
 

@@ -3,8 +3,8 @@
 # a max delay of one core_clk period bounds in both modes. Its slack lies far
 # above the repair margin, so the repair leaves it alone, and it is the worst
 # path of mode shift. Each LVT cell on the worst path into a word bit that
-# falls below the floor takes its SLVT twin, which keeps the cell's place.
-set crossing_floor 580.0      ;# ps, release 1.1 had 577 ps
+# falls below the floor of the settings takes its SLVT twin, which keeps the
+# cell's place.
 set crossing_ends [get_pins -hierarchical u_mgmt_link.out_data_q*/D]
 
 estimate_parasitics -global_routing
