@@ -22,7 +22,7 @@ SYNTH_INPUTS   = tools/synth.tcl $(RTL_LIST) $(SDC_FUNC) $(wildcard constraints/
                    while read f; do [ -f "$$f" ] && echo "$$f" || { [ -n "$$f" ] && echo "$(dir $(RTL_LIST))$$f"; }; done)
 
 $(SYNTH_DIR)/inputs.hash: FORCE
-	$(call content_hash,$(SYNTH_INPUTS),,TAPS=$(TAPS))
+	$(call content_hash,$(SYNTH_INPUTS),,TAPS=$(TAPS) CORE_CLK_PERIOD=$(CORE_CLK_PERIOD))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
 	@test -n "$(RTL_LIST)" || { echo "synth: no file list in rtl/"; exit 1; }
