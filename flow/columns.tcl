@@ -1,6 +1,6 @@
 # Places the slice registers in bit-ordered columns and writes the site map.
 load_settings floorplan
-load_settings place
+load_settings columns
 
 proc plain_name {inst} { return [string map {\\ {}} [$inst getName]] }
 

@@ -1,13 +1,13 @@
 # LAYOUT FLOW
 # Each stage keeps a hash of its inputs' content and runs again only when that
 # hash changes, so a touched file with the same content costs nothing.
-FLOW_SCRIPTS  = flow/setup.tcl flow/run_stage.tcl flow/reports.tcl
+FLOW_SCRIPTS  = flow/setup.tcl flow/load_settings.tcl flow/run_stage.tcl flow/reports.tcl
 FLOW_STAGES   = floorplan place cts route finish
 
 floorplan_inputs = flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/settings/floorplan.tcl \
                    flow/settings/scan.tcl flow/settings/pdn.tcl $(SYNTH_NETLIST)
-place_inputs     = flow/place.tcl flow/columns.tcl flow/scan.tcl flow/settings/place.tcl flow/settings/scan.tcl \
-                   flow/settings/floorplan.tcl flow/settings/route.tcl
+place_inputs     = flow/place.tcl flow/columns.tcl flow/scan.tcl flow/settings/place.tcl flow/settings/columns.tcl \
+                   flow/settings/scan.tcl flow/settings/floorplan.tcl flow/settings/route.tcl
 cts_inputs       = flow/cts.tcl flow/shift_hold.tcl flow/scan.tcl flow/settings/cts.tcl flow/settings/place.tcl \
                    flow/settings/scan.tcl $(wildcard tools/hooks/cts*.tcl)
 route_inputs     = flow/route.tcl flow/settings/route.tcl
@@ -75,8 +75,10 @@ flow-pictures: $(patsubst %.def,%.png,$(wildcard $(foreach stage,$(FLOW_STAGES),
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
 	$(call picture,$<,$@)
 
-# The slice site map is generated at placement and committed beside its generator.
+# The slice site map is generated at placement and committed beside its generator. Every grade
+# shares it, so only the default grade writes it.
 flow-sitemap: $(FLOW_DIR)/place.odb
+	@test "$(GRADE)" = 1g125 || { echo "flow-sitemap: the site map is written by the default grade alone"; exit 1; }
 	cp $(FLOW_DIR)/slice_sites.txt flow/slice_sites.txt
 
 # CELL GROUPS

@@ -14,24 +14,7 @@ proc stage_hook {name} {
   }
 }
 
-# SPEED GRADE
-# The environment's GRADE names the grade being built. load_settings NAME reads
-# flow/settings/NAME.tcl and then the grade's own flow/settings/grade_GRADE/NAME.tcl,
-# if there is one. A grade may change the repair margins, the cells and the
-# clock tree, never the outline, floorplan, power grid or scan.
-if {![info exists ::env(GRADE)]} { error "GRADE is not set: 1g125 or 1g4" }
-set grade $::env(GRADE)
-proc load_settings {name} {
-  uplevel #0 [list source $::flow_root/settings/$name.tcl]
-  set override $::flow_root/settings/grade_$::grade/$name.tcl
-  if {[file exists $override]} {
-    if {$name ni {place cts route eco}} {
-      error "$override: a grade may not change the $name settings"
-    }
-    uplevel #0 [list source $override]
-    puts "settings: $name with the overrides of grade $::grade"
-  }
-}
+source $flow_root/load_settings.tcl
 
 # LIBRARIES
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -1,3 +1,7 @@
+# REPAIR
+# The grade has no earlier figures in the record to hold, so the round aims at the routing stage's setup margin.
+set eco_setup_margin 110     ;# ps
+
 # DRC MARKERS
 set marker_boxes {}
 
