@@ -10,9 +10,10 @@ SLVT_DEF        ?= $(firstword $(wildcard $(CHECK_FINAL)) $(CHECK_PLACED))
 CLOCK_DB        ?= $(firstword $(wildcard $(FLOW_DIR)/finish.odb $(FLOW_DIR)/route.odb) $(FLOW_DIR)/cts.odb)
 CLOCK_SPEF      ?= $(if $(filter %finish.odb,$(CLOCK_DB)),$(wildcard $(FLOW_DIR)/final/$(TOP).spef),$(if $(filter %route.odb,$(CLOCK_DB)),$(wildcard $(FLOW_DIR)/route.spef)))
 
-.PHONY: designs check-designs checks check-floorplan check-floorplan-final check-slvt check-clock check-xprop check-scan check-bad
+.PHONY: designs check-designs checks check-floorplan check-floorplan-final check-slvt check-clock check-xprop check-reset-entry
+.PHONY: check-scan check-bad
 
-checks: check-floorplan check-slvt check-clock check-xprop check-scan
+checks: check-floorplan check-slvt check-clock check-xprop check-reset-entry check-scan
 
 $(CHECKS_DIR):
 	@mkdir -p $@
@@ -76,6 +77,20 @@ check-xprop: $(CELL_MODELS)
 	@echo "check-xprop: synthesized netlist $(XPROP_NETLIST)"
 	$(call check_simulation,$(CHECKS_DIR)/xprop/netlist.f,xprop_tb,$(CHECKS_DIR)/xprop/netlist.log,-nospecify)
 
+# CORE RESET ENTRY
+# RTL at the core_clk period of every grade, with the reset request swept over both clocks' phases.
+RESET_ENTRY_BENCH := tests/reset_entry/reset_entry_tb.sv
+RESET_ENTRY_RTL   ?= $(XPROP_RTL)
+
+check-reset-entry: $(addprefix check-reset-entry-,$(GRADES))
+
+check-reset-entry-%:
+	@mkdir -p $(CHECKS_DIR)/reset_entry
+	@test -n "$(RESET_ENTRY_RTL)" || { echo "check-reset-entry: FAIL  no RTL file list"; exit 1; }
+	printf '%s\n' $(RESET_ENTRY_RTL) tb/fakeram_256x64.sv tb/cells/icg_cell.sv $(RESET_ENTRY_BENCH) > $(CHECKS_DIR)/reset_entry/rtl_$*.f
+	$(call check_simulation,$(CHECKS_DIR)/reset_entry/rtl_$*.f,reset_entry_tb,$(CHECKS_DIR)/reset_entry/$*.log,\
+	  -G CORE_PERIOD=$(grade_period_$*))
+
 # SCAN SHIFT
 SCAN_DEF     ?= $(firstword $(wildcard $(CHECK_FINAL)) $(CHECK_PLACED))
 SCAN_NETLIST ?= $(if $(wildcard $(CHECK_FINAL)),$(FLOW_DIR)/final/$(TOP).v,$(FLOW_DIR)/placed.v)
@@ -117,16 +132,36 @@ check-bad: $(CELL_MODELS)
 	sed -f tests/cases/xprop_mgmt_link.sed rtl/mgmt_link.sv > $(BAD_DIR)/mgmt_link.sv
 	$(call expect_failure,$(BAD_DIR)/xprop.log,check-xprop: FAIL,$(MAKE) --no-print-directory check-xprop \
 	  CHECKS_DIR=$(BAD_DIR) XPROP_RTL="$(subst rtl/mgmt_link.sv,$(BAD_DIR)/mgmt_link.sv,$(XPROP_RTL))")
+	sed 's/\.ENTRY_DELAY (16)/.ENTRY_DELAY (8)/' rtl/krakow_thp.sv > $(BAD_DIR)/krakow_thp.sv
+	$(call expect_failure,$(BAD_DIR)/reset_entry.log,check-reset-entry: FAIL,$(MAKE) --no-print-directory check-reset-entry \
+	  CHECKS_DIR=$(BAD_DIR) RESET_ENTRY_RTL="$(subst rtl/krakow_thp.sv,$(BAD_DIR)/krakow_thp.sv,$(XPROP_RTL))")
 	$(PYTHON) scripts/break_layout.py scan-netlist $(SCAN_NETLIST) $(BAD_DIR)/scan_netlist.v --layout $(SCAN_DEF) \
 	  --platform $(PLATFORM_DIR)
 	$(call expect_failure,$(BAD_DIR)/scan.log,check-scan: FAIL  chain 3,$(MAKE) --no-print-directory check-scan \
 	  CHECKS_DIR=$(BAD_DIR) SCAN_NETLIST=$(BAD_DIR)/scan_netlist.v)
+	rm -rf $(BAD_DIR)/grade && tclsh tests/cases/grade_override.tcl $(BAD_DIR)/grade place > $(BAD_DIR)/grade_place.log
+	$(call expect_failure,$(BAD_DIR)/grade_columns.log,may not change the columns settings,\
+	  tclsh tests/cases/grade_override.tcl $(BAD_DIR)/grade columns)
 	sed 's@"rtl/krakow_thp.sv"@"rtl/krakow_thp.sv", "rtl/spare.sv"@' $(DESIGN_BASE) > $(BAD_DIR)/design.json
 	$(call expect_failure,$(BAD_DIR)/designs.log,check-designs: FAIL,$(MAKE) --no-print-directory check-designs \
 	  CHECKS_DIR=$(BAD_DIR) DESIGN_BASE=$(BAD_DIR)/design.json)
 	$(call expect_failure,$(BAD_DIR)/clock.log,check-clock: FAIL,$(MAKE) --no-print-directory check-clock \
 	  CHECKS_DIR=$(BAD_DIR) CLOCK_DB=$(FLOW_DIR)/place.odb)
 	@echo "check-bad: every check failed on its bad input"
+
+# SETUP BY CLASS
+# A report, not a check: the worst setup path of each class of endpoints at SS, on the routed
+# layout with its extraction, or on the placement with an estimate (CLASS_DB=$(FLOW_DIR)/place.odb).
+CLASS_DB    ?= $(CLOCK_DB)
+CLASS_SPEF  ?= $(if $(filter $(CLASS_DB),$(CLOCK_DB)),$(CLOCK_SPEF))
+CLASS_SLACK ?= 300
+
+.PHONY: path-classes
+
+path-classes: | $(CHECKS_DIR)
+	$(call check_layout_session,scripts/path_classes.tcl,$(CLASS_DB),$(CHECKS_DIR)/path_classes.log,\
+	  CLASS_SPEF=$(abspath $(CLASS_SPEF)) CLASS_SLACK=$(CLASS_SLACK) CLASS_REPORT=$(abspath $(CHECKS_DIR))/path_classes_$(basename $(notdir $(CLASS_DB))).txt)
+	@cat $(CHECKS_DIR)/path_classes_$(basename $(notdir $(CLASS_DB))).txt
 
 # POWER BY CLASS AND UNIT
 # A report, not a check: it reads the power and activity of the last whole sign-off run.
