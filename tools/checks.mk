@@ -19,5 +19,5 @@ endef
 
 # check_verdict LOG NAME: a run passes on exit 0 with a pass line and no FAIL line.
 check_verdict = grep '^check-' $(1); \
-  if [ $$status -eq 0 ] && grep -q '^check-[a-z]*: pass ' $(1) && ! grep -q '^check-[a-z]*: FAIL ' $(1); then exit 0; fi; \
+  if [ $$status -eq 0 ] && grep -q '^check-[a-z-]*: pass ' $(1) && ! grep -q '^check-[a-z-]*: FAIL ' $(1); then exit 0; fi; \
   tail -5 $(1); echo "$(2): FAIL  exit status $$status, see $(1)"; exit 1
