@@ -1,6 +1,7 @@
 # REPAIR
-# The grade has no earlier figures in the record to hold, so the round aims at the routing stage's setup margin.
-set eco_setup_margin 110     ;# ps
+# The grade has no earlier figures in the record to hold. Below the routing stage's 110 ps, the round has room
+# to repair hold on the FFE inputs, whose setup lies near 120 ps at SS.
+set eco_setup_margin 100     ;# ps
 
 # DRC MARKERS
 set marker_boxes {}
