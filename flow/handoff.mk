@@ -1,13 +1,19 @@
 # HAND-OFF VIEWS
-# Every view of the signed-off layout in one folder, named for the block.
+# Every view of the signed-off layout in one folder, named for the grade's level. The cell is krakow_thp in
+# every grade, and each Liberty library is named for the level and corner.
 HANDOFF_DIR   ?= $(BUILD)/handoff
 HANDOFF_WORK   = $(FLOW_DIR)/handoff
 HANDOFF_MODES  = func shift
-HANDOFF_VIEWS  = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _ss.lib _ff.lib .v _power.v .spef \
+HANDOFF_VIEWS  = $(addprefix $(HANDOFF_DIR)/$(LEVEL),.gds .lef _ss.lib _ff.lib .v _power.v .spef \
                    $(HANDOFF_MODES:%=_%.sdc) _scan.txt _columns.tcl _slice_sites.txt)
 
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
+.PHONY: handoff handoff-grade
+
+# Every grade's views, each in its own build folder; handoff-grade builds those of GRADE alone.
+handoff:
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory handoff-grade GRADE=$(grade) &&) true
+
+handoff-grade: $(HANDOFF_VIEWS)
 
 # handoff_step STEP SDC LOG [SETTINGS]: one step of flow/handoff.tcl on the finished database.
 handoff_step = $(call pnr_stage,handoff,$(FLOW_DIR)/finish.odb,$(2),$(3),HANDOFF_STEP=$(1) $(4))
@@ -19,20 +25,20 @@ define publish
 endef
 
 # LAYOUT
-$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final/$(TOP).gds
+$(HANDOFF_DIR)/$(LEVEL).gds: $(FLOW_DIR)/final/$(TOP).gds
 	$(call publish,$<)
 
-$(addprefix $(HANDOFF_DIR)/$(TOP),.v _power.v .spef): $(HANDOFF_DIR)/%: $(FLOW_DIR)/finish.odb
-	$(call publish,$(FLOW_DIR)/final/$*)
+$(addprefix $(HANDOFF_DIR)/$(LEVEL),.v _power.v .spef): $(HANDOFF_DIR)/$(LEVEL)%: $(FLOW_DIR)/finish.odb
+	$(call publish,$(FLOW_DIR)/final/$(TOP)$*)
 
-$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/finish.odb flow/handoff.tcl flow/settings/handoff.tcl flow/settings/floorplan.tcl
+$(HANDOFF_DIR)/$(LEVEL).lef: $(FLOW_DIR)/finish.odb flow/handoff.tcl flow/settings/handoff.tcl flow/settings/floorplan.tcl
 	$(call handoff_step,abstract,$(SDC_FUNC),handoff_abstract)
 	$(call publish,$(HANDOFF_WORK)/$(TOP).lef)
 
 # CONSTRAINTS
 # Written with the tree built, then read back alone in a fresh session, where
 # every constraint must find its objects and give the same worst slack at every corner.
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/finish.odb flow/handoff.tcl constraints/$(TOP)_%.sdc $(wildcard constraints/*.sdc)
+$(HANDOFF_DIR)/$(LEVEL)_%.sdc: $(FLOW_DIR)/finish.odb flow/handoff.tcl constraints/$(TOP)_%.sdc $(wildcard constraints/*.sdc)
 	$(call handoff_step,sdc,constraints/$(TOP)_$*.sdc,handoff_sdc_$*,HANDOFF_MODE=$*)
 	@if grep -nE '^[[:space:]]*source|/opt/' $(HANDOFF_WORK)/$(TOP)_$*.sdc; then \
 	  echo "handoff: the $* constraints still read other files"; exit 1; fi
@@ -45,19 +51,19 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/finish.odb flow/handoff.tcl constraints
 # TIMING VIEWS
 # Each corner in a session that loads that corner alone, from the functional
 # constraints less their driving cells: set_drive leaves a driving cell in place.
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_func.sdc flow/view.tcl
+$(HANDOFF_DIR)/$(LEVEL)_%.lib: $(HANDOFF_DIR)/$(LEVEL)_func.sdc flow/view.tcl
 	$(call pnr_stage,view,$(FLOW_DIR)/finish.odb,$(HANDOFF_WORK)/view_func.sdc,view_$*,CORNERS=$* VIEW_CORNER=$* \
-	  VIEW_FILE=$(abspath $(HANDOFF_WORK))/$(TOP)_$*.lib)
+	  VIEW_LIBRARY=$(LEVEL)_$* VIEW_FILE=$(abspath $(HANDOFF_WORK))/$(TOP)_$*.lib)
 	$(call publish,$(HANDOFF_WORK)/$(TOP)_$*.lib)
 
 # SCAN AND PLACEMENT
-$(HANDOFF_DIR)/$(TOP)_scan.txt: $(FLOW_DIR)/finish.odb flow/handoff.tcl flow/scan.tcl flow/settings/scan.tcl \
+$(HANDOFF_DIR)/$(LEVEL)_scan.txt: $(FLOW_DIR)/finish.odb flow/handoff.tcl flow/scan.tcl flow/settings/scan.tcl \
                                 flow/slice_replay.tcl flow/slice_sites.txt
 	$(call handoff_step,scan,$(SDC_FUNC),handoff_scan)
 	$(call publish,$(HANDOFF_WORK)/$(TOP)_scan.txt)
 
-$(HANDOFF_DIR)/$(TOP)_columns.tcl: flow/slice_replay.tcl $(HANDOFF_DIR)/$(TOP)_scan.txt
+$(HANDOFF_DIR)/$(LEVEL)_columns.tcl: flow/slice_replay.tcl $(HANDOFF_DIR)/$(LEVEL)_scan.txt
 	$(call publish,$<)
 
-$(HANDOFF_DIR)/$(TOP)_slice_sites.txt: flow/slice_sites.txt $(HANDOFF_DIR)/$(TOP)_scan.txt
+$(HANDOFF_DIR)/$(LEVEL)_slice_sites.txt: flow/slice_sites.txt $(HANDOFF_DIR)/$(LEVEL)_scan.txt
 	$(call publish,$<)

@@ -38,7 +38,8 @@ switch $::env(HANDOFF_STEP) {
     close $written
     set standalone [open $work_dir/${top}_$mode.sdc w]
     set view [open $work_dir/view_$mode.sdc w]
-    puts $standalone "# Krakow-THP constraints of mode $mode, written from the signed-off layout with the clock tree built."
+    puts $standalone "# Krakow-THP constraints of mode $mode, grade $::grade (core_clk at $::env(CORE_CLK_PERIOD) ps in func),"
+    puts $standalone "# written from the signed-off layout with the clock tree built."
     puts $standalone "# Port delays count from the -reference_pin register, the one nearest the mean clock arrival at SS and FF."
     foreach line $lines {
       if {[string match "set_driving_cell *" $line]} {

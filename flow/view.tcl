@@ -2,4 +2,4 @@
 # with several loaded, the fast view took the slow clock-to-output.
 set corner $::env(VIEW_CORNER)
 read_spef $flow_dir/final/$::env(TOP).spef
-write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $::env(VIEW_FILE)
+write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name $::env(TOP) $::env(VIEW_FILE)
