@@ -48,5 +48,8 @@ include tools/tools.mk
 -include scripts/pictures.mk
 -include scripts/study.mk
 
+# The locked bench runs at the grade's core_clk.
+BENCH_PERIOD := $(shell echo $(CORE_CLK_PERIOD) | awk '{ printf "%.3f", $$1 / 1000 }')
+
 clean:
 	rm -rf $(BUILD)/*

@@ -64,6 +64,7 @@ $(CELL_MODELS): scripts/cell_models.py | $(CHECKS_DIR)
 # X PROPAGATION
 XPROP_BENCH   := tests/xprop/xprop_tb.sv
 XPROP_NETLIST ?= $(SYNTH_NETLIST)
+XPROP_CLOCK    = -G CORE_HALF=$(shell expr $(CORE_CLK_PERIOD) / 2)
 XPROP_RTL     ?= $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(RTL_LIST) 2>/dev/null | grep -v '^[-+]')
 
 check-xprop: $(CELL_MODELS)
@@ -71,11 +72,11 @@ check-xprop: $(CELL_MODELS)
 	@test -n "$(XPROP_RTL)" || { echo "check-xprop: FAIL  no RTL file list"; exit 1; }
 	printf '%s\n' $(XPROP_RTL) tb/fakeram_256x64.sv tb/cells/icg_cell.sv $(XPROP_BENCH) > $(CHECKS_DIR)/xprop/rtl.f
 	@echo "check-xprop: RTL"
-	$(call check_simulation,$(CHECKS_DIR)/xprop/rtl.f,xprop_tb,$(CHECKS_DIR)/xprop/rtl.log)
+	$(call check_simulation,$(CHECKS_DIR)/xprop/rtl.f,xprop_tb,$(CHECKS_DIR)/xprop/rtl.log,$(XPROP_CLOCK))
 	@test -f $(XPROP_NETLIST) || { echo "check-xprop: FAIL  no synthesized netlist $(XPROP_NETLIST)"; exit 1; }
 	printf '%s\n' $(CELL_MODELS) tb/fakeram_256x64.sv $(XPROP_NETLIST) $(XPROP_BENCH) > $(CHECKS_DIR)/xprop/netlist.f
 	@echo "check-xprop: synthesized netlist $(XPROP_NETLIST)"
-	$(call check_simulation,$(CHECKS_DIR)/xprop/netlist.f,xprop_tb,$(CHECKS_DIR)/xprop/netlist.log,-nospecify)
+	$(call check_simulation,$(CHECKS_DIR)/xprop/netlist.f,xprop_tb,$(CHECKS_DIR)/xprop/netlist.log,-nospecify $(XPROP_CLOCK))
 
 # CORE RESET ENTRY
 # RTL at the core_clk period of every grade, with the reset request swept over both clocks' phases.

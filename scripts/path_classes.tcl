@@ -63,5 +63,17 @@ foreach {class pattern} [concat $classes {other {}}] {
   lassign [dict get $worst $class] slack depth path
   puts $report [format "%-15s %9d %9.1f %6d  %s" $class [dict get $counts $class] $slack $depth $path]
 }
+
+# SYNCHRONIZERS
+# The slack from each first stage to its second is the time left for the first stage to resolve.
+set resolution {}
+foreach pin [get_pins -hierarchical *sync.stage2_q*/D] {
+  set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+  if {$path ne ""} { lappend resolution [list [get_property $path slack] [get_full_name $pin]] }
+}
+if {[llength $resolution] == 0} { error "no synchronizer second stage found" }
+set resolution [lsort -real -index 0 $resolution]
+puts $report [format "%-15s %9d %9.1f %6s  %s (resolution time after the first stage)" synchronizers \
+  [llength $resolution] {*}[lindex $resolution 0 0] 1 [lindex $resolution 0 1]]
 close $report
 puts "check-paths: pass  [llength $paths] endpoints in $::env(CLASS_REPORT)"

@@ -1,8 +1,9 @@
 // Four-state reset check: no control output is unknown once both resets have ended.
 `timescale 1ps/1ps
-module xprop_tb;
+module xprop_tb #(
+  parameter int CORE_HALF = 444              // ps, half the grade's core_clk, rounded down
+);
 
-  localparam int CORE_HALF = 444;            // 889 ps, rounded to 888
   localparam int MGMT_HALF = 2000;           // 4 ns
   localparam int CORE_RESET_CYCLES = 200;
   localparam int MGMT_RESET_CYCLES = 40;
