@@ -2,7 +2,7 @@
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 PLACED_DEF     ?= $(FLOW_DIR)/placed.def
 
-.PHONY: signoff signoff-early ci-lock ci-early
+.PHONY: signoff signoff-early ci-lock ci-grades ci-grade-layouts ci-early
 
 # The project checks follow the sign-off command on the same layout, and both must pass.
 signoff: finish
@@ -15,10 +15,20 @@ signoff-early:
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one landing shows all that broke. A step that fails while
 # signoff/pending lists it by name is reported as open and does not fail the run.
-CI_STEPS := ci-lock ci-place ci-equiv ci-early check-floorplan
+CI_STEPS := ci-lock ci-grades check-designs check-reset-entry ci-place ci-equiv ci-early check-floorplan ci-grade-layouts
 
 ci-lock:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+# The other grades share the RTL and bench, so CI runs their lock, design and bench checks, and their own
+# synthesis, placement, equivalence and early checks, which follow their period.
+ci-grades:
+	$(foreach grade,$(filter-out $(GRADE),$(GRADES)),signoff run -j $(THREADS) signoff/$(grade_level_$(grade)).toml \
+	  --only lock,design,bench --out $(BUILD)/signoff/ci_$(grade) &&) true
+
+ci-grade-layouts:
+	$(foreach grade,$(filter-out $(GRADE),$(GRADES)),$(MAKE) --no-print-directory ci-place ci-equiv ci-early check-floorplan \
+	  GRADE=$(grade) &&) true
 
 ci-early:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci_early
