@@ -115,6 +115,7 @@ foreach entry $sram_clocks {
   }
 
   set name "sram_clock_tap_[incr sram_count]"
+  set tap_offset [expr {round((($sram_count % 3) - 1) * $sram_tap_stagger * $dbu)}]
   set tap [odb::dbInst_create $block [$db findMaster $sram_tap_buffer] $name]
   set branch [odb::dbNet_create $block "${name}_net"]
   [$tap findITerm Y] connect $branch
@@ -122,7 +123,7 @@ foreach entry $sram_clocks {
   foreach choice [lrange [lsort -real -index 0 $choices] 0 [expr {$sram_candidates - 1}]] {
     lassign $choice rough net distance tapped driver_x driver_y
     if {$tapped} {
-      $tap setLocation [expr {round($driver_x)}] [expr {round($driver_y)}]
+      $tap setLocation [expr {round($driver_x)}] [expr {round($driver_y) + $tap_offset}]
       $tap setPlacementStatus PLACED
       [$tap findITerm A] connect $net
       $gate_clock connect $branch
@@ -137,7 +138,7 @@ foreach entry $sram_clocks {
   }
   lassign $best error net distance tapped driver_x driver_y
   if {$tapped} {
-    $tap setLocation [expr {round($driver_x)}] [expr {round($driver_y)}]
+    $tap setLocation [expr {round($driver_x)}] [expr {round($driver_y) + $tap_offset}]
     $tap setPlacementStatus PLACED
     [$tap findITerm A] connect $net
     $gate_clock connect $branch

@@ -8,6 +8,7 @@ set sram_reach 110            ;# um, farthest driver that an SRAM may hang on
 set sram_direct_reach 30      ;# um, farthest driver that a gate joins without a tap buffer
 set sram_tap_buffer BUFx4_ASAP7_75t_SL
 set sram_tap_delay 15         ;# ps, that buffer and its branch
+set sram_tap_stagger 0.0      ;# um, rows between the tap buffers at one driver, in turn below, at and above it
 set sram_candidates 12        ;# choices timed with each SRAM's gate joined
 set sram_clock_lead 60        ;# ps, SRAMs clocked ahead of the registers, for hold into their pins
 set cluster_size 24
