@@ -232,3 +232,68 @@ Release 1.2 gates the SRAM clocks and three groups of registers that load rarely
      - low
      - One figure, read from the release layout.
      - sign-off slack
+
+Review of the speed grades
+--------------------------
+
+Release 1.3 builds the same RTL a second time with core_clk at 714 ps (Krakow-THP plan, Speed grades). The plan's section was read before the grade's layout settings were fixed, together with the requirements, the interface, the constraints, both grades' limits and the first layout and sign-off of the grade (run M1), for failures in ordinary operation, at reset, scan shift, LOCK, ABORT and the change from capture to pass, and against setup at 714 ps, hold, the SRAM clock's aim, power, SLVT and IR. The reviewer found the section's arithmetic right, the crossings within their bound of 714 ps, every clock gate's enable and the reset distribution meeting setup, and LOCK, ABORT and capture to pass counting core_clk cycles alone. The reviewer did not read the slices, replica, sequencer, packet units, renormalizer or training generator, or the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - On the grade's first layout one SRAM clock pin landed 44.9 ps from its aim, outside the window of 35 ps, and only about 15 ps ahead of the registers. The north SRAMs had no tree net early enough within the gates' reach of 110 um, and the branches through a BUFx4 tap buffer were too slow.
+     - high
+     - The grade's tree settings let an SRAM gate take a net up to 150 um away, through a BUFx12f tap buffer. A stop at the tree stage for an SRAM off its aim was not added, because in the 1.125 GHz grade the worst SRAM was 48.8 ps off at that stage and 28.3 ps off on the finished layout, so the clock check on the finished layout stays the gate.
+     - ``make check-clock GRADE=1g4`` on each layout; sign-off hold at FF
+   * - G2
+     - The plan gave no SLVT share, cell count or utilization for the grade, and its ECO round aimed at 125 ps, a margin chosen to hold release 1.1's figures, which the grade does not have. In run M1 its log showed 5,264 resized cells for 7 ps of worst slack.
+     - medium
+     - The grade's ECO round aims lower (100 ps, see G4), and the plan and release note give the grade's SLVT share, cells and starting utilization.
+     - ``make check-slvt`` and ``make check-floorplan-final`` with ``GRADE=1g4``; runs M2 and M3
+   * - G3
+     - The interface explained the 16-cycle reset entry delay with 12 ns against 16 x 0.889 = 14.2 ns. At 714 ps the delay lasts 11.4 ns, so on that count the management side could accept a word after the core's logic enters reset. The sharper count holds: ``mgmt_in_ready`` falls with the second stage of its synchronizer, 8 ns plus one core_clk period after the request at most.
+     - medium
+     - The interface gives the sharper bound for both grades, and the plan states that 16 cycles cover it for any period above 533 ps. The RTL is unchanged.
+     - ``make check-reset-entry`` (both periods, 64 phases; fails with an entry delay of 8 in ``make check-bad``)
+   * - G4
+     - The FFE inputs are the grade's limiting path. Their data path is a few buffers and their capture clock comes later than the reference register, so hold at FF rests on the repair, and the first sign-off with the repair aiming at 110 ps of setup read +4.6 ps of hold on ``ffe_sample[26]``.
+     - medium
+     - The plan names the FFE inputs as the grade's limit at both corners. The grade's ECO round aims at 100 ps of setup, which leaves its hold repair room on those inputs.
+     - sign-off slack and hold (run M3); ``make path-classes GRADE=1g4``; ``make cell-groups GRADE=1g4`` for the hold buffers by stage
+   * - G5
+     - The core_clk synchronizers lose 175 ps of resolution time, and no MTBF is given for either grade.
+     - medium
+     - The plan gives the least resolution time on each grade's layout. No MTBF figure is given, because the kit has no metastability data and the flop's time constant has not been simulated; the release notes list it as open.
+     - ``make path-classes`` (synchronizer row)
+   * - G6
+     - CI placed, proved and checked early only the 1.125 GHz grade's netlist, and ``make bench`` and the four-state check ran at 889 ps for both grades.
+     - medium
+     - CI runs the grade's lock, design and bench checks, and its synthesis, placement, equivalence, early sign-off and floorplan check. The bench and the four-state check take the grade's period.
+     - ``make ci`` on a fresh clone, with its time in the run table
+   * - G7
+     - The power goal's basis scales the SRAMs' fixed allowance too, and the plan compared the IR drop only with the 2% limit.
+     - low
+     - The plan shows the estimate's arithmetic and judges IR against the block's 1% share as well.
+     - sign-off power and ir; ``make power-classes GRADE=1g4``
+   * - G8
+     - Both grades' views had the same file and library names, and the interface and integration notes gave the 1.125 GHz grade's figures alone.
+     - low
+     - The views are named for the level (``krakow_thp_1g4_ss.lib``, library ``krakow_thp_1g4_ss``), with the cell ``krakow_thp`` in both, and the interface and integration notes give each grade's figures.
+     - ``make handoff`` (both grades' folders)
+   * - G9
+     - The plan said that the grades behave alike cycle for cycle, which holds within core_clk but not where a command waits on the 4 ns management stream.
+     - low
+     - The plan says that the grades send the same packets in the same order and a pass takes the same core_clk cycles, while stream-bound intervals stay fixed in ns.
+     - bench run workload at both periods (sign-off bench)
+   * - G10
+     - The settings loader let a grade override the placement settings, which held the slice column geometry, and ``make flow-sitemap`` could overwrite the shared site map from the other grade.
+     - low
+     - The column geometry has a settings file of its own, which no grade may override, and only the default grade writes the site map.
+     - ``make check-bad`` (a grade's override of the columns must stop the loader); ``make check-floorplan-final GRADE=1g4``

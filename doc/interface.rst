@@ -5,13 +5,15 @@ Krakow-THP is seen from outside through three interfaces: the FFE sample inputs 
 
 ``K`` is the number of taps per pair (the sizing parameter ``TAPS``, even, 24 to 40). It is reported in every STATUS packet.
 
+The block comes in two speed grades of the same design, with core_clk at 889 ps (1.125 GHz) or 714 ps (1.4 GHz). They behave alike at the ports: the same packets in the same order, and the same number of core_clk cycles for each pass. Whatever waits on the management stream keeps its length in ns, so it takes more core_clk cycles in the faster grade.
+
 Ports
 -----
 
 =================== ===== ====== ========= =========================================================
 Port                Dir   Width  Clock     Function
 =================== ===== ====== ========= =========================================================
-core_clk            in    1                DSP clock, 889 ps
+core_clk            in    1                DSP clock, 889 ps or 714 ps by speed grade
 core_rst_n          in    1                core reset, active low, asynchronous at the pin
 ffe_sample          in    48     core_clk  FFE output of pair p in bits 12p+11 to 12p
 ffe_valid           in    4      core_clk  bit p qualifies the sample of pair p
@@ -204,7 +206,7 @@ core_rst_n       40 core_clk cycles and 4 mgmt_clk   taps, configuration, genera
 mgmt_rst_n       8 mgmt_clk cycles                   stream state on the management side
 ================ =================================== ===========================================
 
-The minimum lengths follow from the synchronizers and the core's entry delay. A core reset request takes up to 3 core_clk cycles to be synchronized, and the core enters reset 16 cycles after that, so that the management side has closed ``mgmt_in_ready`` first (its own synchronizer takes up to 3 mgmt_clk cycles, 12 ns, against 16 x 0.889 = 14.2 ns). The core then needs 8 more cycles in reset, with every clock gate forced open, for its pipelines and FIFO pointers to settle, and the management side must see the request for 4 mgmt_clk cycles. A management reset must hold for 8 mgmt_clk cycles so that the core, 3 cycles behind, sees it long enough to discard what the FIFOs hold.
+The minimum lengths follow from the synchronizers and the core's entry delay. A core reset request takes up to 3 core_clk cycles to be synchronized, and the core enters reset 16 cycles after that, so that the management side has closed ``mgmt_in_ready`` first. The synchronized request reaches the management side within one core_clk period, and ``mgmt_in_ready`` falls once it has passed two mgmt_clk stages there, so the last word is accepted at most 8 ns plus one core_clk period after the request: 8.9 ns against 16 x 0.889 = 14.2 ns in the 1.125 GHz grade, and 8.7 ns against 16 x 0.714 = 11.4 ns in the 1.4 GHz grade. The core then needs 8 more cycles in reset, with every clock gate forced open, for its pipelines and FIFO pointers to settle, and the management side must see the request for 4 mgmt_clk cycles. A management reset must hold for 8 mgmt_clk cycles so that the core, 3 cycles behind, sees it long enough to discard what the FIFOs hold.
 
 **Core reset alone.** Inbound words stop at once: ``mgmt_in_ready`` falls within 4 mgmt_clk cycles of ``core_rst_n`` falling, and it stays low until the core is out of reset again. Words accepted before that but not yet executed are discarded. The management side keeps its own packet state. If the discarded words ended inside a packet, it discards the rest of that packet up to and including its ``last`` word once it accepts words again. An outbound packet that the reset cuts is closed by one CUT word with ``mgmt_out_last`` set, after the word on the port has been taken. Outbound packets not yet started are discarded. The DSP state is cleared as the table gives, and the coefficient sets in force are zero.
 

@@ -293,15 +293,25 @@ core_clk in shift      10 ns                 10 ns
 mgmt_clk               4 ns                  4 ns
 FFE input delay        355 ps                355 ps
 management budgets     1.8 ns                1.8 ns
-scan ports in func     25% of core_clk       25% of core_clk
+scan ports in func     222.25 ps             178.5 ps
 crossings and resets   at most 889 ps        at most 714 ps
 power at the workload  at most 45.0 mW       at most 56.0 mW
 workload               at least 137,000 ns   at least 110,000 ns
 ====================== ===================== =====================
 
-The constraints take core_clk's period from the variable ``CORE_CLK_PERIOD``, which each grade's build and sign-off configuration set, and refuse to read without it. Nothing else in them differs between the grades. The port budgets stay in absolute time, because the abutting equalizer and the management controller do not get faster with the port clock. The FFE inputs then leave 332 ps of the 714 ps period after their input delay and uncertainty, which suits the capture unit's first register at the west pins. The crossings and the reset pins are bounded by one core_clk period of the grade, as in the 1.125 GHz grade. That bound keeps a Gray pointer one bit wide at the sampling edge and a FIFO word settled before the synchronized pointer lets it be read, and it is tighter than the management side needs. The synchronizers lose 175 ps of resolution time at 714 ps, and we compute no MTBF figure because the kit gives no metastability data.
+The constraints take core_clk's period from the variable ``CORE_CLK_PERIOD``, which each grade's build and sign-off configuration set, and refuse to read without it. Nothing else in them differs between the grades. The port budgets stay in absolute time, because the abutting equalizer and the management controller do not get faster with the port clock. The scan ports keep a quarter of the period in func, as the sign-off limits ask. The crossings and the reset pins are bounded by one core_clk period of the grade. That bound keeps a Gray pointer one bit wide at the sampling edge and a FIFO word settled before the synchronized pointer lets it be read, and it is tighter than the management side needs.
 
-The grades behave alike at the ports, cycle for cycle, so a pass takes as many core_clk cycles in both and the throughput in cycles is unchanged. The power goal keeps the 1.125 GHz grade's energy over the workload's cycles: 45.0 mW times 889/714. The clocked power rises by that ratio at the same activity, while leakage and the SRAMs' allowance of 3 mW each do not, so the faster grade has more headroom in proportion than the slower one. Its extra SLVT cells and repair buffers add leakage and clock load, and the estimate from release 1.2's classes is about 49 mW. IR drop rises with the power and is expected to stay near 0.8% against the 2% limit.
+Behaviour
+~~~~~~~~~
+
+The grades send the same packets in the same order, and a pass takes the same number of core_clk cycles in both. The management stream keeps its 4 ns words, so whatever waits on the stream lasts as long in ns in both grades and takes more core_clk cycles in the faster one. The workload therefore lasts a little more than 714/889 of its length at 889 ps (112,388 ns in the sign-off's workload run, against the 110,000 ns that the limits ask), and the bench's pass figure reads 24,571 cycles against 24,575. We have not traced those 4 cycles.
+
+The core enters reset 16 core_clk cycles after its synchronized request, and the management side must close ``mgmt_in_ready`` before that. The request reaches the management side through a synchronizer of two mgmt_clk stages within the crossing bound, and ``mgmt_in_ready`` falls as soon as the second stage is set, so the last word is accepted at most 8 ns plus one core_clk period after the request. Sixteen cycles cover that for any period above 533 ps, with 2.7 ns to spare at 714 ps and 5.3 ns at 889 ps. ``make check-reset-entry`` runs the RTL at both periods with the request swept over 64 phases of the clocks and fails on any word accepted with the core logic in reset.
+
+The synchronizers lose 175 ps of resolution time at 714 ps. On the layout the least time left after a first stage is 503.4 ps at SS, against 656.4 ps at 889 ps (``make path-classes``). We give no MTBF figure, because the kit gives no metastability data and we have not simulated the flop's time constant.
+
+Timing
+~~~~~~
 
 A grade may differ in what the build derives from the period:
 
@@ -310,11 +320,23 @@ A grade may differ in what the build derives from the period:
 - the clock tree's buffers and settings, the SRAM gates' tree nets and the scan chains' order, which follow the placement
 - the ECO round's edits
 
-A grade may not differ in the RTL, the behaviour at the ports, the pins and their positions, the outline and die area, the floorplan with its SRAM tiles and keep-out, the slice columns (4,160 flops on their sites), the power grid or the SLVT budget. The layout scripts enforce the settings part of that: a grade's own settings may change only the placement, clock tree, routing and ECO stages, and the floorplan, power grid and scan settings are shared.
+A grade may not differ in the RTL, the behaviour at the ports, the pins and their positions, the outline and die area, the floorplan with its SRAM tiles and keep-out, the slice columns (4,160 flops on their sites), the power grid or the SLVT budget. The layout scripts enforce the settings part of that. A grade's own settings may change only the placement, clock tree, routing and ECO stages, and the floorplan, slice column, power grid and scan settings are shared.
+
+Synthesis at 714 ps gives 51,150 cells against 50,284 at 889 ps. Placement and routing repair to the same margins as in the 1.125 GHz grade (110 ps setup, 5 ps hold), because those margins cover the gap between the flow's estimate and the sign-off timer, which does not shrink with the period. The ECO round aims at 100 ps of setup and 10 ps of hold. Below the routing stage's margin it has room to repair hold on the FFE inputs, whose data path is three buffers and whose setup lies near 120 ps at SS. The FFE inputs leave 332 ps of the period after their input delay and uncertainty, less the capture flop's setup and the capture clock's offset from the reference register, and their hold at FF rests on a minimum input delay of 0 against the same reference. They are the limiting path of the grade at both corners. The logic classes (lock search, slice datapath, replica, renormalizer) close near 130 ps at SS.
+
+The tree reaches the north SRAMs through longer branches than in the 1.125 GHz grade, because its upper net lies 112 to 131 um from them. The grade's SRAM gates may hang on a net up to 150 um away, through a BUFx12f tap buffer that drives the longer branch.
 
 The SRAM clock pins keep their aim 60 ps ahead of the registers' mean arrival, with the window of 35 ps. The hold that the macro inputs need, about 50 ps at every corner, does not shrink with the period. Setup into the SRAM inputs had about 340 ps to spare at 889 ps and keeps about 165 ps at 714 ps, and the read path from each macro to its staging register gains the lead. The SRAM gate's enable had 303 ps of setup slack at 889 ps and keeps about 128 ps. Hold at FF does not depend on the period, so the hold margins and OCV are as in the 1.125 GHz grade.
 
-Every check of the 1.125 GHz grade applies to the faster one on its own layout: sign-off, the floorplan check with the same site map, the SLVT share, our clock check (register skew at most 30 ps, insertion at most 300 ps, each SRAM within 35 ps of its aim), X after reset and scan shift. Equivalence is proved for each grade's netlist against the RTL.
+Power and IR
+~~~~~~~~~~~~
+
+The power goal is the 1.125 GHz grade's goal times 889/714, the same energy over the workload's core_clk cycles. That ratio also scales the SRAMs' allowance of 24 mW, which does not move with the clock. Scaling the dynamic part of release 1.2's Liberty power (18.5 of its 19.7 mW, the rest leakage) by the same ratio gives 23.0 mW, and with the leakage and the allowance about 48.3 mW. The faster grade's extra SLVT cells and buffers add to that. The IR drop rises with the power, against the block's share of 1% and the limit of 2% per rail.
+
+Checks
+~~~~~~
+
+Every check of the 1.125 GHz grade applies to the faster one on its own layout: sign-off, the floorplan check with the same site map, the SLVT share, our clock check (register skew at most 30 ps, insertion at most 300 ps, each SRAM within 35 ps of its aim), X after reset, scan shift and the reset entry check. The sign-off's equivalence check proves each grade's netlist against the RTL, and CI runs both grades' synthesis, placement, equivalence and early checks. The first whole sign-off of a grade writes its rows of the record.
 
 RTL freeze
 ----------
