@@ -15,3 +15,19 @@ krakow_thp,setup_slack_ns,0.158436
 krakow_thp,synth_cells,50284
 krakow_thp,timed_endpoints,80259
 krakow_thp,wire_length_um,374291
+krakow_thp_1g4,bench_pass_cycles,24571
+krakow_thp_1g4,bench_taps,24
+krakow_thp_1g4,cell_area_um2,10308.2
+krakow_thp_1g4,core_area_um2,28515.6
+krakow_thp_1g4,die_area_um2,30024.9
+krakow_thp_1g4,excepted_endpoints,364
+krakow_thp_1g4,exceptions,7
+krakow_thp_1g4,hold_slack_ns,0.007498
+krakow_thp_1g4,max_delays_ns,0.714
+krakow_thp_1g4,pass_cycles_per_tap,1023.79
+krakow_thp_1g4,period_ns,0.714
+krakow_thp_1g4,power_mw,48.8867
+krakow_thp_1g4,setup_slack_ns,0.114161
+krakow_thp_1g4,synth_cells,51150
+krakow_thp_1g4,timed_endpoints,80259
+krakow_thp_1g4,wire_length_um,382750
