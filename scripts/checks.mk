@@ -11,9 +11,9 @@ CLOCK_DB        ?= $(firstword $(wildcard $(FLOW_DIR)/finish.odb $(FLOW_DIR)/rou
 CLOCK_SPEF      ?= $(if $(filter %finish.odb,$(CLOCK_DB)),$(wildcard $(FLOW_DIR)/final/$(TOP).spef),$(if $(filter %route.odb,$(CLOCK_DB)),$(wildcard $(FLOW_DIR)/route.spef)))
 
 .PHONY: designs check-designs checks check-floorplan check-floorplan-final check-slvt check-clock check-xprop check-reset-entry
-.PHONY: check-scan check-bad
+.PHONY: check-gating check-scan check-bad
 
-checks: check-floorplan check-slvt check-clock check-xprop check-reset-entry check-scan
+checks: check-floorplan check-slvt check-clock check-xprop check-reset-entry check-gating check-scan
 
 $(CHECKS_DIR):
 	@mkdir -p $@
@@ -92,6 +92,18 @@ check-reset-entry-%:
 	$(call check_simulation,$(CHECKS_DIR)/reset_entry/rtl_$*.f,reset_entry_tb,$(CHECKS_DIR)/reset_entry/$*.log,\
 	  -G CORE_PERIOD=$(grade_period_$*))
 
+# CLOCK GATING
+# The locked bench's workload at the grade's core_clk, with a monitor of the replicas' datapath gates beside it.
+GATING_CHECK := tests/gating/replica_gate_check.sv
+GATING_RTL   ?= $(XPROP_RTL)
+
+check-gating:
+	@mkdir -p $(CHECKS_DIR)/gating
+	@test -n "$(GATING_RTL)" || { echo "check-gating: FAIL  no RTL file list"; exit 1; }
+	{ printf '%s\n' $(GATING_RTL); grep -v '^-f' tb/bench.f; echo $(GATING_CHECK); } > $(CHECKS_DIR)/gating/bench.f
+	$(call check_simulation,$(CHECKS_DIR)/gating/bench.f,krakow_thp_tb --top replica_gate_check,$(CHECKS_DIR)/gating/workload.log,\
+	  +test=workload +period_ns=$(BENCH_PERIOD))
+
 # SCAN SHIFT
 SCAN_DEF     ?= $(firstword $(wildcard $(CHECK_FINAL)) $(CHECK_PLACED))
 SCAN_NETLIST ?= $(if $(wildcard $(CHECK_FINAL)),$(FLOW_DIR)/final/$(TOP).v,$(FLOW_DIR)/placed.v)
@@ -136,6 +148,10 @@ check-bad: $(CELL_MODELS)
 	sed 's/\.ENTRY_DELAY (16)/.ENTRY_DELAY (8)/' rtl/krakow_thp.sv > $(BAD_DIR)/krakow_thp.sv
 	$(call expect_failure,$(BAD_DIR)/reset_entry.log,check-reset-entry: FAIL,$(MAKE) --no-print-directory check-reset-entry \
 	  CHECKS_DIR=$(BAD_DIR) RESET_ENTRY_RTL="$(subst rtl/krakow_thp.sv,$(BAD_DIR)/krakow_thp.sv,$(XPROP_RTL))")
+	sed 's/assign datapath_enable = issue || last_q\[0\] || last_q\[1\] || rst;/assign datapath_enable = issue || last_q[0] || 1'"'"'b1 || rst;/' \
+	  rtl/precoder_replica.sv > $(BAD_DIR)/precoder_replica.sv
+	$(call expect_failure,$(BAD_DIR)/gating.log,check-gating: FAIL,$(MAKE) --no-print-directory check-gating \
+	  CHECKS_DIR=$(BAD_DIR) GATING_RTL="$(subst rtl/precoder_replica.sv,$(BAD_DIR)/precoder_replica.sv,$(XPROP_RTL))")
 	$(PYTHON) scripts/break_layout.py scan-netlist $(SCAN_NETLIST) $(BAD_DIR)/scan_netlist.v --layout $(SCAN_DEF) \
 	  --platform $(PLATFORM_DIR)
 	$(call expect_failure,$(BAD_DIR)/scan.log,check-scan: FAIL  chain 3,$(MAKE) --no-print-directory check-scan \

@@ -7,7 +7,7 @@ PLACED_DEF     ?= $(FLOW_DIR)/placed.def
 # The project checks follow the sign-off command on the same layout, and both must pass.
 signoff: finish
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(LEVEL)
-	$(MAKE) --no-print-directory check-floorplan-final check-slvt check-clock check-xprop check-scan
+	$(MAKE) --no-print-directory check-floorplan-final check-slvt check-clock check-xprop check-reset-entry check-gating check-scan
 
 signoff-early:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
@@ -15,7 +15,7 @@ signoff-early:
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one landing shows all that broke. A step that fails while
 # signoff/pending lists it by name is reported as open and does not fail the run.
-CI_STEPS := ci-lock ci-grades check-designs check-reset-entry ci-place ci-equiv ci-early check-floorplan ci-grade-layouts
+CI_STEPS := ci-lock ci-grades check-designs check-reset-entry check-gating ci-place ci-equiv ci-early check-floorplan ci-grade-layouts
 
 ci-lock:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
