@@ -26,6 +26,11 @@ K1  ad45435 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Po
 L1  455084f sign-off  +143.0   0        +9.8 n/a      2     30,025     55,128 Power at the workload (failed, drc and record)
 L2  caaf1a2 sign-off  +158.4   0        +9.9 7 (5)    0     30,025     54,893 Power at the workload
 R3  2579aee sign-off  +158.4   0        +9.9 7 (5)    0     30,025     54,893 Power at the workload (release run)
+M1  bd75978 sign-off  +125.9   0        +9.4 n/a      0     30,025     56,776 The 1.4 GHz grade (failed, record; our clock check failed)
+M2  1187d88 sign-off  +123.9   0        +4.6 n/a      0     30,025     56,333 The 1.4 GHz grade (record written and set aside)
+M3  e41b114 sign-off  +118.9   0        +9.4 n/a      0     30,025     56,365 The 1.4 GHz grade (record written and set aside)
+M4  9a80aa3 sign-off  +114.2   0        +7.5 8 (6)    0     30,025     56,196 The 1.4 GHz grade
+N1  bb45b16 sign-off  +158.4   0        +9.9 7 (5)    0     30,025     54,893 The 1.4 GHz grade (1.125 GHz grade after the grade scripts)
 === ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
@@ -33,6 +38,8 @@ n/a marks a figure that the stage does not give or that was not recorded for tha
 (4) 9 gcell edges stay over the derated capacity after repair, each with free tracks left, and the detailed router ends with no violation.
 
 (5) 7 gcell edges stay over the derated capacity after repair, and the detailed router ends with no violation.
+
+(6) 8 gcell edges stay over the derated capacity after repair, and the detailed router ends with no violation.
 
 (1) Cell and SRAM area at synthesis, TAPS = 24, before the outline existed.
 
@@ -59,3 +66,7 @@ K1 is the whole sign-off of commit ad45435, whose limits add the power goal, on 
 L1 is the whole sign-off of commit 455084f, the first layout with release 1.2's clock gates. It met the power goal at 43.71 mW and failed on two DRC markers and the record, whose figures had moved. L2 is the whole sign-off of commit caaf1a2, after the fixes of the clock tree stage and the ECO round (Power at the workload). It ended ``SIGNOFF PASS krakow_thp: 28 passed`` at 43.72 mW, wrote the record with ``--record``, and every project check passed on the same layout (excerpt in ``l2_signoff_excerpt.txt``). The global router's overflow of L1 was not read before its layout was rebuilt.
 
 R3 is the release run of release 1.2: ``make finish THREADS=8``, ``make signoff THREADS=8`` and ``make handoff THREADS=8`` in a clean clone of release commit 2579aee with the locked limits beside it, so the lock and record checks applied. It gave the same DEF as L2 and ``SIGNOFF PASS krakow_thp: 29 passed`` with the record's figures unchanged, and every project check and the hand-off passed (excerpt in ``r3_release_signoff_excerpt.txt``). CI on a fresh clone of 2579aee with an empty HOME ended 5 passed, 0 failed in 691 s.
+
+M1 to M4 are the whole sign-off runs of the 1.4 GHz grade, level ``krakow_thp_1g4`` with core_clk at 714 ps (The 1.4 GHz grade). M1's layout was built with 8 threads and the later ones with 4. M1 passed every check but the record, which had no rows for the new level, and our clock check failed on its layout with an SRAM 44.9 ps from its aim. M2 and M3 passed and wrote the record, which was not committed, because each led to another layout: M2's hold was +4.6 ps, and M3's IR drop 1.01%. M4 passed with ``--record`` (excerpt in ``m4_signoff_excerpt.txt``), and every project check passed on its layout. WNS, hold and cells are the sign-off's, at 714 ps.
+
+N1 is the whole sign-off of the 1.125 GHz grade at commit bb45b16, after the constraints took the period from the grade and the flow scripts learnt the grades. Its layout is the same DEF as L2's (md5 97c28b8a), its figures equal L2's, and every project check passed on it (excerpt in ``n1_signoff_excerpt.txt``).
