@@ -3,12 +3,12 @@ Krakow-THP integration notes
 
 Krakow-THP is delivered as a hard block for the quad-port PHY, one instance per port. These notes give what the top level needs to place, power, clock and time it. The behaviour at the ports is in the Krakow-THP interface.
 
-Release 1.2 gates the SRAM clocks and three groups of registers (Krakow-THP plan, Power) and changes nothing at the ports. The pins keep their layers and positions (the abstract's 159 signal pins are the same as in release 1.0), and the port budgets are unchanged. The power at the sign-off workload fell from 68.3 mW to 43.7 mW. The IR drop, the clock insertion delays, the reference registers and the scan chains' inversions below moved with the new layout and are those of run L2, whose layout release 1.2 signs off.
+Release 1.3 adds a 1.4 GHz grade of the same block for the PHY's faster port variant (Krakow-THP plan, Speed grades). Both grades have the same cell name, pins, layers, outline and power pins, and behave alike at the ports, so one abstract fits both. They differ in their timing views, constraints, netlists, parasitics, scan maps and power, which each grade's hand-off gives, and the section Speed grades below lists what differs at the pins. The 1.125 GHz grade's layout is that of release 1.2 (run L2, the same DEF), and the 1.4 GHz grade's is that of run M4.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of the signed-off layout into ``build/handoff``, from a clean checkout through the layout's finish stage. Each file is named for the block and, where it has one, for its corner or mode. One view alone is made by naming its file, for example ``make build/handoff/krakow_thp.lef``.
+``make handoff`` builds every view of both grades' signed-off layouts, from a clean checkout through each layout's finish stage: the 1.125 GHz grade's into ``build/handoff`` and the 1.4 GHz grade's into ``build/grade_1g4/handoff``. Each file is named for its grade's level (``krakow_thp`` or ``krakow_thp_1g4``) and, where it has one, for its corner or mode, and each Liberty library for its level and corner (``krakow_thp_1g4_ss``). The cell is ``krakow_thp`` in both grades. The table names the 1.125 GHz grade's files. One view alone is made by naming its file, for example ``make build/handoff/krakow_thp.lef``, and ``make handoff-grade GRADE=1g4`` builds one grade's views.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +68,7 @@ The sign-off limit on static IR drop is 2% of the supply per rail, and that limi
 Clocks and resets
 -----------------
 
-- core_clk (889 ps) and mgmt_clk (4 ns) are asynchronous. The block's only crossings are its two FIFOs and the reset notices, bounded inside the block to one core_clk period.
+- core_clk (889 ps, or 714 ps in the 1.4 GHz grade) and mgmt_clk (4 ns) are asynchronous. The block's only crossings are its two FIFOs and the reset notices, bounded inside the block to one core_clk period of the grade.
 - Both resets are asynchronous at the pins and must be held for the minimum lengths that the interface gives, with both clocks running. The power-up reset holds both together.
 
 The clock insertion delay below is read from the Liberty views of run L2's layout at a transition of 20 ps at the clock pin, rising edge, in ps. The top level balances its tree against it.
@@ -100,7 +100,7 @@ scan_en                                                          both       shif
 core_rst_n, mgmt_rst_n                                           own clock  both    0
 ================================================================ ========== ======= ============= ==============
 
-The scan ports keep a quarter of their clock's period in func, and the functional ports keep their budgets in shift. scan_en is held low by case analysis in func. The resets have no hold check, and their paths to the synchronizers are bounded to 889 ps without clock latency.
+The scan ports keep a quarter of their clock's period in func, and the functional ports keep their budgets in shift. scan_en is held low by case analysis in func. The resets have no hold check, and their paths to the synchronizers are bounded to one core_clk period of the grade without clock latency. The table gives the 1.125 GHz grade's scan budgets in func; the 1.4 GHz grade's core_clk scan ports have 0 to 178.5 ps.
 
 Scan
 ----
@@ -108,3 +108,36 @@ Scan
 The block has 16 chains. Chains 0 to 14 are on core_clk and chain 15 on mgmt_clk. scan_en is timed in mode shift at 10 ns on both clocks. The clock gates pass the clock whenever scan_en is high.
 
 Chains 0 to 14 hold 1,001 flops each, chains 3 and 11 one fewer, and chain 15 holds 611. The chains are stitched again by clock leaf after the tree is built, so the order of the flops follows the layout, and the scan map of each release gives it. Every flop drives QN alone, so each one inverts, and every scan output carries the inverted state of its chain's last flop. In run L2's layout, chains 0, 1 and 2 hold two inverters besides, chains 9 and 13 four, and the others none. The scan map gives each chain's ports, length and inversion count, and its flops in shift order with the inversions ahead of each one's state.
+
+Speed grades
+------------
+
+What differs at the pins between the grades, from the views of runs L2 (1.125 GHz) and M4 (1.4 GHz). The power is at the sign-off workload at TT, and the IR drop is the worst rail's, both estimates.
+
+========================================== ===================================== =====================================
+Figure                                     1.125 GHz (``krakow_thp``)             1.4 GHz (``krakow_thp_1g4``)
+========================================== ===================================== =====================================
+core_clk in func                           889 ps                                714 ps
+core_clk scan ports in func                0 to 222.25 ps                        0 to 178.5 ps
+crossings and resets bounded to            889 ps                                714 ps
+FFE and management port budgets            as in the table above                 as in the table above
+core_clk insertion, SS, min to max         145.5 to 228.3 ps                     150.4 to 241.5 ps
+core_clk insertion, FF, min to max         93.8 to 156.6 ps                      98.0 to 160.5 ps
+mgmt_clk insertion, SS, min to max         85.6 to 95.9 ps                       91.3 to 99.3 ps
+mgmt_clk insertion, FF, min to max         55.7 to 63.8 ps                       59.8 to 66.8 ps
+core_clk reference register                ``u_dsp.pair[0].u_slice0.``           ``u_dsp.u_sequencer.``
+                                           ``write_enable_q[4]$_DFF_P_/CLK``     ``pass_count_q[2]$_DFFE_PP_/CLK``
+core_clk mean arrival, SS and FF           230.2 and 151.9 ps                    245.6 and 156.7 ps
+mgmt_clk reference register                ``u_inbound_fifo.``                   ``u_inbound_fifo.``
+                                           ``storage_q[402]$_DFF_P_/CLK``        ``storage_q[26]$_DFF_P_/CLK``
+mgmt_clk mean arrival, SS and FF           109.5 and 66.7 ps                     112.1 and 69.0 ps
+FFE inputs, setup slack at SS (1)         +260.2 ps                             +115.0 ps
+FFE inputs, hold slack at FF (1)           +17.7 ps                              +6.5 ps
+power at the workload                      43.72 mW                              48.89 mW
+static IR drop, VDD and VSS                0.67%                                 0.82% and 0.76%
+scan chain inversions beyond the flops     0 to 4 in a chain                     2 to 40 in a chain
+========================================== ===================================== =====================================
+
+(1) Our own timer on each grade's extracted layout. The sign-off reads +114.2 ps and +7.5 ps for the 1.4 GHz grade.
+
+The insertion delays are read from each grade's Liberty views at a transition of 20 ps at the clock pin, rising edge. The 1.4 GHz grade's FFE inputs keep the 355 ps budget of the equalizer at 714 ps, and they are that grade's tightest path at both corners, so the top level must hold its FFE wiring to the same budget as for the slower grade. The block's grid drops 0.82% in the faster grade, so the top level keeps the other 1% in both grades. The scan chains have the same ports and lengths in both grades, but their order and inversions follow each layout, so the test patterns come from each grade's own scan map.

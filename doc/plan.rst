@@ -308,7 +308,7 @@ The grades send the same packets in the same order, and a pass takes the same nu
 
 The core enters reset 16 core_clk cycles after its synchronized request, and the management side must close ``mgmt_in_ready`` before that. The request reaches the management side through a synchronizer of two mgmt_clk stages within the crossing bound, and ``mgmt_in_ready`` falls as soon as the second stage is set, so the last word is accepted at most 8 ns plus one core_clk period after the request. Sixteen cycles cover that for any period above 533 ps, with 2.7 ns to spare at 714 ps and 5.3 ns at 889 ps. ``make check-reset-entry`` runs the RTL at both periods with the request swept over 64 phases of the clocks and fails on any word accepted with the core logic in reset.
 
-The synchronizers lose 175 ps of resolution time at 714 ps. On the layout the least time left after a first stage is 503.4 ps at SS, against 656.4 ps at 889 ps (``make path-classes``). We give no MTBF figure, because the kit gives no metastability data and we have not simulated the flop's time constant.
+The synchronizers lose 175 ps of resolution time at 714 ps. On the grade's layout the least time left after a first stage is 512.7 ps at SS, against 656.4 ps at 889 ps (``make path-classes``). We give no MTBF figure, because the kit gives no metastability data and we have not simulated the flop's time constant.
 
 Timing
 ~~~~~~
@@ -322,21 +322,21 @@ A grade may differ in what the build derives from the period:
 
 A grade may not differ in the RTL, the behaviour at the ports, the pins and their positions, the outline and die area, the floorplan with its SRAM tiles and keep-out, the slice columns (4,160 flops on their sites), the power grid or the SLVT budget. The layout scripts enforce the settings part of that. A grade's own settings may change only the placement, clock tree, routing and ECO stages, and the floorplan, slice column, power grid and scan settings are shared.
 
-Synthesis at 714 ps gives 51,150 cells against 50,284 at 889 ps. Placement and routing repair to the same margins as in the 1.125 GHz grade (110 ps setup, 5 ps hold), because those margins cover the gap between the flow's estimate and the sign-off timer, which does not shrink with the period. The ECO round aims at 100 ps of setup and 10 ps of hold. Below the routing stage's margin it has room to repair hold on the FFE inputs, whose data path is three buffers and whose setup lies near 120 ps at SS. The FFE inputs leave 332 ps of the period after their input delay and uncertainty, less the capture flop's setup and the capture clock's offset from the reference register, and their hold at FF rests on a minimum input delay of 0 against the same reference. They are the limiting path of the grade at both corners. The logic classes (lock search, slice datapath, replica, renormalizer) close near 130 ps at SS.
+Synthesis at 714 ps gives 51,150 cells against 50,284 at 889 ps, and the layout places 56,196 against 54,893, with SLVT at 17.3% against 9.5% and a starting utilization of 55.18% against 54.76% of the frozen outline. Placement and routing repair to the same margins as in the 1.125 GHz grade (110 ps setup, 5 ps hold), because those margins cover the gap between the flow's estimate and the sign-off timer, which does not shrink with the period. The ECO round aims at 100 ps of setup and 10 ps of hold. Below the routing stage's margin it has room to repair hold on the FFE inputs, whose data path is three buffers and whose setup lies near 120 ps at SS. The FFE inputs leave 332 ps of the period after their input delay and uncertainty, less the capture flop's setup and the capture clock's offset from the reference register, and their hold at FF rests on a minimum input delay of 0 against the same reference. They are the limiting path of the grade at both corners. The logic classes (lock search, slice datapath, replica, renormalizer) close between 114 and 127 ps at SS.
 
-The tree reaches the north SRAMs through longer branches than in the 1.125 GHz grade, because its upper net lies 112 to 131 um from them. The grade's SRAM gates may hang on a net up to 150 um away, through a BUFx12f tap buffer that drives the longer branch.
+The tree reaches the north SRAMs through longer branches than in the 1.125 GHz grade, because its upper net lies 112 to 131 um from them. The grade's SRAM gates may hang on a net up to 150 um away, through a BUFx12f tap buffer that drives the longer branch. The tap buffers at one driver stand 2.16 um apart, in turn below, at and above it, because four of them in one row made the grade's worst IR drop.
 
 The SRAM clock pins keep their aim 60 ps ahead of the registers' mean arrival, with the window of 35 ps. The hold that the macro inputs need, about 50 ps at every corner, does not shrink with the period. Setup into the SRAM inputs had about 340 ps to spare at 889 ps and keeps about 165 ps at 714 ps, and the read path from each macro to its staging register gains the lead. The SRAM gate's enable had 303 ps of setup slack at 889 ps and keeps about 128 ps. Hold at FF does not depend on the period, so the hold margins and OCV are as in the 1.125 GHz grade.
 
 Power and IR
 ~~~~~~~~~~~~
 
-The power goal is the 1.125 GHz grade's goal times 889/714, the same energy over the workload's core_clk cycles. That ratio also scales the SRAMs' allowance of 24 mW, which does not move with the clock. Scaling the dynamic part of release 1.2's Liberty power (18.5 of its 19.7 mW, the rest leakage) by the same ratio gives 23.0 mW, and with the leakage and the allowance about 48.3 mW. The faster grade's extra SLVT cells and buffers add to that. The IR drop rises with the power, against the block's share of 1% and the limit of 2% per rail.
+The power goal is the 1.125 GHz grade's goal times 889/714, the same energy over the workload's core_clk cycles. That ratio also scales the SRAMs' allowance of 24 mW, which does not move with the clock. Scaling the dynamic part of release 1.2's Liberty power (18.5 of its 19.7 mW, the rest leakage) by the same ratio gives 23.0 mW, and with the leakage and the allowance about 48.3 mW. The faster grade's extra SLVT cells and buffers add to that. The IR drop rises with the power, against the block's share of 1% and the limit of 2% per rail. The grade draws 48.89 mW at the workload and drops 0.82% on VDD (run M4), against 43.72 mW and 0.67% in the 1.125 GHz grade.
 
 Checks
 ~~~~~~
 
-Every check of the 1.125 GHz grade applies to the faster one on its own layout: sign-off, the floorplan check with the same site map, the SLVT share, our clock check (register skew at most 30 ps, insertion at most 300 ps, each SRAM within 35 ps of its aim), X after reset, scan shift and the reset entry check. The sign-off's equivalence check proves each grade's netlist against the RTL, and CI runs both grades' synthesis, placement, equivalence and early checks. The first whole sign-off of a grade writes its rows of the record.
+Every check of the 1.125 GHz grade applies to the faster one on its own layout: sign-off, the floorplan check with the same site map, the SLVT share, our clock check (register skew at most 30 ps, insertion at most 300 ps, each SRAM within 35 ps of its aim), X after reset, scan shift, the reset entry check and the replicas' gating check. The sign-off's equivalence check proves each grade's netlist against the RTL, and CI runs both grades' synthesis, placement, equivalence and early checks. The first whole sign-off of a grade writes its rows of the record.
 
 RTL freeze
 ----------
