@@ -1,7 +1,7 @@
 Krakow-THP release 1.3
 ======================
 
-Release 1.3 adds a 1.4 GHz speed grade of the block for the PHY's faster port variant, sign-off level ``krakow_thp_1g4`` with core_clk at 714 ps, built from the same RTL, constraints, testbench and flow as the 1.125 GHz grade on the same outline, floorplan, slice columns, pins and power grid. The 1.125 GHz grade (``krakow_thp``) stays as release 1.2 signed it off, with the same layout, and ``make signoff`` still builds it by default. ``GRADE=1g4`` builds the faster grade in ``build/grade_1g4``. Run M4, the whole sign-off of the faster grade at commit 9a80aa3, ended ``SIGNOFF PASS krakow_thp_1g4: 28 passed`` and wrote that level's rows of the record. Run N1, the whole sign-off of the 1.125 GHz grade at commit bb45b16, ended ``SIGNOFF PASS krakow_thp: 29 passed`` on the same DEF as release 1.2. Every project check passed on each layout.
+Release 1.3 adds a 1.4 GHz speed grade of the block for the PHY's faster port variant, sign-off level ``krakow_thp_1g4`` with core_clk at 714 ps, built from the same RTL, constraints, testbench and flow as the 1.125 GHz grade on the same outline, floorplan, slice columns, pins and power grid. The 1.125 GHz grade (``krakow_thp``) stays as release 1.2 signed it off, with the same layout, and ``make signoff`` still builds it by default. ``GRADE=1g4`` builds the faster grade in ``build/grade_1g4``. Run M4, the whole sign-off of the faster grade at commit 9a80aa3, ended ``SIGNOFF PASS krakow_thp_1g4: 28 passed`` and wrote that level's rows of the record. Run N1, the whole sign-off of the 1.125 GHz grade at commit bb45b16, ended ``SIGNOFF PASS krakow_thp: 29 passed`` on the same DEF as release 1.2. Every project check passed on each layout. Release 1.3 is commit ebdba5a. Run R4, ``make finish``, ``make signoff`` and ``make handoff`` for both grades in a clean clone of that commit with the locked limits beside it, rebuilt both layouts (the same DEFs as N1 and M4) and ended ``SIGNOFF PASS krakow_thp: 29 passed`` and ``SIGNOFF PASS krakow_thp_1g4: 29 passed``, the lock and record checks included, with every project check and the hand-off passing.
 
 The grade
 ---------
@@ -73,8 +73,9 @@ Tests and runs
 - ``make check-reset-entry`` runs the RTL at both periods with the core reset request swept over 64 phases, and fails on a word accepted with the core logic in reset (finding G3). ``make check-gating`` runs the bench's workload with a monitor of the replicas' datapath gates (mutant 25, below). ``make check-bad`` sees both fail on a bad input, and sees the settings loader refuse a grade's override of the slice columns.
 - Runs M4 and N1 drew the same mutants as the earlier runs but set aside only mutant 12, and mutant 25 survived the bench in both grades: ``last_q[1]`` stuck at 1 in a replica's datapath gate enable. ``make check-gating`` catches it. Mutants 30 and 98 survive in both grades as in release 1.2. Each grade's score is 93.3% of all and 95.0% of control mutants, against 85% and 70%.
 - Runs M1 to M4 are the whole sign-off runs of the grade's layouts (run record The 1.4 GHz grade). M4 wrote the record's rows of ``krakow_thp_1g4`` (excerpt in ``runs/m4_signoff_excerpt.txt``).
-- Run N1 is the whole sign-off of the 1.125 GHz grade at commit bb45b16, after the constraints and scripts learnt the grades. Its layout is the same DEF as release 1.2's (md5 97c28b8a), and its figures equal run L2's (excerpt in ``runs/n1_signoff_excerpt.txt``).
-- CI runs the lock, design and bench checks of both levels, the reset entry and gating checks, and both grades' synthesis, placement, equivalence, early sign-off and floorplan check.
+- Run N1 is the whole sign-off of the 1.125 GHz grade at commit bb45b16, after the constraints and scripts learnt the grades. Its layout is the same DEF as release 1.2's (md5 97c28b8a), and the record's figures equal run L2's (excerpt in ``runs/n1_signoff_excerpt.txt``). Only the mutant score moved, from 96.7% to 93.3%, for mutant 25 below.
+- Run R4 (release run, clean clone of ebdba5a): ``SIGNOFF PASS`` for both levels with 29 passed, figures equal to N1's and M4's (excerpt in ``runs/r4_release_signoff_excerpt.txt``). In its 1.4 GHz run the sign-off set mutant 25 aside again, so its choice varies from run to run.
+- CI runs the lock, design and bench checks of both levels, the reset entry and gating checks, and both grades' synthesis, placement, equivalence, early sign-off and floorplan check. On a fresh clone of ebdba5a with an empty HOME it ended 10 passed, 0 failed in 15.8 minutes, with the release run going on beside it.
 
 What is open
 ------------

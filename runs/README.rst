@@ -31,6 +31,8 @@ M2  1187d88 sign-off  +123.9   0        +4.6 n/a      0     30,025     56,333 Th
 M3  e41b114 sign-off  +118.9   0        +9.4 n/a      0     30,025     56,365 The 1.4 GHz grade (record written and set aside)
 M4  9a80aa3 sign-off  +114.2   0        +7.5 8 (6)    0     30,025     56,196 The 1.4 GHz grade
 N1  bb45b16 sign-off  +158.4   0        +9.9 7 (5)    0     30,025     54,893 The 1.4 GHz grade (1.125 GHz grade after the grade scripts)
+R4  ebdba5a sign-off  +158.4   0        +9.9 7 (5)    0     30,025     54,893 The 1.4 GHz grade (release run, 1.125 GHz grade)
+R4  ebdba5a sign-off  +114.2   0        +7.5 8 (6)    0     30,025     56,196 The 1.4 GHz grade (release run, 1.4 GHz grade)
 === ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
@@ -69,4 +71,6 @@ R3 is the release run of release 1.2: ``make finish THREADS=8``, ``make signoff 
 
 M1 to M4 are the whole sign-off runs of the 1.4 GHz grade, level ``krakow_thp_1g4`` with core_clk at 714 ps (The 1.4 GHz grade). M1's layout was built with 8 threads and the later ones with 4. M1 passed every check but the record, which had no rows for the new level, and our clock check failed on its layout with an SRAM 44.9 ps from its aim. M2 and M3 passed and wrote the record, which was not committed, because each led to another layout: M2's hold was +4.6 ps, and M3's IR drop 1.01%. M4 passed with ``--record`` (excerpt in ``m4_signoff_excerpt.txt``), and every project check passed on its layout. WNS, hold and cells are the sign-off's, at 714 ps.
 
-N1 is the whole sign-off of the 1.125 GHz grade at commit bb45b16, after the constraints took the period from the grade and the flow scripts learnt the grades. Its layout is the same DEF as L2's (md5 97c28b8a), its figures equal L2's, and every project check passed on it (excerpt in ``n1_signoff_excerpt.txt``).
+N1 is the whole sign-off of the 1.125 GHz grade at commit bb45b16, after the constraints took the period from the grade and the flow scripts learnt the grades. Its layout is the same DEF as L2's (md5 97c28b8a), the record's figures equal L2's, and every project check passed on it (excerpt in ``n1_signoff_excerpt.txt``). The mutant score moved from 96.7% to 93.3% of all mutants, because the run set aside only mutant 12 and mutant 25 survived the bench, as in M4 (The 1.4 GHz grade, Mutants).
+
+R4 is the release run of release 1.3: ``make finish THREADS=4`` and ``make signoff THREADS=8`` for each grade, one after the other, and ``make handoff``, in a clean clone of release commit ebdba5a with the locked limits beside it, so the lock and record checks applied. It gave the same DEFs as N1 and M4 and ``SIGNOFF PASS`` with 29 passed for both levels, every project check passed, and ``make handoff`` built both grades' views (excerpt in ``r4_release_signoff_excerpt.txt``). Its 1.4 GHz run set mutant 25 aside again, and its 1.125 GHz run let it survive. CI on a fresh clone of ebdba5a with an empty HOME ended 10 passed, 0 failed in 15 min 46 s.

@@ -103,7 +103,7 @@ The clocked classes grow by 1.24 to 1.29 times, about the ratio of the periods (
 Mutants
 -------
 
-Run M4 drew the same mutants as M3, but set aside only mutant 12 by rule, where M3 had also set aside mutant 25, and mutant 25 survived the bench (as it did in run N1 of the 1.125 GHz grade): ``last_q[1]`` stuck at 1 in the enable of pair 2's replica datapath gate, which keeps that gate open in every cycle. The registers behind it then load in every cycle, and none of the bench's runs saw a difference at the ports. ``make check-gating`` runs the bench's workload with a monitor that rebuilds each replica's gate window from its issue signals, and fails when the gate's clock runs outside it. It passes at both periods (98,444 open pair cycles) and fails on the mutant (529,672 of 628,116 open cycles outside the window, in ``make check-bad``). Mutants 30 and 98 survive as in release 1.2. The mutant scores are 93.3% of all and 95.0% of control mutants, against 85% and 70%.
+Run M4 drew the same mutants as M3, but set aside only mutant 12 by rule, where M3 had also set aside mutant 25, and mutant 25 survived the bench (as it did in run N1 of the 1.125 GHz grade): ``last_q[1]`` stuck at 1 in the enable of pair 2's replica datapath gate, which keeps that gate open in every cycle. The registers behind it then load in every cycle, and none of the bench's runs saw a difference at the ports. ``make check-gating`` runs the bench's workload with a monitor that rebuilds each replica's gate window from its issue signals, and fails when the gate's clock runs outside it. It passes at both periods (98,444 open pair cycles) and fails on the mutant (529,672 of 628,116 open cycles outside the window, in ``make check-bad``). Mutants 30 and 98 survive as in release 1.2. The mutant scores are 93.3% of all and 95.0% of control mutants, against 85% and 70%. The release run R4 set mutant 25 aside again in its 1.4 GHz run and let it survive in its 1.125 GHz run, so whether the sign-off sets it aside varies from run to run.
 
 Not checked
 -----------
