@@ -338,6 +338,111 @@ Checks
 
 Every check of the 1.125 GHz grade applies to the faster one on its own layout: sign-off, the floorplan check with the same site map, the SLVT share, our clock check (register skew at most 30 ps, insertion at most 300 ps, each SRAM within 35 ps of its aim), X after reset, scan shift, the reset entry check and the replicas' gating check. The sign-off's equivalence check proves each grade's netlist against the RTL, and CI runs both grades' synthesis, placement, equivalence and early checks. The first whole sign-off of a grade writes its rows of the record.
 
+Spare cells
+-----------
+
+Both grades carry spare cells in their base layers, so that a late fix can be made in the metal layers alone. A spare is a cell of the kit that drives nothing and whose inputs are tied low, and a metal-only change takes it into use by rewiring its pins. The spares stand in islands on a grid over the core, with the same islands, cells, sites and instance names in both grades, so that one change description serves both.
+
+Changes and the spares they take
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix of this block will most likely be one of the following.
+
+============================================ ====================================================== =====================================
+Class of change                              Example in this block                                  Spare functions taken
+============================================ ====================================================== =====================================
+next-state term of a control state machine   a lock search outcome, a pass sequencer restart, a      NAND2, NOR2, AOI21, OAI21, AOI22,
+                                             packet unit state that needs one more condition        NAND3, NOR3, INV
+configuration register reset value or decode a mu_data reset value, a register address decode      AND2, OR2, TIEHI, NAND3, NOR3, XNOR2
+status bit or packet field                   a new STATUS flag, a packet field taken from another   SDFH flop, AO22 as a 2-to-1 select,
+                                             register                                               AND2 for its reset term
+datapath condition                           a saturation or wrap test, a rounding tie              XOR2, XNOR2, MAJ, NOR3, NAND3, AO22
+clock gate enable term                       a gate that must also open in another state            OR2, AND2, AOI21, OAI21
+repair of a path that the fix makes long     a detour to an island, a long net into a new load      BUFx2, BUFx4f, INVx1, INVx3
+============================================ ====================================================== =====================================
+
+Every register of the design is an SDFH scan flop without a reset pin, and a reset is a synchronous term ahead of D, so a spare flop that takes a register's place takes an AND2 or OR2 of its island for the reset. No clock gate is spare. A new gate would hang a new branch on the tree with its own insertion delay, and a fix that needs one more gated register keeps it on an existing gate and widens that gate's enable instead.
+
+Mix
+~~~
+
+Each island holds the same cells, every one in LVT, the base flavour. A flavour is drawn in the base layers, so a fix cannot change it later. The logic classes of the 1.4 GHz grade close with at least 114 ps at SS in LVT and SLVT, and an LVT spare gate with its detour costs less than that (below), so SLVT spares would only add leakage.
+
+==================== ============ ======= =========================================
+Function             Cell         Count   Inputs tied
+==================== ============ ======= =========================================
+scan flop            SDFHx1       2       D, SI, SE and CLK of each
+2-input XOR, XNOR    XOR2x1,      1 each  2 each
+                     XNOR2x1
+3-input NAND, NOR    NAND3x1,     1 each  3 each
+                     NOR3x1
+AND-OR and AOI 2-2   AO22x1,      1 each  4 each
+                     AOI22x1
+majority             MAJx2        1       3
+AOI and OAI 2-1      AOI21x1,     1 each  3 each
+                     OAI21x1
+2-input NAND, NOR    NAND2x1,     1 each  2 each
+                     NOR2x1
+2-input AND, OR      AND2x2,      1 each  2 each
+                     OR2x2
+buffers              BUFx2,       1 each  1 each
+                     BUFx4f
+inverters            INVx1, INVx3 1 each  1 each
+tie low              TIELOx1      5       drives the 47 tied inputs, 9 or 10 each
+tie high             TIEHIx1      1       none, output open
+==================== ============ ======= =========================================
+
+An island has 19 spare functions and 6 tie cells, 25 cells in 10.97 um of row (2.96 um2). The 35 islands hold 665 spare functions and 210 tie cells, 875 cells in 103.6 um2.
+
+================================== ================== ==================
+Quantity                           1.125 GHz grade    1.4 GHz grade
+================================== ================== ==================
+placed cells of release 1.3        54,893             56,196
+spare functions, share of those    665, 1.21%         665, 1.18%
+with the tie cells                 875, 1.59%         875, 1.56%
+starting utilization               54.76% to 55.13%   55.18% to 55.55%
+================================== ================== ==================
+
+About 1% of the placed cells is the usual share, and ours is a little above it. A fix of one of the classes above takes three to eight gates and at most one or two flops, and every island can serve one such fix alone, so each part of the core can take at least two fixes within the distance bound before its islands run out. The share is higher than 1% because the islands are set by the distance bound and not by the count.
+
+Tie cells and markings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied low, through a TIELO of its own island. A TIELO drives at most 12 inputs, so that its net stays inside the island and one tie cell that a change frees is not loaded by another island. The island's five tie nets hold 47 inputs and so leave 13 inputs for a change's own ties, such as the inputs of a register that a spare replaces. The TIEHI has no load and serves a change that needs a constant one. A low input leaves every gate and flop in a static state, and a spare flop with its clock tied low never switches.
+
+Every spare and tie cell is named ``spare_`` with its island and function, is placed FIXED and is marked dont-touch in the database, so no repair, resizing or buffering of a later stage uses, moves or removes it. No repair runs after the spares enter, and the hand-off's spare map lists them for the top level, which must keep them too. Their outputs stay open.
+
+Scan
+~~~~
+
+The spare flops are outside the chains, with SI, SE, D and CLK tied low. They are never clocked, so each holds the state it powers up in, which is unknown, and nothing reads it. They cost no test coverage while they are spare, because they serve no function. A change that takes a spare flop into use must give it a place in a chain. Where it replaces a register, it takes that register's place, SI and QN included, and the chain keeps its length and order of inversions. Where it adds a register, it joins the chain of the nearest register on the same clock leaf, next to that register, and the chain grows by one flop, which leaves the 15 core_clk chains well within their 5% balance. The scan map of the hand-off is then written again. A fix that cannot stitch its flop leaves that flop's fan-in unobservable in test, and the change must say so.
+
+Islands
+~~~~~~~
+
+The grid has 7 columns and 5 rows over the core, at a pitch of 29.70 um by 27.43 um, with an island at the centre of each cell. A centre that falls into an SRAM with its halo or into the keep-out moves to 3 um outside the nearest edge. No spare stands in the keep-out, inside an SRAM halo or on a slice column's scripted site.
+
+A spare is placed on sites that hold fill in both grades' routed layouts, nearest to its island's centre first, so each island spreads up to 7 um around its centre where the fill is scattered. The planner measures, for each spare function, the Manhattan distance from every standard-cell site to the nearest island cell of that function, and the worst is 31.2 um. The bound is 32 um.
+
+The bound follows from the cost of a detour at SS. A change that takes a spare at 32 um adds at most 64 um of wire, out to the island and back. With the flow's wire values (32.3 ohm and 0.173 fF per um) that is about 11 fF and 12 ps of wire delay. A BUFx2 at SS takes about 25 ps more into that load than into a short net, so the detour costs about 40 ps, and with the spare gate's own 30 to 50 ps a fix at the bound uses about 90 ps. That fits inside the 114 ps that the 1.4 GHz grade's logic classes keep at SS, and inside 158 ps at 889 ps. A bound of 30 um would need about 44 islands for 4 ps less.
+
+How the spares enter
+~~~~~~~~~~~~~~~~~~~~
+
+The spares enter the routed layouts of release 1.3, in a stage of their own between the ECO round and finish. It takes the fill off each planned site, places the spares and tie cells there, connects the tie nets, fills what is left, routes only the tie nets and writes the layout. Every cell of release 1.3 keeps its place, and the clock tree, the hold repair, the slice columns and the scan chains stay as they were signed off. Placing the spares at fixed sites before placement would instead rebuild both grades from placement on and repeat their closure, with every figure moving and the 1.4 GHz grade's hold margin of 7.5 ps to be won again. The cost is the scattered islands and the tie wires, which the router lays among routed nets and which may move some of them.
+
+The stage first writes the layout as it found it, which is the release 1.3 DEF. The sign-off compares the final layout with it (frozen, with placement, pins and outline kept), so the sign-off itself shows that no cell of release 1.3 moved or went and that the outline and pins are the same. Its figures also count the cells added and the nets whose wires changed.
+
+Budgets
+~~~~~~~
+
+The spares change no signed-off path, so timing moves only where the router moved a wire. Their leakage counts in the sign-off's power at the workload. At TT an LVT gate of the kit leaks a few nW, so the 875 cells add a few uW, about 0.01% of the power, and the IR drop does not move. They are LVT, so the SLVT share falls by about 1.5% of itself. Starting utilization rises by 0.37 points in both grades and stays below our 56% in both.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change is made by a scripted stage on a grade's routed database with spares, from a committed change description that names the spare cells, the pins to connect and the nets. It connects them, breaks the ties of the spare inputs that it uses, ties the inputs of any cell that it takes out of use to a tie net of the nearest island, destroys the wires of every net that it touched and routes those nets again, fills and writes DEF, GDS, netlist and SPEF in a folder of its own. It never moves, adds or removes a cell. Its own sign-off configuration adds to the grade's limits a frozen check with base layers, pins and outline kept against the grade's layout with spares.
+
 RTL freeze
 ----------
 
