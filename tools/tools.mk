@@ -43,6 +43,15 @@ define pnr_stage
 	  || { tail -20 $(or $(4),$(1)).log; exit 1; }
 endef
 
+# pnr_script SCRIPT INPUT_DB SDC LOG [SETTINGS]: a script of its own on a saved stage, pinned to THREADS.
+define pnr_script
+	@mkdir -p $(dir $(4))
+	cd $(FLOW_DIR) && FLOW_DIR=$(abspath $(FLOW_DIR)) THREADS=$(THREADS) TOP=$(TOP) SDC_FILE=$(abspath $(3)) \
+	  STAGE_INPUT=$(abspath $(2)) FLOW_HOOKS=$(abspath tools/hooks) $(5) \
+	  $(PNR_TOOL) -exit -no_splash -threads $(THREADS) $(abspath $(1)) > $(abspath $(4)) 2>&1 \
+	  || { tail -20 $(abspath $(4)); exit 1; }
+endef
+
 # ci_messages LOG: fails on constraints that named nothing while the SDC was read.
 define ci_messages
 	@if grep -E '^\[WARNING STA-[0-9]+\] .*(not found\.|does nothing)' $(1); then \
