@@ -11,6 +11,7 @@ place_inputs     = flow/place.tcl flow/columns.tcl flow/scan.tcl flow/settings/p
 cts_inputs       = flow/cts.tcl flow/shift_hold.tcl flow/scan.tcl flow/settings/cts.tcl flow/settings/place.tcl \
                    flow/settings/scan.tcl $(wildcard tools/hooks/cts*.tcl)
 route_inputs     = flow/route.tcl flow/settings/route.tcl
+spares_inputs    = flow/spares.tcl flow/settings/spares.tcl flow/settings/route.tcl flow/spare_sites.txt
 finish_inputs    = flow/finish.tcl
 eco_inputs       = flow/eco.tcl flow/settings/route.tcl flow/settings/eco.tcl $(wildcard flow/eco/*.tcl)
 
@@ -18,7 +19,8 @@ floorplan_before =
 place_before     = floorplan
 cts_before       = place
 route_before     = cts
-finish_before    = eco
+finish_before    = spares
+spares_before    = eco
 eco_before       = route
 
 # The tree stage ends with hold repair in shift mode, in a session of its own.
@@ -45,14 +47,14 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
 
 $(1): $(FLOW_DIR)/$(1).odb
 endef
-$(foreach stage,$(FLOW_STAGES) eco,$(eval $(call stage_rules,$(stage))))
+$(foreach stage,$(FLOW_STAGES) eco spares,$(eval $(call stage_rules,$(stage))))
 
 # TAP COUNT
 # Checked ahead of synthesis, so a layout at another TAPS stops before any run.
 layout-taps:
 	@test "$(TAPS)" = "$(LAYOUT_TAPS)" || { echo "layout: the outline and site map hold for TAPS=$(LAYOUT_TAPS) only, not TAPS=$(TAPS)"; exit 1; }
 
-.PHONY: $(FLOW_STAGES) eco ci-place flow-pictures flow-sitemap layout-taps
+.PHONY: $(FLOW_STAGES) eco spares spare-sites eco-metal ci-place flow-pictures flow-sitemap layout-taps
 
 # GDS
 finish: $(FLOW_DIR)/final/$(TOP).gds
@@ -80,6 +82,42 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
 flow-sitemap: $(FLOW_DIR)/place.odb
 	@test "$(GRADE)" = 1g125 || { echo "flow-sitemap: the site map is written by the default grade alone"; exit 1; }
 	cp $(FLOW_DIR)/slice_sites.txt flow/slice_sites.txt
+
+# SPARE SITES
+# The spares' sites are planned on the fill of both grades' layouts before the spares enter, and the
+# plan is committed beside its generator, so that both grades take the same sites.
+SPARE_SETTINGS := flow/settings/floorplan.tcl flow/settings/spares.tcl
+
+spare-sites:
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory eco GRADE=$(grade) &&) true
+	$(PYTHON) scripts/spare_sites.py --def $(foreach grade,$(GRADES),$(grade_build_$(grade))/flow/eco.def) \
+	  --settings $(SPARE_SETTINGS) --platform $(PLATFORM_DIR) --output flow/spare_sites.txt
+
+# METAL-ONLY CHANGES
+# A change description in eco/ rewires spares of the finished layout, with results in a folder of its own.
+CHANGE           ?= rehearsal
+CHANGE_DIR        = $(FLOW_DIR)/eco_metal/$(CHANGE)
+eco_metal_inputs  = flow/eco_metal.tcl flow/settings/route.tcl flow/settings/spares.tcl eco/$(CHANGE).txt
+
+$(CHANGE_DIR)/inputs.hash: $(FLOW_DIR)/finish.odb FORCE
+	$(call content_hash,$(eco_metal_inputs) $(FLOW_SCRIPTS) $(SDC_FUNC) $(wildcard constraints/*.sdc),$(FLOW_DIR)/finish.hash,\
+	  GRADE=$(GRADE) CORE_CLK_PERIOD=$(CORE_CLK_PERIOD))
+
+$(CHANGE_DIR)/$(TOP).def: $(CHANGE_DIR)/inputs.hash
+	@test -f eco/$(CHANGE).txt || { echo "eco-metal: no change description eco/$(CHANGE).txt"; exit 1; }
+	$(call pnr_script,flow/eco_metal.tcl,$(FLOW_DIR)/finish.odb,$(SDC_FUNC),$(CHANGE_DIR)/eco_metal.log,\
+	  CHANGE_FILE=$(abspath eco/$(CHANGE).txt) CHANGE_DIR=$(abspath $(CHANGE_DIR)) LEVEL=$(LEVEL))
+
+$(CHANGE_DIR)/$(TOP).gds: $(CHANGE_DIR)/$(TOP).def flow/merge_gds.py
+	cd $(CHANGE_DIR) && TOP=$(TOP) klayout -zz -rd def_file=$(TOP).def -rd gds_file=$(TOP).gds \
+	  -r $(abspath flow/merge_gds.py) > merge_gds.log 2>&1 || { tail -5 merge_gds.log; exit 1; }
+
+# The change's reference for the proofs is the synthesized netlist with each moved register named as its spare.
+$(CHANGE_DIR)/reference.v: $(SYNTH_NETLIST) eco/$(CHANGE).txt scripts/eco_reference.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_reference.py --change eco/$(CHANGE).txt --netlist $(SYNTH_NETLIST) --output $@
+
+eco-metal: $(CHANGE_DIR)/$(TOP).gds $(CHANGE_DIR)/reference.v
 
 # CELL GROUPS
 # The cells that each stage has added, by the pins that they serve.

@@ -16,6 +16,7 @@ switch $stage {
   route { source $flow_root/route.tcl }
   finish { source $flow_root/finish.tcl }
   eco { source $flow_root/eco.tcl }
+  spares { source $flow_root/spares.tcl }
   ci { source $flow_root/ci_checks.tcl }
   groups { source $flow_root/cell_groups.tcl }
   ir { source $flow_root/ir.tcl }

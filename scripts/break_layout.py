@@ -15,6 +15,7 @@ FAULTS = {
     "strap": "a VDD strap added on M4",
     "slvt": "a third of the LVT cells renamed to SLVT",
     "scan-netlist": "one flop's scan input tied low in the netlist",
+    "spare": "one spare NAND2 input taken off its tie and put on a functional net",
 }
 
 
@@ -86,6 +87,17 @@ def break_def(lines, fault, chains, sites):
                 if count % 3 == 0:
                     lines[index] = lines[index].replace("_ASAP7_75t_L ", "_ASAP7_75t_SL ")
         return lines
+    if fault == "spare":
+        pin = "( spare_i12_nand2_0 A ) "
+        start, end = section(lines, "NETS")
+        tied = next((index for index in range(start, end) if pin in lines[index]), None)
+        target = next((index for index in range(start, end)
+                       if lines[index].startswith("    - ") and "spare_" not in lines[index]), None)
+        if tied is not None and target is not None:
+            lines[tied] = lines[tied].replace(pin, "", 1)
+            words = lines[target].split(" ", 6)
+            lines[target] = " ".join(words[:6]) + " " + pin + (words[6] if len(words) > 6 else "\n")
+            return lines
     raise SystemExit(f"break_layout: fault {fault} found nothing to change")
 
 

@@ -88,7 +88,18 @@ def keepout_box(design):
     return (x2 - size, y1, x2, y1 + size)
 
 
-def check_utilization(floorplan, report):
+def spare_cells(path):
+    # The planned spares: instance and cell of each.
+    spares = {}
+    with layout.open_text(path) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                words = line.split()
+                spares[words[0]] = words[1]
+    return spares
+
+
+def check_utilization(floorplan, report, spares):
     lef = floorplan.lef
     cell_area = 0.0
     macro_area = 0.0
@@ -104,13 +115,22 @@ def check_utilization(floorplan, report):
             taps += 1
         else:
             cell_area += area
+    # The spares enter after routing, on sites that held fill, and count as if placed from the start.
+    spare_area = 0.0
+    for master in spares.values():
+        macro = lef.macros.get(master)
+        if macro is None:
+            raise CheckError(f"no LEF for spare cell {master}")
+        spare_area += macro.width * macro.height
+    cell_area += spare_area
     core = floorplan.core_box()
     keepout = keepout_box(floorplan)
     core_area = floorplan.um(core[2] - core[0]) * floorplan.um(core[3] - core[1])
     cut = [max(core[0], keepout[0]), max(core[1], keepout[1]), min(core[2], keepout[2]), min(core[3], keepout[3])]
     keepout_in_core = max(0, floorplan.um(cut[2] - cut[0])) * max(0, floorplan.um(cut[3] - cut[1]))
     utilization = 100.0 * (cell_area + macro_area) / (core_area - keepout_in_core)
-    report.line(f"floorplan cells {cell_area:.1f} um2, SRAMs {macro_area:.1f} um2, {taps} taps left out, "
+    report.line(f"floorplan cells {cell_area:.1f} um2 with {len(spares)} spares of {spare_area:.1f} um2, "
+                f"SRAMs {macro_area:.1f} um2, {taps} taps left out, "
                 f"core {core_area:.1f} um2 less {keepout_in_core:.1f} um2 of keep-out")
     report.check(utilization <= UTILIZATION_MAX,
                  f"starting utilization {utilization:.2f} % (at most {UTILIZATION_MAX} %)")
@@ -421,7 +441,7 @@ def trace_chains(design):
     return netlist, chains, problems
 
 
-def check_scan(design, report):
+def check_scan(design, report, spares):
     netlist, chains, problems = trace_chains(design)
     report.check(not problems, f"16 chains traced from scan_in to scan_out"
                  + (f"; {len(problems)} problems, first: {'; '.join(problems[:3])}" if problems else ""))
@@ -441,10 +461,13 @@ def check_scan(design, report):
     report.check(not domains, "every flop of chains 0 to 14 on core_clk and of chain 15 on mgmt_clk"
                  + (f"; {'; '.join(domains[:3])}" if domains else ""))
     stitched = {flop for flops, inversions in chains.values() for flop in flops}
+    # A spare flop stays out of the chains until a change takes it into use.
+    spare_flops = {item.name for item in design.components.values()
+                   if item.master.startswith("SDF") and item.name in spares and item.name not in stitched}
     loose = [item.name for item in design.components.values()
-             if item.master.startswith("SDF") and item.name not in stitched]
-    report.check(not loose, f"{len(stitched)} scan flops in chains, {len(loose)} left out"
-                 + (f" (first {loose[0]})" if loose else ""))
+             if item.master.startswith("SDF") and item.name not in stitched and item.name not in spare_flops]
+    report.check(not loose, f"{len(stitched)} scan flops in chains, {len(spare_flops)} spare flops outside them, "
+                 f"{len(loose)} left out" + (f" (first {loose[0]})" if loose else ""))
     broken = []
     pairs = 0
     for index, (flops, inversions) in chains.items():
@@ -506,6 +529,7 @@ def main():
     parser.add_argument("--sites", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--chains", help="where the traced chains are written")
+    parser.add_argument("--spares", help="the planned spare sites")
     options = parser.parse_args()
 
     report = Report("check-floorplan")
@@ -514,14 +538,15 @@ def main():
         design = layout.Def(options.def_file, lef)
         report.line(f"{options.def_file}: {len(design.components)} instances, {len(design.nets)} nets")
         check_outline(design, report)
+        spares = spare_cells(options.spares) if options.spares else {}
         if options.floorplan:
-            check_utilization(layout.Def(options.floorplan, lef, read_routes=False), report)
+            check_utilization(layout.Def(options.floorplan, lef, read_routes=False), report, spares)
         check_keepout(design, report)
         check_pins(design, report)
         check_macros(design, report)
         check_supply_layers(design, report)
         report.line("signal layers are left to sign-off's routing check (top_layer M7)")
-        chains = check_scan(design, report)
+        chains = check_scan(design, report, spares)
         if options.chains:
             write_chains(chains, options.chains)
         check_sites(design, report, options.sites)

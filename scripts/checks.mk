@@ -11,9 +11,9 @@ CLOCK_DB        ?= $(firstword $(wildcard $(FLOW_DIR)/finish.odb $(FLOW_DIR)/rou
 CLOCK_SPEF      ?= $(if $(filter %finish.odb,$(CLOCK_DB)),$(wildcard $(FLOW_DIR)/final/$(TOP).spef),$(if $(filter %route.odb,$(CLOCK_DB)),$(wildcard $(FLOW_DIR)/route.spef)))
 
 .PHONY: designs check-designs checks check-floorplan check-floorplan-final check-slvt check-clock check-xprop check-reset-entry
-.PHONY: check-gating check-scan check-bad
+.PHONY: check-gating check-scan check-spares check-bad
 
-checks: check-floorplan check-slvt check-clock check-xprop check-reset-entry check-gating check-scan
+checks: check-floorplan check-slvt check-clock check-xprop check-reset-entry check-gating check-scan check-spares
 
 $(CHECKS_DIR):
 	@mkdir -p $@
@@ -37,8 +37,9 @@ check-design-%: | $(CHECKS_DIR)
 	  echo "check-designs: FAIL  designs/$(grade_level_$*).json is not what $(DESIGN_BASE) gives at $(call grade_period_ns,$*) ns"; exit 1; fi
 
 # FLOORPLAN
+SPARE_SITES     ?= flow/spare_sites.txt
 floorplan_check = $(PYTHON) scripts/check_floorplan.py --def $(1) --floorplan $(FLOORPLAN_DEF) \
-  --sites $(SITE_MAP) --platform $(PLATFORM_DIR) --chains $(2)
+  --sites $(SITE_MAP) --spares $(SPARE_SITES) --platform $(PLATFORM_DIR) --chains $(2)
 
 check-floorplan: | $(CHECKS_DIR)
 	$(call floorplan_check,$(CHECK_PLACED),$(CHECKS_DIR)/chains_placed.txt)
@@ -117,6 +118,15 @@ check-scan: $(CELL_MODELS)
 	printf '%s\n' $(CELL_MODELS) tb/fakeram_256x64.sv $(SCAN_NETLIST) $(CHECKS_DIR)/scan/scan_tb.sv > $(CHECKS_DIR)/scan/scan.f
 	$(call check_simulation,$(CHECKS_DIR)/scan/scan.f,scan_tb,$(CHECKS_DIR)/scan/scan.log,-nospecify)
 
+# SPARE CELLS
+SPARES_DEF      ?= $(CHECK_FINAL)
+spares_check     = $(PYTHON) scripts/check_spares.py --def $(1) --sites $(SPARE_SITES) \
+  --settings flow/settings/floorplan.tcl flow/settings/spares.tcl --platform $(PLATFORM_DIR)
+
+check-spares:
+	@test -f $(SPARES_DEF) || { echo "check-spares: FAIL  no finished layout $(SPARES_DEF)"; exit 1; }
+	$(call spares_check,$(SPARES_DEF))
+
 # FAILURE RUNS
 # Each check runs on a copy with one known fault and must fail with the
 # expected finding. The real inputs are left as they are.
@@ -164,6 +174,9 @@ check-bad: $(CELL_MODELS)
 	  CHECKS_DIR=$(BAD_DIR) DESIGN_BASE=$(BAD_DIR)/design.json)
 	$(call expect_failure,$(BAD_DIR)/clock.log,check-clock: FAIL,$(MAKE) --no-print-directory check-clock \
 	  CHECKS_DIR=$(BAD_DIR) CLOCK_DB=$(FLOW_DIR)/place.odb)
+	$(PYTHON) scripts/break_layout.py spare $(SPARES_DEF) $(BAD_DIR)/spare.def
+	$(call expect_failure,$(BAD_DIR)/spare.log,check-spares: FAIL .*spare_i12_nand2_0,$(MAKE) --no-print-directory check-spares \
+	  SPARES_DEF=$(BAD_DIR)/spare.def)
 	@echo "check-bad: every check failed on its bad input"
 
 # SETUP BY CLASS

@@ -1,6 +1,7 @@
 import gzip
 import os
 import re
+import subprocess
 
 
 class CheckError(Exception):
@@ -467,3 +468,68 @@ class Def:
 
 def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+# SETTINGS
+
+def tcl_settings(*paths):
+    # Each variable comes back as its words, so a list setting may span lines.
+    script = "".join(f"source {{{path}}}\n" for path in paths)
+    script += "foreach name [lsort [info globals]] {if {[array exists $name]} continue; puts \"$name=[join [set $name] { }]\"}\n"
+    try:
+        result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise CheckError(f"tclsh could not read {', '.join(paths)}: {error}")
+    if result.returncode != 0:
+        raise CheckError(f"tclsh could not read {', '.join(paths)}: {result.stderr.strip()}")
+    values = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("=")
+        values[name] = value.split()
+    return values
+
+
+# MANHATTAN DISTANCE
+
+def worst_distance(rows, points, keepouts=()):
+    # The largest distance from a site centre of the rows to the nearest point, and where it lies
+    worst = (-1, None)
+    if not points:
+        return worst
+    for name, x, y, orient, count, step in rows:
+        centre_y = y + round(ROW_HEIGHT_UM * 1000) // 2
+        pieces = [(x + step // 2, x + step // 2 + (count - 1) * step)]
+        for box in keepouts:
+            if box[1] <= centre_y < box[3]:
+                pieces = [part for low, high in pieces for part in
+                          ((low, min(high, box[0] - 1)), (max(low, box[2]), high)) if part[0] <= part[1]]
+        near = sorted((px, abs(centre_y - py)) for px, py in points)
+        count_near = len(near)
+        # forward[k]: best c - px up to point k; backward[k]: best c + px from point k on
+        forward, best = [], None
+        for px, cost in near:
+            best = cost - px if best is None else min(best, cost - px)
+            forward.append(best)
+        backward, best = [0] * count_near, None
+        for index in range(count_near - 1, -1, -1):
+            px, cost = near[index]
+            best = cost + px if best is None else min(best, cost + px)
+            backward[index] = best
+        edges = [px for px, _ in near]
+        for low, high in pieces:
+            for segment in range(-1, count_near):
+                start = edges[segment] if segment >= 0 else low
+                end = edges[segment + 1] if segment + 1 < count_near else high
+                a, b = max(low, start), min(high, end)
+                if a > b:
+                    continue
+                if segment < 0:
+                    at, value = a, backward[0] - a
+                elif segment + 1 >= count_near:
+                    at, value = b, forward[segment] + b
+                else:
+                    at = min(max((backward[segment + 1] - forward[segment]) / 2, a), b)
+                    value = min(forward[segment] + at, backward[segment + 1] - at)
+                if value > worst[0]:
+                    worst = (value, (at, centre_y))
+    return worst

@@ -41,6 +41,7 @@ for pair, (slices, replica) in enumerate(PAIR_HUES):
 COLOURS.update({"sequencer": (235, 225, 50), "packets": (20, 200, 200), "clock buffers": (255, 255, 255),
                 "hold buffers": (255, 0, 255), "repair buffers": (165, 165, 165), "other": (90, 90, 90)})
 BACKGROUND, OUTLINE, CORE_LINE, KEEPOUT_LINE = (18, 18, 24), (235, 235, 235), (110, 110, 110), (255, 90, 90)
+SPARE, SPARE_ISLAND = (170, 255, 0), re.compile(r"spare_i(\d+)_")
 HORIZONTAL, VERTICAL = ((255, 235, 80), (255, 40, 0)), ((90, 230, 255), (40, 60, 255))  # low and high ends
 
 # 3 x 5 glyphs, one octal digit a row
@@ -270,6 +271,34 @@ def draw(path, scale, layout_view, cell_shade, markers=()):
     canvas.write(path)
 
 
+def draw_spares(path, scale, layout_view):
+    # The placement dimmed, with every spare cell and an outline round each island at full strength.
+    die, core, keepouts, boxes, drawn, srams = layout_view
+    canvas = Canvas(die, scale, 1)
+    islands = collections.defaultdict(list)
+    for name, box in boxes.items():
+        found = SPARE_ISLAND.match(name)
+        if found:
+            islands[found.group(1)].append(box)
+        else:
+            canvas.fill(box, blend(COLOURS[drawn[name]], BACKGROUND, 0.85 if name in srams else 0.75))
+    canvas.outline(core, CORE_LINE, dash=3)
+    for box in keepouts:
+        canvas.outline(box, KEEPOUT_LINE, dash=4)
+    for name in srams:
+        canvas.outline(boxes[name], OUTLINE)
+    canvas.outline(die, OUTLINE)
+    for cells in islands.values():
+        frame = (min(b[0] for b in cells) - 0.5, min(b[1] for b in cells) - 0.5,
+                 max(b[2] for b in cells) + 0.5, max(b[3] for b in cells) + 0.5)
+        canvas.outline(frame, SPARE)
+        for box in cells:
+            canvas.block(*canvas.pixel_box(box, 2), SPARE)
+    canvas.legend([(f"spare cells, {len(islands)} islands", [SPARE]), ("keep-out", [KEEPOUT_LINE])])
+    canvas.write(path)
+    return len(islands), sum(len(cells) for cells in islands.values())
+
+
 # SUMMARY
 def bands(low, high):
     starts = [low + step * BIN for step in range(math.ceil((high - low) / BIN))]
@@ -335,6 +364,7 @@ def main():
     parser.add_argument("--png")
     parser.add_argument("--congestion", nargs="*", default=[])
     parser.add_argument("--congestion-png")
+    parser.add_argument("--spares-png")
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
     options = parser.parse_args()
 
@@ -375,6 +405,9 @@ def main():
         draw(options.png, options.scale, view, 0.0)
     if options.congestion_png:
         draw(options.congestion_png, options.scale, view, 0.72, [m for _, found in markers for m in found])
+    if options.spares_png:
+        islands, spares = draw_spares(options.spares_png, options.scale, view)
+        print(f"{options.spares_png}: {spares} spare cells in {islands} islands")
 
     print(f"{options.def_file}: {len(design.cells)} cells without fill, tap and decap, {len(srams)} SRAMs, "
           f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, core {', '.join(f'{v:.2f}' for v in core)} um")

@@ -75,3 +75,9 @@ reason = "FIFO words, read only behind the synchronized write pointer"
 # Each SRAM counts with the macro_mw of the locked limits.
 [power]
 mode = "func"
+
+# SPARE CELLS
+# The spares enter the routed layout of release 1.3, which the spare stage writes out before it changes anything.
+[frozen]
+start = "build/grade_1g4/flow/base/krakow_thp.def"
+keep = ["placement", "pins", "outline"]

@@ -7,7 +7,7 @@ PLACED_DEF     ?= $(FLOW_DIR)/placed.def
 # The project checks follow the sign-off command on the same layout, and both must pass.
 signoff: finish
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(LEVEL)
-	$(MAKE) --no-print-directory check-floorplan-final check-slvt check-clock check-xprop check-reset-entry check-gating check-scan
+	$(MAKE) --no-print-directory check-floorplan-final check-slvt check-clock check-xprop check-reset-entry check-gating check-scan check-spares
 
 signoff-early:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
