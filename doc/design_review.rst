@@ -297,3 +297,43 @@ Release 1.3 builds the same RTL a second time with core_clk at 714 ps (Krakow-TH
      - low
      - The column geometry has a settings file of its own, which no grade may override, and only the default grade writes the site map.
      - ``make check-bad`` (a grade's override of the columns must stop the loader); ``make check-floorplan-final GRADE=1g4``
+
+Review of the spare cells
+-------------------------
+
+Release 1.4 adds spare cells to both grades and a metal-only change stage (Krakow-THP plan, Spare cells). The section was read against the requirements and the rest of the plan, with both grades' routed layouts of release 1.3, the kit's LEF and Liberty and the first layouts with spares, for failures in ordinary operation, at power-up, reset and scan shift, and against utilization, the SLVT share, power, IR, chain balance, setup at SS in both grades, the keep-out, the slice sites and the SRAM halos. The reviewer recomputed the island's cells, area, inputs and tie capacity, the shares and utilization, the leakage (about 30 nW an island at TT) and the worst distance (31.29 um on the first plan), and found every planned site on fill in both layouts, outside the keep-out, the halos and the slice sites. The reviewer did not run the sign-off on a layout with spares, nor shift hold after a change adds a flop to a chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Our floorplan check fails every scan flop that no chain holds, so on the first layout with spares it read ``15624 scan flops in chains, 70 left out (first spare_i00_flop_0)`` and ``make signoff`` could not pass in either grade.
+     - high
+     - The check counts a planned spare flop outside the chains apart and reports the count. Our spare check proves that its D, SI, SE and CLK are on tie nets of its island.
+     - ``make check-floorplan-final`` and ``make check-spares`` on both grades' layouts
+   * - S2
+     - The plan said that one change description serves both grades, but only 623 of the 15,624 register D nets have the same name in both netlists. The D net of ``coeff_index_q[0]`` is ``_050718_`` at 889 ps, and at 714 ps that name belongs to a net of seven loads elsewhere, so a description of one grade would quietly wire the wrong signal in the other.
+     - medium
+     - A description names its level on its first line, and the stage refuses it on another grade. The spares keep the same names and sites in both grades, so only the functional nets differ between two grades' descriptions.
+     - ``make check-bad`` (the rehearsal on the 1.4 GHz grade must stop)
+   * - S3
+     - The plan put a spare gate's delay at 30 to 50 ps, but an x1 gate of the first mix takes 50 to 70 ps into the 32 um return leg at SS. A fix of two gates at the bound (an AO22 and an AND2 for a status bit) then adds about 123 ps, more than the 114 ps that the 1.4 GHz grade keeps. An LVT SDFHx1 in the place of an SLVT SDFHx4 with a fanout of 25 adds 97 ps before any detour.
+     - medium
+     - The logic spares take the x2 drive where the kit has one, each island gets an SLVT SDFHx2, and the plan derives the bound from Liberty at SS: one spare at the bound adds 75 to 100 ps, and a fix of two spares on a path with less than 130 ps must take a nearer island or the island's BUFx4f.
+     - the plan's Liberty figures; the rehearsal's buffered net in run R5
+   * - S4
+     - The plan said that only the tie nets are routed and that the tree stays as signed off. The first layouts with spares rerouted 2,324 nets (154 clock nets) in the 1.125 GHz grade and 1,216 (108) in the 1.4 GHz grade, where sign-off hold had 7.5 ps, and no repair may follow.
+     - low
+     - The plan says that neighbouring and clock wires move, and the whole sign-off of each grade, in both modes and at both corners, judges the layout with spares.
+     - sign-off runs P2 and M5 (frozen nets_rerouted, slack, clocks)
+   * - S5
+     - A centre in an SRAM halo moved only east or west, so island 9, 3.02 um below the halo's north edge, moved 6.76 um east. The plan gave 9 or 10 inputs a tie cell where 83 of the 175 tie nets drive 12.
+     - low
+     - The planner moves a centre out through the nearest of the four edges, within the core, and the plan gives the tie cell's bound of 12.
+     - ``make spare-sites`` (island centres in the site plan); ``make check-spares``

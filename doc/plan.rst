@@ -341,7 +341,7 @@ Every check of the 1.125 GHz grade applies to the faster one on its own layout: 
 Spare cells
 -----------
 
-Both grades carry spare cells in their base layers, so that a late fix can be made in the metal layers alone. A spare is a cell of the kit that drives nothing and whose inputs are tied low, and a metal-only change takes it into use by rewiring its pins. The spares stand in islands on a grid over the core, with the same islands, cells, sites and instance names in both grades, so that one change description serves both.
+Both grades carry spare cells in their base layers, so that a late fix can be made in the metal layers alone. A spare is a cell of the kit that drives nothing and whose inputs are tied low, and a metal-only change takes it into use by rewiring its pins. The spares stand in islands on a grid over the core, with the same islands, cells, sites and instance names in both grades.
 
 Changes and the spares they take
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,7 +354,7 @@ Class of change                              Example in this block              
 next-state term of a control state machine   a lock search outcome, a pass sequencer restart, a      NAND2, NOR2, AOI21, OAI21, AOI22,
                                              packet unit state that needs one more condition        NAND3, NOR3, INV
 configuration register reset value or decode a mu_data reset value, a register address decode      AND2, OR2, TIEHI, NAND3, NOR3, XNOR2
-status bit or packet field                   a new STATUS flag, a packet field taken from another   SDFH flop, AO22 as a 2-to-1 select,
+status bit or packet field                   a new STATUS flag, a packet field taken from another   scan flop, AO22 as a 2-to-1 select,
                                              register                                               AND2 for its reset term
 datapath condition                           a saturation or wrap test, a rounding tie              XOR2, XNOR2, MAJ, NOR3, NAND3, AO22
 clock gate enable term                       a gate that must also open in another state            OR2, AND2, AOI21, OAI21
@@ -366,82 +366,80 @@ Every register of the design is an SDFH scan flop without a reset pin, and a res
 Mix
 ~~~
 
-Each island holds the same cells, every one in LVT, the base flavour. A flavour is drawn in the base layers, so a fix cannot change it later. The logic classes of the 1.4 GHz grade close with at least 114 ps at SS in LVT and SLVT, and an LVT spare gate with its detour costs less than that (below), so SLVT spares would only add leakage.
+Each island holds the same cells. The logic is LVT, the base flavour, in the x2 drive where the kit has one, because a spare's output usually drives a wire back from its island (below). One scan flop of each island is an SLVT SDFHx2, which can take the place of a fast or heavily loaded register of the 1.4 GHz grade. Into 20 fF an LVT SDFHx1 takes 168 ps from the clock and an SLVT SDFHx4 71 ps. A flavour is drawn in the base layers, so a fix cannot change it later.
 
-==================== ============ ======= =========================================
-Function             Cell         Count   Inputs tied
-==================== ============ ======= =========================================
-scan flop            SDFHx1       2       D, SI, SE and CLK of each
-2-input XOR, XNOR    XOR2x1,      1 each  2 each
-                     XNOR2x1
-3-input NAND, NOR    NAND3x1,     1 each  3 each
-                     NOR3x1
-AND-OR and AOI 2-2   AO22x1,      1 each  4 each
-                     AOI22x1
-majority             MAJx2        1       3
-AOI and OAI 2-1      AOI21x1,     1 each  3 each
-                     OAI21x1
-2-input NAND, NOR    NAND2x1,     1 each  2 each
-                     NOR2x1
-2-input AND, OR      AND2x2,      1 each  2 each
-                     OR2x2
-buffers              BUFx2,       1 each  1 each
-                     BUFx4f
-inverters            INVx1, INVx3 1 each  1 each
-tie low              TIELOx1      5       drives the 47 tied inputs, 9 or 10 each
-tie high             TIEHIx1      1       none, output open
-==================== ============ ======= =========================================
+==================== ========================= ======= =========================================
+Function             Cell                      Count   Inputs tied
+==================== ========================= ======= =========================================
+scan flop            SDFHx1, LVT               2       D, SI, SE and CLK of each
+fast scan flop       SDFHx2, SLVT              1       D, SI, SE and CLK
+buffers              BUFx4f, BUFx2             1 each  1 each
+3-input NAND, NOR    NAND3x2, NOR3x2           1 each  3 each
+2-input XOR, XNOR    XOR2x2, XNOR2x2           1 each  2 each
+AND-OR and AOI 2-2   AO22x2, AOI22x1           1 each  4 each
+2-input NAND, NOR    NAND2x2, NOR2x2           1 each  2 each
+majority             MAJx2                     1       3
+AOI and OAI 2-1      AOI21x1, OAI21x1          1 each  3 each
+2-input AND, OR      AND2x2, OR2x2             1 each  2 each
+inverters            INVx3, INVx1              1 each  1 each
+tie low              TIELOx1                   5       the 51 tied inputs
+tie high             TIEHIx1                   1       none, output open
+==================== ========================= ======= =========================================
 
-An island has 19 spare functions and 6 tie cells, 25 cells in 10.97 um of row (2.96 um2). The 35 islands hold 665 spare functions and 210 tie cells, 875 cells in 103.6 um2.
+An island has 20 spare functions and 6 tie cells, 26 cells in 13.72 um of row (3.70 um2). The 35 islands hold 700 spare functions and 210 tie cells, 910 cells in 129.6 um2.
 
 ================================== ================== ==================
 Quantity                           1.125 GHz grade    1.4 GHz grade
 ================================== ================== ==================
 placed cells of release 1.3        54,893             56,196
-spare functions, share of those    665, 1.21%         665, 1.18%
-with the tie cells                 875, 1.59%         875, 1.56%
-starting utilization               54.76% to 55.13%   55.18% to 55.55%
+spare functions, share of those    700, 1.28%         700, 1.25%
+with the tie cells                 910, 1.66%         910, 1.62%
+starting utilization               54.76% to 55.23%   55.18% to 55.65%
 ================================== ================== ==================
 
-About 1% of the placed cells is the usual share, and ours is a little above it. A fix of one of the classes above takes three to eight gates and at most one or two flops, and every island can serve one such fix alone, so each part of the core can take at least two fixes within the distance bound before its islands run out. The share is higher than 1% because the islands are set by the distance bound and not by the count.
+About 1% of the placed cells is the usual share, and ours is a little above it. A fix of one of the classes above takes three to eight gates and at most one or two flops, and every island can serve one such fix alone, so each part of the core can take at least two fixes within the distance bound before its islands run out. The share is above 1% because the distance bound, and not the count, sets the number of islands.
 
 Tie cells and markings
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every spare input is tied low, through a TIELO of its own island. A TIELO drives at most 12 inputs, so that its net stays inside the island and one tie cell that a change frees is not loaded by another island. The island's five tie nets hold 47 inputs and so leave 13 inputs for a change's own ties, such as the inputs of a register that a spare replaces. The TIEHI has no load and serves a change that needs a constant one. A low input leaves every gate and flop in a static state, and a spare flop with its clock tied low never switches.
+Every spare input is tied low, through a TIELO of its own island. A TIELO drives at most 12 inputs, so that its net stays inside the island. The inputs of one cell go to different tie cells, because where two pins of one cell share a net the router joins them with M1 that breaks the rule V0.M1.AUX.3 on AOI21x1 and OAI21x1 (run P1). The five tie nets of an island hold its 51 inputs and leave 9 for a change's own ties, such as the inputs of a register that a spare replaces. The TIEHI has no load and serves a change that needs a constant one. A low input leaves every gate and flop in a static state, and a spare flop with its clock tied low never switches.
 
-Every spare and tie cell is named ``spare_`` with its island and function, is placed FIXED and is marked dont-touch in the database, so no repair, resizing or buffering of a later stage uses, moves or removes it. No repair runs after the spares enter, and the hand-off's spare map lists them for the top level, which must keep them too. Their outputs stay open.
+Every spare and tie cell is named ``spare_`` with its island and function, is placed FIXED and is marked dont-touch in the database with its tie nets, so no repair, resizing or buffering of a later stage uses, moves or removes it. No repair runs after the spares enter, and the hand-off's spare map lists them for the top level, which must keep them too. Their outputs stay open.
 
 Scan
 ~~~~
 
-The spare flops are outside the chains, with SI, SE, D and CLK tied low. They are never clocked, so each holds the state it powers up in, which is unknown, and nothing reads it. They cost no test coverage while they are spare, because they serve no function. A change that takes a spare flop into use must give it a place in a chain. Where it replaces a register, it takes that register's place, SI and QN included, and the chain keeps its length and order of inversions. Where it adds a register, it joins the chain of the nearest register on the same clock leaf, next to that register, and the chain grows by one flop, which leaves the 15 core_clk chains well within their 5% balance. The scan map of the hand-off is then written again. A fix that cannot stitch its flop leaves that flop's fan-in unobservable in test, and the change must say so.
+The spare flops are outside the chains, with SI, SE, D and CLK tied low. They are never clocked, so each holds the state it powers up in, which is unknown, and nothing reads it. They cost no test coverage while they are spare, because they serve no function, and our floorplan check counts them apart from the chains. A change that takes a spare flop into use must give it a place in a chain. Where it replaces a register, it takes that register's place, SI and QN included, and the chain keeps its length and order of inversions. Where it adds a register, it joins the chain of the nearest register on the same clock leaf, next to that register, and the chain grows by one flop, which takes the 15 core_clk chains from 1,000 or 1,001 flops to at most 1,002, well within their 5% balance. The scan map of the hand-off is then written again. A fix that cannot stitch its flop leaves that flop's fan-in unobservable in test, and the change must say so.
 
 Islands
 ~~~~~~~
 
-The grid has 7 columns and 5 rows over the core, at a pitch of 29.70 um by 27.43 um, with an island at the centre of each cell. A centre that falls into an SRAM with its halo or into the keep-out moves to 3 um outside the nearest edge. No spare stands in the keep-out, inside an SRAM halo or on a slice column's scripted site.
+The grid has 7 columns and 5 rows over the core, at a pitch of 29.70 um by 27.43 um, with an island at the centre of each cell. A centre that falls into an SRAM with its halo or into the keep-out moves to 3 um outside the nearest of its edges. No spare stands in the keep-out, inside an SRAM halo or on a slice column's scripted site.
 
-A spare is placed on sites that hold fill in both grades' routed layouts, nearest to its island's centre first, so each island spreads up to 7 um around its centre where the fill is scattered. The planner measures, for each spare function, the Manhattan distance from every standard-cell site to the nearest island cell of that function, and the worst is 31.2 um. The bound is 32 um.
+A spare is placed on sites that hold fill in both grades' routed layouts, nearest to its island's centre first, with the flops and buffers ahead of the logic. Each island spreads up to 8.3 um around its centre where the fill is scattered. The planner measures, for each spare function, the Manhattan distance from every standard-cell site to the nearest island cell of that function, and the worst is 31.62 um (NOR3x2). The bound is 32 um.
 
-The bound follows from the cost of a detour at SS. A change that takes a spare at 32 um adds at most 64 um of wire, out to the island and back. With the flow's wire values (32.3 ohm and 0.173 fF per um) that is about 11 fF and 12 ps of wire delay. A BUFx2 at SS takes about 25 ps more into that load than into a short net, so the detour costs about 40 ps, and with the spare gate's own 30 to 50 ps a fix at the bound uses about 90 ps. That fits inside the 114 ps that the 1.4 GHz grade's logic classes keep at SS, and inside 158 ps at 889 ps. A bound of 30 um would need about 44 islands for 4 ps less.
+The bound follows from the cost of a detour at SS in the 1.4 GHz grade. A change that takes a spare at 32 um adds up to 64 um of wire, out to the island and back, each leg about 5.5 fF and 1 kohm with the flow's wire values (32.3 ohm and 0.173 fF per um). A driving x1 gate takes about 30 ps more into the outward leg, and the spare itself, in its x2 drive, takes 35 to 65 ps into the return leg (AOI21x1 and OAI21x1 about 57 ps), with a few ps of wire delay on each leg. A fix of one spare at the bound therefore adds about 75 to 100 ps, and a fix of two spares in one island about 130 ps. The 1.4 GHz grade's logic classes keep at least 114 ps at SS, so a fix of one spare fits at any distance, while a fix of two spares on a path with less than 130 ps must take an island nearer than the bound or drive the return leg with the island's BUFx4f. At 889 ps the classes keep at least 152 ps. A bound of 24 um would need about 60 islands.
 
 How the spares enter
 ~~~~~~~~~~~~~~~~~~~~
 
-The spares enter the routed layouts of release 1.3, in a stage of their own between the ECO round and finish. It takes the fill off each planned site, places the spares and tie cells there, connects the tie nets, fills what is left, routes only the tie nets and writes the layout. Every cell of release 1.3 keeps its place, and the clock tree, the hold repair, the slice columns and the scan chains stay as they were signed off. Placing the spares at fixed sites before placement would instead rebuild both grades from placement on and repeat their closure, with every figure moving and the 1.4 GHz grade's hold margin of 7.5 ps to be won again. The cost is the scattered islands and the tie wires, which the router lays among routed nets and which may move some of them.
+The spares enter the routed layouts of release 1.3, in a stage of their own between the ECO round and finish. It takes the fill off each planned site, places the spares and tie cells there, connects the tie nets, fills what is left, routes and writes the layout. Every cell of release 1.3 keeps its place, and the tree, the hold repair, the slice columns and the scan chains keep their cells and connections. Placing the spares at fixed sites before placement would instead rebuild both grades from placement on and repeat their closure, with every figure moving and the 1.4 GHz grade's hold margin of 7.5 ps to be won again.
 
-The stage first writes the layout as it found it, which is the release 1.3 DEF. The sign-off compares the final layout with it (frozen, with placement, pins and outline kept), so the sign-off itself shows that no cell of release 1.3 moved or went and that the outline and pins are the same. Its figures also count the cells added and the nets whose wires changed.
+The cost is the scattered islands and the tie wires. The router lays them among routed nets and moves some of those nets' wires, clock nets among them, to make room (frozen check, nets_rerouted). The flow's own timing moves by less than 1 ps, and the whole sign-off of each grade, in both modes and at both corners, judges the layout with spares. If it found a miss, the spare stage would route the tie nets with the other nets held.
+
+The stage first writes the layout as it found it, which is the release 1.3 DEF. The sign-off compares the final layout with it (frozen, with placement, pins and outline kept), so the sign-off itself shows that no cell of release 1.3 moved or went and that the outline and pins are the same.
 
 Budgets
 ~~~~~~~
 
-The spares change no signed-off path, so timing moves only where the router moved a wire. Their leakage counts in the sign-off's power at the workload. At TT an LVT gate of the kit leaks a few nW, so the 875 cells add a few uW, about 0.01% of the power, and the IR drop does not move. They are LVT, so the SLVT share falls by about 1.5% of itself. Starting utilization rises by 0.37 points in both grades and stays below our 56% in both.
+The spares change no signed-off cell. Their leakage counts in the sign-off's power at the workload. At TT an island leaks about 30 nW, so the spares add about 1 uW, and the IR drop does not move. The 35 SLVT flops and 875 LVT cells leave the SLVT share about where it was (9.5% and 17.3% of placed cells). Starting utilization rises by 0.47 points in both grades and stays below our 56%, and our floorplan check counts the spares in it.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A change is made by a scripted stage on a grade's routed database with spares, from a committed change description that names the spare cells, the pins to connect and the nets. It connects them, breaks the ties of the spare inputs that it uses, ties the inputs of any cell that it takes out of use to a tie net of the nearest island, destroys the wires of every net that it touched and routes those nets again, fills and writes DEF, GDS, netlist and SPEF in a folder of its own. It never moves, adds or removes a cell. Its own sign-off configuration adds to the grade's limits a frozen check with base layers, pins and outline kept against the grade's layout with spares.
+A change is made by a scripted stage on a grade's routed database with spares, from a committed change description in ``eco/`` that names the spare cells, the pins to connect and the nets. The grades' netlists name their nets and gates differently, so a description serves one level, which it names on its first line, and the stage refuses it on the other grade. The stage connects the pins, breaks the ties of the spare inputs that it uses, ties the inputs of a cell that it takes out of use to the nearest spare tie net with room, destroys the wires of every net that it touched and routes those nets again. Where the router leaves a violation, the nets of the cells around it lose their wires too and are routed again, up to two more times. It then fills, checks that every cell has its master, place and orientation of the start, and writes DEF, GDS, netlist and SPEF in a folder of its own. It never moves, adds or removes a cell.
+
+Its own sign-off configuration adds to the grade's limits a frozen check with base layers, pins and outline kept against the grade's layout with spares, and goals of no cell added, removed or moved. A register that a change moves onto a spare keeps its name on the flop that it left, whose inputs are tied, while the spare flop carries its function. The sign-off's proofs pair registers by name, so the change's configuration lists the moved register as one that the back end moved (``[[retimed]]``), and compares the netlist with a copy of the synthesized netlist in which that register's instance has the spare's name. The copy is written by the stage from the description's ``register`` lines, so the proof still covers every register and gate.
 
 RTL freeze
 ----------
