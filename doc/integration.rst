@@ -41,6 +41,9 @@ Hand-off views
    * - ``krakow_thp_columns.tcl``, ``krakow_thp_slice_sites.txt``
      - the site map that the slice columns wrote, and a script that places the slice registers on it
      - placing the slice registers again if the block is laid out anew
+   * - ``krakow_thp_spares.txt``
+     - the finished layout's spare cells, written only when our spare check passes on it
+     - instance, cell, function, island, site and orientation of each spare, for a metal-only fix
 
 The sign-off command reads the synthesized netlist, the finished DEF and the GDS, and the constraints of both modes from ``constraints/``. It extracts its own parasitics. It reads none of the abstract, the Liberty views, the SPEF, the standalone SDC or the scan map, so the flow checks these itself while it writes them:
 
@@ -141,3 +144,18 @@ scan chain inversions beyond the flops     0 to 4 in a chain                    
 (1) Our own timer on each grade's extracted layout. The sign-off reads +114.2 ps and +7.5 ps for the 1.4 GHz grade.
 
 The insertion delays are read from each grade's Liberty views at a transition of 20 ps at the clock pin, rising edge. The 1.4 GHz grade's FFE inputs keep the 355 ps budget of the equalizer at 714 ps, and they are that grade's tightest path at both corners, so the top level must hold its FFE wiring to the same budget as for the slower grade. The block's grid drops 0.82% in the faster grade, so the top level keeps the other 1% in both grades. The scan chains have the same ports and lengths in both grades, but their order and inversions follow each layout, so the test patterns come from each grade's own scan map.
+
+Spare cells
+-----------
+
+From release 1.4 both grades carry 910 spare cells in 35 islands (Krakow-THP plan, Spare cells), with the same instance names and sites in both. The spare map of each grade's hand-off lists them. Every spare input is tied low through a TIELO of its island, every output is open, and the spare flops are outside the scan chains with their clocks tied low. The spares and their tie nets are marked dont-touch in the block's database, and the hand-off netlist holds them as ordinary instances.
+
+A metal-only fix of the block is made by our change stage on the grade's finished database (``make eco-metal CHANGE=NAME`` with a description ``eco/NAME.txt`` for that level) and comes back as new views of the same cell. At the top level such a fix must keep:
+
+- the block's abstract, pins, outline, supply pins and every base layer of its GDS, since the fix moves no cell and the sign-off's frozen check holds base layers, pins and outline to the released layout
+- the top's own routing over the block, which may use only M6 and M7 over the keep-out as before, because a fix reroutes only the block's own nets below M8
+- the spares of the top itself, if the top has any, apart from the block's, because the block's spares are reachable only inside it
+- the scan hook-up, since a spare flop that a fix takes into use takes a chain position in the block and the new scan map gives the chains' lengths and inversions
+- the clock insertion figures of the new Liberty views, since a fix can move a flop onto or off a leaf net and reroute clock wires near it
+
+Equivalence at the top should read the fix's hand-off netlist. A register that a fix moves onto a spare keeps its name on the flop that it left, whose inputs are tied, and the spare's instance carries its function, so a name-matched comparison at the top needs the same renaming that the block's change configuration states.

@@ -308,7 +308,7 @@ The grades send the same packets in the same order, and a pass takes the same nu
 
 The core enters reset 16 core_clk cycles after its synchronized request, and the management side must close ``mgmt_in_ready`` before that. The request reaches the management side through a synchronizer of two mgmt_clk stages within the crossing bound, and ``mgmt_in_ready`` falls as soon as the second stage is set, so the last word is accepted at most 8 ns plus one core_clk period after the request. Sixteen cycles cover that for any period above 533 ps, with 2.7 ns to spare at 714 ps and 5.3 ns at 889 ps. ``make check-reset-entry`` runs the RTL at both periods with the request swept over 64 phases of the clocks and fails on any word accepted with the core logic in reset.
 
-The synchronizers lose 175 ps of resolution time at 714 ps. On the grade's layout the least time left after a first stage is 512.7 ps at SS, against 656.4 ps at 889 ps (``make path-classes``). We give no MTBF figure, because the kit gives no metastability data and we have not simulated the flop's time constant.
+The synchronizers lose 175 ps of resolution time at 714 ps. On the grade's layout of run M4 the least time left after a first stage is 512.7 ps at SS, against 656.4 ps at 889 ps (``make path-classes``). We give no MTBF figure, because the kit gives no metastability data and we have not simulated the flop's time constant.
 
 Timing
 ~~~~~~

@@ -19,7 +19,7 @@ The first layout of the grade, with the 1.125 GHz grade's settings, already met 
 - With the ECO round aiming at 110 ps of setup, hold at FF fell to +4.6 ps on an FFE input, whose setup lies near 120 ps at SS. The round aims at 100 ps, which gives its hold repair room there.
 - Four BUFx12f tap buffers beside one driver made a static IR drop of 1.01%, over the block's 1% share. They now stand 2.16 um apart, and the drop is 0.82%.
 
-The FFE inputs are the grade's limiting path at both corners, because their 355 ps budget stays in absolute time. By our own timer the logic classes close between 114 and 144 ps at SS, the lock search's decision on 16 cells against 25 at 889 ps, and the least resolution time after a synchronizer's first stage is 512.7 ps.
+The FFE inputs are the grade's limiting path at both corners, because their 355 ps budget stays in absolute time. By our own timer the logic classes close between 114 and 144 ps at SS, the lock search's decision on 16 cells against 25 at 889 ps, and the least resolution time after a synchronizer's first stage is 512.7 ps on the layout of run M4 (``make path-classes GRADE=1g4``).
 
 Figures of the two grades
 -------------------------

@@ -5,7 +5,7 @@ HANDOFF_DIR   ?= $(BUILD)/handoff
 HANDOFF_WORK   = $(FLOW_DIR)/handoff
 HANDOFF_MODES  = func shift
 HANDOFF_VIEWS  = $(addprefix $(HANDOFF_DIR)/$(LEVEL),.gds .lef _ss.lib _ff.lib .v _power.v .spef \
-                   $(HANDOFF_MODES:%=_%.sdc) _scan.txt _columns.tcl _slice_sites.txt)
+                   $(HANDOFF_MODES:%=_%.sdc) _scan.txt _columns.tcl _slice_sites.txt _spares.txt)
 
 .PHONY: handoff handoff-grade
 
@@ -67,3 +67,10 @@ $(HANDOFF_DIR)/$(LEVEL)_columns.tcl: flow/slice_replay.tcl $(HANDOFF_DIR)/$(LEVE
 
 $(HANDOFF_DIR)/$(LEVEL)_slice_sites.txt: flow/slice_sites.txt $(HANDOFF_DIR)/$(LEVEL)_scan.txt
 	$(call publish,$<)
+
+# SPARE CELLS
+# The spare map is written only from a layout whose spares pass our spare check.
+$(HANDOFF_DIR)/$(LEVEL)_spares.txt: $(FLOW_DIR)/finish.odb flow/spare_sites.txt scripts/check_spares.py
+	@mkdir -p $(HANDOFF_WORK)
+	$(call spares_check,$(FLOW_DIR)/final/$(TOP).def) --map $(HANDOFF_WORK)/$(TOP)_spares.txt
+	$(call publish,$(HANDOFF_WORK)/$(TOP)_spares.txt)

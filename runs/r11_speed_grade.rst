@@ -77,7 +77,7 @@ SRAM staging                 +282.4           16       +240.9           10
 synchronizers (resolution)   +656.4           1        +512.7           1
 ============================ ================ ======== ================ ========
 
-The FFE inputs limit the grade at both corners: the five worst setup paths of the sign-off at SS run from ``ffe_sample`` to the capture registers (+114.2 to +118.3 ps), and the worst hold path at FF does too (``ffe_sample[32]``, +7.5 ps). Our timer puts the replica loop within 1 ps of them. The logic classes close between 114 and 144 ps, with the lock search's decision on 16 cells at 714 ps against 25 at 889 ps, because synthesis maps it for the shorter period. The least resolution time after a synchronizer's first stage is 503.4 ps at 714 ps, against 656.4 ps at 889 ps.
+The FFE inputs limit the grade at both corners: the five worst setup paths of the sign-off at SS run from ``ffe_sample`` to the capture registers (+114.2 to +118.3 ps), and the worst hold path at FF does too (``ffe_sample[32]``, +7.5 ps). Our timer puts the replica loop within 1 ps of them. The logic classes close between 114 and 144 ps, with the lock search's decision on 16 cells at 714 ps against 25 at 889 ps, because synthesis maps it for the shorter period. The least resolution time after a synchronizer's first stage is 512.7 ps at 714 ps on the layout of run M4, as in the table, against 656.4 ps at 889 ps. An earlier version of this record gave 503.4 ps, while ``make path-classes GRADE=1g4`` on M4's layout gives 512.7 ps.
 
 Power by class
 --------------

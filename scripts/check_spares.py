@@ -28,6 +28,7 @@ def main():
     parser.add_argument("--sites", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--map", help="where the spare map is written")
     options = parser.parse_args()
 
     report = Report("check-spares")
@@ -148,6 +149,18 @@ def main():
                 far.append(f"{function} {design.um(worst):.2f} um")
         report.check(not far, f"every standard-cell site within {worst_all:.2f} um of a spare of each function "
                      f"(at most {bound} um)" + (f"; {far[0]}" if far else ""))
+
+        # SPARE MAP
+        if options.map:
+            with open(options.map, "w") as handle:
+                handle.write("# Spare cells of the finished layout: instance, cell, function, island, "
+                             "site (lower left x and y in um) and orientation.\n")
+                for name, (master, function, island, x, y, orient) in sorted(sites.items(), key=lambda item: (item[1][2], item[0])):
+                    item = design.components.get(name)
+                    if item is not None:
+                        handle.write(f"{name} {item.master} {function} {island} {design.um(item.x):.3f} "
+                                     f"{design.um(item.y):.3f} {item.orient}\n")
+            report.line(f"spare map written to {options.map}")
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         report.check(False, f"could not run: {error}")
     if report.failures:

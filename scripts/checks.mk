@@ -177,6 +177,8 @@ check-bad: $(CELL_MODELS)
 	$(PYTHON) scripts/break_layout.py spare $(SPARES_DEF) $(BAD_DIR)/spare.def
 	$(call expect_failure,$(BAD_DIR)/spare.log,check-spares: FAIL .*spare_i12_nand2_0,$(MAKE) --no-print-directory check-spares \
 	  SPARES_DEF=$(BAD_DIR)/spare.def)
+	$(call expect_failure,$(BAD_DIR)/eco_level.log,eco-metal: the description is written for krakow_thp,\
+	  $(MAKE) --no-print-directory eco-metal GRADE=1g4 CHANGE=rehearsal)
 	@echo "check-bad: every check failed on its bad input"
 
 # SETUP BY CLASS
