@@ -2,12 +2,19 @@
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 PLACED_DEF     ?= $(FLOW_DIR)/placed.def
 
-.PHONY: signoff signoff-early ci-lock ci-grades ci-grade-layouts ci-early
+.PHONY: signoff signoff-early signoff-change ci-lock ci-grades ci-grade-layouts ci-early
 
 # The project checks follow the sign-off command on the same layout, and both must pass.
 signoff: finish
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(LEVEL)
 	$(MAKE) --no-print-directory check-floorplan-final check-slvt check-clock check-xprop check-reset-entry check-gating check-scan check-spares
+
+# A metal-only change has a configuration of its own, which holds its layout to the grade's finished one.
+CHANGE_CONFIG = signoff/$(LEVEL)_$(CHANGE).toml
+
+signoff-change: finish eco-metal
+	@test -f $(CHANGE_CONFIG) || { echo "signoff-change: no configuration $(CHANGE_CONFIG)"; exit 1; }
+	signoff run -j $(THREADS) $(CHANGE_CONFIG) --out $(BUILD)/signoff/$(LEVEL)_$(CHANGE) $(SIGNOFF_FLAGS)
 
 signoff-early:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
