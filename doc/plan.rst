@@ -351,9 +351,9 @@ A metal-only fix of this block will most likely be one of the following.
 ============================================ ====================================================== =====================================
 Class of change                              Example in this block                                  Spare functions taken
 ============================================ ====================================================== =====================================
-next-state term of a control state machine   a lock search outcome, a pass sequencer restart, a      NAND2, NOR2, AOI21, OAI21, AOI22,
+next-state term of a control state machine   a lock search outcome, a pass sequencer restart, a     NAND2, NOR2, AOI21, OAI21, AOI22,
                                              packet unit state that needs one more condition        NAND3, NOR3, INV
-configuration register reset value or decode a mu_data reset value, a register address decode      AND2, OR2, TIEHI, NAND3, NOR3, XNOR2
+configuration register reset value or decode a mu_data reset value, a register address decode       AND2, OR2, TIEHI, NAND3, NOR3, XNOR2
 status bit or packet field                   a new STATUS flag, a packet field taken from another   scan flop, AO22 as a 2-to-1 select,
                                              register                                               AND2 for its reset term
 datapath condition                           a saturation or wrap test, a rounding tie              XOR2, XNOR2, MAJ, NOR3, NAND3, AO22
@@ -432,7 +432,7 @@ The stage first writes the layout as it found it, which is the release 1.3 DEF. 
 Budgets
 ~~~~~~~
 
-The spares change no signed-off cell. Their leakage counts in the sign-off's power at the workload. At TT an island leaks about 30 nW, so the spares add about 1 uW, and the IR drop does not move. The 35 SLVT flops and 875 LVT cells leave the SLVT share about where it was (9.5% and 17.3% of placed cells). Starting utilization rises by 0.47 points in both grades and stays below our 56%, and our floorplan check counts the spares in it.
+The spares change no signed-off cell. Their leakage counts in the sign-off's power at the workload. At TT the spares leak 2.2 uW together in the sign-off of each grade (runs P2 and M5), and the IR drop does not move. The 35 SLVT flops and 875 LVT cells leave the SLVT share about where it was (9.5% and 17.3% of placed cells). Starting utilization rises by 0.47 points in both grades and stays below our 56%, and our floorplan check counts the spares in it.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~

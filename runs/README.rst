@@ -33,6 +33,10 @@ M4  9a80aa3 sign-off  +114.2   0        +7.5 8 (6)    0     30,025     56,196 Th
 N1  bb45b16 sign-off  +158.4   0        +9.9 7 (5)    0     30,025     54,893 The 1.4 GHz grade (1.125 GHz grade after the grade scripts)
 R4  ebdba5a sign-off  +158.4   0        +9.9 7 (5)    0     30,025     54,893 The 1.4 GHz grade (release run, 1.125 GHz grade)
 R4  ebdba5a sign-off  +114.2   0        +7.5 8 (6)    0     30,025     56,196 The 1.4 GHz grade (release run, 1.4 GHz grade)
+P1  b4f3d46 sign-off  +158.8   0        +9.8 n/a      7     30,025     n/a    Spare cells (failed, drc; spare scripts uncommitted)
+P2  2deb67d sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Spare cells (1.125 GHz grade with spares)
+M5  02f6871 sign-off  +115.1   0        +7.8 n/a      0     30,025     57,106 Spare cells (1.4 GHz grade with spares)
+R5  9f536ac sign-off  +158.7   0        +9.8 n/a      0     30,025     55,803 Spare cells (rehearsal of a metal-only change)
 === ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
@@ -74,3 +78,5 @@ M1 to M4 are the whole sign-off runs of the 1.4 GHz grade, level ``krakow_thp_1g
 N1 is the whole sign-off of the 1.125 GHz grade at commit bb45b16, after the constraints took the period from the grade and the flow scripts learnt the grades. Its layout is the same DEF as L2's (md5 97c28b8a), the record's figures equal L2's, and every project check passed on it (excerpt in ``n1_signoff_excerpt.txt``). The mutant score moved from 96.7% to 93.3% of all mutants, because the run set aside only mutant 12 and mutant 25 survived the bench, as in M4 (The 1.4 GHz grade, Mutants).
 
 R4 is the release run of release 1.3: ``make finish THREADS=4`` and ``make signoff THREADS=8`` for each grade, one after the other, and ``make handoff``, in a clean clone of release commit ebdba5a with the locked limits beside it, so the lock and record checks applied. It gave the same DEFs as N1 and M4 and ``SIGNOFF PASS`` with 29 passed for both levels, every project check passed, and ``make handoff`` built both grades' views (excerpt in ``r4_release_signoff_excerpt.txt``). Its 1.4 GHz run set mutant 25 aside again, and its 1.125 GHz run let it survive. CI on a fresh clone of ebdba5a with an empty HOME ended 10 passed, 0 failed in 15 min 46 s.
+
+P1, P2 and M5 are the whole sign-off runs of the layouts with spares (Spare cells), each layout built with 4 threads from the release 1.3 layout of its grade and signed off with 8. P1 ran the first mix with the spare scripts not yet committed and failed on seven DRC markers on spare cells. P2 and M5 ran the layouts of commit d070ebd, ended ``SIGNOFF PASS`` with 30 passed, the frozen check included, and every project check passed; their figures stayed within the record's 2%, so the rows of L2 and M4 stand. The spare stage runs no global route, so the overflow column has no figure for them. R5 is the sign-off of the rehearsal with its own configuration and ``--record``, which wrote the rows of ``krakow_thp_rehearsal``. No release run in a clean clone has been made for release 1.4 yet.

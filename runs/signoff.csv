@@ -31,3 +31,19 @@ krakow_thp_1g4,setup_slack_ns,0.114161
 krakow_thp_1g4,synth_cells,51150
 krakow_thp_1g4,timed_endpoints,80259
 krakow_thp_1g4,wire_length_um,382750
+krakow_thp_rehearsal,bench_pass_cycles,24575
+krakow_thp_rehearsal,bench_taps,24
+krakow_thp_rehearsal,cell_area_um2,10289.5
+krakow_thp_rehearsal,core_area_um2,28515.6
+krakow_thp_rehearsal,die_area_um2,30024.9
+krakow_thp_rehearsal,excepted_endpoints,364
+krakow_thp_rehearsal,exceptions,7
+krakow_thp_rehearsal,hold_slack_ns,0.009831
+krakow_thp_rehearsal,max_delays_ns,0.889
+krakow_thp_rehearsal,pass_cycles_per_tap,1023.96
+krakow_thp_rehearsal,period_ns,0.889
+krakow_thp_rehearsal,power_mw,43.7244
+krakow_thp_rehearsal,setup_slack_ns,0.158704
+krakow_thp_rehearsal,synth_cells,50284
+krakow_thp_rehearsal,timed_endpoints,80259
+krakow_thp_rehearsal,wire_length_um,376394

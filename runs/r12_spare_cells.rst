@@ -1,0 +1,76 @@
+Spare cells
+===========
+
+Release 1.4 puts 35 islands of spare cells into the routed layouts of release 1.3 in both grades and adds a stage for metal-only changes (Krakow-THP plan, Spare cells). This record gives the runs that decided the mix, the tie wiring and the proofs of a changed layout, and the figures of the layouts with spares against release 1.3. Every layout was built with 4 threads and every sign-off run with 8.
+
+Entry into the routed layouts
+-----------------------------
+
+The spare stage reads the ECO round's database, whose DEF is the release 1.3 DEF in both grades (md5 97c28b8a and 9d5c0363, after a rebuild of both flows from the floorplan on). It writes that DEF to ``base/`` before it changes anything, and each grade's sign-off compares the final layout with it. The first layouts with spares (the spare scripts uncommitted on commit b4f3d46, with the first mix of the plan) took 1,137 fill cells off in the 1.125 GHz grade, placed 875 cells and filled the rest with 1,274 fill cells, and the detailed router ended with no violation after clearing 6,363 M1 spacing markers in its second pass. The flow's own timing moved by less than 1 ps (+152.0 to +152.3 ps setup, +10.0 ps hold at 889 ps).
+
+Run P1, the whole sign-off of that layout, failed on DRC alone:
+
+::
+
+  FAIL  drc          3 of 4 items passed, 1237 s
+        fail rule/V0.M1.AUX.3: 7 of 'V0 must exactly be the same width as M1 along the direction
+        perpendicular to the M1 length' at (16.93, 94.91) in krakow_thp, (14.66, 97.06) in krakow_thp,
+        (164.45, 69.25) in krakow_thp and 4 more; stock blocks have none
+  SIGNOFF FAIL krakow_thp (not signed off): 29 passed; failed: drc
+
+All seven markers lay on spare AOI21x1 and OAI21x1 cells, whose three inputs shared one tie net. The router joined those pins inside the cell with M1 of another width over the V0 cuts. The stage now ties the inputs of one cell to different tie cells of its island, and our spare check fails a cell with two inputs on one tie net. Run P2 passed DRC with no marker beyond the stock rules.
+
+The same run and the review (Krakow-THP design review, S3) changed the mix before P2: the logic spares took their x2 drives, each island gained an SLVT SDFHx2, and the buffers are placed before the logic, which kept the worst distance at 31.62 um (NOR3x2) against the bound of 32 um. An island is now 26 cells in 13.72 um of row.
+
+The frozen check of P2 counts 875 cells added (the 35 TIEHI cells connect to nothing and are not counted), none moved or removed, and 9,519 nets rerouted. The router moved those nets' wires to make room for the tie wires and the cells, clock nets among them. M5 counts 8,069. Setup, hold and the clock figures of the sign-off stayed within 1 ps of release 1.3 in both grades.
+
+Figures against release 1.3
+---------------------------
+
+======================================= ============== ============== ============== ==============
+Figure                                  N1, 889 ps     P2, 889 ps     M4, 714 ps     M5, 714 ps
+======================================= ============== ============== ============== ==============
+core_clk setup at SS                    +158.4 ps      +158.8 ps      +114.2 ps      +115.1 ps
+hold at FF, both modes                  +9.9 ps        +9.8 ps        +7.5 ps        +7.8 ps
+shift setup at SS                       +589.3 ps      +589.1 ps      +390.0 ps      +390.0 ps
+power at the workload, TT               43.72 mW       43.72 mW       48.89 mW       48.89 mW
+static IR drop, worst rail              0.67%          0.67%          0.82%          0.83%
+placed cells (sign-off)                 54,893         55,803         56,196         57,106
+starting utilization (our check)        54.76%         55.23%         55.18%         55.65%
+SLVT share (our check)                  9.5%           9.5%           17.3%          17.1%
+core_clk skew, SS (our check)           19.5 ps        19.5 ps        19.9 ps        19.9 ps
+core_clk insertion, SS (our check)      258.8 ps       258.8 ps       275.8 ps       275.8 ps
+SRAM clock from its aim (our check)     28.3 ps        28.3 ps        20.7 ps        20.7 ps
+spares, worst distance (our check)      none           31.62 um       none           31.62 um
+======================================= ============== ============== ============== ==============
+
+Every figure moved by less than the record's 2%, so both levels keep the rows that runs L2 and M4 wrote. The spares leak 2.2 uW at TT in each grade (sign-off's instance power). The capture class of the 1.4 GHz grade reads +112.4 ps by our timer on the layout with spares, against +115.0 ps on M4's layout, where the sign-off reads +115.1 ps.
+
+The rehearsal
+-------------
+
+``eco/rehearsal.txt`` changes no function on the 1.125 GHz grade's layout with spares. The QN net of ``u_command.detail_q[0]`` goes out to the BUFx2 of island 25, 23 um from its driver, and the buffer drives the net's three loads. ``u_command.buffer_release_q`` moves onto the first SDFHx1 of island 24 with its D, SI, SE, CLK and QN nets, so it keeps its place between ``u_packet_rx.status_request_q`` and ``u_packet_rx.buffer_full_q`` in chain 11. The flop that it leaves has its D, SI, SE and CLK tied to four different tie nets of island 24 and its QN open.
+
+The stage's first routing round left one open on each of the 12 touched nets, at the pins that had changed net ("more nets than tracks"). The nets of every cell within 1.5 um of a violation then lost their wires too, 498 of them, and the second round ended clean. Fill found no gap, and every one of the 148,223 cells kept its master, place and orientation.
+
+The first sign-off of the rehearsal with the grade's configuration failed on both proofs, because they pair registers by name:
+
+::
+
+  FAIL  equiv        4 of 6 items passed, 282 s
+        fail registers: 2 of 15632 registers' next states differ from the synthesised netlist:
+        u_command.buffer_release_q, u_packet_rx.buffer_full_q
+        note: 1 registers of the final netlist have no partner: spare_i24_flop_0
+
+The flop named ``buffer_release_q`` holds a constant, and ``buffer_full_q`` reads the spare. Giving the spare the register's name passes the base layers of the frozen check but counts two cells as moved, which the change's goals forbid. The change's configuration instead lists the register as moved by the back end (``[[retimed]]``) for the proof against the RTL, and proves the netlist against a copy of the synthesized netlist in which that register's instance has the spare's name, written by ``scripts/eco_reference.py`` from the description's ``register`` line. With both, equiv and rtl passed on the rehearsal's layout in probe runs with the spare scripts still uncommitted, and run R5 repeated them.
+
+Our scan shift check on the rehearsal's netlist passed on all 16 chains, with chain 11 at 1,000 flops and 1,000 inversions as before and the spare in the register's place. Our floorplan check on the same layout fails, as it must, on the flop that the register left: ``15624 scan flops in chains, 104 spare flops outside them, 1 left out (first u_command.buffer_release_q$_DFF_P_)``. The check is not part of the change's sign-off.
+
+Run R5, ``make signoff-change CHANGE=rehearsal`` with ``--record`` at commit 9f536ac, ended ``SIGNOFF PASS krakow_thp_rehearsal: 29 passed``: frozen with 0 cells added, removed or moved and 3,076 nets rerouted, equiv, rtl, LVS, DRC, gatesim, setup +158.7 ps at SS and hold +9.8 ps at FF in both modes. It wrote the level's rows of the record.
+
+What was not checked
+--------------------
+
+- Shift hold after a change adds a flop to a chain, since the rehearsal only replaces one.
+- Our floorplan, clock and SLVT checks on the rehearsal's layout, other than the scan trace above.
+- A rehearsal on the 1.4 GHz grade. The stage refuses the 1.125 GHz grade's description there (``make check-bad``), and a description of that grade's own nets has not been written.
