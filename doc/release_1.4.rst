@@ -78,7 +78,7 @@ Tests and runs
 - Run P1, the first whole sign-off with spares, failed on seven DRC markers (V0.M1.AUX.3) on spare AOI21x1 and OAI21x1 cells whose inputs shared a tie net. Each cell's inputs now go to different tie cells (run record Spare cells).
 - Runs P2 and M5 are the whole sign-offs of both grades with spares, each with our project checks (excerpts in ``runs/p2_signoff_excerpt.txt`` and ``runs/m5_signoff_excerpt.txt``). Mutant 25 was set aside in P2 and survived in M5, so the mutant score reads 96.7% and 93.3% of all mutants. ``make check-gating`` catches it.
 - Run R5 is the rehearsal's sign-off, which wrote the rows of ``krakow_thp_rehearsal`` in the record (excerpt in ``runs/r5_signoff_excerpt.txt``).
-- ``make check-spares`` reports each grade's spares by function, their sites, ties, open outputs and worst distance, and ``make check-bad`` sees it fail on a spare input moved to a functional net, and sees the change stage refuse the rehearsal on the 1.4 GHz grade.
+- ``make check-spares`` reports each grade's spares by function, their sites, ties, open outputs and worst distance. It was seen to fail on a spare input moved to a functional net, the case that ``make check-bad`` now holds. ``make check-bad`` also holds the change stage's refusal of the rehearsal on the 1.4 GHz grade, but neither that case nor a whole ``make check-bad`` has run for this release.
 - The least resolution time after a synchronizer's first stage at 714 ps is 512.7 ps on the layout of run M4 and on the 1.4 GHz grade's layout with spares (``make path-classes GRADE=1g4``). Release 1.3's run record gave 503.4 ps, now corrected.
 
 What is open
