@@ -140,7 +140,8 @@ define expect_failure
 	@grep -E '$(2)' $(1) || { tail -5 $(1); echo "check-bad: FAIL  no '$(2)' in $(1)"; exit 1; }
 endef
 
-check-bad: $(CELL_MODELS)
+# The bad inputs are copies of the placement and the finished layout, so both are built first.
+check-bad: $(CELL_MODELS) ci-place finish
 	@mkdir -p $(BAD_DIR)
 	@for entry in $(LAYOUT_FAULTS); do \
 	  fault=$${entry%%:*}; pattern=$${entry#*:}; \
