@@ -31,6 +31,22 @@ krakow_thp_1g4,setup_slack_ns,0.114161
 krakow_thp_1g4,synth_cells,51150
 krakow_thp_1g4,timed_endpoints,80259
 krakow_thp_1g4,wire_length_um,382750
+krakow_thp_1g4_rehearsal_1g4,bench_pass_cycles,24571
+krakow_thp_1g4_rehearsal_1g4,bench_taps,24
+krakow_thp_1g4_rehearsal_1g4,cell_area_um2,10437.8
+krakow_thp_1g4_rehearsal_1g4,core_area_um2,28515.6
+krakow_thp_1g4_rehearsal_1g4,die_area_um2,30024.9
+krakow_thp_1g4_rehearsal_1g4,excepted_endpoints,364
+krakow_thp_1g4_rehearsal_1g4,exceptions,7
+krakow_thp_1g4_rehearsal_1g4,hold_slack_ns,0.007313
+krakow_thp_1g4_rehearsal_1g4,max_delays_ns,0.714
+krakow_thp_1g4_rehearsal_1g4,pass_cycles_per_tap,1023.79
+krakow_thp_1g4_rehearsal_1g4,period_ns,0.714
+krakow_thp_1g4_rehearsal_1g4,power_mw,48.894
+krakow_thp_1g4_rehearsal_1g4,setup_slack_ns,0.115244
+krakow_thp_1g4_rehearsal_1g4,synth_cells,51150
+krakow_thp_1g4_rehearsal_1g4,timed_endpoints,80259
+krakow_thp_1g4_rehearsal_1g4,wire_length_um,384975
 krakow_thp_rehearsal,bench_pass_cycles,24575
 krakow_thp_rehearsal,bench_taps,24
 krakow_thp_rehearsal,cell_area_um2,10289.5
