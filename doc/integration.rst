@@ -3,7 +3,7 @@ Krakow-THP integration notes
 
 Krakow-THP is delivered as a hard block for the quad-port PHY, one instance per port. These notes give what the top level needs to place, power, clock and time it. The behaviour at the ports is in the Krakow-THP interface.
 
-Release 1.3 adds a 1.4 GHz grade of the same block for the PHY's faster port variant (Krakow-THP plan, Speed grades). Both grades have the same cell name, pins, layers, outline and power pins, and behave alike at the ports, so one abstract fits both. They differ in their timing views, constraints, netlists, parasitics, scan maps and power, which each grade's hand-off gives, and the section Speed grades below lists what differs at the pins. The 1.125 GHz grade's layout is that of release 1.2 (run L2, the same DEF), and the 1.4 GHz grade's is that of run M4.
+Release 1.3 adds a 1.4 GHz grade of the same block for the PHY's faster port variant (Krakow-THP plan, Speed grades). Both grades have the same cell name, pins, layers, outline and power pins, and behave alike at the ports, so one abstract fits both. They differ in their timing views, constraints, netlists, parasitics, scan maps and power, which each grade's hand-off gives, and the section Speed grades below lists what differs at the pins. From release 1.4 each grade's layout is that of release 1.3 with spare cells in its fill (runs P2 and M5), every cell of release 1.3 in its place. The figures below are read from the views of release 1.4 that run Q1 built. Where they equal those of release 1.3's views (runs L2 and M4), the text says so.
 
 Hand-off views
 --------------
@@ -64,9 +64,9 @@ Placement at the top
 Power
 -----
 
-The block's power pins are its M9 straps, VDD and VSS. The top level's grid joins them from above. At the sign-off workload the block draws 43.7 mW from VDD at TT (run L2), of which the sign-off command puts 25.3 mW in the eight SRAMs: the 3 mW that the plan counts for each and 1.3 mW of their Liberty power, most of it leakage, since each SRAM's clock now runs only in the cycles in which it is enabled. Release 1.1 drew 68.3 mW there. The workload is the block's peak, because the four instances of the PHY train together at link-up. Between retrainings the SRAM clocks and most gated registers stop, which the sign-off workload does not measure.
+The block's power pins are its M9 straps, VDD and VSS. The top level's grid joins them from above. At the sign-off workload the block draws 43.7 mW from VDD at TT (runs L2 and P2), of which the sign-off command puts 25.3 mW in the eight SRAMs: the 3 mW that the plan counts for each and 1.3 mW of their Liberty power, most of it leakage, since each SRAM's clock now runs only in the cycles in which it is enabled. Release 1.1 drew 68.3 mW there. The workload is the block's peak, because the four instances of the PHY train together at link-up. Between retrainings the SRAM clocks and most gated registers stop, which the sign-off workload does not measure.
 
-The sign-off limit on static IR drop is 2% of the supply per rail, and that limit covers the drop of the PHY's grid and the block's together. We size the block's own grid for 1% from its M9 straps to the cells, and it drops 0.67% on VDD and on VSS in run L2 (0.82% on VDD in release 1.1). The top level keeps the other 1% from its bumps to those straps. Every SRAM is counted at 3 mW, because the macro views carry no power, so every IR figure of the block is an estimate.
+The sign-off limit on static IR drop is 2% of the supply per rail, and that limit covers the drop of the PHY's grid and the block's together. We size the block's own grid for 1% from its M9 straps to the cells, and it drops 0.67% on VDD and on VSS in runs L2 and P2 (0.82% on VDD in release 1.1). The top level keeps the other 1% from its bumps to those straps. Every SRAM is counted at 3 mW, because the macro views carry no power, so every IR figure of the block is an estimate.
 
 Clocks and resets
 -----------------
@@ -74,7 +74,7 @@ Clocks and resets
 - core_clk (889 ps, or 714 ps in the 1.4 GHz grade) and mgmt_clk (4 ns) are asynchronous. The block's only crossings are its two FIFOs and the reset notices, bounded inside the block to one core_clk period of the grade.
 - Both resets are asynchronous at the pins and must be held for the minimum lengths that the interface gives, with both clocks running. The power-up reset holds both together.
 
-The clock insertion delay below is read from the Liberty views of run L2's layout at a transition of 20 ps at the clock pin, rising edge, in ps. The top level balances its tree against it.
+The clock insertion delay below is read from the Liberty views of the layout with spares at a transition of 20 ps at the clock pin, rising edge, in ps, and equals that of run L2's views. The top level balances its tree against it.
 
 ========= ============ ============ ============ ============
 Clock     SS, min      SS, max      FF, min      FF, max
@@ -88,7 +88,7 @@ The minimum of core_clk is at the SRAM clock gates, which clock their macros abo
 Timing at the pins
 ------------------
 
-Port budgets count from the mean arrival of the clock at the block's registers, so the top level must account for the block's insertion delay, which the Liberty views give. The standalone SDC resolves that reference as a ``-reference_pin``, the clock pin of the register nearest the mean at SS and FF at once. On the layout of run L2 this is ``u_dsp.pair[0].u_slice0.write_enable_q[4]$_DFF_P_/CLK`` for core_clk and ``u_inbound_fifo.storage_q[402]$_DFF_P_/CLK`` for mgmt_clk. With the constraints' driving cell on the clock port, the mean is 230.2 ps (core_clk) and 109.5 ps (mgmt_clk) at SS, and 151.9 ps and 66.7 ps at FF.
+Port budgets count from the mean arrival of the clock at the block's registers, so the top level must account for the block's insertion delay, which the Liberty views give. The standalone SDC resolves that reference as a ``-reference_pin``, the clock pin of the register nearest the mean at SS and FF at once. On the layout with spares, as on run L2's, this is ``u_dsp.pair[0].u_slice0.write_enable_q[4]$_DFF_P_/CLK`` for core_clk and ``u_inbound_fifo.storage_q[402]$_DFF_P_/CLK`` for mgmt_clk. With the constraints' driving cell on the clock port, the mean is 230.2 ps (core_clk) and 109.6 ps (mgmt_clk) at SS, and 151.9 ps and 66.7 ps at FF.
 
 ================================================================ ========== ======= ============= ==============
 Ports                                                            Clock      Mode    Input, ps     Output, ps
@@ -110,12 +110,12 @@ Scan
 
 The block has 16 chains. Chains 0 to 14 are on core_clk and chain 15 on mgmt_clk. scan_en is timed in mode shift at 10 ns on both clocks. The clock gates pass the clock whenever scan_en is high.
 
-Chains 0 to 14 hold 1,001 flops each, chains 3 and 11 one fewer, and chain 15 holds 611. The chains are stitched again by clock leaf after the tree is built, so the order of the flops follows the layout, and the scan map of each release gives it. Every flop drives QN alone, so each one inverts, and every scan output carries the inverted state of its chain's last flop. In run L2's layout, chains 0, 1 and 2 hold two inverters besides, chains 9 and 13 four, and the others none. The scan map gives each chain's ports, length and inversion count, and its flops in shift order with the inversions ahead of each one's state.
+Chains 0 to 14 hold 1,001 flops each, chains 3 and 11 one fewer, and chain 15 holds 611. The chains are stitched again by clock leaf after the tree is built, so the order of the flops follows the layout, and the scan map of each release gives it. Every flop drives QN alone, so each one inverts, and every scan output carries the inverted state of its chain's last flop. In the 1.125 GHz grade's layout, as in run L2's, chains 0, 1 and 2 hold two inverters besides, chains 9 and 13 four, and the others none. The scan map gives each chain's ports, length and inversion count, and its flops in shift order with the inversions ahead of each one's state.
 
 Speed grades
 ------------
 
-What differs at the pins between the grades, from the views of runs L2 (1.125 GHz) and M4 (1.4 GHz). The power is at the sign-off workload at TT, and the IR drop is the worst rail's, both estimates.
+What differs at the pins between the grades, from the views of release 1.4 (run Q1). The power is at the sign-off workload at TT, and the IR drop is the worst rail's, both estimates.
 
 ========================================== ===================================== =====================================
 Figure                                     1.125 GHz (``krakow_thp``)             1.4 GHz (``krakow_thp_1g4``)
@@ -128,22 +128,24 @@ core_clk insertion, SS, min to max         145.5 to 228.3 ps                    
 core_clk insertion, FF, min to max         93.8 to 156.6 ps                      98.0 to 160.5 ps
 mgmt_clk insertion, SS, min to max         85.6 to 95.9 ps                       91.3 to 99.3 ps
 mgmt_clk insertion, FF, min to max         55.7 to 63.8 ps                       59.8 to 66.8 ps
-core_clk reference register                ``u_dsp.pair[0].u_slice0.``           ``u_dsp.u_sequencer.``
-                                           ``write_enable_q[4]$_DFF_P_/CLK``     ``pass_count_q[2]$_DFFE_PP_/CLK``
+core_clk reference register                ``u_dsp.pair[0].u_slice0.``           ``u_dsp.pair[3].u_slice1.``
+                                           ``write_enable_q[4]$_DFF_P_/CLK``     ``tap_q[11]$_DFF_P_/CLK``
 core_clk mean arrival, SS and FF           230.2 and 151.9 ps                    245.6 and 156.7 ps
 mgmt_clk reference register                ``u_inbound_fifo.``                   ``u_inbound_fifo.``
-                                           ``storage_q[402]$_DFF_P_/CLK``        ``storage_q[26]$_DFF_P_/CLK``
-mgmt_clk mean arrival, SS and FF           109.5 and 66.7 ps                     112.1 and 69.0 ps
-FFE inputs, setup slack at SS (1)         +260.2 ps                             +115.0 ps
-FFE inputs, hold slack at FF (1)           +17.7 ps                              +6.5 ps
+                                           ``storage_q[402]$_DFF_P_/CLK``        ``storage_q[327]$_DFF_P_/CLK``
+mgmt_clk mean arrival, SS and FF           109.6 and 66.7 ps                     112.1 and 69.0 ps
+FFE inputs, setup slack at SS (1)          +259.5 ps                             +112.4 ps
+FFE inputs, hold slack at FF (1)           +18.1 ps                              +6.6 ps
 power at the workload                      43.72 mW                              48.89 mW
-static IR drop, VDD and VSS                0.67%                                 0.82% and 0.76%
+static IR drop, VDD and VSS                0.67%                                 0.83% and 0.76%
 scan chain inversions beyond the flops     0 to 4 in a chain                     2 to 40 in a chain
 ========================================== ===================================== =====================================
 
-(1) Our own timer on each grade's extracted layout. The sign-off reads +114.2 ps and +7.5 ps for the 1.4 GHz grade.
+(1) Our own timer on each grade's extracted layout. The sign-off reads +115.1 ps and +7.8 ps for the 1.4 GHz grade.
 
-The insertion delays are read from each grade's Liberty views at a transition of 20 ps at the clock pin, rising edge. The 1.4 GHz grade's FFE inputs keep the 355 ps budget of the equalizer at 714 ps, and they are that grade's tightest path at both corners, so the top level must hold its FFE wiring to the same budget as for the slower grade. The block's grid drops 0.82% in the faster grade, so the top level keeps the other 1% in both grades. The scan chains have the same ports and lengths in both grades, but their order and inversions follow each layout, so the test patterns come from each grade's own scan map.
+Against the views of release 1.3, the insertion delays and mean arrivals stay within 0.1 ps. In the 1.4 GHz grade other registers now lie nearest the same mean and serve as references, and our timer reads the FFE inputs' setup 2.6 ps lower (+115.0 ps on M4's views), while the sign-off reads it 0.9 ps higher.
+
+The insertion delays are read from each grade's Liberty views at a transition of 20 ps at the clock pin, rising edge. The 1.4 GHz grade's FFE inputs keep the 355 ps budget of the equalizer at 714 ps, and they are that grade's tightest path at both corners, so the top level must hold its FFE wiring to the same budget as for the slower grade. The block's grid drops 0.83% in the faster grade, so the top level keeps the other 1% in both grades. The scan chains have the same ports and lengths in both grades, but their order and inversions follow each layout, so the test patterns come from each grade's own scan map.
 
 Spare cells
 -----------
@@ -157,5 +159,6 @@ A metal-only fix of the block is made by our change stage on the grade's finishe
 - the spares of the top itself, if the top has any, apart from the block's, because the block's spares are reachable only inside it
 - the scan hook-up, since a spare flop that a fix takes into use takes a chain position in the block and the new scan map gives the chains' lengths and inversions
 - the clock insertion figures of the new Liberty views, since a fix can move a flop onto or off a leaf net and reroute clock wires near it
+- the new standalone SDC, since a fix can change which register lies nearest the mean clock arrival and with it the port budgets' reference (the 1.4 GHz grade's rehearsal moved the FFE inputs' hold by 0.5 ps that way)
 
 Equivalence at the top should read the fix's hand-off netlist. A register that a fix moves onto a spare keeps its name on the flop that it left, whose inputs are tied, and the spare's instance carries its function, so a name-matched comparison at the top needs the same renaming that the block's change configuration states.

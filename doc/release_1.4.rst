@@ -1,7 +1,7 @@
 Krakow-THP release 1.4
 ======================
 
-Release 1.4 adds spare cells to the base layers of both speed grades and a scripted stage for metal-only changes that uses them. The RTL, the constraints and the locked testbench are those of release 1.3. The spares enter the routed layouts of release 1.3 on sites that held fill, so every cell of release 1.3 keeps its place, and each grade's sign-off proves it against the release 1.3 DEF. Runs P2 and M5, the whole sign-offs of the 1.125 GHz and 1.4 GHz grades with spares, ended ``SIGNOFF PASS krakow_thp: 30 passed`` and ``SIGNOFF PASS krakow_thp_1g4: 30 passed``, and every project check passed on each layout. Run R5, the sign-off of the rehearsal's metal-only change on the 1.125 GHz grade with its own configuration, ended ``SIGNOFF PASS krakow_thp_rehearsal: 29 passed``. The release run in a clean clone, which earlier releases had, has not run for this one (What is open).
+Release 1.4 adds spare cells to the base layers of both speed grades and a scripted stage for metal-only changes that uses them. The RTL, the constraints and the locked testbench are those of release 1.3. The spares enter the routed layouts of release 1.3 on sites that held fill, so every cell of release 1.3 keeps its place, and each grade's sign-off proves it against the release 1.3 DEF. Runs P2 and M5, the whole sign-offs of the 1.125 GHz and 1.4 GHz grades with spares, ended ``SIGNOFF PASS krakow_thp: 30 passed`` and ``SIGNOFF PASS krakow_thp_1g4: 30 passed``, and every project check passed on each layout. Run R5, the sign-off of the rehearsal's metal-only change on the 1.125 GHz grade with its own configuration, ended ``SIGNOFF PASS krakow_thp_rehearsal: 29 passed``. Run M6 signed off a rehearsal of the 1.4 GHz grade in the same way, and run Q1 repeated the layouts and the sign-offs of both grades and of the 1.125 GHz rehearsal, ``make handoff`` and CI in a clean clone of commit 78a687b, with the same DEFs and verdicts. Its ``make check-bad`` stopped before its first case, which commit e91609c fixed.
 
 The plan's choices
 ------------------
@@ -70,7 +70,22 @@ hold at FF, both modes               +9.8 ps
 equiv, rtl, LVS, DRC, gatesim        pass
 ==================================== ========================================
 
-The rehearsal's database is not released. Its description, scripts and configuration are, and ``make signoff-change`` rebuilds it.
+The 1.4 GHz grade has a rehearsal of its own (``eco/rehearsal_1g4.txt``), since a description names its level. It routes the net that an inverter drives from the QN of ``u_dsp.u_sequencer.index_start_q[7]`` through the BUFx4f of island 17, 20 um from its driver, and moves ``u_dsp.u_sequencer.capture_start_q`` onto the SLVT SDFHx2 of island 24 with its place in chain 8. Run M6 signed it off on ``signoff/krakow_thp_1g4_rehearsal_1g4.toml``:
+
+==================================== ========================================
+Figure                               1.4 GHz rehearsal, run M6
+==================================== ========================================
+cells added, removed, moved          0, 0, 0
+base layers, pins, outline (frozen)  unchanged
+nets rerouted (frozen)               250
+core_clk setup at SS                 +115.2 ps
+hold at FF, both modes               +7.3 ps
+equiv, rtl, LVS, DRC, gatesim        pass
+==================================== ========================================
+
+Its hold is +7.3 ps against +7.8 ps on the grade's layout, on the FFE input ``ffe_sample[32]``, a path that the change does not touch. The constraints take the register nearest the mean clock arrival as the reference of the port budgets, and the moved flop changed which register that is, so the input delay moved by 0.5 ps.
+
+The rehearsals' databases are not released. Their descriptions, scripts and configurations are, and ``make signoff-change`` rebuilds each.
 
 Tests and runs
 --------------
@@ -78,7 +93,9 @@ Tests and runs
 - Run P1, the first whole sign-off with spares, failed on seven DRC markers (V0.M1.AUX.3) on spare AOI21x1 and OAI21x1 cells whose inputs shared a tie net. Each cell's inputs now go to different tie cells (run record Spare cells).
 - Runs P2 and M5 are the whole sign-offs of both grades with spares, each with our project checks (excerpts in ``runs/p2_signoff_excerpt.txt`` and ``runs/m5_signoff_excerpt.txt``). Mutant 25 was set aside in P2 and survived in M5, so the mutant score reads 96.7% and 93.3% of all mutants. ``make check-gating`` catches it.
 - Run R5 is the rehearsal's sign-off, which wrote the rows of ``krakow_thp_rehearsal`` in the record (excerpt in ``runs/r5_signoff_excerpt.txt``).
-- ``make check-spares`` reports each grade's spares by function, their sites, ties, open outputs and worst distance. It was seen to fail on a spare input moved to a functional net, the case that ``make check-bad`` now holds. ``make check-bad`` also holds the change stage's refusal of the rehearsal on the 1.4 GHz grade, but neither that case nor a whole ``make check-bad`` has run for this release.
+- Run M6 is the sign-off of the 1.4 GHz grade's rehearsal, which wrote the rows of ``krakow_thp_1g4_rehearsal_1g4`` (excerpt in ``runs/m6_signoff_excerpt.txt``).
+- Run Q1 built both layouts in a clean clone of commit 78a687b with the locked limits beside it, to the DEFs of P2 and M5, and ran ``make signoff`` for both grades and ``make signoff-change CHANGE=rehearsal`` one after the other, each ``SIGNOFF PASS`` with 30 passed and every project check passing, then ``make handoff`` (13 views a grade, the spare map included). CI on a fresh clone of the same commit with an empty HOME ended 10 passed, 0 failed in 1,030 s beside the sign-off runs (excerpt in ``runs/q1_signoff_excerpt.txt``).
+- ``make check-spares`` reports each grade's spares by function, their sites, ties, open outputs and worst distance. It fails on a spare input moved to a functional net, one of the cases of ``make check-bad``, which also holds the change stage's refusal of the 1.125 GHz grade's rehearsal on the 1.4 GHz grade. In Q1's clean clone ``make check-bad`` stopped on the missing placement DEF before its first case, because it had only run in working copies that held one. It now builds the placement and the finished layout first, and at commit e91609c every case of it failed as it must, the two new ones included.
 - The least resolution time after a synchronizer's first stage at 714 ps is 512.7 ps on the layout of run M4 and on the 1.4 GHz grade's layout with spares (``make path-classes GRADE=1g4``). Release 1.3's run record gave 503.4 ps, now corrected.
 
 What is open
@@ -87,6 +104,6 @@ What is open
 - The router moves neighbouring wires to lay the tie wires, so the layouts with spares are not wire for wire those of release 1.3, though every cell is. The frozen check counts 9,519 and 8,069 nets rerouted.
 - A fix of two spares on a path of the 1.4 GHz grade with less than 130 ps of slack must take an island nearer than the bound, or drive the return leg with the island's BUFx4f (Krakow-THP plan, Spare cells).
 - A register that a change moves onto a spare keeps its name on the dead flop, so the change's proofs need the renamed reference netlist and a ``[[retimed]]`` entry. The sign-off's proof against the RTL rests on random runs for what that register feeds.
-- Shift hold after a change adds a flop to a chain is not checked, since the rehearsal only replaces one, and no rehearsal ran on the 1.4 GHz grade.
-- The release run, the whole sign-off of both grades and of the rehearsal with every project check and ``make handoff`` in a clean clone of the release commit with the locked limits beside it, has not run. P2, M5 and R5 ran in the working copy on layouts built from the committed scripts. No CI run has been made for this release.
+- Shift hold after a change adds a flop to a chain is not checked, since both rehearsals only replace one.
+- A change that moves a clock pin can move the reference register of the port budgets, as M6 showed on the 1.4 GHz grade's FFE hold.
 - The items of release 1.3 stay open as listed there.

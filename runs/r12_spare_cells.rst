@@ -68,9 +68,46 @@ Our scan shift check on the rehearsal's netlist passed on all 16 chains, with ch
 
 Run R5, ``make signoff-change CHANGE=rehearsal`` with ``--record`` at commit 9f536ac, ended ``SIGNOFF PASS krakow_thp_rehearsal: 29 passed``: frozen with 0 cells added, removed or moved and 3,076 nets rerouted, equiv, rtl, LVS, DRC, gatesim, setup +158.7 ps at SS and hold +9.8 ps at FF in both modes. It wrote the level's rows of the record.
 
+The rehearsal on the 1.4 GHz grade
+----------------------------------
+
+A description names the nets of one grade, so the 1.4 GHz grade has its own, ``eco/rehearsal_1g4.txt``. The candidates were read from that grade's finished layout with its SPEF at SS and FF in both modes, for nets of one to three loads and registers whose D, SI and QN paths keep wide slack. The net that INVx1 ``_086551_`` drives from the QN of ``u_dsp.u_sequencer.index_start_q[7]`` goes out to the BUFx4f of island 17, 19.6 um from the driver, and the buffer drives its two loads. ``u_dsp.u_sequencer.capture_start_q`` moves onto the SLVT SDFHx2 of island 24, 21.2 um away, on the same clock leaf, and keeps its place between ``drain_q[1]`` and ``u_renorm.remainder_q[0]`` in chain 8. The flop that it leaves has its D, SI, SE and CLK on four tie nets of island 17, the nearest with room.
+
+The stage made 16 edits on 15 nets, and its first routing round ended clean (``eco-metal: routing round 1 leaves 0 violations``), the router's own passes going from 16 markers to none. All 149,674 cells kept their master, place and orientation. Probe timing on the change's SPEF, in ps:
+
+================================================ ============== ==============
+Path                                             Before         After
+================================================ ============== ==============
+buffered net, setup at SS and hold at FF         +545.6, +35.2  +496.6, +58.4
+moved register's D, setup and hold               +409.1, +38.9  +398.7, +44.7
+moved register's SI, hold                        +23.9          +29.8
+its QN loads, setup and hold                     +309.8, +31.9  +327.8, +30.5
+================================================ ============== ==============
+
+Run M6, ``make signoff-change GRADE=1g4 CHANGE=rehearsal_1g4`` with ``--record`` on commit e91609c and the description and configuration as committed after it, ended ``SIGNOFF PASS krakow_thp_1g4_rehearsal_1g4: 29 passed``: frozen with 0 cells added, removed or moved and 250 nets rerouted, equiv, rtl, LVS, DRC, gatesim, setup +115.2 ps at SS and hold +7.3 ps at FF. It wrote the level's rows of the record (excerpt in ``m6_signoff_excerpt.txt``).
+
+The hold is that of the FFE input ``ffe_sample[32]``, as on the grade's layout (+7.8 ps), and the change does not touch that path. The input delays count from the register nearest the mean clock arrival, and with the moved flop that is another register, so the input delay fell from 148.3 to 147.8 ps while the capture clock stayed as it was. A change on this grade's thin hold margin must be judged with its own constraints for that reason, which ``make signoff-change`` does.
+
+Our scan shift check on the change's netlist and DEF passed on all 16 chains, with the lengths and inversions of the grade's own layout.
+
+The release run of a clean clone
+--------------------------------
+
+Run Q1 cloned commit 78a687b beside the locked limits and built both layouts with 4 threads, to the DEFs of P2 and M5 (``ec68e3b4`` and ``10dfc0d2``, base DEFs ``97c28b8a`` and ``9d5c0363``). ``make signoff``, ``make signoff GRADE=1g4`` and ``make signoff-change CHANGE=rehearsal`` ran one after the other with 8 threads, each ``SIGNOFF PASS`` with 30 passed, the record compared, and every project check passed. The rehearsal's DEF was that of R5. ``make handoff`` built 13 views a grade, the spare map included. Mutant 25 was set aside in the 1.125 GHz grade's run and survived in the other two, as before.
+
+``make check-bad`` failed at once in that clone:
+
+::
+
+  FileNotFoundError: [Errno 2] No such file or directory: 'build/flow/placed.def'
+  make: *** [scripts/checks.mk:145: check-bad] Error 1
+
+Its bad inputs are copies of the placement DEF, which only the CI's placement step writes, and every earlier run had been in a working copy that held one. Commit e91609c makes the target build the placement and the finished layout first. In the same clone at that commit every case failed as it must, the broken spare tie and the rehearsal of the wrong level included, and the target ended ``check-bad: every check failed on its bad input``.
+
+CI on a fresh clone of 78a687b with an empty HOME ended 10 passed, 0 failed in 1,030 s, beside the sign-off runs (excerpt in ``q1_signoff_excerpt.txt``).
+
 What was not checked
 --------------------
 
-- Shift hold after a change adds a flop to a chain, since the rehearsal only replaces one.
-- Our floorplan, clock and SLVT checks on the rehearsal's layout, other than the scan trace above.
-- A rehearsal on the 1.4 GHz grade. The stage refuses the 1.125 GHz grade's description there (``make check-bad``), and a description of that grade's own nets has not been written.
+- Shift hold after a change adds a flop to a chain, since both rehearsals only replace one.
+- Our floorplan, clock and SLVT checks on the rehearsals' layouts, other than the scan traces above.
