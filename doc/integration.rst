@@ -3,7 +3,7 @@ Krakow-THP integration notes
 
 Krakow-THP is delivered as a hard block for the quad-port PHY, one instance per port. These notes give what the top level needs to place, power, clock and time it. The behaviour at the ports is in the Krakow-THP interface.
 
-Release 1.3 adds a 1.4 GHz grade of the same block for the PHY's faster port variant (Krakow-THP plan, Speed grades). Both grades have the same cell name, pins, layers, outline and power pins, and behave alike at the ports, so one abstract fits both. They differ in their timing views, constraints, netlists, parasitics, scan maps and power, which each grade's hand-off gives, and the section Speed grades below lists what differs at the pins. From release 1.4 each grade's layout is that of release 1.3 with spare cells in its fill (runs P2 and M5), every cell of release 1.3 in its place. The figures below are read from the views of release 1.4 that run Q1 built. Where they equal those of release 1.3's views (runs L2 and M4), the text says so.
+Release 1.3 adds a 1.4 GHz grade of the same block for the PHY's faster port variant (Krakow-THP plan, Speed grades). Both grades have the same cell name, pins, layers, outline and power pins, and behave alike at the ports, so one abstract fits both. They differ in their timing views, constraints, netlists, parasitics, scan maps and power, which each grade's hand-off gives, and the section Speed grades below lists what differs at the pins. From release 1.4 each grade's layout is that of release 1.3 with spare cells in its fill (runs P2 and M5), every cell of release 1.3 in its place. The figures below are read from the views of release 1.4 that run Q1 built, and the release run R6 rebuilt them with the same figures. Where they equal those of release 1.3's views (runs L2 and M4), the text says so.
 
 Hand-off views
 --------------

@@ -1,7 +1,7 @@
 Krakow-THP release 1.4
 ======================
 
-Release 1.4 adds spare cells to the base layers of both speed grades and a scripted stage for metal-only changes that uses them. The RTL, the constraints and the locked testbench are those of release 1.3. The spares enter the routed layouts of release 1.3 on sites that held fill, so every cell of release 1.3 keeps its place, and each grade's sign-off proves it against the release 1.3 DEF. Runs P2 and M5, the whole sign-offs of the 1.125 GHz and 1.4 GHz grades with spares, ended ``SIGNOFF PASS krakow_thp: 30 passed`` and ``SIGNOFF PASS krakow_thp_1g4: 30 passed``, and every project check passed on each layout. Run R5, the sign-off of the rehearsal's metal-only change on the 1.125 GHz grade with its own configuration, ended ``SIGNOFF PASS krakow_thp_rehearsal: 29 passed``. Run M6 signed off a rehearsal of the 1.4 GHz grade in the same way, and run Q1 repeated the layouts and the sign-offs of both grades and of the 1.125 GHz rehearsal, ``make handoff`` and CI in a clean clone of commit 78a687b, with the same DEFs and verdicts. Its ``make check-bad`` stopped before its first case, which commit e91609c fixed.
+Release 1.4 adds spare cells to the base layers of both speed grades and a scripted stage for metal-only changes that uses them. The release commit is 28a9bd5. Run R6, the whole sign-off of both grades and of both rehearsals in a clean clone of it with the locked limits beside it, ended ``SIGNOFF PASS`` with 30 passed for each of the four levels, with every project check, ``make handoff`` and ``make check-bad`` passing in the same clone, and CI on a fresh clone ended 10 passed, 0 failed in 897 s. The RTL, the constraints and the locked testbench are those of release 1.3. The spares enter the routed layouts of release 1.3 on sites that held fill, so every cell of release 1.3 keeps its place, and each grade's sign-off proves it against the release 1.3 DEF. Runs P2 and M5, the whole sign-offs of the 1.125 GHz and 1.4 GHz grades with spares, ended ``SIGNOFF PASS krakow_thp: 30 passed`` and ``SIGNOFF PASS krakow_thp_1g4: 30 passed``, and every project check passed on each layout. Run R5, the sign-off of the rehearsal's metal-only change on the 1.125 GHz grade with its own configuration, ended ``SIGNOFF PASS krakow_thp_rehearsal: 29 passed``. Run M6 signed off a rehearsal of the 1.4 GHz grade in the same way, and run Q1 repeated the layouts and the sign-offs of both grades and of the 1.125 GHz rehearsal, ``make handoff`` and CI in a clean clone of commit 78a687b, with the same DEFs and verdicts. Its ``make check-bad`` stopped before its first case, which commit e91609c fixed.
 
 The plan's choices
 ------------------
@@ -94,6 +94,7 @@ Tests and runs
 - Runs P2 and M5 are the whole sign-offs of both grades with spares, each with our project checks (excerpts in ``runs/p2_signoff_excerpt.txt`` and ``runs/m5_signoff_excerpt.txt``). Mutant 25 was set aside in P2 and survived in M5, so the mutant score reads 96.7% and 93.3% of all mutants. ``make check-gating`` catches it.
 - Run R5 is the rehearsal's sign-off, which wrote the rows of ``krakow_thp_rehearsal`` in the record (excerpt in ``runs/r5_signoff_excerpt.txt``).
 - Run M6 is the sign-off of the 1.4 GHz grade's rehearsal, which wrote the rows of ``krakow_thp_1g4_rehearsal_1g4`` (excerpt in ``runs/m6_signoff_excerpt.txt``).
+- Run R6 is the release run: ``make finish`` for both grades in a clean clone of release commit 28a9bd5 with the locked limits beside it, to the DEFs of P2 and M5, then ``make signoff`` for both grades and ``make signoff-change`` for both rehearsals one after the other, each ``SIGNOFF PASS`` with 30 passed and the record compared, every project check passing. The rehearsals' DEFs were those of R5 and M6. ``make handoff`` built 13 views a grade with the figures of Q1's views, and ``make check-bad`` ended with every check failing on its bad input. All four runs set mutant 25 aside. CI on a fresh clone of 28a9bd5 with an empty HOME ended 10 passed, 0 failed in 897 s, beside the sign-off runs (excerpt in ``runs/r6_release_signoff_excerpt.txt``).
 - Run Q1 built both layouts in a clean clone of commit 78a687b with the locked limits beside it, to the DEFs of P2 and M5, and ran ``make signoff`` for both grades and ``make signoff-change CHANGE=rehearsal`` one after the other, each ``SIGNOFF PASS`` with 30 passed and every project check passing, then ``make handoff`` (13 views a grade, the spare map included). CI on a fresh clone of the same commit with an empty HOME ended 10 passed, 0 failed in 1,030 s beside the sign-off runs (excerpt in ``runs/q1_signoff_excerpt.txt``).
 - ``make check-spares`` reports each grade's spares by function, their sites, ties, open outputs and worst distance. It fails on a spare input moved to a functional net, one of the cases of ``make check-bad``, which also holds the change stage's refusal of the 1.125 GHz grade's rehearsal on the 1.4 GHz grade. In Q1's clean clone ``make check-bad`` stopped on the missing placement DEF before its first case, because it had only run in working copies that held one. It now builds the placement and the finished layout first, and at commit e91609c every case of it failed as it must, the two new ones included.
 - The least resolution time after a synchronizer's first stage at 714 ps is 512.7 ps on the layout of run M4 and on the 1.4 GHz grade's layout with spares (``make path-classes GRADE=1g4``). Release 1.3's run record gave 503.4 ps, now corrected.

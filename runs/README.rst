@@ -41,6 +41,10 @@ Q1  78a687b sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Sp
 Q1  78a687b sign-off  +115.1   0        +7.8 n/a      0     30,025     57,106 Spare cells (clean clone, 1.4 GHz grade)
 Q1  78a687b sign-off  +158.7   0        +9.8 n/a      0     30,025     55,803 Spare cells (clean clone, rehearsal)
 M6  e91609c sign-off  +115.2   0        +7.3 n/a      0     30,025     57,106 Spare cells (rehearsal on the 1.4 GHz grade)
+R6  28a9bd5 sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Spare cells (release run, 1.125 GHz grade)
+R6  28a9bd5 sign-off  +115.1   0        +7.8 n/a      0     30,025     57,106 Spare cells (release run, 1.4 GHz grade)
+R6  28a9bd5 sign-off  +158.7   0        +9.8 n/a      0     30,025     55,803 Spare cells (release run, rehearsal)
+R6  28a9bd5 sign-off  +115.2   0        +7.3 n/a      0     30,025     57,106 Spare cells (release run, 1.4 GHz rehearsal)
 === ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
@@ -84,3 +88,5 @@ N1 is the whole sign-off of the 1.125 GHz grade at commit bb45b16, after the con
 R4 is the release run of release 1.3: ``make finish THREADS=4`` and ``make signoff THREADS=8`` for each grade, one after the other, and ``make handoff``, in a clean clone of release commit ebdba5a with the locked limits beside it, so the lock and record checks applied. It gave the same DEFs as N1 and M4 and ``SIGNOFF PASS`` with 29 passed for both levels, every project check passed, and ``make handoff`` built both grades' views (excerpt in ``r4_release_signoff_excerpt.txt``). Its 1.4 GHz run set mutant 25 aside again, and its 1.125 GHz run let it survive. CI on a fresh clone of ebdba5a with an empty HOME ended 10 passed, 0 failed in 15 min 46 s.
 
 P1, P2 and M5 are the whole sign-off runs of the layouts with spares (Spare cells), each layout built with 4 threads from the release 1.3 layout of its grade and signed off with 8. P1 ran the first mix with the spare scripts not yet committed and failed on seven DRC markers on spare cells. P2 and M5 ran the layouts of commit d070ebd, ended ``SIGNOFF PASS`` with 30 passed, the frozen check included, and every project check passed; their figures stayed within the record's 2%, so the rows of L2 and M4 stand. The spare stage runs no global route, so the overflow column has no figure for them. R5 is the sign-off of the rehearsal with its own configuration and ``--record``, which wrote the rows of ``krakow_thp_rehearsal``. M6 is the sign-off of the 1.4 GHz grade's rehearsal with ``--record``, which wrote the rows of ``krakow_thp_1g4_rehearsal_1g4``. Q1 repeated P2, M5 and R5 in a clean clone of commit 78a687b with the locked limits beside it, with the same DEFs and verdicts, ``make handoff`` and CI, and found that ``make check-bad`` could not run in a clean clone (Spare cells, The release run of a clean clone).
+
+R6 is the release run of release 1.4: ``make finish THREADS=4`` for both grades, then ``make signoff THREADS=8`` for both grades and ``make signoff-change THREADS=8`` for both rehearsals one after the other, in a clean clone of release commit 28a9bd5 with the locked limits beside it, so the lock and record checks applied. It gave the DEFs of P2, M5, R5 and M6 and ``SIGNOFF PASS`` with 30 passed for all four levels, every project check passed, and ``make handoff`` and ``make check-bad`` passed in the same clone (excerpt in ``r6_release_signoff_excerpt.txt``). CI on a fresh clone of 28a9bd5 with an empty HOME ended 10 passed, 0 failed in 897 s.

@@ -106,6 +106,11 @@ Its bad inputs are copies of the placement DEF, which only the CI's placement st
 
 CI on a fresh clone of 78a687b with an empty HOME ended 10 passed, 0 failed in 1,030 s, beside the sign-off runs (excerpt in ``q1_signoff_excerpt.txt``).
 
+The release run
+---------------
+
+Run R6 repeated the clean clone on release commit 28a9bd5, which carries the fix of ``make check-bad`` and the 1.4 GHz rehearsal. Both layouts came out with the DEFs of P2 and M5 and both rehearsals with those of R5 and M6 (``021437fc`` and ``a001e462``). The four sign-offs ran one after the other with 8 threads and ended ``SIGNOFF PASS`` with 30 passed each, the record compared for every level. Every project check of ``make signoff`` passed on both grades, and ``make handoff`` and ``make check-bad`` passed in the same clone. CI on a fresh clone of the same commit ended 10 passed, 0 failed in 897 s (excerpt in ``r6_release_signoff_excerpt.txt``).
+
 What was not checked
 --------------------
 
