@@ -63,3 +63,19 @@ krakow_thp_rehearsal,setup_slack_ns,0.158704
 krakow_thp_rehearsal,synth_cells,50284
 krakow_thp_rehearsal,timed_endpoints,80259
 krakow_thp_rehearsal,wire_length_um,376394
+krakow_thp_scan_flop,bench_pass_cycles,24575
+krakow_thp_scan_flop,bench_taps,24
+krakow_thp_scan_flop,cell_area_um2,10289.5
+krakow_thp_scan_flop,core_area_um2,28515.6
+krakow_thp_scan_flop,die_area_um2,30024.9
+krakow_thp_scan_flop,excepted_endpoints,364
+krakow_thp_scan_flop,exceptions,7
+krakow_thp_scan_flop,hold_slack_ns,0.009831
+krakow_thp_scan_flop,max_delays_ns,0.889
+krakow_thp_scan_flop,pass_cycles_per_tap,1023.96
+krakow_thp_scan_flop,period_ns,0.889
+krakow_thp_scan_flop,power_mw,43.724
+krakow_thp_scan_flop,setup_slack_ns,0.158803
+krakow_thp_scan_flop,synth_cells,50284
+krakow_thp_scan_flop,timed_endpoints,80262
+krakow_thp_scan_flop,wire_length_um,376351
