@@ -45,6 +45,7 @@ R6  28a9bd5 sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Sp
 R6  28a9bd5 sign-off  +115.1   0        +7.8 n/a      0     30,025     57,106 Spare cells (release run, 1.4 GHz grade)
 R6  28a9bd5 sign-off  +158.7   0        +9.8 n/a      0     30,025     55,803 Spare cells (release run, rehearsal)
 R6  28a9bd5 sign-off  +115.2   0        +7.3 n/a      0     30,025     57,106 Spare cells (release run, 1.4 GHz rehearsal)
+P3  5959017 sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Spare cells (a flop added to a chain)
 === ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
@@ -90,3 +91,5 @@ R4 is the release run of release 1.3: ``make finish THREADS=4`` and ``make signo
 P1, P2 and M5 are the whole sign-off runs of the layouts with spares (Spare cells), each layout built with 4 threads from the release 1.3 layout of its grade and signed off with 8. P1 ran the first mix with the spare scripts not yet committed and failed on seven DRC markers on spare cells. P2 and M5 ran the layouts of commit d070ebd, ended ``SIGNOFF PASS`` with 30 passed, the frozen check included, and every project check passed; their figures stayed within the record's 2%, so the rows of L2 and M4 stand. The spare stage runs no global route, so the overflow column has no figure for them. R5 is the sign-off of the rehearsal with its own configuration and ``--record``, which wrote the rows of ``krakow_thp_rehearsal``. M6 is the sign-off of the 1.4 GHz grade's rehearsal with ``--record``, which wrote the rows of ``krakow_thp_1g4_rehearsal_1g4``. Q1 repeated P2, M5 and R5 in a clean clone of commit 78a687b with the locked limits beside it, with the same DEFs and verdicts, ``make handoff`` and CI, and found that ``make check-bad`` could not run in a clean clone (Spare cells, The release run of a clean clone).
 
 R6 is the release run of release 1.4: ``make finish THREADS=4`` for both grades, then ``make signoff THREADS=8`` for both grades and ``make signoff-change THREADS=8`` for both rehearsals one after the other, in a clean clone of release commit 28a9bd5 with the locked limits beside it, so the lock and record checks applied. It gave the DEFs of P2, M5, R5 and M6 and ``SIGNOFF PASS`` with 30 passed for all four levels, every project check passed, and ``make handoff`` and ``make check-bad`` passed in the same clone (excerpt in ``r6_release_signoff_excerpt.txt``). CI on a fresh clone of 28a9bd5 with an empty HOME ended 10 passed, 0 failed in 897 s.
+
+P3, after the release, is the whole sign-off of a change that adds a spare flop to scan chain 3 of the 1.125 GHz grade, with ``--record``, which wrote the rows of ``krakow_thp_scan_flop``. It ran on commit 5959017 with the change's description and configuration as committed after it.

@@ -111,8 +111,25 @@ The release run
 
 Run R6 repeated the clean clone on release commit 28a9bd5, which carries the fix of ``make check-bad`` and the 1.4 GHz rehearsal. Both layouts came out with the DEFs of P2 and M5 and both rehearsals with those of R5 and M6 (``021437fc`` and ``a001e462``). The four sign-offs ran one after the other with 8 threads and ended ``SIGNOFF PASS`` with 30 passed each, the record compared for every level. Every project check of ``make signoff`` passed on both grades, and ``make handoff`` and ``make check-bad`` passed in the same clone. CI on a fresh clone of the same commit ended 10 passed, 0 failed in 897 s (excerpt in ``r6_release_signoff_excerpt.txt``).
 
+A flop added to a chain
+-----------------------
+
+Both rehearsals replace a flop, so neither times a new hop in shift. After the release, ``eco/scan_flop.txt`` adds ``spare_i09_flop_1`` to chain 3 of the 1.125 GHz grade between ``regressor_q[7][0]`` and ``regressor_q[7][1]`` of pair 1's second slice, on their clock leaf and scan enable net, with its D left tied. It changes no function, and chain 3 grows from 1,000 to 1,001 flops, the length of the other core chains. The spare sits 1.2 um from the two flops. The stage's first routing round left 7 violations, the second, with 328 neighbouring nets unrouted, none, and no cell moved.
+
+Probe timing in mode shift on the change's SPEF, in ps:
+
+================================================ ============== ==============
+Hop, hold at FF and at SS                        Before         After
+================================================ ============== ==============
+``regressor_q[7][0]`` to ``regressor_q[7][1]``   +18.9, +45.9   (replaced)
+``regressor_q[7][0]`` to the spare               (none)         +19.5, +46.9
+the spare to ``regressor_q[7][1]``               (none)         +13.5, +37.6
+================================================ ============== ==============
+
+A probe sign-off with ``--only`` on frozen, slack, equiv, rtl and LVS passed, with the worst shift hold +9.8 ps at FF on a path that the change does not touch. The sign-off's proofs compare with scan_en at 0 and leave the scan outputs out, so they do not judge the chain. Our scan shift check on the change's netlist passed on all 16 chains, chain 3 at 1,001 flops and 1,001 inversions. Run P3 is the whole sign-off of the change on its own configuration (``signoff/krakow_thp_scan_flop.toml``) with ``--record``, which ended ``SIGNOFF PASS krakow_thp_scan_flop: 29 passed``: frozen with 0 cells added, removed or moved and 2,954 nets rerouted, setup +158.8 ps at SS, hold +9.8 ps at FF in both modes, and 80,262 timed endpoints against 80,259, the three new pins of the spare (excerpt in ``p3_signoff_excerpt.txt``).
+
 What was not checked
 --------------------
 
-- Shift hold after a change adds a flop to a chain, since both rehearsals only replace one.
+- Shift hold after a change adds a flop to a chain was checked on one hop pair in the 1.125 GHz grade only. A spare flop far from its neighbours in the chain, or on another clock leaf, has not been tried.
 - Our floorplan, clock and SLVT checks on the rehearsals' layouts, other than the scan traces above.
