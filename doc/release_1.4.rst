@@ -112,4 +112,4 @@ What is open
 After the release
 -----------------
 
-Both rehearsals replace a flop, so the release left shift hold after a change that adds a flop to a chain unchecked. A change of no function (``eco/scan_flop.txt``) now adds ``spare_i09_flop_1`` to chain 3 of the 1.125 GHz grade between two regressor flops of pair 1's second slice, 1.2 um from both and on their clock leaf, which takes the chain from 1,000 to 1,001 flops. Run P3, its whole sign-off on ``signoff/krakow_thp_scan_flop.toml``, ended ``SIGNOFF PASS krakow_thp_scan_flop: 29 passed`` with 0 cells added, removed or moved, setup +158.8 ps and hold +9.8 ps. By probe, the new hops hold +19.5 ps and +13.5 ps in shift at FF, where the hop that they replace held +18.9 ps. Our scan shift check passed on all 16 chains of the change's netlist. The sign-off's proofs leave the scan outputs out, so that check alone judges the chain. A spare far from its neighbours in the chain or on another clock leaf has not been tried (run record Spare cells, A flop added to a chain). Release 1.4's commit and layouts are unchanged.
+Both rehearsals replace a flop, so the release left shift hold after a change that adds a flop to a chain unchecked. A change of no function (``eco/scan_flop.txt``) now adds ``spare_i09_flop_1`` to chain 3 of the 1.125 GHz grade between two regressor flops of pair 1's second slice, 1.2 and 1.7 um from them (cell origins) and on their clock leaf, which takes the chain from 1,000 to 1,001 flops. Run P3, its whole sign-off on ``signoff/krakow_thp_scan_flop.toml``, ended ``SIGNOFF PASS krakow_thp_scan_flop: 29 passed`` with 0 cells added, removed or moved, setup +158.8 ps and hold +9.8 ps. By probe, the new hops hold +19.5 ps and +13.5 ps in shift at FF, where the hop that they replace held +18.9 ps. Our scan shift check passed on all 16 chains of the change's netlist. The sign-off's proofs leave the scan outputs out, so that check alone judges the chain. A spare far from its neighbours in the chain or on another clock leaf has not been tried (run record Spare cells, A flop added to a chain). Release 1.4's commit and layouts are unchanged.

@@ -114,7 +114,7 @@ Run R6 repeated the clean clone on release commit 28a9bd5, which carries the fix
 A flop added to a chain
 -----------------------
 
-Both rehearsals replace a flop, so neither times a new hop in shift. After the release, ``eco/scan_flop.txt`` adds ``spare_i09_flop_1`` to chain 3 of the 1.125 GHz grade between ``regressor_q[7][0]`` and ``regressor_q[7][1]`` of pair 1's second slice, on their clock leaf and scan enable net, with its D left tied. It changes no function, and chain 3 grows from 1,000 to 1,001 flops, the length of the other core chains. The spare sits 1.2 um from the two flops. The stage's first routing round left 7 violations, the second, with 328 neighbouring nets unrouted, none, and no cell moved.
+Both rehearsals replace a flop, so neither times a new hop in shift. After the release, ``eco/scan_flop.txt`` adds ``spare_i09_flop_1`` to chain 3 of the 1.125 GHz grade between ``regressor_q[7][0]`` and ``regressor_q[7][1]`` of pair 1's second slice, on their clock leaf and scan enable net, with its D left tied. It changes no function, and chain 3 grows from 1,000 to 1,001 flops, the length of the other core chains. The spare sits 1.2 and 1.7 um from the two flops, origin to origin. The stage's first routing round left 7 violations, the second, with 328 neighbouring nets unrouted, none, and no cell moved.
 
 Probe timing in mode shift on the change's SPEF, in ps:
 
