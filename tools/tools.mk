@@ -37,7 +37,7 @@ synth: $(SYNTH_NETLIST)
 define pnr_stage
 	@mkdir -p $(FLOW_DIR)
 	cd $(FLOW_DIR) && FLOW_DIR=$(abspath $(FLOW_DIR)) THREADS=$(THREADS) TOP=$(TOP) \
-	  NETLIST=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(3)) STAGE=$(1) \
+	  NETLIST=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(3)) STAGE=$(1) \
 	  $(if $(2),STAGE_INPUT=$(abspath $(2))) FLOW_HOOKS=$(abspath tools/hooks) $(5) \
 	  $(PNR_TOOL) -exit -no_splash -threads $(THREADS) $(abspath flow/run_stage.tcl) > $(or $(4),$(1)).log 2>&1 \
 	  || { tail -20 $(or $(4),$(1)).log; exit 1; }
@@ -116,7 +116,7 @@ equiv-synth: $(SYNTH_NETLIST)
 	  "reset_cycles:~40" "golden_x:~dont_care" "hints:~['$$(cd $(SYNTH_DIR) && pwd -P)/stages']")
 
 equiv-layout: ci-place
-	$(call equiv_reference,$(EQUIV_DIR)/layout,$(SYNTH_NETLIST),--remove-port scan_out)
+	$(call equiv_reference,$(EQUIV_DIR)/layout,$(LAYOUT_NETLIST),--remove-port scan_out)
 	$(call equiv_run,$(EQUIV_DIR)/layout,$(FLOW_DIR)/placed_equiv.v,)
 
 ci-equiv: equiv-synth equiv-layout
