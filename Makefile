@@ -36,6 +36,16 @@ TAPS_SUFFIX := $(if $(filter-out $(LAYOUT_TAPS),$(TAPS)),_taps$(TAPS))
 .PHONY: all rtl model bench synth floorplan place cts route finish handoff signoff ci clean
 all: finish
 
+# LAYOUT NETLIST
+# The released layouts are built from release 1.4's netlist (flow/base). CI places the current RTL's
+# netlist instead, in a folder of its own, so that its placement and proofs follow the RTL (RTL_FLOW=1).
+ifeq ($(RTL_FLOW),1)
+FLOW_DIR       ?= $(BUILD)/flow_rtl
+LAYOUT_NETLIST  = $(SYNTH_NETLIST)
+else
+LAYOUT_NETLIST  = $(BUILD)/base/$(TOP).v
+endif
+
 # TOOL AND STAGE RECIPES
 include tools/tools.mk
 -include tools/sim.mk

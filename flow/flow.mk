@@ -5,7 +5,7 @@ FLOW_SCRIPTS  = flow/setup.tcl flow/load_settings.tcl flow/run_stage.tcl flow/re
 FLOW_STAGES   = floorplan place cts route finish
 
 floorplan_inputs = flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/settings/floorplan.tcl \
-                   flow/settings/scan.tcl flow/settings/pdn.tcl $(SYNTH_NETLIST)
+                   flow/settings/scan.tcl flow/settings/pdn.tcl $(LAYOUT_NETLIST)
 place_inputs     = flow/place.tcl flow/columns.tcl flow/scan.tcl flow/settings/place.tcl flow/settings/columns.tcl \
                    flow/settings/scan.tcl flow/settings/floorplan.tcl flow/settings/route.tcl
 cts_inputs       = flow/cts.tcl flow/shift_hold.tcl flow/scan.tcl flow/settings/cts.tcl flow/settings/place.tcl \
@@ -38,7 +38,7 @@ endef
 grade_settings = $(wildcard $(patsubst flow/settings/%,flow/settings/grade_$(GRADE)/%,$(filter flow/settings/%,$(1))))
 
 define stage_rules
-$(FLOW_DIR)/$(1).hash: layout-taps $(if $($(1)_before),$(FLOW_DIR)/$($(1)_before).odb,$(SYNTH_NETLIST)) FORCE
+$(FLOW_DIR)/$(1).hash: layout-taps $(if $($(1)_before),$(FLOW_DIR)/$($(1)_before).odb,$(LAYOUT_NETLIST)) FORCE
 	$$(call content_hash,$($(1)_inputs) $(call grade_settings,$($(1)_inputs)) $(FLOW_SCRIPTS) $(SDC_FUNC) $(wildcard constraints/*.sdc),$(if $($(1)_before),$(FLOW_DIR)/$($(1)_before).hash),GRADE=$(GRADE) CORE_CLK_PERIOD=$(CORE_CLK_PERIOD))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
@@ -54,10 +54,13 @@ $(foreach stage,$(FLOW_STAGES) eco spares,$(eval $(call stage_rules,$(stage))))
 layout-taps:
 	@test "$(TAPS)" = "$(LAYOUT_TAPS)" || { echo "layout: the outline and site map hold for TAPS=$(LAYOUT_TAPS) only, not TAPS=$(TAPS)"; exit 1; }
 
-.PHONY: $(FLOW_STAGES) eco spares spare-sites eco-metal ci-place flow-pictures flow-sitemap layout-taps
+.PHONY: $(FLOW_STAGES) eco spares spare-sites eco-metal eco-metal-layout masks base-netlist ci-place flow-pictures flow-sitemap layout-taps
 
 # GDS
+# The finished layout is that of release 1.4. The released layout of each grade is that layout with the
+# grade's metal-only change (RELEASE_CHANGE) applied, in a folder of its own.
 finish: $(FLOW_DIR)/final/$(TOP).gds
+	$(MAKE) --no-print-directory eco-metal-layout CHANGE=$(RELEASE_CHANGE)
 
 $(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/finish.odb flow/merge_gds.py
 	cd $(FLOW_DIR) && TOP=$(TOP) klayout -zz -rd def_file=final/$(TOP).def -rd gds_file=final/$(TOP).gds \
@@ -95,29 +98,70 @@ spare-sites:
 
 # METAL-ONLY CHANGES
 # A change description in eco/ rewires spares of the finished layout, with results in a folder of its own.
+# RELEASE_CHANGE is the released change of each grade; CHANGE names any other, such as a rehearsal.
 CHANGE           ?= rehearsal
 CHANGE_DIR        = $(FLOW_DIR)/eco_metal/$(CHANGE)
-eco_metal_inputs  = flow/eco_metal.tcl flow/settings/route.tcl flow/settings/spares.tcl eco/$(CHANGE).txt
+release_change_1g125 := lock_result
+release_change_1g4   := lock_result_1g4
+RELEASE_CHANGE    = $(release_change_$(GRADE))
+RELEASE_DIR       = $(FLOW_DIR)/eco_metal/$(RELEASE_CHANGE)
+RELEASE_DB        = $(RELEASE_DIR)/$(TOP).odb
 
-$(CHANGE_DIR)/inputs.hash: $(FLOW_DIR)/finish.odb FORCE
-	$(call content_hash,$(eco_metal_inputs) $(FLOW_SCRIPTS) $(SDC_FUNC) $(wildcard constraints/*.sdc),$(FLOW_DIR)/finish.hash,\
-	  GRADE=$(GRADE) CORE_CLK_PERIOD=$(CORE_CLK_PERIOD))
+# change_rules NAME: the rules of one change.
+define change_rules
+$(FLOW_DIR)/eco_metal/$(1)/inputs.hash: $(FLOW_DIR)/finish.odb FORCE
+	$$(call content_hash,flow/eco_metal.tcl flow/settings/route.tcl flow/settings/spares.tcl eco/$(1).txt \
+	  $(FLOW_SCRIPTS) $(SDC_FUNC) $(wildcard constraints/*.sdc),$(FLOW_DIR)/finish.hash,GRADE=$(GRADE) CORE_CLK_PERIOD=$(CORE_CLK_PERIOD))
 
-$(CHANGE_DIR)/$(TOP).def: $(CHANGE_DIR)/inputs.hash
-	@test -f eco/$(CHANGE).txt || { echo "eco-metal: no change description eco/$(CHANGE).txt"; exit 1; }
-	$(call pnr_script,flow/eco_metal.tcl,$(FLOW_DIR)/finish.odb,$(SDC_FUNC),$(CHANGE_DIR)/eco_metal.log,\
-	  CHANGE_FILE=$(abspath eco/$(CHANGE).txt) CHANGE_DIR=$(abspath $(CHANGE_DIR)) LEVEL=$(LEVEL))
+$(FLOW_DIR)/eco_metal/$(1)/$(TOP).def: $(FLOW_DIR)/eco_metal/$(1)/inputs.hash
+	@test -f eco/$(1).txt || { echo "eco-metal: no change description eco/$(1).txt"; exit 1; }
+	$$(call pnr_script,flow/eco_metal.tcl,$(FLOW_DIR)/finish.odb,$(SDC_FUNC),$(FLOW_DIR)/eco_metal/$(1)/eco_metal.log,\
+	  CHANGE_FILE=$(abspath eco/$(1).txt) CHANGE_DIR=$(abspath $(FLOW_DIR)/eco_metal/$(1)) LEVEL=$(LEVEL))
 
-$(CHANGE_DIR)/$(TOP).gds: $(CHANGE_DIR)/$(TOP).def flow/merge_gds.py
-	cd $(CHANGE_DIR) && TOP=$(TOP) klayout -zz -rd def_file=$(TOP).def -rd gds_file=$(TOP).gds \
+$(FLOW_DIR)/eco_metal/$(1)/$(TOP).odb $(FLOW_DIR)/eco_metal/$(1)/$(TOP).v $(FLOW_DIR)/eco_metal/$(1)/$(TOP).spef: \
+  $(FLOW_DIR)/eco_metal/$(1)/$(TOP).def
+
+$(FLOW_DIR)/eco_metal/$(1)/$(TOP).gds: $(FLOW_DIR)/eco_metal/$(1)/$(TOP).def flow/merge_gds.py
+	cd $(FLOW_DIR)/eco_metal/$(1) && TOP=$(TOP) klayout -zz -rd def_file=$(TOP).def -rd gds_file=$(TOP).gds \
 	  -r $(abspath flow/merge_gds.py) > merge_gds.log 2>&1 || { tail -5 merge_gds.log; exit 1; }
+endef
+$(foreach change,$(sort $(CHANGE) $(RELEASE_CHANGE)),$(eval $(call change_rules,$(change))))
 
-# The change's reference for the proofs is the synthesized netlist with each moved register named as its spare.
-$(CHANGE_DIR)/reference.v: $(SYNTH_NETLIST) eco/$(CHANGE).txt scripts/eco_reference.py
+# A change of no function is proved against the netlist of the layout that it starts from, with each
+# moved register named as its spare.
+$(CHANGE_DIR)/reference.v: $(LAYOUT_NETLIST) eco/$(CHANGE).txt scripts/eco_reference.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/eco_reference.py --change eco/$(CHANGE).txt --netlist $(SYNTH_NETLIST) --output $@
+	$(PYTHON) scripts/eco_reference.py --change eco/$(CHANGE).txt --netlist $(LAYOUT_NETLIST) --output $@
+
+eco-metal-layout: $(CHANGE_DIR)/$(TOP).gds
 
 eco-metal: $(CHANGE_DIR)/$(TOP).gds $(CHANGE_DIR)/reference.v
+
+# MASKS
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+# The drawn layers in which a change's GDS differs from the finished layout's, by shape count.
+masks: $(CHANGE_DIR)/$(TOP).gds $(FLOW_DIR)/final/$(TOP).gds
+	$(PYTHON_KLAYOUT) scripts/compare_masks.py --base $(FLOW_DIR)/final/$(TOP).gds --changed $(CHANGE_DIR)/$(TOP).gds \
+	  --report $(CHANGE_DIR)/masks.txt
+
+# RELEASE 1.4 NETLIST
+# Release 1.5 changes the layout of release 1.4 in its metal layers alone, so every grade's layout is built
+# from release 1.4's synthesized netlist, committed in flow/base with the header below in place of the
+# synthesis tool's. base-netlist writes it again from that release's commit.
+BASE_COMMIT      := 28a9bd5
+BASE_NETLIST_GZ   = flow/base/$(TOP)_$(GRADE).v.gz
+BASE_SOURCE       = $(BUILD)/base_source
+
+$(BUILD)/base/$(TOP).v: $(BASE_NETLIST_GZ)
+	@mkdir -p $(@D)
+	gzip -dc $< > $@
+
+base-netlist:
+	rm -rf $(BASE_SOURCE) && mkdir -p $(BASE_SOURCE) flow/base
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
+	$(MAKE) -C $(BASE_SOURCE) --no-print-directory synth GRADE=$(GRADE) THREADS=$(THREADS) BUILD=build
+	{ echo "// Synthesized netlist of release 1.4 (commit $(BASE_COMMIT)), grade $(GRADE), written by make base-netlist."; \
+	  sed 1d $(BASE_SOURCE)/build/synth/$(TOP).v; } | gzip -9 -n > $(BASE_NETLIST_GZ)
 
 # CELL GROUPS
 # The cells that each stage has added, by the pins that they serve.

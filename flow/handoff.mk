@@ -1,11 +1,11 @@
 # HAND-OFF VIEWS
-# Every view of the signed-off layout in one folder, named for the grade's level. The cell is krakow_thp in
+# Every view of the released layout (release 1.4's with the grade's metal-only change) in one folder, named for the grade's level. The cell is krakow_thp in
 # every grade, and each Liberty library is named for the level and corner.
 HANDOFF_DIR   ?= $(BUILD)/handoff
-HANDOFF_WORK   = $(FLOW_DIR)/handoff
+HANDOFF_WORK   = $(RELEASE_DIR)/handoff
 HANDOFF_MODES  = func shift
 HANDOFF_VIEWS  = $(addprefix $(HANDOFF_DIR)/$(LEVEL),.gds .lef _ss.lib _ff.lib .v _power.v .spef \
-                   $(HANDOFF_MODES:%=_%.sdc) _scan.txt _columns.tcl _slice_sites.txt _spares.txt)
+                   $(HANDOFF_MODES:%=_%.sdc) _scan.txt _columns.tcl _slice_sites.txt _spares.txt _change.txt)
 
 .PHONY: handoff handoff-grade
 
@@ -15,8 +15,8 @@ handoff:
 
 handoff-grade: $(HANDOFF_VIEWS)
 
-# handoff_step STEP SDC LOG [SETTINGS]: one step of flow/handoff.tcl on the finished database.
-handoff_step = $(call pnr_stage,handoff,$(FLOW_DIR)/finish.odb,$(2),$(3),HANDOFF_STEP=$(1) $(4))
+# handoff_step STEP SDC LOG [SETTINGS]: one step of flow/handoff.tcl on the released database.
+handoff_step = $(call pnr_stage,handoff,$(RELEASE_DB),$(2),$(3),HANDOFF_STEP=$(1) LAYOUT_SPEF=$(abspath $(RELEASE_DIR)/$(TOP).spef) $(4))
 
 # publish FILE: copies a checked result into the hand-off folder.
 define publish
@@ -25,20 +25,20 @@ define publish
 endef
 
 # LAYOUT
-$(HANDOFF_DIR)/$(LEVEL).gds: $(FLOW_DIR)/final/$(TOP).gds
+$(HANDOFF_DIR)/$(LEVEL).gds: $(RELEASE_DIR)/$(TOP).gds
 	$(call publish,$<)
 
-$(addprefix $(HANDOFF_DIR)/$(LEVEL),.v _power.v .spef): $(HANDOFF_DIR)/$(LEVEL)%: $(FLOW_DIR)/finish.odb
-	$(call publish,$(FLOW_DIR)/final/$(TOP)$*)
+$(addprefix $(HANDOFF_DIR)/$(LEVEL),.v _power.v .spef): $(HANDOFF_DIR)/$(LEVEL)%: $(RELEASE_DB)
+	$(call publish,$(RELEASE_DIR)/$(TOP)$*)
 
-$(HANDOFF_DIR)/$(LEVEL).lef: $(FLOW_DIR)/finish.odb flow/handoff.tcl flow/settings/handoff.tcl flow/settings/floorplan.tcl
+$(HANDOFF_DIR)/$(LEVEL).lef: $(RELEASE_DB) flow/handoff.tcl flow/settings/handoff.tcl flow/settings/floorplan.tcl
 	$(call handoff_step,abstract,$(SDC_FUNC),handoff_abstract)
 	$(call publish,$(HANDOFF_WORK)/$(TOP).lef)
 
 # CONSTRAINTS
 # Written with the tree built, then read back alone in a fresh session, where
 # every constraint must find its objects and give the same worst slack at every corner.
-$(HANDOFF_DIR)/$(LEVEL)_%.sdc: $(FLOW_DIR)/finish.odb flow/handoff.tcl constraints/$(TOP)_%.sdc $(wildcard constraints/*.sdc)
+$(HANDOFF_DIR)/$(LEVEL)_%.sdc: $(RELEASE_DB) flow/handoff.tcl constraints/$(TOP)_%.sdc $(wildcard constraints/*.sdc)
 	$(call handoff_step,sdc,constraints/$(TOP)_$*.sdc,handoff_sdc_$*,HANDOFF_MODE=$*)
 	@if grep -nE '^[[:space:]]*source|/opt/' $(HANDOFF_WORK)/$(TOP)_$*.sdc; then \
 	  echo "handoff: the $* constraints still read other files"; exit 1; fi
@@ -52,12 +52,13 @@ $(HANDOFF_DIR)/$(LEVEL)_%.sdc: $(FLOW_DIR)/finish.odb flow/handoff.tcl constrain
 # Each corner in a session that loads that corner alone, from the functional
 # constraints less their driving cells: set_drive leaves a driving cell in place.
 $(HANDOFF_DIR)/$(LEVEL)_%.lib: $(HANDOFF_DIR)/$(LEVEL)_func.sdc flow/view.tcl
-	$(call pnr_stage,view,$(FLOW_DIR)/finish.odb,$(HANDOFF_WORK)/view_func.sdc,view_$*,CORNERS=$* VIEW_CORNER=$* \
+	$(call pnr_stage,view,$(RELEASE_DB),$(HANDOFF_WORK)/view_func.sdc,view_$*,CORNERS=$* VIEW_CORNER=$* \
+	  LAYOUT_SPEF=$(abspath $(RELEASE_DIR)/$(TOP).spef) \
 	  VIEW_LIBRARY=$(LEVEL)_$* VIEW_FILE=$(abspath $(HANDOFF_WORK))/$(TOP)_$*.lib)
 	$(call publish,$(HANDOFF_WORK)/$(TOP)_$*.lib)
 
 # SCAN AND PLACEMENT
-$(HANDOFF_DIR)/$(LEVEL)_scan.txt: $(FLOW_DIR)/finish.odb flow/handoff.tcl flow/scan.tcl flow/settings/scan.tcl \
+$(HANDOFF_DIR)/$(LEVEL)_scan.txt: $(RELEASE_DB) flow/handoff.tcl flow/scan.tcl flow/settings/scan.tcl \
                                 flow/slice_replay.tcl flow/slice_sites.txt
 	$(call handoff_step,scan,$(SDC_FUNC),handoff_scan)
 	$(call publish,$(HANDOFF_WORK)/$(TOP)_scan.txt)
@@ -70,7 +71,7 @@ $(HANDOFF_DIR)/$(LEVEL)_slice_sites.txt: flow/slice_sites.txt $(HANDOFF_DIR)/$(L
 
 # SPARE CELLS
 # The spare map is written only from a layout whose spares pass our spare check.
-$(HANDOFF_DIR)/$(LEVEL)_spares.txt: $(FLOW_DIR)/finish.odb flow/spare_sites.txt scripts/check_spares.py
+$(HANDOFF_DIR)/$(LEVEL)_spares.txt: $(RELEASE_DB) flow/spare_sites.txt scripts/check_spares.py
 	@mkdir -p $(HANDOFF_WORK)
-	$(call spares_check,$(FLOW_DIR)/final/$(TOP).def) --map $(HANDOFF_WORK)/$(TOP)_spares.txt
+	$(call spares_check,$(RELEASE_DIR)/$(TOP).def) $(SPARES_CHANGE) --map $(HANDOFF_WORK)/$(TOP)_spares.txt
 	$(call publish,$(HANDOFF_WORK)/$(TOP)_spares.txt)

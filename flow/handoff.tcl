@@ -11,11 +11,11 @@ switch $::env(HANDOFF_STEP) {
     # The reference register is chosen on the extracted layout, so the SPEF goes
     # in first. It is read again after the constraints, whose loads it must follow.
     set mode $::env(HANDOFF_MODE)
-    read_spef $flow_dir/final/$top.spef
+    read_spef $::env(LAYOUT_SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
-    read_spef $flow_dir/final/$top.spef
+    read_spef $::env(LAYOUT_SPEF)
 
     set figures [open $work_dir/${mode}_figures.txt w]
     foreach corner $corners {
@@ -58,7 +58,7 @@ switch $::env(HANDOFF_STEP) {
     # The session has read the written file alone, with no helper sourced.
     set mode $::env(HANDOFF_MODE)
     if {[llength [info commands at_mean_arrival]]} { error "handoff: the helper was loaded while $mode was read" }
-    read_spef $flow_dir/final/$top.spef
+    read_spef $::env(LAYOUT_SPEF)
 
     set figures [open $work_dir/${mode}_figures.txt]
     set report [open $flow_dir/reports/handoff_sdc_$mode.txt w]

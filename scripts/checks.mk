@@ -5,10 +5,10 @@ PYTHON          ?= python3
 SITE_MAP        ?= flow/slice_sites.txt
 FLOORPLAN_DEF   ?= $(FLOW_DIR)/floorplan.def
 CHECK_PLACED    ?= $(FLOW_DIR)/placed.def
-CHECK_FINAL     ?= $(FLOW_DIR)/final/$(TOP).def
+CHECK_FINAL     ?= $(RELEASE_DIR)/$(TOP).def
 SLVT_DEF        ?= $(firstword $(wildcard $(CHECK_FINAL)) $(CHECK_PLACED))
-CLOCK_DB        ?= $(firstword $(wildcard $(FLOW_DIR)/finish.odb $(FLOW_DIR)/route.odb) $(FLOW_DIR)/cts.odb)
-CLOCK_SPEF      ?= $(if $(filter %finish.odb,$(CLOCK_DB)),$(wildcard $(FLOW_DIR)/final/$(TOP).spef),$(if $(filter %route.odb,$(CLOCK_DB)),$(wildcard $(FLOW_DIR)/route.spef)))
+CLOCK_DB        ?= $(firstword $(wildcard $(RELEASE_DB) $(FLOW_DIR)/route.odb) $(FLOW_DIR)/cts.odb)
+CLOCK_SPEF      ?= $(if $(filter $(RELEASE_DB),$(CLOCK_DB)),$(wildcard $(RELEASE_DIR)/$(TOP).spef),$(if $(filter %route.odb,$(CLOCK_DB)),$(wildcard $(FLOW_DIR)/route.spef)))
 
 .PHONY: designs check-designs checks check-floorplan check-floorplan-final check-slvt check-clock check-xprop check-reset-entry
 .PHONY: check-gating check-scan check-spares check-bad
@@ -107,7 +107,7 @@ check-gating:
 
 # SCAN SHIFT
 SCAN_DEF     ?= $(firstword $(wildcard $(CHECK_FINAL)) $(CHECK_PLACED))
-SCAN_NETLIST ?= $(if $(wildcard $(CHECK_FINAL)),$(FLOW_DIR)/final/$(TOP).v,$(FLOW_DIR)/placed.v)
+SCAN_NETLIST ?= $(if $(wildcard $(CHECK_FINAL)),$(RELEASE_DIR)/$(TOP).v,$(FLOW_DIR)/placed.v)
 SCAN_MAP     ?= $(FLOW_DIR)/scan_map.txt
 
 check-scan: $(CELL_MODELS)
@@ -120,12 +120,13 @@ check-scan: $(CELL_MODELS)
 
 # SPARE CELLS
 SPARES_DEF      ?= $(CHECK_FINAL)
+SPARES_CHANGE   ?= --change eco/$(RELEASE_CHANGE).txt
 spares_check     = $(PYTHON) scripts/check_spares.py --def $(1) --sites $(SPARE_SITES) \
   --settings flow/settings/floorplan.tcl flow/settings/spares.tcl --platform $(PLATFORM_DIR)
 
 check-spares:
 	@test -f $(SPARES_DEF) || { echo "check-spares: FAIL  no finished layout $(SPARES_DEF)"; exit 1; }
-	$(call spares_check,$(SPARES_DEF))
+	$(call spares_check,$(SPARES_DEF)) $(SPARES_CHANGE)
 
 # FAILURE RUNS
 # Each check runs on a copy with one known fault and must fail with the

@@ -20,7 +20,7 @@ unit-pictures:
 SPARES_PICTURE ?= $(FLOW_DIR)/spares.png
 
 spare-pictures:
-	$(PYTHON) scripts/unit_map.py --def $(FLOW_DIR)/final/$(TOP).def --lef $(PICTURE_LEFS) --scale $(PICTURE_SCALE) \
+	$(PYTHON) scripts/unit_map.py --def $(RELEASE_DIR)/$(TOP).def --lef $(PICTURE_LEFS) --scale $(PICTURE_SCALE) \
 	  --spares-png $(SPARES_PICTURE) > $(FLOW_DIR)/spares_picture.txt
 	@grep 'spare cells' $(FLOW_DIR)/spares_picture.txt
 
@@ -28,5 +28,5 @@ spare-pictures:
 # The finished layout at about 800 pixels across, for the README.
 LAYOUT_PICTURE ?= $(FLOW_DIR)/layout.png
 
-layout-picture: $(FLOW_DIR)/finish.def flow/picture.tcl
-	export IMAGE_RESOLUTION=0.28; $(call picture,$(FLOW_DIR)/finish.def,$(LAYOUT_PICTURE))
+layout-picture: $(RELEASE_DIR)/$(TOP).def flow/picture.tcl
+	export IMAGE_RESOLUTION=0.28; $(call picture,$(RELEASE_DIR)/$(TOP).def,$(LAYOUT_PICTURE))

@@ -45,7 +45,7 @@ ci:
 	for step in $(CI_STEPS); do \
 	  echo "==== $$step"; \
 	  row=$$(grep "^$$step " signoff/pending | sed 's/^[^ ]* *//'); \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory $$step RTL_FLOW=1; then \
 	    passed=$$((passed + 1)); \
 	    if [ -n "$$row" ]; then echo "==== $$step passes, so its row in signoff/pending can go"; fi; \
 	  elif [ -n "$$row" ]; then \
