@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/krakow_thp.v"
-def = "build/flow/final/krakow_thp.def"
-gds = "build/flow/final/krakow_thp.gds"
+def = "build/flow/eco_metal/lock_result/krakow_thp.def"
+gds = "build/flow/eco_metal/lock_result/krakow_thp.gds"
 
 # MODES
 # CORE_CLK_PERIOD gives the constraints the grade's core_clk period in ps.
@@ -75,8 +75,21 @@ reason = "FIFO words, read only behind the synchronized write pointer"
 [power]
 mode = "func"
 
-# SPARE CELLS
-# The spares enter the routed layout of release 1.3, which the spare stage writes out before it changes anything.
+# METAL-ONLY CHANGE
+# The released layout is release 1.4's with the change in eco/lock_result.txt, which rewires spares and existing
+# nets. Every cell of release 1.4's layout, fill included, keeps its master, place and orientation.
 [frozen]
-start = "build/flow/base/krakow_thp.def"
-keep = ["placement", "pins", "outline"]
+start = "build/flow/final/krakow_thp.def"
+keep = ["base_layers", "pins", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
