@@ -16,6 +16,8 @@ FAULTS = {
     "slvt": "a third of the LVT cells renamed to SLVT",
     "scan-netlist": "one flop's scan input tied low in the netlist",
     "spare": "one spare NAND2 input taken off its tie and put on a functional net",
+    "spare-take": "the connect lines of a change applied to the nets, without routes",
+    "spare-tie": "a pin that a change tied moved onto the fullest spare tie net",
 }
 
 
@@ -33,7 +35,42 @@ def section(lines, name):
     return start, end
 
 
-def break_def(lines, fault, chains, sites):
+def take_pin(lines, start, end, instance, pin):
+    pattern = re.compile(r"(?<=\s)\( " + re.escape(instance) + " " + re.escape(pin) + r" \)( |(?=\n))")
+    for index in range(start, end):
+        if pattern.search(lines[index]):
+            lines[index] = pattern.sub("", lines[index], count=1)
+            return
+
+
+def put_pin(lines, start, end, instance, pin, net):
+    for index in range(start, end):
+        if lines[index].startswith(f"    - {net} "):
+            head = f"    - {net} "
+            lines[index] = head + f"( {instance} {pin} ) " + lines[index][len(head):]
+            return end
+    lines.insert(end, f"    - {net} ( {instance} {pin} ) + USE SIGNAL ;\n")
+    lines[start] = re.sub(r"\d+", lambda match: str(int(match.group()) + 1), lines[start], count=1)
+    return end + 1
+
+
+def net_loads(lines, start, end):
+    # Loads of each net, by the connections on its first lines up to its first '+'
+    loads, name = {}, None
+    for line in lines[start + 1:end]:
+        if line.startswith("    - "):
+            name = line.split()[1]
+            loads[name] = []
+        elif not line.startswith("      ("):
+            name = None
+        if name is not None:
+            loads[name] += re.findall(r"\( (\S+) (\S+) \)", line.split(" + ")[0])
+            if " + " in line or line.rstrip().endswith(";"):
+                name = None
+    return loads
+
+
+def break_def(lines, fault, chains, sites, change=None):
     width, height = die_size(lines)
     if fault == "keepout":
         start, end = section(lines, "COMPONENTS")
@@ -98,6 +135,25 @@ def break_def(lines, fault, chains, sites):
             words = lines[target].split(" ", 6)
             lines[target] = " ".join(words[:6]) + " " + pin + (words[6] if len(words) > 6 else "\n")
             return lines
+    if fault == "spare-take":
+        start, end = section(lines, "NETS")
+        # An open pin, such as a spare's output, is on no net to leave.
+        for words in change:
+            if words[0] == "connect":
+                take_pin(lines, start, end, words[1], words[2])
+                end = put_pin(lines, start, end, words[1], words[2], words[3])
+        return lines
+    if fault == "spare-tie":
+        start, end = section(lines, "NETS")
+        loads = net_loads(lines, start, end)
+        ties = {net: pins for net, pins in loads.items() if re.fullmatch(r"spare_i\d+_tie_low_\d+_net", net)}
+        tied = next(((instance, pin) for pins in ties.values() for instance, pin in pins
+                     if not instance.startswith("spare_")), None)
+        if tied is not None:
+            fullest = max((net for net, pins in ties.items() if tied not in pins), key=lambda net: len(ties[net]))
+            take_pin(lines, start, end, *tied)
+            put_pin(lines, start, end, *tied, fullest)
+            return lines
     raise SystemExit(f"break_layout: fault {fault} found nothing to change")
 
 
@@ -120,6 +176,7 @@ def main():
     parser.add_argument("--layout", help="the DEF whose chains are traced, when not the source")
     parser.add_argument("--sites", help="the slice site map")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
+    parser.add_argument("--change", help="the change description that spare-take applies")
     options = parser.parse_args()
 
     chains = {}
@@ -132,12 +189,19 @@ def main():
         with open(options.sites) as handle:
             sites = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
 
+    change = []
+    if options.fault == "spare-take":
+        if not options.change:
+            raise SystemExit("break_layout: spare-take needs --change")
+        with open(options.change) as handle:
+            change = [line.split() for line in handle if line.split() and not line.startswith("#")]
+
     with open(options.source) as handle:
         lines = handle.readlines()
     if options.fault == "scan-netlist":
         lines = break_netlist(lines, chains[3][100])
     else:
-        lines = break_def(lines, options.fault, chains, sites)
+        lines = break_def(lines, options.fault, chains, sites, change)
     with open(options.output, "w") as handle:
         handle.writelines(lines)
     print(f"break_layout: {options.output}: {FAULTS[options.fault]}")

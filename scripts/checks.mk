@@ -179,6 +179,10 @@ check-bad: $(CELL_MODELS) ci-place finish
 	$(PYTHON) scripts/break_layout.py spare $(SPARES_DEF) $(BAD_DIR)/spare.def
 	$(call expect_failure,$(BAD_DIR)/spare.log,check-spares: FAIL .*spare_i12_nand2_0,$(MAKE) --no-print-directory check-spares \
 	  SPARES_DEF=$(BAD_DIR)/spare.def)
+	$(PYTHON) scripts/break_layout.py spare-take $(SPARES_DEF) $(BAD_DIR)/spare_bound.def --change tests/cases/spare_bound.txt
+	$(call expect_failure,$(BAD_DIR)/spare_bound.log,check-spares: FAIL .*nor3 [0-9.]+ um with spare_bound taken,\
+	  $(MAKE) --no-print-directory check-spares SPARES_DEF=$(BAD_DIR)/spare_bound.def \
+	  SPARES_CHANGE="--change eco/$(RELEASE_CHANGE).txt tests/cases/spare_bound.txt")
 	$(call expect_failure,$(BAD_DIR)/eco_level.log,eco-metal: the description is written for krakow_thp,\
 	  $(MAKE) --no-print-directory eco-metal GRADE=1g4 CHANGE=rehearsal)
 	@echo "check-bad: every check failed on its bad input"
