@@ -57,3 +57,23 @@ ci:
 	if [ -n "$$open" ]; then echo "open on signoff/pending:$$open"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# RELEASE 1.4 AT GATE LEVEL
+# Today's bench on release 1.4's netlists of the grade, synthesized and final: bench run lock must fail on
+# both, for the race of design review finding L6, and every other run must pass. The sign-off's gate-level
+# runs then show the race on release 1.4 and its absence on the changed layout.
+RELEASE14_RUN = $(BUILD)/signoff/$(LEVEL)_release14
+
+gatesim-release14: finish
+	@mkdir -p $(dir $(RELEASE14_RUN))
+	@if signoff run -j $(THREADS) tests/cases/$(LEVEL)_release14.toml --only gatesim --out $(RELEASE14_RUN) \
+	  > $(RELEASE14_RUN).log 2>&1; then echo "gatesim-release14: FAIL  the gate-level runs passed on release 1.4"; exit 1; fi
+	@$(PYTHON) -c 'import json, sys; \
+	  items = json.load(open("$(RELEASE14_RUN)/report.json"))["checks"]["gatesim"]["items"]; \
+	  failed = sorted(item["name"] for item in items if item["status"] != "pass"); \
+	  print("\n".join("gatesim-release14: %s  %s: %s" % ("fails" if item["status"] != "pass" else "passes", item["name"], item["text"]) for item in items)); \
+	  sys.exit(0 if failed == ["final/test=lock", "synth/test=lock"] else 1)' \
+	  || { echo "gatesim-release14: FAIL  not exactly bench run lock failed on both netlists"; exit 1; }
+	@echo "gatesim-release14: pass  bench run lock fails on release 1.4's netlists, every other run passes"
+
+.PHONY: gatesim-release14
