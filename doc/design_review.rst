@@ -163,8 +163,8 @@ Release 1.1 replaces the sign count of LOCK by a correlation of the sample value
    * - L6
      - An ABORT in the cycle after the last pair's decision can end LOCK with ABORTED although every pair is locked, as in release 1.0, while the model answers OK.
      - medium
-     - Stated in the interface as a race of one core_clk cycle, in which STATUS gives the lock states. The RTL is not changed; the model gives the race's ACK when the bench tells it of such an ABORT.
-     - bench test=lock (ABORT at LOCK's end, swept over 41 core_clk cycles: ACK OK, then at most one cycle of the race, then ABORTED with the pair unlocked); model self-test (late ABORT keeps the lock)
+     - Stated in the interface as a race of one core_clk cycle in releases 1.1 to 1.4. Release 1.5 takes the LOCK's answer from the pairs of its mask and removes the race (Review of the LOCK answer).
+     - bench test=lock (five sweeps, no race allowed); model self-test (late ABORT keeps the ACK)
    * - L7
      - The plan described a CONFIG during LOCK, which the command queue never allows. The real case is a CONFIG after a lock, whose new polynomial moves locked pairs off the sequence while they stay locked.
      - low
@@ -337,3 +337,58 @@ Release 1.4 adds spare cells to both grades and a metal-only change stage (Krako
      - low
      - The planner moves a centre out through the nearest of the four edges, within the core, and the plan gives the tie cell's bound of 12.
      - ``make spare-sites`` (island centres in the site plan); ``make check-spares``
+
+Review of the LOCK answer
+-------------------------
+
+Release 1.5 removes the race of finding L6. The LOCK's answer is taken from the pairs of its mask and no longer from the aborted flag (Krakow-THP plan, Ending a LOCK), and both grades take the change in their metal layers alone, on release 1.4's base layers (Krakow-THP plan, Release 1.5 change). The change and its metal-only plan were read against the requirements and the rest of the plan, in ordinary operation, at the LOCK's limits (a last decision that fails, several pairs, a silent pair), at a core reset and a STATUS in the same cycles, in scan, and against setup and hold in both grades. Each case was first written as a bench trial or a proof, and each found a failure on release 1.4 or a fact for the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - An ABORT taken in the core_clk cycle after the last pair's decision ends the LOCK with ABORTED while every pair is locked. On release 1.4's RTL bench run lock fails at d = 8 of the sweep at the end, and in the same cycle of the sweeps at a failing decision, at the end of two pairs, and with a CAPTURE queued behind.
+     - medium
+     - The answer follows the pairs of the mask. A pair of the mask that is neither locked nor failed when the LOCK ends was left unlocked by an ABORT, so only then is the answer ABORTED.
+     - bench test=lock, all five sweeps, in both simulators; the sign-off's gate-level runs on each grade's changed netlist, and ``make gatesim-release14`` on release 1.4's
+   * - A2
+     - An ABORT taken in the cycle in which the pass sequencer takes a LOCK, or in the next, comes before the pairs start, because the start has priority in capture control and in the pairs. Release 1.4 ignored the first, and answered the second with ABORTED after the whole search with every pair locked, which is the race at the LOCK's other end (bench run lock, ABORT at the start, d = 2).
+     - medium
+     - The fix removes the wrong answer: both ABORTs are now ignored and the LOCK answers from its pairs. An unseeded LOCK on a silent pair then searches until the next ABORT, so the interface tells the controller to send ABORT again while STATUS shows the pairs searching. Taking such an ABORT would need the flag in the pairs' abort term and in the idle state, two more gates on other paths, and is left open.
+     - bench test=lock (ABORT at the start: ignored at d = 3 and 2, ABORTED from d = 1)
+   * - A3
+     - An ignored ABORT still sets the pass sequencer's aborted flag for the rest of the LOCK. If the flag outlived the LOCK, the next queued command would end ABORTED.
+     - low
+     - None needed. The flag clears in the idle state at the edge before any start can be taken, and the answer no longer reads it. The command queued behind the LOCK runs unaborted.
+     - bench test=lock (ABORT at the end before a CAPTURE, and at the start of a LOCK queued behind another)
+   * - A4
+     - A STATUS in the same cycles could show pairs that disagree with the LOCK's ACK, as release 1.4 allowed.
+     - low
+     - STATUS reads the same pair states that the answer follows, so the two agree in every cycle. The plan gives the cycles.
+     - bench test=lock (a STATUS after every trial, compared with the model)
+   * - A5
+     - A core reset in these cycles could leave a LOCK answered or pairs in a state that the model does not expect.
+     - low
+     - A core reset clears the pairs, the engine and the queue, as before, and sends no ACK that had not gone out. The change adds no register, and every register that it reads is cleared by the reset.
+     - the RTL alone; no bench trial resets the core during a LOCK, which stays open
+   * - A6
+     - The 1.4 GHz grade's netlist has no net for "a pair of the mask unsettled". Synthesis merged it into capture control's done logic with the abort term.
+     - medium
+     - The change builds it from spares, an AOI22 for pairs 3 and 2 and a NAND2 with the existing net for pairs 1 and 0, so that grade takes four spares against three at 1.125 GHz.
+     - the sign-off's equiv and rtl on the changed netlist of each grade
+   * - A7
+     - The select could reach registers other than result_q and detail_q, or the flag's own register and scan path.
+     - medium
+     - The six pins that move were chosen by tracing forward from each load of the flag: each reaches only result_q or detail_q. The flag's own hold path, its scan successor and every other load keep the flag, and outside LOCK_WAIT the select gives the flag.
+     - the sign-off's equiv (every register's next state against the new RTL's netlist); our scan check on the changed netlist
+   * - A8
+     - The requirements ask that a change asked for as an ECO leave the frozen RTL as it is and carry its RTL change as a patch. Here the RTL takes the new behaviour, and release 1.4's layout must still be rebuilt by make.
+     - low
+     - Release 1.4's synthesized netlist of each grade is committed with its generator, and the layout stages read it, so make rebuilds release 1.4's layouts exactly (DEFs ec68e3b4 and 10dfc0d2) while the RTL has one version. CI places the current RTL's netlist in a folder of its own so that its proofs still reach the RTL.
+     - ``make base-netlist`` gives the committed netlists again; the frozen check of each grade against release 1.4's DEF

@@ -149,7 +149,7 @@ CONFIG
    Checks and stores the configuration. ACK OK or BAD_ARG.
 
 LOCK
-   Starts the training generators of the pairs in the mask. For each such pair the lock state becomes searching, and its mismatch count and sample index are cleared. Without a seed, a pair loads its generator from 33 consecutive sign decisions of its samples. With a seed, the pair's generator starts from the given state at the pair's first valid sample after the command starts. The pair then correlates its sample values with the generator over windows of 256 valid samples, at the generator's phase and one and two steps later, and the next valid sample after each window decides. A window whose best correlation is one or two steps ahead, and strong enough, advances the generator by that step. When no phase passes, a seeded search slips the generator by one sample and an unseeded search loads 33 new signs. The Krakow-THP plan (Lock search) gives the rule, the numerics and the class of channels on which a pair locks only at the true phase, which includes 1, 0.75, 0.5. A seed may lie from 2 samples behind to 64 ahead of the pair's sample with index 0. A seeded pair fails when its 64 slips and advances are spent without a lock. A seeded lock at the true phase takes 257 valid samples and an unseeded one at least 804. Once a pair is locked, its mismatch count counts every later sample whose sign decision differs from the training bit. A pair's sample index is the number of its valid samples since the LOCK started, modulo 65,536, so the first valid sample after the start has index 0. LOCK ends when every pair in the mask is locked or failed, with ACK OK when all are locked and LOCK_FAILED otherwise. An ABORT that reaches the engine in the core_clk cycle after the last pair's decision still ends the LOCK with ACK ABORTED although every pair is locked, and STATUS then gives the lock states. An earlier ABORT leaves the pairs that were still searching unlocked, and a later one finds no LOCK running and is ignored. Pairs outside the mask keep their state.
+   Starts the training generators of the pairs in the mask. For each such pair the lock state becomes searching, and its mismatch count and sample index are cleared. Without a seed, a pair loads its generator from 33 consecutive sign decisions of its samples. With a seed, the pair's generator starts from the given state at the pair's first valid sample after the command starts. The pair then correlates its sample values with the generator over windows of 256 valid samples, at the generator's phase and one and two steps later, and the next valid sample after each window decides. A window whose best correlation is one or two steps ahead, and strong enough, advances the generator by that step. When no phase passes, a seeded search slips the generator by one sample and an unseeded search loads 33 new signs. The Krakow-THP plan (Lock search) gives the rule, the numerics and the class of channels on which a pair locks only at the true phase, which includes 1, 0.75, 0.5. A seed may lie from 2 samples behind to 64 ahead of the pair's sample with index 0. A seeded pair fails when its 64 slips and advances are spent without a lock. A seeded lock at the true phase takes 257 valid samples and an unseeded one at least 804. Once a pair is locked, its mismatch count counts every later sample whose sign decision differs from the training bit. A pair's sample index is the number of its valid samples since the LOCK started, modulo 65,536, so the first valid sample after the start has index 0. LOCK ends when every pair in the mask is locked or failed, or when an ABORT is taken, and its answer follows the pairs of its mask. It ends with ABORTED when an ABORT left a pair of the mask unlocked, otherwise with LOCK_FAILED and the failed pairs in the detail when a pair of the mask failed, and otherwise with OK. An ABORT taken at the core_clk edge of the last pair's decision has priority over that decision, so the pair is left unlocked and the LOCK ends with ABORTED. An ABORT that reaches the engine after the last decision, the core_clk cycle after it included, finds the LOCK ended and is ignored with no answer, and a command that the queue starts after the LOCK runs as usual. An ABORT that reaches the engine in the core_clk cycle in which it takes the LOCK, or in the next, comes before the pairs start their search and is ignored as well, so the LOCK runs to its end. An unseeded LOCK on a silent pair then searches on, and the controller must send ABORT again while STATUS shows the pairs searching. Pairs outside the mask keep their state.
 
 CAPTURE
    Latches the window length L and clears the captured, trained, switched, coefficients-loaded and rebuilt flags. Without the switch bit, each pair's window starts at its first valid sample after the command starts. With the switch bit, it starts at the pair's first valid sample whose sample index equals the start index. The window holds the next L valid samples of each pair, together with each sample's training bit, and the K training bits that preceded the first sample are kept as the window's history. CAPTURE ends when every pair has L samples, with ACK OK. It then sets the captured flag, the trained flag when every pair was locked at the start of its window, and the switched flag when the switch bit was set and the window is trained.
@@ -188,6 +188,10 @@ LOAD_COEFF after CAPTURE           the window can no longer be used in data mode
 STATUS during EXPORT or READ_TAPS  its packet goes out between two COEFF or TAPS packets
 ABORT during EXPORT or READ_TAPS   ignored; the command finishes when the controller takes its packets
 ABORT while idle                   ignored
+ABORT after LOCK's last decision   ignored, also in the core_clk cycle after the decision; the LOCK answers
+                                   from its pairs (OK or LOCK_FAILED)
+ABORT at LOCK's last decision      the deciding pair is left unlocked, and the LOCK ends with ABORTED
+ABORT as LOCK starts               ignored in the cycle in which the engine takes the LOCK and in the next
 two STATUS close together          one packet when the first has not gone out yet, otherwise two
 full queue                         the new command is dropped and counted
 outbound backpressure              stalls EXPORT, READ_TAPS and the start of the next pass, never a pass

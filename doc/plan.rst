@@ -122,7 +122,47 @@ An unseeded pair locks at the true phase once a load's 33 signs follow the symbo
 
 Outside the class a pair ends in one of three ways. When no phase passes, as with noise of the size of the main cursor or silent samples, a seeded pair fails after 64 adjustments (LOCK_FAILED) and an unseeded one searches until ABORT. A seed 3 or more behind on a channel without strong post-cursors fails the same way. A pre-cursor or post-cursor at least as large as the main one can win the correlation, and the pair can then lock at that cursor's phase. A pre-cursor above 0.4 m but below the main cursor can do the same, rarely near the edge and more often as it grows. The FFE ahead of the block keeps the main cursor the largest and the pre-cursors small, and the study gives the outcome on such channels. Near the edge of the class a true-phase window fails now and then, and a seed that needs all its adjustments can then fail, but the study found no lock at another phase there either.
 
-ABORT makes a searching pair unlocked at once, and a core reset clears the search. An ABORT that reaches the engine in the core_clk cycle after the last pair's decision ends the LOCK with ABORTED while every pair stays locked, since the LOCK's result is taken one cycle after the end is seen (Krakow-THP interface, LOCK). Idle cycles between valid samples change nothing, since a window and its decision count only valid samples. Commands run one at a time, so no CONFIG, CAPTURE or second LOCK meets a running search. A CONFIG after a lock that changes the polynomial moves the locked pairs off the partner's sequence while they stay locked, so their mismatch counts climb, and a LOCK should follow it.
+ABORT makes a searching pair unlocked at once, and a core reset clears the search. The LOCK's answer is taken from the pairs of its mask one cycle after capture control sees the end, as given under Ending a LOCK below. Idle cycles between valid samples change nothing, since a window and its decision count only valid samples. Commands run one at a time, so no CONFIG, CAPTURE or second LOCK meets a running search. A CONFIG after a lock that changes the polynomial moves the locked pairs off the partner's sequence while they stay locked, so their mismatch counts climb, and a LOCK should follow it.
+
+Ending a LOCK
+~~~~~~~~~~~~~
+
+A pair writes its lock state at the core_clk edge of its deciding sample. At the next edge capture control sees every pair of the mask settled and raises its done flag, and at the edge after that the pass sequencer takes the LOCK's answer and the engine goes idle. The answer follows the pairs of the mask at that moment. A pair of the mask that is neither locked nor failed can only have been left unlocked by an ABORT, so the LOCK ends with ABORTED when there is one, and otherwise with LOCK_FAILED and the failed pairs in the detail, or with OK. Release 1.4 took ABORTED from the aborted flag instead, which an ABORT in the cycle after the last decision still set (design review, finding L6).
+
+With D the edge of the last pair's decision, S the edge at which the pass sequencer takes the LOCK, and an ABORT counted at the edge at which it is taken:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ABORT taken at
+     - Last decision locks
+     - Last decision fails
+     - Release 1.4
+   * - S or S + 1
+     - ignored, before the pairs start; OK
+     - ignored; LOCK_FAILED
+     - at S + 1 ABORTED, every pair locked or failed
+   * - S + 2 to D - 1
+     - searching pairs left unlocked; ABORTED
+     - the same
+     - the same
+   * - D
+     - deciding pair left unlocked; ABORTED
+     - deciding pair left unlocked; ABORTED
+     - the same
+   * - D + 1
+     - ignored; OK
+     - ignored; LOCK_FAILED
+     - ABORTED, the race
+   * - D + 2 and later
+     - ignored; OK
+     - ignored; LOCK_FAILED
+     - the same
+
+An ignored ABORT gets no answer, and it cannot reach a later command. It sets the pass sequencer's aborted flag for the rest of the LOCK, which nothing reads there, and the flag clears in the idle state before the next command can start. The ABORT at S or S + 1 comes before the pairs start, because the start has priority in capture control and in the pairs. Release 1.4 answered the one at S + 1 with ABORTED after the whole search, with every pair locked, which is the race of finding L6 at the other end of the LOCK. Since release 1.5 it answers from the pairs, and a controller that sees the pairs still searching in STATUS after its ABORT sends it again.
+
+A STATUS in these cycles gives the lock states as they stand when it is served: searching up to D, then locked or failed, or unlocked where an ABORT came at or before D. Its answer and the LOCK's ACK therefore always agree. A core reset in these cycles clears the pairs, the engine and the queue as the Krakow-THP interface (Resets) gives, and the LOCK's ACK is sent only if it went out before the reset.
 
 Throughput
 ~~~~~~~~~~
