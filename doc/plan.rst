@@ -477,7 +477,7 @@ The spares change no signed-off cell. Their leakage counts in the sign-off's pow
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A change is made by a scripted stage on a grade's routed database with spares, from a committed change description in ``eco/`` that names the spare cells, the pins to connect and the nets. The grades' netlists name their nets and gates differently, so a description serves one level, which it names on its first line, and the stage refuses it on the other grade. The stage connects the pins, breaks the ties of the spare inputs that it uses, ties the inputs of a cell that it takes out of use to the nearest spare tie net with room, destroys the wires of every net that it touched and routes those nets again. Where the router leaves a violation, the nets of the cells around it lose their wires too and are routed again, up to two more times. It then fills, checks that every cell has its master, place and orientation of the start, and writes DEF, GDS, netlist and SPEF in a folder of its own. It never moves, adds or removes a cell.
+A change is made by a scripted stage on a grade's routed database with spares, from a committed change description in ``eco/`` that names the spare cells, the pins to connect and the nets. The grades' netlists name their nets and gates differently, so a description serves one level, which it names on its first line, and the stage refuses it on the other grade. The stage connects the pins, breaks the ties of the spare inputs that it uses, ties the inputs of a cell that it takes out of use to the nearest spare tie net with room, and destroys the wires of every net that it touched. The router on its own also moves the wires of neighbouring nets and clock trunks to make room, whatever their wire type or dont-touch mark. The touched nets are therefore routed in a separate session that reads the patched DEF with every other net turned into special wiring of the same shapes, which the router treats as fixed metal. Only the new wires of the touched nets are read back into the database. The stage fails on any violation that the router leaves, and on any violation or open that a check of the whole layout then finds. It then fills, checks that every cell has its master, place and orientation of the start, and writes DEF, GDS, netlist and SPEF in a folder of its own. It never moves, adds or removes a cell, and it fails if the wiring of any net that it did not touch differs in the DEF from that of the start.
 
 Its own sign-off configuration adds to the grade's limits a frozen check with base layers, pins and outline kept against the grade's layout with spares, and goals of no cell added, removed or moved. A register that a change moves onto a spare keeps its name on the flop that it left, whose inputs are tied, while the spare flop carries its function. The sign-off's proofs pair registers by name, so the change's configuration lists the moved register as one that the back end moved (``[[retimed]]``), and compares the netlist with a copy of the synthesized netlist in which that register's instance has the spare's name. The copy is written by the stage from the description's ``register`` lines, so the proof still covers every register and gate.
 

@@ -51,7 +51,7 @@ The rehearsal
 
 ``eco/rehearsal.txt`` changes no function on the 1.125 GHz grade's layout with spares. The QN net of ``u_command.detail_q[0]`` goes out to the BUFx2 of island 25, 23 um from its driver, and the buffer drives the net's three loads. ``u_command.buffer_release_q`` moves onto the first SDFHx1 of island 24 with its D, SI, SE, CLK and QN nets, so it keeps its place between ``u_packet_rx.status_request_q`` and ``u_packet_rx.buffer_full_q`` in chain 11. The flop that it leaves has its D, SI, SE and CLK tied to four different tie nets of island 24 and its QN open.
 
-The stage's first routing round left one open on each of the 12 touched nets, at the pins that had changed net ("more nets than tracks"). The nets of every cell within 1.5 um of a violation then lost their wires too, 498 of them, and the second round ended clean. Fill found no gap, and every one of the 148,223 cells kept its master, place and orientation.
+The stage's first routing round left one open on each of the 12 touched nets ("more nets than tracks"), most of them at pins that had kept their net (section Held nets in the change stage). The nets of every cell within 1.5 um of a violation then lost their wires too, 498 of them, and the second round ended clean. Fill found no gap, and every one of the 148,223 cells kept its master, place and orientation.
 
 The first sign-off of the rehearsal with the grade's configuration failed on both proofs, because they pair registers by name:
 
@@ -128,8 +128,48 @@ the spare to ``regressor_q[7][1]``               (none)         +13.5, +37.6
 
 A probe sign-off with ``--only`` on frozen, slack, equiv, rtl and LVS passed, with the worst shift hold +9.8 ps at FF on a path that the change does not touch. The sign-off's proofs compare with scan_en at 0 and leave the scan outputs out, so they do not judge the chain. Our scan shift check on the change's netlist passed on all 16 chains, chain 3 at 1,001 flops and 1,001 inversions. Run P3 is the whole sign-off of the change on its own configuration (``signoff/krakow_thp_scan_flop.toml``) with ``--record``, which ended ``SIGNOFF PASS krakow_thp_scan_flop: 29 passed``: frozen with 0 cells added, removed or moved and 2,954 nets rerouted, setup +158.8 ps at SS, hold +9.8 ps at FF in both modes, and 80,262 timed endpoints against 80,259, the three new pins of the spare (excerpt in ``p3_signoff_excerpt.txt``).
 
+Held nets in the change stage
+-----------------------------
+
+The frozen check counted 3,076 nets rerouted for the rehearsal, whose description touches 12, and 2,954 for the scan flop change, which touches 7. We ran the stage of release 1.4 again on the rehearsal with the router's report kept after each round, and it gave the same DEF. The first round ended with one open on M1 on each of the 12 touched nets ("more nets than tracks"), after eleven M2 spacing violations that its later iterations never cleared. Only two of the opens lay at pins that had changed net (``spare_i25_buf2_0/A`` and ``_055481_/B2``). The other ten lay at pins that kept their net and lost its wires with it: five inputs of other spare flops on the tie nets of islands 24 and 25, the drivers ``rebuffer115/Y`` (scan enable), ``u_packet_rx.status_request_q/QN`` and ``_085905_/Y``, and the loads ``u_command.coeff_write_q/CLK`` and ``u_packet_rx.buffer_full_q/SI``. Most of them sit in island 24, where the moved register's four tied inputs join four tie nets among the island's 26 cells and the flops around them.
+
+By comparing the NETS sections of the base DEF and the rehearsal's DEF, we sorted the 3,076 nets as follows:
+
+================================================================ =====
+Nets whose wiring changed                                        Count
+================================================================ =====
+touched by the change, the new net included                      12
+unrouted by the second round and routed differently (of 490)     310
+neighbours moved on M2 to M7 by the router, 32 of them clocks    934
+changed on M1 only, mostly new patch rectangles at pins          1,820
+================================================================ =====
+
+The M1 changes lie all over the core. A pass of the second round reported 1,825 M1 spacing markers, and the 1.4 GHz rehearsal, which needed one round, rerouted 250 nets, so the patches most likely come from the second round.
+
+The stage now destroys the wires of the touched nets and writes the patched DEF. ``scripts/eco_wiring.py hold`` then turns every other net into special wiring with the same rectangles and vias, and a second session (``flow/eco_route.tcl``) reads that DEF and routes the touched nets, global and detailed, with the routing stage's layers and keep-out. The DEF reader refuses a special rectangle whose width and height are both odd, so such a rectangle (an M1 patch, for example) is written as two that overlap by all but one unit. The stage reads the new wires back into its database, then checks the whole layout for rule violations and opens, because the routing session saw the clock nets without their wider spacing. At the end it compares its DEF with the patched DEF by net and fails if any net that it did not touch has changed. The wires read back match the routing session's DEF exactly, and the netlists equal those of the old stage.
+
+=============================================== ================== ==================
+Rehearsal on the 1.125 GHz grade                Before             After
+=============================================== ================== ==================
+nets rerouted (frozen)                          3,076              12
+nets rerouted, scan flop change (frozen)        2,954 (run P3)     7
+routing rounds                                  2                  1
+violations left by the router                   12, then 0         0
+violations in the whole layout after read-back  not checked        0, and no open
+stage run time, 4 threads                       56 s               25 to 36 s
+setup and hold, stage report                    +152.2, +10.0 ps   +152.2, +10.0 ps
+=============================================== ================== ==================
+
+The new wires of both changes keep at least 120 nm from every wire of the 28 nets with the clock tree's rule, whose widest spacing is 64 nm. The sign-off on the rehearsal's new layout, one check at a time with 4 threads, passed frozen (3 of 3, 0 cells added, removed or moved, 12 nets rerouted), drc (3 of 3, on 66 of the die's 330 windows) and routing (6 of 6). Its antenna check does not apply, since the kit has no antenna rules, and ended as ``SIGNOFF FAIL`` because it judged nothing. The frozen check of the scan flop change passed with 7 nets rerouted.
+
+The sampled drc windows missed islands 24 and 25, so we ran the same deck on two clips of the base and the new GDS, 97 to 112 by 92 to 105 um and 114 to 135 by 82 to 101 um. Every rule kept its marker count inside the clips, and the few markers that differ lie on the clips' own edges. Sign-off's LVS traced the new GDS to the cells' pins and passed (7 of 7). The stage now fails on a DEF whose untouched wiring differs, and ``make check-bad`` gains that case, a copy of the finished DEF with one M2 wire of ``_000001_`` moved by a track, on which the comparison ends with ``1 nets changed that the change did not touch``.
+
 What was not checked
 --------------------
 
 - Shift hold after a change adds a flop to a chain was checked on one hop pair in the 1.125 GHz grade only. A spare flop far from its neighbours in the chain, or on another clock leaf, has not been tried.
 - Our floorplan, clock and SLVT checks on the rehearsals' layouts, other than the scan traces above.
+- A change whose nets cannot be routed around the held wires now stops with the router's violations. No such change has been tried, and the stage has no fallback that frees neighbours.
+- The held-net stage on the 1.4 GHz rehearsal, and the whole sign-off of either rehearsal with it.
+- Whether the global router of the routing session counts the held wires against the capacity of each gcell.
+- The new case of ``make check-bad`` was run by hand on the finished DEF, not through make.
