@@ -35,14 +35,6 @@ foreach inst [$block getInsts] {
   dict set base [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# The keep-out lets only signals cross it on M6 and M7, as in the routing stage.
-set keepout_um [expr {[[$block getDieArea] xMax] / double($dbu) - $keepout_size}]
-foreach layer {M6 M7} {
-  set_global_routing_region_adjustment [list $keepout_um 0 [expr {$keepout_um + $keepout_size}] $keepout_size] \
-    -layer $layer -adjustment 1.0
-}
-global_route -start_incremental
-
 # EDITS
 # level NAME: the sign-off level that the description was written for, which must come first, because
 # the grades' netlists name their nets differently. net NAME: a new net. connect INST PIN NET: the pin leaves its net, a tie included, and joins NET.
@@ -136,59 +128,113 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTING
-# Only the touched nets lose their wires. A gcell that straddles the keep-out's edge still lets a clock
-# wire in, so the detailed router sees M6 and M7 obstructed there.
+# The router also moves the wires of neighbouring nets and clock trunks, whatever their wire type or
+# dont-touch mark. The touched nets are therefore routed in a session of their own from the DEF, in which
+# every other net is special wiring and stays exactly as it is, and their wires are read back here.
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-global_route -end_incremental
-set keepout_blocks {}
-foreach layer {M6 M7} {
-  lappend keepout_blocks [odb::dbObstruction_create $block [$tech findLayer $layer] \
-    [expr {round($keepout_um * $dbu)}] 0 [[$block getDieArea] xMax] [expr {round($keepout_size * $dbu)}]]
-}
+set touched_file $change_dir/touched_nets.txt
+set handle [open $touched_file w]
+puts $handle [join [dict keys $touched] \n]
+close $handle
+write_def $change_dir/patched.def
 
-# Where the router leaves a violation, the nets of every cell within eco_reroute_margin of it lose their
-# wires too, so that a crowded pin gets tracks back. The base layers do not change.
-set eco_reroute_margin 1.5
-for {set round 1} {1} {incr round} {
-  detailed_route -output_drc $change_dir/drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
-  set boxes {}
-  set report {}
-  if {[file exists $change_dir/drc.rpt]} {
-    set handle [open $change_dir/drc.rpt]
-    set report [read $handle]
-    close $handle
-  }
-  foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \( ([-\d.]+), ([-\d.]+) \) - \( ([-\d.]+), ([-\d.]+) \)} $report] {
-    lappend boxes [lmap value [list [expr {$x1 - $eco_reroute_margin}] [expr {$y1 - $eco_reroute_margin}] \
-      [expr {$x2 + $eco_reroute_margin}] [expr {$y2 + $eco_reroute_margin}]] {expr {round($value * $dbu)}}]
-  }
-  puts "eco-metal: routing round $round leaves [llength $boxes] violations"
-  if {[llength $boxes] == 0 || $round == 3} { break }
-  global_route -start_incremental
-  set rerouted 0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set near 0
-    foreach area $boxes {
-      lassign $area x1 y1 x2 y2
-      if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} { set near 1; break }
-    }
-    if {!$near} { continue }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
-      odb::dbWire_destroy [$net getWire]
-      dict set touched [$net getName] $net
-      incr rerouted
-    }
-  }
-  global_route -end_incremental
-  puts "eco-metal: $rerouted more nets lose their wires"
+set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+set wiring_script [file join [file dirname $flow_root] scripts eco_wiring.py]
+exec $python $wiring_script hold --def $change_dir/patched.def --touched $touched_file \
+  --lef $platform/lef/asap7_tech_1x_201209.lef --output $change_dir/held.def >@ stdout
+
+# The routing session keeps the layers and the keep-out of the routing stage.
+file delete -force $change_dir/drc.rpt
+set route_start [clock seconds]
+if {[catch {exec env HELD_DEF=$change_dir/held.def ROUTED_DEF=$change_dir/routed.def \
+    [info nameofexecutable] -exit -no_splash -threads $::env(THREADS) $flow_root/eco_route.tcl \
+    > $change_dir/eco_route.log 2>@1}]} {
+  error "eco-metal: the routing session failed, see $change_dir/eco_route.log"
 }
-foreach obstruction $keepout_blocks { odb::dbObstruction_destroy $obstruction }
-if {[llength $boxes] > 0} { error "eco-metal: [llength $boxes] routing violations left, see $change_dir/drc.rpt" }
+puts "eco-metal: touched nets routed in [expr {[clock seconds] - $route_start}] s"
+
+proc violation_count {report_file} {
+  if {![file exists $report_file]} { error "eco-metal: no violation report $report_file" }
+  set handle [open $report_file]
+  set report [read $handle]
+  close $handle
+  return [regexp -all {violation type:} $report]
+}
+set violations [violation_count $change_dir/drc.rpt]
+if {$violations > 0} { error "eco-metal: $violations routing violations left, see $change_dir/drc.rpt" }
+
+# READ BACK
+# Reads the wires of the given nets from the NETS section of a DEF.
+proc load_wiring {def_file nets} {
+  set handle [open $def_file]
+  while {[gets $handle line] >= 0 && ![string match "NETS *" $line]} {}
+  set encoder [odb::dbWireEncoder]
+  set net NULL
+  set open 0
+  set loaded {}
+  while {[gets $handle line] >= 0} {
+    set last [string match "END NETS*" $line]
+    if {$last || [regexp {^    - (\S+)} $line -> name]} {
+      if {$open} { $encoder end }
+      set open 0
+      if {$last} { break }
+      set net [expr {[dict exists $nets $name] ? [dict get $nets $name] : "NULL"}]
+      continue
+    }
+    if {$net eq "NULL" || ![regexp {^\s*(?:\+ ROUTED|NEW) (\S+) (.*?)\s*;?\s*$} $line -> layer_name rest]} { continue }
+    if {[regexp {MASK|VIRTUAL|STYLE|TAPERRULE|\( \S+ \S+ \S+ \)} $rest]} {
+      error "eco-metal: [$net getName]: wiring that the read-back does not take: $line"
+    }
+    if {!$open} {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      $encoder begin [odb::dbWire_create $net]
+      set open 1
+      lappend loaded [$net getName]
+    }
+    set layer [$::tech findLayer $layer_name]
+    set rule NULL
+    if {![regsub {^TAPER } $rest {} rest] && [$net getNonDefaultRule] ne "NULL"} {
+      set rule [[$net getNonDefaultRule] getLayerRule $layer]
+    }
+    if {$rule eq "NULL"} { $encoder newPath $layer ROUTED } else { $encoder newPath $layer ROUTED $rule }
+    set patch [regexp {RECT \( (\S+) (\S+) (\S+) (\S+) \)} $rest -> dx1 dy1 dx2 dy2]
+    regsub {RECT \(.*\)} $rest {} rest
+    foreach {- point_x point_y} [regexp -all -inline {\( (\S+) (\S+) \)} $rest] {
+      if {$point_x ne "*"} { set x $point_x }
+      if {$point_y ne "*"} { set y $point_y }
+      $encoder addPoint $x $y
+    }
+    if {$patch} { $encoder addRect $dx1 $dy1 $dx2 $dy2 }
+    set via [string trim [regsub -all {\([^)]*\)} $rest {}]]
+    if {$via ne ""} {
+      if {[$::tech findVia $via] ne "NULL"} {
+        $encoder addTechVia [$::tech findVia $via]
+      } elseif {[$::block findVia $via] ne "NULL"} {
+        $encoder addVia [$::block findVia $via]
+      } else {
+        error "eco-metal: [$net getName]: unknown via $via"
+      }
+    }
+  }
+  close $handle
+  return $loaded
+}
+set loaded [load_wiring $change_dir/routed.def $touched]
+dict for {name net} $touched {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    error "eco-metal: touched net $name has no wires after routing"
+  }
+}
+puts "eco-metal: wires of [llength $loaded] touched nets read back"
+
+# The routing session saw the held nets as plain metal, without the wider spacing of the clock tree's
+# rule, so the whole layout is checked again.
+drt::check_drc -output_file $change_dir/drc_check.rpt
+set violations [violation_count $change_dir/drc_check.rpt]
+if {$violations > 0} { error "eco-metal: $violations violations in the whole layout, see $change_dir/drc_check.rpt" }
+stage_hook eco_metal
 check_antennas -report_file $change_dir/antennas.rpt
 
 # BASE LAYERS
@@ -222,3 +268,8 @@ write_db $change_dir/$::env(TOP).odb
 write_def $change_dir/$::env(TOP).def
 write_verilog $change_dir/$::env(TOP).v
 write_verilog -include_pwr_gnd $change_dir/$::env(TOP)_power.v
+
+# HELD NETS
+# Every net that the change did not touch must keep its wiring text exactly.
+exec $python $wiring_script compare --base $change_dir/patched.def --result $change_dir/$::env(TOP).def \
+  --expect $touched_file --list $change_dir/rewired_nets.txt >@ stdout

@@ -110,13 +110,14 @@ RELEASE_DB        = $(RELEASE_DIR)/$(TOP).odb
 # change_rules NAME: the rules of one change.
 define change_rules
 $(FLOW_DIR)/eco_metal/$(1)/inputs.hash: $(FLOW_DIR)/finish.odb FORCE
-	$$(call content_hash,flow/eco_metal.tcl flow/settings/route.tcl flow/settings/spares.tcl eco/$(1).txt \
+	$$(call content_hash,flow/eco_metal.tcl flow/eco_route.tcl scripts/eco_wiring.py flow/settings/route.tcl \
+	  flow/settings/spares.tcl eco/$(1).txt $(wildcard tools/hooks/eco_metal*.tcl) \
 	  $(FLOW_SCRIPTS) $(SDC_FUNC) $(wildcard constraints/*.sdc),$(FLOW_DIR)/finish.hash,GRADE=$(GRADE) CORE_CLK_PERIOD=$(CORE_CLK_PERIOD))
 
 $(FLOW_DIR)/eco_metal/$(1)/$(TOP).def: $(FLOW_DIR)/eco_metal/$(1)/inputs.hash
 	@test -f eco/$(1).txt || { echo "eco-metal: no change description eco/$(1).txt"; exit 1; }
 	$$(call pnr_script,flow/eco_metal.tcl,$(FLOW_DIR)/finish.odb,$(SDC_FUNC),$(FLOW_DIR)/eco_metal/$(1)/eco_metal.log,\
-	  CHANGE_FILE=$(abspath eco/$(1).txt) CHANGE_DIR=$(abspath $(FLOW_DIR)/eco_metal/$(1)) LEVEL=$(LEVEL))
+	  CHANGE_FILE=$(abspath eco/$(1).txt) CHANGE_DIR=$(abspath $(FLOW_DIR)/eco_metal/$(1)) LEVEL=$(LEVEL) PYTHON=$$(PYTHON))
 
 $(FLOW_DIR)/eco_metal/$(1)/$(TOP).odb $(FLOW_DIR)/eco_metal/$(1)/$(TOP).v $(FLOW_DIR)/eco_metal/$(1)/$(TOP).spef: \
   $(FLOW_DIR)/eco_metal/$(1)/$(TOP).def

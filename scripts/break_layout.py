@@ -18,6 +18,7 @@ FAULTS = {
     "spare": "one spare NAND2 input taken off its tie and put on a functional net",
     "spare-take": "the connect lines of a change applied to the nets, without routes",
     "spare-tie": "a pin that a change tied moved onto the fullest spare tie net",
+    "wire": "one M2 wire of a signal net moved up by one track",
 }
 
 
@@ -154,6 +155,13 @@ def break_def(lines, fault, chains, sites, change=None):
             take_pin(lines, start, end, *tied)
             put_pin(lines, start, end, *tied, fullest)
             return lines
+    if fault == "wire":
+        start, end = section(lines, "NETS")
+        for index in range(start, end):
+            match = re.match(r"(\s+NEW M2 \( -?\d+ )(-?\d+)( \) \( -?\d+ \* \)\s*)$", lines[index])
+            if match:
+                lines[index] = f"{match.group(1)}{int(match.group(2)) + 36}{match.group(3)}"
+                return lines
     raise SystemExit(f"break_layout: fault {fault} found nothing to change")
 
 

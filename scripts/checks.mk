@@ -183,6 +183,9 @@ check-bad: $(CELL_MODELS) ci-place finish
 	$(call expect_failure,$(BAD_DIR)/spare_bound.log,check-spares: FAIL .*nor3 [0-9.]+ um with spare_bound taken,\
 	  $(MAKE) --no-print-directory check-spares SPARES_DEF=$(BAD_DIR)/spare_bound.def \
 	  SPARES_CHANGE="--change eco/$(RELEASE_CHANGE).txt tests/cases/spare_bound.txt")
+	$(PYTHON) scripts/break_layout.py wire $(CHECK_FINAL) $(BAD_DIR)/wire.def
+	$(call expect_failure,$(BAD_DIR)/held_nets.log,nets changed that the change did not touch,\
+	  $(PYTHON) scripts/eco_wiring.py compare --base $(CHECK_FINAL) --result $(BAD_DIR)/wire.def --expect /dev/null)
 	$(call expect_failure,$(BAD_DIR)/eco_level.log,eco-metal: the description is written for krakow_thp,\
 	  $(MAKE) --no-print-directory eco-metal GRADE=1g4 CHANGE=rehearsal)
 	@echo "check-bad: every check failed on its bad input"
