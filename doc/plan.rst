@@ -481,6 +481,31 @@ A change is made by a scripted stage on a grade's routed database with spares, f
 
 Its own sign-off configuration adds to the grade's limits a frozen check with base layers, pins and outline kept against the grade's layout with spares, and goals of no cell added, removed or moved. A register that a change moves onto a spare keeps its name on the flop that it left, whose inputs are tied, while the spare flop carries its function. The sign-off's proofs pair registers by name, so the change's configuration lists the moved register as one that the back end moved (``[[retimed]]``), and compares the netlist with a copy of the synthesized netlist in which that register's instance has the spare's name. The copy is written by the stage from the description's ``register`` lines, so the proof still covers every register and gate.
 
+Release 1.5 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.5 makes the LOCK's answer follow its pairs (Ending a LOCK) on release 1.4's layouts, in the metal layers alone. In the RTL the pass sequencer reads ``lock_aborted`` from capture control in place of its aborted flag when a LOCK ends. In each grade's netlist of release 1.4 we traced the cones of ``result_q`` and ``detail_q`` back to the flag (``scripts/trace_cone.py``). Of the flag's loads, six pins reach only those two registers, and every other load reaches other registers alone. The change feeds those six pins a select, which gives the unsettled term in LOCK_WAIT and the flag in every other state, and leaves the flag's own hold path, its scan successor and its other loads as they are. Every register's next state then equals that of the new RTL, which the sign-off's proofs check.
+
+============================ ======================================= =======================================
+                             1.125 GHz grade                          1.4 GHz grade
+============================ ======================================= =======================================
+unsettled term               existing net (capture control's OR of    built from spares: AOI22 for pairs 3
+                             mask and unsettled state per pair)       and 2, NAND2 with the existing net of
+                                                                      pairs 1 and 0
+LOCK_WAIT decode             INVx1 on the existing state_q != 1 net   existing nets of both polarities
+select and its inverse       AO22x2 and AOI22x1                       AO22x2 and INVx1
+spares taken, all island 17  3                                        4
+nets routed again            12                                       18
+============================ ======================================= =======================================
+
+Island 17 lies about 20 um from the sequencer's result logic in both grades, inside the spare bound. Taking its INVx1 widens that function's worst distance from 29.65 to 31.24 um, still within 32 um (our spare check).
+
+The stage routes the touched nets alone, in a session in which every other net is held as special wiring, and it fails if any other net's wiring differs from the base (run record Spare cells). The change's wires stay on M1 to M4 (``eco_signal_layers`` and ``eco_top_layer`` in the spare settings). A touched net that already had wires on M5 loses them, so the change costs M1 to M5 and V1 to V4 at most, and M6 and above keep their masks. ``make masks`` compares the change's GDS with release 1.4's, layer by layer.
+
+Release 1.4's synthesized netlist of each grade is committed in ``flow/base``, written by ``make base-netlist`` from commit 28a9bd5 with a header of our own in place of the synthesis tool's. The layout stages read it, so ``make finish`` rebuilds release 1.4's layouts exactly (DEFs ec68e3b4 and 10dfc0d2) and then applies the grade's change. The RTL has one version and no switch. CI places the current RTL's netlist instead, in a folder of its own, so that its equivalence proof still reaches the RTL. The requirements ask that an ECO leave the frozen RTL as it is and carry its RTL change as a patch. This release changes the RTL in place, and the committed netlists keep release 1.4's database buildable, which is what that rule protects (design review, finding A8).
+
+Release 1.4's rehearsals and its scan-flop change stay rebuildable on release 1.4's base (``make eco-metal CHANGE=rehearsal``), but their sign-off configurations are retired with this release. Their layouts carry release 1.4's function, and the sign-off's RTL proof and gate-level runs compare a layout with today's RTL and bench. Release 1.4's commit keeps them.
+
 RTL freeze
 ----------
 

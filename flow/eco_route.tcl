@@ -4,6 +4,7 @@ set change_dir $::env(CHANGE_DIR)
 set_thread_count $::env(THREADS)
 source $flow_root/load_settings.tcl
 load_settings route
+load_settings eco_metal
 
 # LIBRARIES
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -20,7 +21,7 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
 # GLOBAL ROUTE
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $eco_signal_layers -clock $eco_signal_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 set keepout_um [expr {[[$block getDieArea] xMax] / double($dbu) - $keepout_size}]
 foreach layer {M6 M7} {
@@ -36,5 +37,5 @@ foreach layer {M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] \
     [expr {round($keepout_um * $dbu)}] 0 [[$block getDieArea] xMax] [expr {round($keepout_size * $dbu)}]
 }
-detailed_route -output_drc $change_dir/drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+detailed_route -output_drc $change_dir/drc.rpt -bottom_routing_layer M1 -top_routing_layer $eco_top_layer
 write_def $::env(ROUTED_DEF)

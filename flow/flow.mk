@@ -111,7 +111,7 @@ RELEASE_DB        = $(RELEASE_DIR)/$(TOP).odb
 define change_rules
 $(FLOW_DIR)/eco_metal/$(1)/inputs.hash: $(FLOW_DIR)/finish.odb FORCE
 	$$(call content_hash,flow/eco_metal.tcl flow/eco_route.tcl scripts/eco_wiring.py flow/settings/route.tcl \
-	  flow/settings/spares.tcl eco/$(1).txt $(wildcard tools/hooks/eco_metal*.tcl) \
+	  flow/settings/spares.tcl flow/settings/eco_metal.tcl eco/$(1).txt $(wildcard tools/hooks/eco_metal*.tcl) \
 	  $(FLOW_SCRIPTS) $(SDC_FUNC) $(wildcard constraints/*.sdc),$(FLOW_DIR)/finish.hash,GRADE=$(GRADE) CORE_CLK_PERIOD=$(CORE_CLK_PERIOD))
 
 $(FLOW_DIR)/eco_metal/$(1)/$(TOP).def: $(FLOW_DIR)/eco_metal/$(1)/inputs.hash

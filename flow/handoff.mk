@@ -75,3 +75,16 @@ $(HANDOFF_DIR)/$(LEVEL)_spares.txt: $(RELEASE_DB) flow/spare_sites.txt scripts/c
 	@mkdir -p $(HANDOFF_WORK)
 	$(call spares_check,$(RELEASE_DIR)/$(TOP).def) $(SPARES_CHANGE) --map $(HANDOFF_WORK)/$(TOP)_spares.txt
 	$(call publish,$(HANDOFF_WORK)/$(TOP)_spares.txt)
+
+# METAL-ONLY CHANGE
+# The changed masks, the spares taken and the nets routed again, for the top level.
+$(RELEASE_DIR)/masks.txt: $(RELEASE_DIR)/$(TOP).gds $(FLOW_DIR)/final/$(TOP).gds scripts/compare_masks.py
+	$(PYTHON_KLAYOUT) scripts/compare_masks.py --base $(FLOW_DIR)/final/$(TOP).gds --changed $(RELEASE_DIR)/$(TOP).gds \
+	  --report $@ > $(RELEASE_DIR)/masks.log 2>&1 || { tail -5 $(RELEASE_DIR)/masks.log; exit 1; }
+
+$(HANDOFF_DIR)/$(LEVEL)_change.txt: $(RELEASE_DIR)/masks.txt eco/$(RELEASE_CHANGE).txt scripts/change_note.py
+	@mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) scripts/change_note.py --change eco/$(RELEASE_CHANGE).txt --touched $(RELEASE_DIR)/touched_nets.txt \
+	  --masks $< --output $(HANDOFF_WORK)/$(TOP)_change.txt
+	$(call publish,$(HANDOFF_WORK)/$(TOP)_change.txt)
+
