@@ -376,7 +376,7 @@ Release 1.5 removes the race of finding L6. The LOCK's answer is taken from the 
      - A core reset in these cycles could leave a LOCK answered or pairs in a state that the model does not expect.
      - low
      - A core reset clears the pairs, the engine and the queue, as before, and sends no ACK that had not gone out. The change adds no register, and every register that it reads is cleared by the reset.
-     - the RTL alone; no bench trial resets the core during a LOCK, which stays open
+     - bench test=lock (core reset at the end, with and without an ABORT in the cycle after the decision: no ACK, or ACK OK, never ABORTED with the pair locked, STATUS as the model, and the next LOCK locks). The core enters reset 16 cycles after its request, so the sweep cannot put that entry exactly at the decision edge, and that case rests on the RTL
    * - A6
      - The 1.4 GHz grade's netlist has no net for "a pair of the mask unsettled". Synthesis merged it into capture control's done logic with the abort term.
      - medium
