@@ -11,9 +11,9 @@ CLOCK_DB        ?= $(firstword $(wildcard $(RELEASE_DB) $(FLOW_DIR)/route.odb) $
 CLOCK_SPEF      ?= $(if $(filter $(RELEASE_DB),$(CLOCK_DB)),$(wildcard $(RELEASE_DIR)/$(TOP).spef),$(if $(filter %route.odb,$(CLOCK_DB)),$(wildcard $(FLOW_DIR)/route.spef)))
 
 .PHONY: designs check-designs checks check-floorplan check-floorplan-final check-slvt check-clock check-xprop check-reset-entry
-.PHONY: check-gating check-scan check-spares check-bad
+.PHONY: check-gating check-scan check-spares check-change-paths check-bad
 
-checks: check-floorplan check-slvt check-clock check-xprop check-reset-entry check-gating check-scan check-spares
+checks: check-floorplan check-slvt check-clock check-xprop check-reset-entry check-gating check-scan check-spares check-change-paths
 
 $(CHECKS_DIR):
 	@mkdir -p $@
@@ -128,6 +128,15 @@ check-spares:
 	@test -f $(SPARES_DEF) || { echo "check-spares: FAIL  no finished layout $(SPARES_DEF)"; exit 1; }
 	$(call spares_check,$(SPARES_DEF)) $(SPARES_CHANGE)
 
+# CHANGED PATHS
+# The worst setup and hold through each spare that the released change took, at SS and at FF, each corner
+# in a session of its own, on the change's layout and extraction.
+CHANGE_PATHS_FILE ?= eco/$(RELEASE_CHANGE).txt
+
+check-change-paths: | $(CHECKS_DIR)
+	$(foreach corner,ss ff,$(call check_layout_session,scripts/change_paths.tcl,$(RELEASE_DB),$(CHECKS_DIR)/change_paths_$(corner).log,\
+	  CORNERS=$(corner) CHANGE_FILE=$(abspath $(CHANGE_PATHS_FILE)) CHANGE_SPEF=$(abspath $(RELEASE_DIR)/$(TOP).spef)) &&) true
+
 # FAILURE RUNS
 # Each check runs on a copy with one known fault and must fail with the
 # expected finding. The real inputs are left as they are.
@@ -183,6 +192,9 @@ check-bad: $(CELL_MODELS) ci-place finish
 	$(call expect_failure,$(BAD_DIR)/spare_bound.log,check-spares: FAIL .*nor3 [0-9.]+ um with spare_bound taken,\
 	  $(MAKE) --no-print-directory check-spares SPARES_DEF=$(BAD_DIR)/spare_bound.def \
 	  SPARES_CHANGE="--change eco/$(RELEASE_CHANGE).txt tests/cases/spare_bound.txt")
+	printf 'level $(LEVEL)\nconnect spare_i12_nand2_0 Y unused\n' > $(BAD_DIR)/change_paths.txt
+	$(call expect_failure,$(BAD_DIR)/change_paths.log,check-change-paths: FAIL  no setup path,$(MAKE) --no-print-directory \
+	  check-change-paths CHECKS_DIR=$(BAD_DIR) CHANGE_PATHS_FILE=$(BAD_DIR)/change_paths.txt)
 	$(PYTHON) scripts/break_layout.py wire $(CHECK_FINAL) $(BAD_DIR)/wire.def
 	$(call expect_failure,$(BAD_DIR)/held_nets.log,nets changed that the change did not touch,\
 	  $(PYTHON) scripts/eco_wiring.py compare --base $(CHECK_FINAL) --result $(BAD_DIR)/wire.def --expect /dev/null)

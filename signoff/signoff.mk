@@ -7,7 +7,7 @@ PLACED_DEF     ?= $(FLOW_DIR)/placed.def
 # The project checks follow the sign-off command on the same layout, and both must pass.
 signoff: finish
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(LEVEL) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory check-floorplan-final check-slvt check-clock check-xprop check-reset-entry check-gating check-scan check-spares
+	$(MAKE) --no-print-directory check-floorplan-final check-slvt check-clock check-xprop check-reset-entry check-gating check-scan check-spares check-change-paths
 
 # A metal-only change has a configuration of its own, which holds its layout to the grade's finished one.
 CHANGE_CONFIG = signoff/$(LEVEL)_$(CHANGE).toml
