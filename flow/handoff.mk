@@ -2,7 +2,7 @@
 # Every view of the released layout (release 1.4's with the grade's metal-only change) in one folder, named for the grade's level. The cell is krakow_thp in
 # every grade, and each Liberty library is named for the level and corner.
 HANDOFF_DIR   ?= $(BUILD)/handoff
-HANDOFF_WORK   = $(RELEASE_DIR)/handoff
+HANDOFF_WORK   = $(FLOW_DIR)/handoff
 HANDOFF_MODES  = func shift
 HANDOFF_VIEWS  = $(addprefix $(HANDOFF_DIR)/$(LEVEL),.gds .lef _ss.lib _ff.lib .v _power.v .spef \
                    $(HANDOFF_MODES:%=_%.sdc) _scan.txt _columns.tcl _slice_sites.txt _spares.txt _change.txt)
