@@ -5,7 +5,7 @@ PLACED_DEF     ?= $(FLOW_DIR)/placed.def
 .PHONY: signoff signoff-early signoff-change ci-lock ci-grades ci-grade-layouts ci-early
 
 # The project checks follow the sign-off command on the same layout, and both must pass.
-signoff: finish
+signoff: finish synth
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(LEVEL) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-floorplan-final check-slvt check-clock check-xprop check-reset-entry check-gating check-scan check-spares check-change-paths
 
@@ -64,16 +64,16 @@ ci:
 # runs then show the race on release 1.4 and its absence on the changed layout.
 RELEASE14_RUN = $(BUILD)/signoff/$(LEVEL)_release14
 
-gatesim-release14: finish
+gatesim-base: finish
 	@mkdir -p $(dir $(RELEASE14_RUN))
 	@if signoff run -j $(THREADS) tests/cases/$(LEVEL)_release14.toml --only gatesim --out $(RELEASE14_RUN) \
-	  > $(RELEASE14_RUN).log 2>&1; then echo "gatesim-release14: FAIL  the gate-level runs passed on release 1.4"; exit 1; fi
+	  > $(RELEASE14_RUN).log 2>&1; then echo "gatesim-base: FAIL  the gate-level runs passed on release 1.4"; exit 1; fi
 	@$(PYTHON) -c 'import json, sys; \
 	  items = json.load(open("$(RELEASE14_RUN)/report.json"))["checks"]["gatesim"]["items"]; \
 	  failed = sorted(item["name"] for item in items if item["status"] != "pass"); \
-	  print("\n".join("gatesim-release14: %s  %s: %s" % ("fails" if item["status"] != "pass" else "passes", item["name"], item["text"]) for item in items)); \
+	  print("\n".join("gatesim-base: %s  %s: %s" % ("fails" if item["status"] != "pass" else "passes", item["name"], item["text"]) for item in items)); \
 	  sys.exit(0 if failed == ["final/test=lock", "synth/test=lock"] else 1)' \
-	  || { echo "gatesim-release14: FAIL  not exactly bench run lock failed on both netlists"; exit 1; }
-	@echo "gatesim-release14: pass  bench run lock fails on release 1.4's netlists, every other run passes"
+	  || { echo "gatesim-base: FAIL  not exactly bench run lock failed on both netlists"; exit 1; }
+	@echo "gatesim-base: pass  bench run lock fails on release 1.4's netlists, every other run passes"
 
-.PHONY: gatesim-release14
+.PHONY: gatesim-base
