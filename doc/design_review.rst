@@ -356,7 +356,7 @@ Release 1.5 removes the race of finding L6. The LOCK's answer is taken from the 
      - An ABORT taken in the core_clk cycle after the last pair's decision ends the LOCK with ABORTED while every pair is locked. On release 1.4's RTL bench run lock fails at d = 8 of the sweep at the end, and in the same cycle of the sweeps at a failing decision, at the end of two pairs, and with a CAPTURE queued behind.
      - medium
      - The answer follows the pairs of the mask. A pair of the mask that is neither locked nor failed when the LOCK ends was left unlocked by an ABORT, so only then is the answer ABORTED.
-     - bench test=lock, all five sweeps, in both simulators; the sign-off's gate-level runs on each grade's changed netlist, and ``make gatesim-release14`` on release 1.4's
+     - bench test=lock, all five sweeps, in both simulators; the sign-off's gate-level runs on each grade's changed netlist, and ``make gatesim-base`` on release 1.4's
    * - A2
      - An ABORT taken in the cycle in which the pass sequencer takes a LOCK, or in the next, comes before the pairs start, because the start has priority in capture control and in the pairs. Release 1.4 ignored the first, and answered the second with ABORTED after the whole search with every pair locked, which is the race at the LOCK's other end (bench run lock, ABORT at the start, d = 2).
      - medium

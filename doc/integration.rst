@@ -3,7 +3,7 @@ Krakow-THP integration notes
 
 Krakow-THP is delivered as a hard block for the quad-port PHY, one instance per port. These notes give what the top level needs to place, power, clock and time it. The behaviour at the ports is in the Krakow-THP interface.
 
-Release 1.3 adds a 1.4 GHz grade of the same block for the PHY's faster port variant (Krakow-THP plan, Speed grades). Both grades have the same cell name, pins, layers, outline and power pins, and behave alike at the ports, so one abstract fits both. They differ in their timing views, constraints, netlists, parasitics, scan maps and power, which each grade's hand-off gives, and the section Speed grades below lists what differs at the pins. From release 1.4 each grade's layout is that of release 1.3 with spare cells in its fill (runs P2 and M5), every cell of release 1.3 in its place. The figures below are read from the views of release 1.4 that run Q1 built, and the release run R6 rebuilt them with the same figures. Where they equal those of release 1.3's views (runs L2 and M4), the text says so.
+Release 1.3 adds a 1.4 GHz grade of the same block for the PHY's faster port variant (Krakow-THP plan, Speed grades). Both grades have the same cell name, pins, layers, outline and power pins, and behave alike at the ports, so one abstract fits both. They differ in their timing views, constraints, netlists, parasitics, scan maps and power, which each grade's hand-off gives, and the section Speed grades below lists what differs at the pins. From release 1.4 each grade's layout is that of release 1.3 with spare cells in its fill (runs P2 and M5), every cell of release 1.3 in its place. From release 1.5 it is release 1.4's layout with a metal-only change (section Release 1.5 below), every cell and every base layer of release 1.4 in place. The figures below are read from the views of release 1.5 (runs W1 and W2), which equal those of release 1.4 except where the text says so.
 
 Hand-off views
 --------------
@@ -43,7 +43,10 @@ Hand-off views
      - placing the slice registers again if the block is laid out anew
    * - ``krakow_thp_spares.txt``
      - the finished layout's spare cells, written only when our spare check passes on it
-     - instance, cell, function, island, site and orientation of each spare, for a metal-only fix
+     - instance, cell, function, island, site and orientation of each spare, for a metal-only fix, and whether a change has taken it
+   * - ``krakow_thp_change.txt``
+     - the metal-only change of the release against release 1.4's layout
+     - the drawn layers that differ and by how many shapes, the spares taken with their pins and nets, the pins moved and the nets routed again
 
 The sign-off command reads the synthesized netlist, the finished DEF and the GDS, and the constraints of both modes from ``constraints/``. It extracts its own parasitics. It reads none of the abstract, the Liberty views, the SPEF, the standalone SDC or the scan map, so the flow checks these itself while it writes them:
 
@@ -115,7 +118,7 @@ Chains 0 to 14 hold 1,001 flops each, chains 3 and 11 one fewer, and chain 15 ho
 Speed grades
 ------------
 
-What differs at the pins between the grades, from the views of release 1.4 (run Q1). The power is at the sign-off workload at TT, and the IR drop is the worst rail's, both estimates.
+What differs at the pins between the grades, from the views of release 1.5 (the layouts of runs W1 and W2). The power is at the sign-off workload at TT, and the IR drop is the worst rail's, both estimates.
 
 ========================================== ===================================== =====================================
 Figure                                     1.125 GHz (``krakow_thp``)             1.4 GHz (``krakow_thp_1g4``)
@@ -128,22 +131,22 @@ core_clk insertion, SS, min to max         145.5 to 228.3 ps                    
 core_clk insertion, FF, min to max         93.8 to 156.6 ps                      98.0 to 160.5 ps
 mgmt_clk insertion, SS, min to max         85.6 to 95.9 ps                       91.3 to 99.3 ps
 mgmt_clk insertion, FF, min to max         55.7 to 63.8 ps                       59.8 to 66.8 ps
-core_clk reference register                ``u_dsp.pair[0].u_slice0.``           ``u_dsp.pair[3].u_slice1.``
-                                           ``write_enable_q[4]$_DFF_P_/CLK``     ``tap_q[11]$_DFF_P_/CLK``
+core_clk reference register                ``u_dsp.pair[0].u_slice0.``           ``u_dsp.u_sequencer.``
+                                           ``write_enable_q[4]$_DFF_P_/CLK``     ``pass_count_q[2]$_DFFE_PP_/CLK``
 core_clk mean arrival, SS and FF           230.2 and 151.9 ps                    245.6 and 156.7 ps
 mgmt_clk reference register                ``u_inbound_fifo.``                   ``u_inbound_fifo.``
                                            ``storage_q[402]$_DFF_P_/CLK``        ``storage_q[327]$_DFF_P_/CLK``
 mgmt_clk mean arrival, SS and FF           109.6 and 66.7 ps                     112.1 and 69.0 ps
-FFE inputs, setup slack at SS (1)          +259.5 ps                             +112.4 ps
+FFE inputs, setup slack at SS (1)          +259.5 ps                             +114.1 ps
 FFE inputs, hold slack at FF (1)           +18.1 ps                              +6.6 ps
 power at the workload                      43.72 mW                              48.89 mW
 static IR drop, VDD and VSS                0.67%                                 0.83% and 0.76%
 scan chain inversions beyond the flops     0 to 4 in a chain                     2 to 40 in a chain
 ========================================== ===================================== =====================================
 
-(1) Our own timer on each grade's extracted layout. The sign-off reads +115.1 ps and +7.8 ps for the 1.4 GHz grade.
+(1) Our own timer on each grade's extracted layout. The sign-off reads +114.7 ps and +7.3 ps for the 1.4 GHz grade (run W2).
 
-Against the views of release 1.3, the insertion delays and mean arrivals stay within 0.1 ps. In the 1.4 GHz grade other registers now lie nearest the same mean and serve as references, and our timer reads the FFE inputs' setup 2.6 ps lower (+115.0 ps on M4's views), while the sign-off reads it 0.9 ps higher.
+Against the views of release 1.3, the insertion delays and mean arrivals stay within 0.1 ps. In the 1.4 GHz grade other registers came to lie nearest the same mean with release 1.4, and again with release 1.5, whose core_clk reference is now a register of the pass sequencer near the change. Our timer reads the FFE inputs' setup at +114.1 ps on release 1.5's views, against +112.4 ps on release 1.4's and +115.0 ps on M4's.
 
 The insertion delays are read from each grade's Liberty views at a transition of 20 ps at the clock pin, rising edge. The 1.4 GHz grade's FFE inputs keep the 355 ps budget of the equalizer at 714 ps, and they are that grade's tightest path at both corners, so the top level must hold its FFE wiring to the same budget as for the slower grade. The block's grid drops 0.83% in the faster grade, so the top level keeps the other 1% in both grades. The scan chains have the same ports and lengths in both grades, but their order and inversions follow each layout, so the test patterns come from each grade's own scan map.
 
@@ -162,3 +165,23 @@ A metal-only fix of the block is made by our change stage on the grade's finishe
 - the new standalone SDC, since a fix can change which register lies nearest the mean clock arrival and with it the port budgets' reference (the 1.4 GHz grade's rehearsal moved the FFE inputs' hold by 0.5 ps that way)
 
 Equivalence at the top should read the fix's hand-off netlist. A register that a fix moves onto a spare keeps its name on the flop that it left, whose inputs are tied, and the spare's instance carries its function, so a name-matched comparison at the top needs the same renaming that the block's change configuration states.
+
+Release 1.5
+-----------
+
+Release 1.5 changes the LOCK's answer after an ABORT (Krakow-THP interface, LOCK) in the metal layers alone. The block's cell, pins, outline, supply pins, abstract and every base layer of its GDS are those of release 1.4, and the hand-off's change note lists the drawn layers that differ: M1 to M5 and V1 to V4 in the 1.125 GHz grade, M1 to M4 and V1 to V3 in the 1.4 GHz grade. M6 and above, where the top routes over the keep-out, are unchanged. Nothing changes at the pins. The port budgets, the clock insertion delays and the mean arrivals read the same from release 1.5's views. In the 1.4 GHz grade the register nearest the core_clk mean is now another one at the same mean, so the standalone SDC names another reference pin, and our timer reads the FFE inputs' setup 1.7 ps higher.
+
+The top level must take again:
+
+- the GDS, since the metal masks changed
+- the netlists, since six pins of each grade moved to new nets and three or four spares now drive them; equivalence at the top reads the new netlist against the new RTL
+- the SPEF, since 12 or 18 nets were routed again
+- the change note, for the masks that the change costs
+- the Liberty views, whose timing tables moved by hundredths of a picosecond in the 1.125 GHz grade
+- the abstract, in which three obstruction rectangles on M4 grew by up to 0.19 um where the change's wires run, with the pins, outline and supply pins unchanged
+- the spare map, which now marks the spares that the change took, so that a later fix does not count on them
+
+- the standalone SDC of both modes, whose core_clk reference pin changed in the 1.4 GHz grade
+
+The scan map and the slice columns are the same files as release 1.4's in both grades, and so is the 1.125 GHz grade's SDC. The top keeps the block's spares as before.
+
