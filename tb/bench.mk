@@ -21,3 +21,20 @@ bench-verilator:
 	  if grep -q "^BENCH PASS" $(BENCH_BUILD)/$$run.verilator.log && ! grep -q "BENCH FAIL" $(BENCH_BUILD)/$$run.verilator.log; \
 	  then echo "$$run: pass"; else echo "$$run: FAIL"; status=1; fi; \
 	done; exit $$status
+
+# RELEASE 1.4 RTL
+# Today's bench on release 1.4's RTL, from its commit: bench run lock must fail on the race of design
+# review finding L6, and say so in its first failure.
+BENCH_BASE_DIR = $(BUILD)/bench_release14
+
+bench-base:
+	rm -rf $(BENCH_BASE_DIR) && mkdir -p $(BENCH_BASE_DIR)
+	git archive $(BASE_COMMIT) rtl | tar -x -C $(BENCH_BASE_DIR)
+	{ sed 's@^@$(BENCH_BASE_DIR)/@' $(BENCH_BASE_DIR)/rtl/files.f; grep -v '^-f' tb/bench.f; } > $(BENCH_BASE_DIR)/bench.f
+	@if ( $(call simulate,$(BENCH_BASE_DIR)/bench.f,krakow_thp_tb,1,+test=lock +period_ns=$(BENCH_PERIOD),$(BENCH_BASE_DIR)/lock.log,,) ); \
+	  then echo "bench-base: FAIL  bench run lock passed on release 1.4's RTL"; exit 1; fi
+	@grep -m1 'BENCH FAIL.*ACK ABORTED with every pair of the mask locked' $(BENCH_BASE_DIR)/lock.log \
+	  || { echo "bench-base: FAIL  bench run lock failed on release 1.4's RTL, but not on the race"; exit 1; }
+	@echo "bench-base: pass  bench run lock fails on release 1.4's RTL"
+
+.PHONY: bench-base
