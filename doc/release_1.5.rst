@@ -3,6 +3,8 @@ Krakow-THP release 1.5
 
 Release 1.5 removes the race at the end of LOCK (design review, finding L6). A LOCK's answer now follows the pairs of its mask: ABORTED only when an ABORT left a pair of the mask unlocked, otherwise LOCK_FAILED with the failed pairs in the detail, otherwise OK. An ABORT that reaches the engine after the last pair's decision, the core_clk cycle after it included, finds the LOCK ended and is ignored with no answer. Both grades take the change as a block already on masks would: in the metal layers alone, on release 1.4's base layers, from spare cells and existing nets. Nothing at the pins changes.
 
+The release commit is 93eafca. Run R7, the whole sign-off of both grades in a clean clone of it with the locked limits beside it, ended ``SIGNOFF PASS krakow_thp: 30 passed`` and ``SIGNOFF PASS krakow_thp_1g4: 30 passed`` with the record compared, on the DEFs of runs W1 and W2, with every project check, ``make handoff`` and ``make check-bad`` passing in the same clone. Then ``make gatesim-base`` ran the sign-off's gate-level runs on release 1.4's netlists of both grades in the same clone, and bench run lock alone failed there, on both the synthesized and the final netlist, at ``ABORT at the end, d = 8: ACK ABORTED with every pair of the mask locked``. CI on a fresh clone ended 10 passed, 0 failed in 852 s.
+
 Behaviour
 ---------
 
@@ -62,6 +64,7 @@ Figure                               Limit (1.125 / 1.4 GHz)   1.4, P2        1.
 ==================================== ========================= ============== ============== ============== ==============
 core_clk setup at SS, OCV            889 / 714 ps              +158.8 ps      +158.8 ps      +115.1 ps      +114.7 ps
 hold at FF, both modes               8 ps uncertainty          +9.8 ps        +9.8 ps        +7.8 ps        +7.3 ps
+shift setup at SS                    10 ns                     +589.1 ps      +589.1 ps      +390.0 ps      +390.0 ps
 power at the workload, TT            at most 45.0 / 56.0 mW    43.72 mW       43.72 mW       48.89 mW       48.89 mW
 static IR drop, worst rail           2% (1% at the block)      0.67%          0.67%          0.83%          0.83%
 placed cells (sign-off)              about 50,000              55,803         55,803         57,106         57,106
@@ -86,6 +89,5 @@ What is open
 - An ABORT in the cycle in which the engine takes a LOCK, or in the next, comes before the pairs start and is ignored, so an unseeded LOCK on a silent pair searches on until another ABORT (design review, A2). Release 1.4 ignored the first too and answered the second wrongly.
 - No bench trial puts a core reset's entry exactly at the last decision, since the reset's request stops the inbound path 16 cycles earlier (design review, A5).
 - The 1.125 GHz change also costs the M5 and V4 masks, because a touched net had wires there in release 1.4 that the change removes.
-- ``make gatesim-base`` ran in the working copy, the 1.4 GHz grade while the bench's reset sweep was being added.
 - A change can move the port budgets' reference register without touching a clock pin, as this one did in the 1.4 GHz grade (hold +7.3 ps on an FFE input). The top must take the new SDC.
 - The items of release 1.4 stay open as listed there, but for the wires that the router moved: a change now moves no wire of an untouched net.

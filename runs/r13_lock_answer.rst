@@ -23,7 +23,7 @@ On release 1.4's netlists the sign-off's own gate-level runs show the same miss 
   1.4 GHz    fails  synth/test=lock and final/test=lock: BENCH FAIL at 64640.0 ns in lock:
              ABORT at the end, d = 8: ACK ABORTED with every pair of the mask locked
 
-Every other run passed on both netlists of both grades. These two runs were made in the working copy, the 1.4 GHz one while the reset sweep was being added to the bench.
+Every other run passed on both netlists of both grades. These two runs were first made in the working copy, the 1.4 GHz one while the reset sweep was being added to the bench, and the release run R7 repeated both in its clean clone with the final bench, with the same failures and passes. ``make bench-base`` repeats the failure on release 1.4's RTL in the simulator.
 
 The change in each netlist
 --------------------------
@@ -83,9 +83,12 @@ Run W1, the whole sign-off of the 1.125 GHz grade's changed layout at commit 10d
 
 W2's hold moved from +7.8 ps (run M5) to +7.3 ps, on ``ffe_sample[32]`` into ``u_dsp.u_capture.sample_q[32]``, which the change does not touch. The port budgets count from the register nearest the mean clock arrival at SS and FF, and on the changed layout that is ``u_dsp.u_sequencer.pass_count_q[2]`` instead of ``u_dsp.pair[3].u_slice1.tap_q[11]``, at the same mean of 245.6 ps at SS and 156.7 ps at FF. The change routes no clock net, so the new wires moved the reference through the extraction alone. Our timer reads the FFE inputs at +114.1 ps setup at SS and +6.6 ps hold at FF on the new views. Release 1.4's rehearsal of the same grade moved the hold the same way (Spare cells).
 
+The release run R7 repeated both sign-offs in a clean clone of release commit 93eafca with the locked limits beside it, on the same DEFs, and both ended ``SIGNOFF PASS`` with 30 passed and the record compared (excerpt in ``r7_release_signoff_excerpt.txt``).
+
 What was not checked
 --------------------
 
 - The held-net stage's global router may not count the held wires against each gcell's capacity. The detailed router ended clean in both grades.
 - A core reset that enters exactly at the decision edge. The reset's request stops the inbound FIFO 16 cycles earlier, so the bench cannot place it there.
 - An ABORT in the cycle in which the engine takes a LOCK, or in the next, is ignored, and an unseeded LOCK on a silent pair then searches on (design review, A2).
+- Whether one of the sign-off's 66 DRC windows covered the change's wires in either grade was not read. DRC passed on the windows that it drew.
