@@ -48,5 +48,5 @@ Run J1 is the whole sign-off of commit 89e7c62. It rebuilt the layout of release
 What is still open
 ------------------
 
-- The race itself stays, as the interface states it. Removing it needs the pass sequencer to take the result from the pairs' states rather than the aborted flag, an RTL change with its own layout and sign-off round, which this record does not make.
+- The race itself stays, as the interface states it. Removing it needs the pass sequencer to take the result from the pairs' states rather than the aborted flag, an RTL change with its own layout and sign-off round, which this record does not make. Release 1.5 makes that change (run record The LOCK answer).
 - The sweep runs one pair at one clock ratio, the bench's 0.889 ns against 4 ns. At another ratio the race is still one cycle in the RTL, but the sweep's phase choice is computed for these two periods.
