@@ -500,7 +500,7 @@ nets routed again            12                                       18
 
 Island 17 lies about 20 um from the sequencer's result logic in both grades, inside the spare bound. Taking its INVx1 widens that function's worst distance from 29.65 to 31.24 um, still within 32 um (our spare check).
 
-The stage routes the touched nets alone, in a session in which every other net is held as special wiring, and it fails if any other net's wiring differs from the base (run record Spare cells). The change's wires stay on M1 to M4 (``eco_signal_layers`` and ``eco_top_layer`` in the spare settings). A touched net that already had wires on M5 loses them, so the change costs M1 to M5 and V1 to V4 at most, and M6 and above keep their masks. ``make masks`` compares the change's GDS with release 1.4's, layer by layer.
+The stage routes the touched nets alone, in a session in which every other net is held as special wiring, and it fails if any other net's wiring differs from the base (run record Spare cells). The change's wires stay on M1 to M4 (``eco_signal_layers`` and ``eco_top_layer`` in the spare settings). A touched net that already had wires on M5 loses them, as two of island 17's tie nets do in the 1.125 GHz grade, so the change costs M1 to M5 and V1 to V4 at most, and M6 and above keep their masks. Each grade's configuration holds the layers above its change to release 1.4's (``layers`` under ``[frozen]``). ``make masks`` compares the change's GDS with release 1.4's, layer by layer.
 
 Release 1.4's synthesized netlist of each grade is committed in ``flow/base``, written by ``make base-netlist`` from commit 28a9bd5 with a header of our own in place of the synthesis tool's. The layout stages read it, so ``make finish`` rebuilds release 1.4's layouts exactly (DEFs ec68e3b4 and 10dfc0d2) and then applies the grade's change. The RTL has one version and no switch. CI places the current RTL's netlist instead, in a folder of its own, so that its equivalence proof still reaches the RTL. The requirements ask that an ECO leave the frozen RTL as it is and carry its RTL change as a patch. This release changes the RTL in place, and the committed netlists keep release 1.4's database buildable, which is what that rule protects (design review, finding A8).
 

@@ -88,6 +88,6 @@ What is open
 
 - An ABORT in the cycle in which the engine takes a LOCK, or in the next, comes before the pairs start and is ignored, so an unseeded LOCK on a silent pair searches on until another ABORT (design review, A2). Release 1.4 ignored the first too and answered the second wrongly.
 - No bench trial puts a core reset's entry exactly at the last decision, since the reset's request stops the inbound path 16 cycles earlier (design review, A5).
-- The 1.125 GHz change also costs the M5 and V4 masks, because a touched net had wires there in release 1.4 that the change removes.
+- The 1.125 GHz change also costs the M5 and V4 masks, because two of island 17's tie nets had wires there in release 1.4 and are routed again.
 - A change can move the port budgets' reference register without touching a clock pin, as this one did in the 1.4 GHz grade (hold +7.3 ps on an FFE input). The top must take the new SDC.
 - The items of release 1.4 stay open as listed there, but for the wires that the router moved: a change now moves no wire of an untouched net.

@@ -60,7 +60,7 @@ nets rerouted (frozen)                       12                       18
 cells added, removed, moved (frozen)         0, 0, 0                  0, 0, 0
 ============================================ ======================== ========================
 
-In the 1.125 GHz grade a touched net had wires on M5 in release 1.4, and the change removes them (8 M5 shapes and 5 V4 vias only in release 1.4), so M5 and V4 differ although no new wire uses them. ``make masks`` writes the table, and the hand-off's change note repeats it.
+In the 1.125 GHz grade two of island 17's tie nets (``spare_i17_tie_low_0_net`` and ``_1_net``) had wires on M5 in release 1.4, and the change, which takes spare inputs off them, routes them again below M5 (8 M5 shapes and 5 V4 vias only in release 1.4), so M5 and V4 differ although no new wire uses them. ``make masks`` writes the table, and the hand-off's change note repeats it.
 
 Timing of the changed paths
 ---------------------------
@@ -84,6 +84,8 @@ Run W1, the whole sign-off of the 1.125 GHz grade's changed layout at commit 10d
 W2's hold moved from +7.8 ps (run M5) to +7.3 ps, on ``ffe_sample[32]`` into ``u_dsp.u_capture.sample_q[32]``, which the change does not touch. The port budgets count from the register nearest the mean clock arrival at SS and FF, and on the changed layout that is ``u_dsp.u_sequencer.pass_count_q[2]`` instead of ``u_dsp.pair[3].u_slice1.tap_q[11]``, at the same mean of 245.6 ps at SS and 156.7 ps at FF. The change routes no clock net, so the new wires moved the reference through the extraction alone. Our timer reads the FFE inputs at +114.1 ps setup at SS and +6.6 ps hold at FF on the new views. Release 1.4's rehearsal of the same grade moved the hold the same way (Spare cells).
 
 The release run R7 repeated both sign-offs in a clean clone of release commit 93eafca with the locked limits beside it, on the same DEFs, and both ended ``SIGNOFF PASS`` with 30 passed and the record compared (excerpt in ``r7_release_signoff_excerpt.txt``).
+
+After the release, each grade's configuration also holds the drawn layers above the change to release 1.4's (``layers`` under ``[frozen]``: V5 and M6 to M9 at 1.125 GHz, V4 and M5 to M9 at 1.4 GHz), so the sign-off itself proves the masks that the change leaves alone. The frozen check passed with 11 of 11 and 13 of 13 items on the layouts of R7. With M5 added, the 1.125 GHz check fails as it must: ``fail layer/M5: 2 changes: spare_i17_tie_low_0_net (VIA45 gone from 109.548 69.564), spare_i17_tie_low_1_net (VIA45 gone from 106.812 70.236)``.
 
 What was not checked
 --------------------

@@ -81,6 +81,8 @@ mode = "func"
 [frozen]
 start = "build/flow/final/krakow_thp.def"
 keep = ["base_layers", "pins", "outline"]
+# The change routes on M1 to M4, and the masks above the ones that it changed stay as they were.
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 [[goal]]
 figure = "cells_added"
