@@ -33,7 +33,6 @@ module pass_sequencer #(parameter int TAPS = 32) (
   output logic                        lock_abort,
   input  logic                        lock_done,
   input  logic [3:0]                  lock_failed,
-  input  logic                        lock_aborted,
   output logic                        capture_start,
   output logic                        capture_switch,
   output logic [15:0]                 capture_index,
@@ -251,14 +250,11 @@ module pass_sequencer #(parameter int TAPS = 32) (
           end
         end
 
-        // The answer follows the pairs of the mask, not the aborted flag: an
-        // ABORT that comes after the last pair's decision finds the LOCK ended
-        // and changes nothing (Krakow-THP design review, finding L6).
         LOCK_WAIT: begin
           if (lock_done) begin
             state_q <= IDLE;
             done_q  <= 1'b1;
-            if (lock_aborted)
+            if (aborted_q)
               result_q <= RESULT_ABORTED;
             else if ((lock_failed & mask_q) != 4'd0) begin
               result_q <= RESULT_LOCK_FAILED;
