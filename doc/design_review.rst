@@ -388,7 +388,7 @@ Release 1.5 removes the race of finding L6. The LOCK's answer is taken from the 
      - The six pins that move were chosen by tracing forward from each load of the flag: each reaches only result_q or detail_q. The flag's own hold path, its scan successor and every other load keep the flag, and outside LOCK_WAIT the select gives the flag.
      - the sign-off's equiv (every register's next state against the new RTL's netlist); our scan check on the changed netlist
    * - A8
-     - The requirements ask that a change asked for as an ECO leave the frozen RTL as it is and carry its RTL change as a patch. Here the RTL takes the new behaviour, and release 1.4's layout must still be rebuilt by make.
+     - The requirements ask that a change asked for as an ECO leave the frozen RTL as it is and carry its RTL change as a patch. Release 1.5 changed the RTL, bench and model in place and committed release 1.4's synthesized netlists so that make could still rebuild release 1.4's layouts, which the requirements' list of what is out of scope also rules out.
      - low
-     - Release 1.4's synthesized netlist of each grade is committed with its generator, and the layout stages read it, so make rebuilds release 1.4's layouts exactly (DEFs ec68e3b4 and 10dfc0d2) while the RTL has one version. CI places the current RTL's netlist in a folder of its own so that its proofs still reach the RTL.
-     - ``make base-netlist`` gives the committed netlists again; the frozen check of each grade against release 1.4's DEF
+     - Release 1.5.1 keeps the change as an ECO. The tree's RTL, bench and model are release 1.4's again, byte for byte; the change is two patches in ``eco/`` that make applies to copies in the build folder; no netlist is committed and nothing in the build reads git history. Each grade's ECO has its own configuration and level (``krakow_thp_lock_result``, ``krakow_thp_1g4_lock_result``) with the grade's limits, a ``[frozen]`` table against release 1.4's DEF and its own goals, and the frozen design's configurations are release 1.4's (Krakow-THP plan, Release 1.5 change).
+     - release run R8 of release 1.5.1: release 1.4's DEFs and then release 1.5's from the tree, SIGNOFF PASS for each grade's ECO and frozen design, ``make bench-base`` and ``make gatesim-base``

@@ -8,7 +8,7 @@ Release 1.3 adds a 1.4 GHz grade of the same block for the PHY's faster port var
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both grades' signed-off layouts, from a clean checkout through each layout's finish stage: the 1.125 GHz grade's into ``build/handoff`` and the 1.4 GHz grade's into ``build/grade_1g4/handoff``. Each file is named for its grade's level (``krakow_thp`` or ``krakow_thp_1g4``) and, where it has one, for its corner or mode, and each Liberty library for its level and corner (``krakow_thp_1g4_ss``). The cell is ``krakow_thp`` in both grades. The table names the 1.125 GHz grade's files. One view alone is made by naming its file, for example ``make build/handoff/krakow_thp.lef``, and ``make handoff-grade GRADE=1g4`` builds one grade's views.
+``make handoff`` builds every view of both grades' released layouts, from a clean checkout through each layout's finish stage and the grade's metal-only change: the 1.125 GHz grade's into ``build/handoff`` and the 1.4 GHz grade's into ``build/grade_1g4/handoff``. Since release 1.5.1 each file is named for the level that signs off the released layout, the grade's ECO level (``krakow_thp_lock_result`` or ``krakow_thp_1g4_lock_result``), and, where it has one, for its corner or mode, and each Liberty library for its level and corner (``krakow_thp_1g4_lock_result_ss``). Release 1.5 named them for the grade's level (``krakow_thp``, ``krakow_thp_1g4``); their contents are the same but for the Liberty library names. The cell is ``krakow_thp`` in both grades. The table names the 1.125 GHz grade's files by their endings. One view alone is made by naming its file, for example ``make build/handoff/krakow_thp_lock_result.lef``, and ``make handoff-grade GRADE=1g4`` builds one grade's views.
 
 .. list-table::
    :header-rows: 1
@@ -17,34 +17,34 @@ Hand-off views
    * - File
      - Built from
      - Use at the top level
-   * - ``krakow_thp.gds``
+   * - ``krakow_thp_lock_result.gds``
      - the finished layout, merged with the kit's cell layouts
      - merged into the chip's GDS for DRC, LVS and tape-out
-   * - ``krakow_thp.lef``
+   * - ``krakow_thp_lock_result.lef``
      - the finished database by write_abstract_lef, with shapes merged and the keep-out's reservations taken out
      - placement and routing of the instance, with signal pins on M4 and M5 at the west, north and south edges and supply pins on M9
-   * - ``krakow_thp_ss.lib``, ``krakow_thp_ff.lib``
+   * - ``krakow_thp_lock_result_ss.lib``, ``krakow_thp_lock_result_ff.lib``
      - one session per corner, from the functional constraints without their driving cells
      - timing of the ports at SS and FF, with the insertion delay on the clock pins
-   * - ``krakow_thp.v``, ``krakow_thp_power.v``
+   * - ``krakow_thp_lock_result.v``, ``krakow_thp_lock_result_power.v``
      - the finished database, without and with supply pins, scan chains stitched
      - flat timing, gate-level simulation and LVS of the top
-   * - ``krakow_thp.spef``
+   * - ``krakow_thp_lock_result.spef``
      - extraction of the finished database
      - flat timing, read for each instance with read_spef -path
-   * - ``krakow_thp_func.sdc``, ``krakow_thp_shift.sdc``
+   * - ``krakow_thp_lock_result_func.sdc``, ``krakow_thp_lock_result_shift.sdc``
      - the constraints of each mode, written from the finished database with the tree built
      - the block's exceptions and budgets, for timing it alone or flat from its netlist and SPEF
-   * - ``krakow_thp_scan.txt``
+   * - ``krakow_thp_lock_result_scan.txt``
      - a trace of the finished database from each scan input through the SI pins
      - hook-up of the chains to the test controller and the polarity of the patterns
-   * - ``krakow_thp_columns.tcl``, ``krakow_thp_slice_sites.txt``
+   * - ``krakow_thp_lock_result_columns.tcl``, ``krakow_thp_lock_result_slice_sites.txt``
      - the site map that the slice columns wrote, and a script that places the slice registers on it
      - placing the slice registers again if the block is laid out anew
-   * - ``krakow_thp_spares.txt``
+   * - ``krakow_thp_lock_result_spares.txt``
      - the finished layout's spare cells, written only when our spare check passes on it
      - instance, cell, function, island, site and orientation of each spare, for a metal-only fix, and whether a change has taken it
-   * - ``krakow_thp_change.txt``
+   * - ``krakow_thp_lock_result_change.txt``
      - the metal-only change of the release against release 1.4's layout
      - the drawn layers that differ and by how many shapes, the spares taken with their pins and nets, the pins moved and the nets routed again
 
@@ -184,4 +184,6 @@ The top level must take again:
 - the standalone SDC of both modes, whose core_clk reference pin changed in the 1.4 GHz grade
 
 The scan map and the slice columns are the same files as release 1.4's in both grades, and so is the 1.125 GHz grade's SDC. The top keeps the block's spares as before.
+
+Release 1.5.1 keeps release 1.5's change as an ECO of the frozen design (Krakow-THP plan, Release 1.5 change) and changes no view's content but the Liberty library names. The views now carry the ECO levels' names, so the top renames its references to them: ``krakow_thp_lock_result`` for ``krakow_thp`` and ``krakow_thp_1g4_lock_result`` for ``krakow_thp_1g4``, the Liberty libraries included (``krakow_thp_lock_result_ss``).
 

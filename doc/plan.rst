@@ -502,9 +502,13 @@ Island 17 lies about 20 um from the sequencer's result logic in both grades, ins
 
 The stage routes the touched nets alone, in a session in which every other net is held as special wiring, and it fails if any other net's wiring differs from the base (run record Spare cells). The change's wires stay on M1 to M4 (``eco_signal_layers`` and ``eco_top_layer`` in the spare settings). A touched net that already had wires on M5 loses them, as two of island 17's tie nets do in the 1.125 GHz grade, so the change costs M1 to M5 and V1 to V4 at most, and M6 and above keep their masks. Each grade's configuration holds the layers above its change to release 1.4's (``layers`` under ``[frozen]``). ``make masks`` compares the change's GDS with release 1.4's, layer by layer.
 
-Release 1.4's synthesized netlist of each grade is committed in ``flow/base``, written by ``make base-netlist`` from commit 28a9bd5 with a header of our own in place of the synthesis tool's. The layout stages read it, so ``make finish`` rebuilds release 1.4's layouts exactly (DEFs ec68e3b4 and 10dfc0d2) and then applies the grade's change. The RTL has one version and no switch. CI places the current RTL's netlist instead, in a folder of its own, so that its equivalence proof still reaches the RTL. The requirements ask that an ECO leave the frozen RTL as it is and carry its RTL change as a patch. This release changes the RTL in place, and the committed netlists keep release 1.4's database buildable, which is what that rule protects (design review, finding A8).
+Since release 1.5.1 the change is kept as the requirements keep an ECO. ``rtl/``, ``tb/`` and ``model/`` hold the frozen design of release 1.4, byte for byte, and make synthesizes each grade's netlist from them and builds release 1.4's layouts exactly (DEFs ec68e3b4 and 10dfc0d2). Release 1.5's change is two patches in ``eco/`` beside the change descriptions: ``lock_result_rtl.patch`` changes the RTL, and ``lock_result_bench.patch`` the testbench and the reference model, apart from the RTL so that the new bench runs on the frozen RTL too. ``make eco-source`` applies them with ``patch -p1`` to copies in the build folder, never to the tree: ``build/eco_source/lock_result`` with both patches, the released function, and ``build/eco_source/lock_result_bench`` with the bench patch alone. ``SOURCE=eco`` points the simulations, synthesis and RTL checks at the first copy, and the ECO's synthesized netlist of each grade goes to its own folder (``synth_lock_result``). The layouts always start from the frozen RTL's netlist, and ``make finish`` then applies each grade's change description. Nothing in the build reads git history, and no netlist is committed.
 
-Release 1.4's rehearsals and its scan-flop change stay rebuildable on release 1.4's base (``make eco-metal CHANGE=rehearsal``), but their sign-off configurations are retired with this release. Their layouts carry release 1.4's function, and the sign-off's RTL proof and gate-level runs compare a layout with today's RTL and bench. Release 1.4's commit keeps them.
+Each grade's ECO has its own sign-off configuration and level, ``krakow_thp_lock_result`` and ``krakow_thp_1g4_lock_result``. It includes the grade's locked limits, reads the design and bench from the patched copy through a design description generated from ``design.json`` (``designs/``), and the files of the changed layout, and it has a ``[frozen]`` table against the grade's release 1.4 DEF (base layers, pins, outline, and the layers above the change) and the change's own targets as goals: no cell added, removed, resized or moved, and no net rerouted beyond the ones that the change touches (12 and 18). The frozen design's configurations, ``krakow_thp`` and ``krakow_thp_1g4``, are release 1.4's again and judge the frozen RTL, bench and layouts. ``make signoff`` runs, per grade, the ECO's whole sign-off, then the frozen design's, then the project checks on the released layout and function. The hand-off views carry the ECO's level name, since that level signs off the layout that they describe. Release 1.5 had changed the RTL in place and committed release 1.4's netlists instead, a deviation from the requirements that release 1.5.1 removes (design review, finding A8).
+
+The failing case stays rebuildable from the tree. ``make bench-base`` runs bench run lock of the patched bench on the frozen RTL in both simulators, where it must fail on the race, and ``make gatesim-base`` runs the sign-off's gate-level runs with the patched bench on the grade's frozen netlists, synthesized and final, where bench run lock alone must fail.
+
+Release 1.4's rehearsals and its scan-flop change carry release 1.4's function, which is again the tree's, and stay rebuildable on the frozen layout (``make eco-metal CHANGE=rehearsal``). Their sign-off configurations stay retired all the same. The change stage that builds them now is release 1.5's, which routes only the touched nets, so their layouts differ from the ones that release 1.4's run R6 signed off, and no whole sign-off of them has run since. Each would come back with a whole sign-off run and its own record rows; release 1.4's commit keeps the configurations.
 
 RTL freeze
 ----------

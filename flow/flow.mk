@@ -54,11 +54,11 @@ $(foreach stage,$(FLOW_STAGES) eco spares,$(eval $(call stage_rules,$(stage))))
 layout-taps:
 	@test "$(TAPS)" = "$(LAYOUT_TAPS)" || { echo "layout: the outline and site map hold for TAPS=$(LAYOUT_TAPS) only, not TAPS=$(TAPS)"; exit 1; }
 
-.PHONY: $(FLOW_STAGES) eco spares spare-sites eco-metal eco-metal-layout masks base-netlist ci-place flow-pictures flow-sitemap layout-taps
+.PHONY: $(FLOW_STAGES) eco spares spare-sites eco-metal eco-metal-layout masks ci-place flow-pictures flow-sitemap layout-taps
 
 # GDS
-# The finished layout is that of release 1.4. The released layout of each grade is that layout with the
-# grade's metal-only change (RELEASE_CHANGE) applied, in a folder of its own.
+# The finished layout is the frozen design's, release 1.4's. The released layout of each grade is that layout
+# with the grade's metal-only change of ECO lock_result (RELEASE_CHANGE) applied, in a folder of its own.
 finish: $(FLOW_DIR)/final/$(TOP).gds
 	$(MAKE) --no-print-directory eco-metal-layout CHANGE=$(RELEASE_CHANGE)
 
@@ -144,25 +144,6 @@ PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 masks: $(CHANGE_DIR)/$(TOP).gds $(FLOW_DIR)/final/$(TOP).gds
 	$(PYTHON_KLAYOUT) scripts/compare_masks.py --base $(FLOW_DIR)/final/$(TOP).gds --changed $(CHANGE_DIR)/$(TOP).gds \
 	  --report $(CHANGE_DIR)/masks.txt
-
-# RELEASE 1.4 NETLIST
-# Release 1.5 changes the layout of release 1.4 in its metal layers alone, so every grade's layout is built
-# from release 1.4's synthesized netlist, committed in flow/base with the header below in place of the
-# synthesis tool's. base-netlist writes it again from that release's commit.
-BASE_COMMIT      := 28a9bd5
-BASE_NETLIST_GZ   = flow/base/$(TOP)_$(GRADE).v.gz
-BASE_SOURCE       = $(BUILD)/base_source
-
-$(BUILD)/base/$(TOP).v: $(BASE_NETLIST_GZ)
-	@mkdir -p $(@D)
-	gzip -dc $< > $@
-
-base-netlist:
-	rm -rf $(BASE_SOURCE) && mkdir -p $(BASE_SOURCE) flow/base
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
-	$(MAKE) -C $(BASE_SOURCE) --no-print-directory synth GRADE=$(GRADE) THREADS=$(THREADS) BUILD=build
-	{ echo "// Synthesized netlist of release 1.4 (commit $(BASE_COMMIT)), grade $(GRADE), written by make base-netlist."; \
-	  sed 1d $(BASE_SOURCE)/build/synth/$(TOP).v; } | gzip -9 -n > $(BASE_NETLIST_GZ)
 
 # CELL GROUPS
 # The cells that each stage has added, by the pins that they serve.

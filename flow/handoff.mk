@@ -1,10 +1,13 @@
 # HAND-OFF VIEWS
-# Every view of the released layout (release 1.4's with the grade's metal-only change) in one folder, named for the grade's level. The cell is krakow_thp in
-# every grade, and each Liberty library is named for the level and corner.
+# Every view of the released layout (the frozen layout of release 1.4 with the grade's metal-only change) in one
+# folder, named for the level that signs it off, the grade's ECO level (krakow_thp_lock_result,
+# krakow_thp_1g4_lock_result). The cell is krakow_thp in every grade, and each Liberty library is named for the
+# level and corner.
+HANDOFF_LEVEL ?= $(ECO_LEVEL)
 HANDOFF_DIR   ?= $(BUILD)/handoff
 HANDOFF_WORK   = $(FLOW_DIR)/handoff
 HANDOFF_MODES  = func shift
-HANDOFF_VIEWS  = $(addprefix $(HANDOFF_DIR)/$(LEVEL),.gds .lef _ss.lib _ff.lib .v _power.v .spef \
+HANDOFF_VIEWS  = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_LEVEL),.gds .lef _ss.lib _ff.lib .v _power.v .spef \
                    $(HANDOFF_MODES:%=_%.sdc) _scan.txt _columns.tcl _slice_sites.txt _spares.txt _change.txt)
 
 .PHONY: handoff handoff-grade
@@ -25,20 +28,20 @@ define publish
 endef
 
 # LAYOUT
-$(HANDOFF_DIR)/$(LEVEL).gds: $(RELEASE_DIR)/$(TOP).gds
+$(HANDOFF_DIR)/$(HANDOFF_LEVEL).gds: $(RELEASE_DIR)/$(TOP).gds
 	$(call publish,$<)
 
-$(addprefix $(HANDOFF_DIR)/$(LEVEL),.v _power.v .spef): $(HANDOFF_DIR)/$(LEVEL)%: $(RELEASE_DB)
+$(addprefix $(HANDOFF_DIR)/$(HANDOFF_LEVEL),.v _power.v .spef): $(HANDOFF_DIR)/$(HANDOFF_LEVEL)%: $(RELEASE_DB)
 	$(call publish,$(RELEASE_DIR)/$(TOP)$*)
 
-$(HANDOFF_DIR)/$(LEVEL).lef: $(RELEASE_DB) flow/handoff.tcl flow/settings/handoff.tcl flow/settings/floorplan.tcl
+$(HANDOFF_DIR)/$(HANDOFF_LEVEL).lef: $(RELEASE_DB) flow/handoff.tcl flow/settings/handoff.tcl flow/settings/floorplan.tcl
 	$(call handoff_step,abstract,$(SDC_FUNC),handoff_abstract)
 	$(call publish,$(HANDOFF_WORK)/$(TOP).lef)
 
 # CONSTRAINTS
 # Written with the tree built, then read back alone in a fresh session, where
 # every constraint must find its objects and give the same worst slack at every corner.
-$(HANDOFF_DIR)/$(LEVEL)_%.sdc: $(RELEASE_DB) flow/handoff.tcl constraints/$(TOP)_%.sdc $(wildcard constraints/*.sdc)
+$(HANDOFF_DIR)/$(HANDOFF_LEVEL)_%.sdc: $(RELEASE_DB) flow/handoff.tcl constraints/$(TOP)_%.sdc $(wildcard constraints/*.sdc)
 	$(call handoff_step,sdc,constraints/$(TOP)_$*.sdc,handoff_sdc_$*,HANDOFF_MODE=$*)
 	@if grep -nE '^[[:space:]]*source|/opt/' $(HANDOFF_WORK)/$(TOP)_$*.sdc; then \
 	  echo "handoff: the $* constraints still read other files"; exit 1; fi
@@ -51,27 +54,27 @@ $(HANDOFF_DIR)/$(LEVEL)_%.sdc: $(RELEASE_DB) flow/handoff.tcl constraints/$(TOP)
 # TIMING VIEWS
 # Each corner in a session that loads that corner alone, from the functional
 # constraints less their driving cells: set_drive leaves a driving cell in place.
-$(HANDOFF_DIR)/$(LEVEL)_%.lib: $(HANDOFF_DIR)/$(LEVEL)_func.sdc flow/view.tcl
+$(HANDOFF_DIR)/$(HANDOFF_LEVEL)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_LEVEL)_func.sdc flow/view.tcl
 	$(call pnr_stage,view,$(RELEASE_DB),$(HANDOFF_WORK)/view_func.sdc,view_$*,CORNERS=$* VIEW_CORNER=$* \
 	  LAYOUT_SPEF=$(abspath $(RELEASE_DIR)/$(TOP).spef) \
-	  VIEW_LIBRARY=$(LEVEL)_$* VIEW_FILE=$(abspath $(HANDOFF_WORK))/$(TOP)_$*.lib)
+	  VIEW_LIBRARY=$(HANDOFF_LEVEL)_$* VIEW_FILE=$(abspath $(HANDOFF_WORK))/$(TOP)_$*.lib)
 	$(call publish,$(HANDOFF_WORK)/$(TOP)_$*.lib)
 
 # SCAN AND PLACEMENT
-$(HANDOFF_DIR)/$(LEVEL)_scan.txt: $(RELEASE_DB) flow/handoff.tcl flow/scan.tcl flow/settings/scan.tcl \
+$(HANDOFF_DIR)/$(HANDOFF_LEVEL)_scan.txt: $(RELEASE_DB) flow/handoff.tcl flow/scan.tcl flow/settings/scan.tcl \
                                 flow/slice_replay.tcl flow/slice_sites.txt
 	$(call handoff_step,scan,$(SDC_FUNC),handoff_scan)
 	$(call publish,$(HANDOFF_WORK)/$(TOP)_scan.txt)
 
-$(HANDOFF_DIR)/$(LEVEL)_columns.tcl: flow/slice_replay.tcl $(HANDOFF_DIR)/$(LEVEL)_scan.txt
+$(HANDOFF_DIR)/$(HANDOFF_LEVEL)_columns.tcl: flow/slice_replay.tcl $(HANDOFF_DIR)/$(HANDOFF_LEVEL)_scan.txt
 	$(call publish,$<)
 
-$(HANDOFF_DIR)/$(LEVEL)_slice_sites.txt: flow/slice_sites.txt $(HANDOFF_DIR)/$(LEVEL)_scan.txt
+$(HANDOFF_DIR)/$(HANDOFF_LEVEL)_slice_sites.txt: flow/slice_sites.txt $(HANDOFF_DIR)/$(HANDOFF_LEVEL)_scan.txt
 	$(call publish,$<)
 
 # SPARE CELLS
 # The spare map is written only from a layout whose spares pass our spare check.
-$(HANDOFF_DIR)/$(LEVEL)_spares.txt: $(RELEASE_DB) flow/spare_sites.txt scripts/check_spares.py
+$(HANDOFF_DIR)/$(HANDOFF_LEVEL)_spares.txt: $(RELEASE_DB) flow/spare_sites.txt scripts/check_spares.py
 	@mkdir -p $(HANDOFF_WORK)
 	$(call spares_check,$(RELEASE_DIR)/$(TOP).def) $(SPARES_CHANGE) --map $(HANDOFF_WORK)/$(TOP)_spares.txt
 	$(call publish,$(HANDOFF_WORK)/$(TOP)_spares.txt)
@@ -82,7 +85,7 @@ $(RELEASE_DIR)/masks.txt: $(RELEASE_DIR)/$(TOP).gds $(FLOW_DIR)/final/$(TOP).gds
 	$(PYTHON_KLAYOUT) scripts/compare_masks.py --base $(FLOW_DIR)/final/$(TOP).gds --changed $(RELEASE_DIR)/$(TOP).gds \
 	  --report $@ > $(RELEASE_DIR)/masks.log 2>&1 || { tail -5 $(RELEASE_DIR)/masks.log; exit 1; }
 
-$(HANDOFF_DIR)/$(LEVEL)_change.txt: $(RELEASE_DIR)/masks.txt eco/$(RELEASE_CHANGE).txt scripts/change_note.py
+$(HANDOFF_DIR)/$(HANDOFF_LEVEL)_change.txt: $(RELEASE_DIR)/masks.txt eco/$(RELEASE_CHANGE).txt scripts/change_note.py
 	@mkdir -p $(HANDOFF_WORK)
 	$(PYTHON) scripts/change_note.py --change eco/$(RELEASE_CHANGE).txt --touched $(RELEASE_DIR)/touched_nets.txt \
 	  --masks $< --output $(HANDOFF_WORK)/$(TOP)_change.txt

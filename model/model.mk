@@ -1,6 +1,6 @@
 # REFERENCE MODEL SELF-TEST
-MODEL_BUILD = $(BUILD)/model$(TAPS_SUFFIX)
+MODEL_BUILD = $(BUILD)/model$(if $(SOURCE),_$(ECO))$(TAPS_SUFFIX)
 
-model:
+model: $(SOURCE_READY)
 	mkdir -p $(MODEL_BUILD)
-	$(call simulate,model/model.f,thp_model_selftest,1,,$(MODEL_BUILD)/selftest.log,TAPS=$(TAPS))
+	$(call simulate,$(MODEL_LIST),thp_model_selftest,1,,$(MODEL_BUILD)/selftest.log,TAPS=$(TAPS))

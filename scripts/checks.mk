@@ -19,22 +19,32 @@ $(CHECKS_DIR):
 	@mkdir -p $@
 
 # GRADE DESCRIPTIONS
-# Each grade other than the default has a design description written from design.json, committed in designs/.
+# Each grade other than the default has a design description written from design.json, committed in designs/,
+# and each grade has two more: LEVEL_lock_result.json reads the sources of the ECO's patched copy, and
+# LEVEL_release14.json those of the frozen RTL with the ECO's bench (tests/cases).
 DESIGN_BASE     ?= design.json
 DESIGN_GRADES    = $(filter-out 1g125,$(GRADES))
 grade_period_ns  = $(shell echo $(grade_period_$(1)) | awk '{ printf "%.3f", $$1 / 1000 }')
-grade_design     = $(PYTHON) scripts/grade_design.py --base $(DESIGN_BASE) --period-ns $(call grade_period_ns,$(1)) --output $(2)
+grade_design     = $(PYTHON) scripts/grade_design.py --base $(DESIGN_BASE) --period-ns $(call grade_period_ns,$(1)) --output $(2) $(3)
+# design_variants GRADE: NAME:SOURCE words, SOURCE empty for the tree.
+design_variants  = $(if $(filter-out 1g125,$(1)),$(grade_level_$(1)):) $(grade_level_$(1))_$(ECO):$(ECO_SOURCE) \
+                   $(grade_level_$(1))_release14:$(ECO_BENCH_SOURCE)
+variant_name     = $(firstword $(subst :, ,$(1)))
+variant_source   = $(if $(word 2,$(subst :, ,$(1))),--source $(word 2,$(subst :, ,$(1))))
 
 designs:
-	$(foreach grade,$(DESIGN_GRADES),$(call grade_design,$(grade),designs/$(grade_level_$(grade)).json) &&) true
+	$(foreach grade,$(GRADES),$(foreach variant,$(call design_variants,$(grade)),\
+	  $(call grade_design,$(grade),designs/$(call variant_name,$(variant)).json,$(call variant_source,$(variant))) &&)) true
 
-check-designs: $(addprefix check-design-,$(DESIGN_GRADES))
+check-designs: $(addprefix check-design-,$(GRADES))
 
 check-design-%: | $(CHECKS_DIR)
-	$(call grade_design,$*,$(CHECKS_DIR)/$(grade_level_$*).json)
-	@if cmp -s designs/$(grade_level_$*).json $(CHECKS_DIR)/$(grade_level_$*).json; then \
-	  echo "check-designs: pass  designs/$(grade_level_$*).json"; else \
-	  echo "check-designs: FAIL  designs/$(grade_level_$*).json is not what $(DESIGN_BASE) gives at $(call grade_period_ns,$*) ns"; exit 1; fi
+	@status=0; $(foreach variant,$(call design_variants,$*),\
+	$(call grade_design,$*,$(CHECKS_DIR)/$(call variant_name,$(variant)).json,$(call variant_source,$(variant))) || status=1; \
+	if cmp -s designs/$(call variant_name,$(variant)).json $(CHECKS_DIR)/$(call variant_name,$(variant)).json; then \
+	  echo "check-designs: pass  designs/$(call variant_name,$(variant)).json"; else \
+	  echo "check-designs: FAIL  designs/$(call variant_name,$(variant)).json is not what $(DESIGN_BASE) gives at $(call grade_period_ns,$*) ns"; status=1; fi;) \
+	exit $$status
 
 # FLOORPLAN
 SPARE_SITES     ?= flow/spare_sites.txt
@@ -68,7 +78,7 @@ XPROP_NETLIST ?= $(SYNTH_NETLIST)
 XPROP_CLOCK    = -G CORE_HALF=$(shell expr $(CORE_CLK_PERIOD) / 2)
 XPROP_RTL     ?= $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(RTL_LIST) 2>/dev/null | grep -v '^[-+]')
 
-check-xprop: $(CELL_MODELS)
+check-xprop: $(CELL_MODELS) $(SOURCE_READY)
 	@mkdir -p $(CHECKS_DIR)/xprop
 	@test -n "$(XPROP_RTL)" || { echo "check-xprop: FAIL  no RTL file list"; exit 1; }
 	printf '%s\n' $(XPROP_RTL) tb/fakeram_256x64.sv tb/cells/icg_cell.sv $(XPROP_BENCH) > $(CHECKS_DIR)/xprop/rtl.f
@@ -86,7 +96,7 @@ RESET_ENTRY_RTL   ?= $(XPROP_RTL)
 
 check-reset-entry: $(addprefix check-reset-entry-,$(GRADES))
 
-check-reset-entry-%:
+check-reset-entry-%: $(SOURCE_READY)
 	@mkdir -p $(CHECKS_DIR)/reset_entry
 	@test -n "$(RESET_ENTRY_RTL)" || { echo "check-reset-entry: FAIL  no RTL file list"; exit 1; }
 	printf '%s\n' $(RESET_ENTRY_RTL) tb/fakeram_256x64.sv tb/cells/icg_cell.sv $(RESET_ENTRY_BENCH) > $(CHECKS_DIR)/reset_entry/rtl_$*.f
@@ -98,10 +108,10 @@ check-reset-entry-%:
 GATING_CHECK := tests/gating/replica_gate_check.sv
 GATING_RTL   ?= $(XPROP_RTL)
 
-check-gating:
+check-gating: $(SOURCE_READY)
 	@mkdir -p $(CHECKS_DIR)/gating
 	@test -n "$(GATING_RTL)" || { echo "check-gating: FAIL  no RTL file list"; exit 1; }
-	{ printf '%s\n' $(GATING_RTL); grep -v '^-f' tb/bench.f; echo $(GATING_CHECK); } > $(CHECKS_DIR)/gating/bench.f
+	{ printf '%s\n' $(GATING_RTL); grep -v '^-f' $(BENCH_LIST); echo $(GATING_CHECK); } > $(CHECKS_DIR)/gating/bench.f
 	$(call check_simulation,$(CHECKS_DIR)/gating/bench.f,krakow_thp_tb --top replica_gate_check,$(CHECKS_DIR)/gating/workload.log,\
 	  +test=workload +period_ns=$(BENCH_PERIOD))
 
@@ -151,7 +161,7 @@ define expect_failure
 endef
 
 # The bad inputs are copies of the placement and the finished layout, so both are built first.
-check-bad: $(CELL_MODELS) ci-place finish
+check-bad: $(CELL_MODELS) ci-place finish eco-source
 	@mkdir -p $(BAD_DIR)
 	@for entry in $(LAYOUT_FAULTS); do \
 	  fault=$${entry%%:*}; pattern=$${entry#*:}; \
@@ -200,6 +210,11 @@ check-bad: $(CELL_MODELS) ci-place finish
 	  $(PYTHON) scripts/eco_wiring.py compare --base $(CHECK_FINAL) --result $(BAD_DIR)/wire.def --expect /dev/null)
 	$(call expect_failure,$(BAD_DIR)/eco_level.log,eco-metal: the description is written for krakow_thp,\
 	  $(MAKE) --no-print-directory eco-metal GRADE=1g4 CHANGE=rehearsal)
+	$(call expect_failure,$(BAD_DIR)/eco_source.log,eco-source: eco/$(ECO)_rtl.patch does not apply,\
+	  $(MAKE) --no-print-directory $(BAD_DIR)/eco_source/ready ECO_SOURCE=$(BAD_DIR)/eco_source \
+	  ECO_PATCHES="eco/$(ECO)_rtl.patch eco/$(ECO)_rtl.patch")
+	$(call expect_failure,$(BAD_DIR)/bench_base.log,bench-base: FAIL  bench run lock passed on the frozen RTL,\
+	  $(MAKE) --no-print-directory bench-base ECO_BENCH_SOURCE=$(ECO_SOURCE) BENCH_BASE_DIR=$(BAD_DIR)/bench_base)
 	@echo "check-bad: every check failed on its bad input"
 
 # SETUP BY CLASS
@@ -218,7 +233,7 @@ path-classes: | $(CHECKS_DIR)
 
 # POWER BY CLASS AND UNIT
 # A report, not a check: it reads the power and activity of the last whole sign-off run.
-POWER_RUN  ?= $(BUILD)/signoff/$(LEVEL)
+POWER_RUN  ?= $(BUILD)/signoff/$(ECO_LEVEL)
 POWER_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
               asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef)
 SRAM_MW    ?= 3

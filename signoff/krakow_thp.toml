@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/krakow_thp.v"
-def = "build/flow/eco_metal/lock_result/krakow_thp.def"
-gds = "build/flow/eco_metal/lock_result/krakow_thp.gds"
+def = "build/flow/final/krakow_thp.def"
+gds = "build/flow/final/krakow_thp.gds"
 
 # MODES
 # CORE_CLK_PERIOD gives the constraints the grade's core_clk period in ps.
@@ -75,23 +75,8 @@ reason = "FIFO words, read only behind the synchronized write pointer"
 [power]
 mode = "func"
 
-# METAL-ONLY CHANGE
-# The released layout is release 1.4's with the change in eco/lock_result.txt, which rewires spares and existing
-# nets. Every cell of release 1.4's layout, fill included, keeps its master, place and orientation.
+# SPARE CELLS
+# The spares enter the routed layout of release 1.3, which the spare stage writes out before it changes anything.
 [frozen]
-start = "build/flow/final/krakow_thp.def"
-keep = ["base_layers", "pins", "outline"]
-# The change routes on M1 to M4, and the masks above the ones that it changed stay as they were.
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+start = "build/flow/base/krakow_thp.def"
+keep = ["placement", "pins", "outline"]

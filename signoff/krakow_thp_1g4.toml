@@ -4,8 +4,8 @@ design = "designs/krakow_thp_1g4.json"
 
 [files]
 synth = "build/grade_1g4/synth/krakow_thp.v"
-def = "build/grade_1g4/flow/eco_metal/lock_result_1g4/krakow_thp.def"
-gds = "build/grade_1g4/flow/eco_metal/lock_result_1g4/krakow_thp.gds"
+def = "build/grade_1g4/flow/final/krakow_thp.def"
+gds = "build/grade_1g4/flow/final/krakow_thp.gds"
 
 # MODES
 # CORE_CLK_PERIOD gives the constraints the grade's core_clk period in ps.
@@ -76,23 +76,8 @@ reason = "FIFO words, read only behind the synchronized write pointer"
 [power]
 mode = "func"
 
-# METAL-ONLY CHANGE
-# The released layout is release 1.4's with the change in eco/lock_result_1g4.txt, which rewires spares and existing
-# nets. Every cell of release 1.4's layout, fill included, keeps its master, place and orientation.
+# SPARE CELLS
+# The spares enter the routed layout of release 1.3, which the spare stage writes out before it changes anything.
 [frozen]
-start = "build/grade_1g4/flow/final/krakow_thp.def"
-keep = ["base_layers", "pins", "outline"]
-# The change routes on M1 to M4, and the masks above the ones that it changed stay as they were.
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+start = "build/grade_1g4/flow/base/krakow_thp.def"
+keep = ["placement", "pins", "outline"]

@@ -1,15 +1,35 @@
 # SIGN-OFF
-SIGNOFF_CONFIG := signoff/$(LEVEL).toml
-PLACED_DEF     ?= $(FLOW_DIR)/placed.def
+# Each grade has two configurations:
+#   signoff/LEVEL.toml             the frozen design: release 1.4's RTL, bench and finished layout
+#   signoff/LEVEL_lock_result.toml ECO lock_result: the patched copy's RTL and bench, the released layout, and a
+#                                  [frozen] table against release 1.4's finished layout
+SIGNOFF_CONFIG     := signoff/$(LEVEL).toml
+ECO_SIGNOFF_CONFIG := signoff/$(ECO_LEVEL).toml
+PLACED_DEF         ?= $(FLOW_DIR)/placed.def
 
-.PHONY: signoff signoff-early signoff-change ci-lock ci-grades ci-grade-layouts ci-early
+.PHONY: signoff signoff-eco signoff-frozen signoff-checks signoff-change signoff-early
+.PHONY: ci-lock ci-grades ci-grade-layouts ci-early ci-reset-entry ci-gating
 
-# The project checks follow the sign-off command on the same layout, and both must pass.
-signoff: finish synth
+# The ECO's whole sign-off, then the frozen design's, one after the other, then the project checks on the
+# released layout and the released function. Every part runs, and any failure fails the target.
+signoff: finish synth eco-synth
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	test $$status -eq 0
+
+signoff-eco: eco-source
+	signoff run -j $(THREADS) $(ECO_SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(ECO_LEVEL) $(SIGNOFF_FLAGS)
+
+signoff-frozen:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(LEVEL) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory check-floorplan-final check-slvt check-clock check-xprop check-reset-entry check-gating check-scan check-spares check-change-paths
 
-# A metal-only change has a configuration of its own, which holds its layout to the grade's finished one.
+signoff-checks: eco-source
+	$(MAKE) --no-print-directory check-floorplan-final check-slvt check-clock check-xprop check-reset-entry check-gating \
+	  check-scan check-spares check-change-paths SOURCE=eco
+
+# A rehearsal of a metal-only change on the frozen layout has a configuration of its own, when it has one.
 CHANGE_CONFIG = signoff/$(LEVEL)_$(CHANGE).toml
 
 signoff-change: finish eco-metal
@@ -21,16 +41,17 @@ signoff-early:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one landing shows all that broke. A step that fails while
-# signoff/pending lists it by name is reported as open and does not fail the run.
-CI_STEPS := ci-lock ci-grades check-designs check-reset-entry check-gating ci-place ci-equiv ci-early check-floorplan ci-grade-layouts
+# signoff/pending lists it by name is reported as open and does not fail the run. The function's checks run
+# on the released function (the patched copy), the layout's on the frozen RTL.
+CI_STEPS := ci-lock ci-grades check-designs ci-reset-entry ci-gating ci-place ci-equiv ci-early check-floorplan ci-grade-layouts
 
-ci-lock:
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+ci-lock: eco-source
+	signoff run -j $(THREADS) $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # The other grades share the RTL and bench, so CI runs their lock, design and bench checks, and their own
 # synthesis, placement, equivalence and early checks, which follow their period.
-ci-grades:
-	$(foreach grade,$(filter-out $(GRADE),$(GRADES)),signoff run -j $(THREADS) signoff/$(grade_level_$(grade)).toml \
+ci-grades: eco-source
+	$(foreach grade,$(filter-out $(GRADE),$(GRADES)),signoff run -j $(THREADS) signoff/$(grade_level_$(grade))_$(ECO).toml \
 	  --only lock,design,bench --out $(BUILD)/signoff/ci_$(grade) &&) true
 
 ci-grade-layouts:
@@ -40,12 +61,15 @@ ci-grade-layouts:
 ci-early:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci_early
 
+ci-reset-entry ci-gating: ci-%: eco-source
+	$(MAKE) --no-print-directory check-$* SOURCE=eco
+
 ci:
 	@passed=0; failed=0; open=""; \
 	for step in $(CI_STEPS); do \
 	  echo "==== $$step"; \
 	  row=$$(grep "^$$step " signoff/pending | sed 's/^[^ ]* *//'); \
-	  if $(MAKE) --no-print-directory $$step RTL_FLOW=1; then \
+	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); \
 	    if [ -n "$$row" ]; then echo "==== $$step passes, so its row in signoff/pending can go"; fi; \
 	  elif [ -n "$$row" ]; then \
@@ -58,13 +82,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# RELEASE 1.4 AT GATE LEVEL
-# Today's bench on release 1.4's netlists of the grade, synthesized and final: bench run lock must fail on
-# both, for the race of design review finding L6, and every other run must pass. The sign-off's gate-level
-# runs then show the race on release 1.4 and its absence on the changed layout.
+# THE FROZEN NETLISTS WITH THE ECO'S BENCH
+# The ECO's bench on the frozen design's netlists of the grade, synthesized and final (tests/cases/LEVEL_release14.toml,
+# whose design description reads ECO_BENCH_SOURCE): bench run lock must fail on both, for the race of design
+# review finding L6, and every other run must pass. The sign-off's gate-level runs then show the race on
+# release 1.4 and its absence on the released layout.
 RELEASE14_RUN = $(BUILD)/signoff/$(LEVEL)_release14
 
-gatesim-base: finish
+gatesim-base: finish synth $(ECO_BENCH_SOURCE)/ready
 	@mkdir -p $(dir $(RELEASE14_RUN))
 	@if signoff run -j $(THREADS) tests/cases/$(LEVEL)_release14.toml --only gatesim --out $(RELEASE14_RUN) \
 	  > $(RELEASE14_RUN).log 2>&1; then echo "gatesim-base: FAIL  the gate-level runs passed on release 1.4"; exit 1; fi

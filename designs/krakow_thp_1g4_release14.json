@@ -1,0 +1,92 @@
+{
+  "top": "krakow_thp",
+  "files": [
+    "build/eco_source/lock_result_bench/rtl/clock_gate.sv",
+    "build/eco_source/lock_result_bench/rtl/sync_bit.sv",
+    "build/eco_source/lock_result_bench/rtl/sram_256x64.sv",
+    "build/eco_source/lock_result_bench/rtl/mac_slice.sv",
+    "build/eco_source/lock_result_bench/rtl/pair_error.sv",
+    "build/eco_source/lock_result_bench/rtl/pass_sequencer.sv",
+    "build/eco_source/lock_result_bench/rtl/ffe_capture.sv",
+    "build/eco_source/lock_result_bench/rtl/training_gen.sv",
+    "build/eco_source/lock_result_bench/rtl/precoder_replica.sv",
+    "build/eco_source/lock_result_bench/rtl/dsp_engine.sv",
+    "build/eco_source/lock_result_bench/rtl/renormalizer.sv",
+    "build/eco_source/lock_result_bench/rtl/reset_control.sv",
+    "build/eco_source/lock_result_bench/rtl/async_fifo.sv",
+    "build/eco_source/lock_result_bench/rtl/mgmt_link.sv",
+    "build/eco_source/lock_result_bench/rtl/packet_rx.sv",
+    "build/eco_source/lock_result_bench/rtl/packet_tx.sv",
+    "build/eco_source/lock_result_bench/rtl/command_control.sv",
+    "build/eco_source/lock_result_bench/rtl/krakow_thp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    },
+    {
+      "port": "mgmt_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "mgmt_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "krakow_thp_tb",
+    "files": [
+      "build/eco_source/lock_result_bench/model/thp_model_pkg.sv",
+      "build/eco_source/lock_result_bench/tb/thp_bench_pkg.sv",
+      "build/eco_source/lock_result_bench/tb/krakow_thp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_mgmt",
+      "+test=reset_both",
+      "+test=lock",
+      "+test=phase",
+      "+test=commands",
+      "+test=windows",
+      "+test=numerics",
+      "+test=packets"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco_source/lock_result_bench/model/thp_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/krakow_thp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "pass_cycles_per_tap",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
