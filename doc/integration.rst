@@ -185,5 +185,5 @@ The top level must take again:
 
 The scan map and the slice columns are the same files as release 1.4's in both grades, and so is the 1.125 GHz grade's SDC. The top keeps the block's spares as before.
 
-Release 1.5.1 keeps release 1.5's change as an ECO of the frozen design (Krakow-THP plan, Release 1.5 change) and changes no view's content but the Liberty library names. The views now carry the ECO levels' names, so the top renames its references to them: ``krakow_thp_lock_result`` for ``krakow_thp`` and ``krakow_thp_1g4_lock_result`` for ``krakow_thp_1g4``, the Liberty libraries included (``krakow_thp_lock_result_ss``).
+Release 1.5.1 keeps release 1.5's change as an ECO of the frozen design (Krakow-THP plan, Release 1.5 change) and changes no view's content but the Liberty library names. The views now carry the ECO levels' names, so the top renames its references to them: ``krakow_thp_lock_result`` for ``krakow_thp`` and ``krakow_thp_1g4_lock_result`` for ``krakow_thp_1g4``, the Liberty libraries included (``krakow_thp_lock_result_ss``). The RTL of the released block, which equivalence at the top reads against the netlist, is the tree's with the ECO's RTL patch applied (``make eco-source`` writes it to ``build/eco_source/lock_result/rtl``); the tree's ``rtl/`` alone is release 1.4's.
 

@@ -31,6 +31,22 @@ krakow_thp_1g4,setup_slack_ns,0.114161
 krakow_thp_1g4,synth_cells,51150
 krakow_thp_1g4,timed_endpoints,80259
 krakow_thp_1g4,wire_length_um,382750
+krakow_thp_1g4_lock_result,bench_pass_cycles,24571
+krakow_thp_1g4_lock_result,bench_taps,24
+krakow_thp_1g4_lock_result,cell_area_um2,10437.8
+krakow_thp_1g4_lock_result,core_area_um2,28515.6
+krakow_thp_1g4_lock_result,die_area_um2,30024.9
+krakow_thp_1g4_lock_result,excepted_endpoints,364
+krakow_thp_1g4_lock_result,exceptions,7
+krakow_thp_1g4_lock_result,hold_slack_ns,0.007278
+krakow_thp_1g4_lock_result,max_delays_ns,0.714
+krakow_thp_1g4_lock_result,pass_cycles_per_tap,1023.79
+krakow_thp_1g4_lock_result,period_ns,0.714
+krakow_thp_1g4_lock_result,power_mw,48.8926
+krakow_thp_1g4_lock_result,setup_slack_ns,0.114678
+krakow_thp_1g4_lock_result,synth_cells,51118
+krakow_thp_1g4_lock_result,timed_endpoints,80259
+krakow_thp_1g4_lock_result,wire_length_um,385026
 krakow_thp_1g4_rehearsal_1g4,bench_pass_cycles,24571
 krakow_thp_1g4_rehearsal_1g4,bench_taps,24
 krakow_thp_1g4_rehearsal_1g4,cell_area_um2,10437.8
@@ -47,6 +63,22 @@ krakow_thp_1g4_rehearsal_1g4,setup_slack_ns,0.115244
 krakow_thp_1g4_rehearsal_1g4,synth_cells,51150
 krakow_thp_1g4_rehearsal_1g4,timed_endpoints,80259
 krakow_thp_1g4_rehearsal_1g4,wire_length_um,384975
+krakow_thp_lock_result,bench_pass_cycles,24575
+krakow_thp_lock_result,bench_taps,24
+krakow_thp_lock_result,cell_area_um2,10289.5
+krakow_thp_lock_result,core_area_um2,28515.6
+krakow_thp_lock_result,die_area_um2,30024.9
+krakow_thp_lock_result,excepted_endpoints,364
+krakow_thp_lock_result,exceptions,7
+krakow_thp_lock_result,hold_slack_ns,0.009831
+krakow_thp_lock_result,max_delays_ns,0.889
+krakow_thp_lock_result,pass_cycles_per_tap,1023.96
+krakow_thp_lock_result,period_ns,0.889
+krakow_thp_lock_result,power_mw,43.7243
+krakow_thp_lock_result,setup_slack_ns,0.158809
+krakow_thp_lock_result,synth_cells,50345
+krakow_thp_lock_result,timed_endpoints,80259
+krakow_thp_lock_result,wire_length_um,376418
 krakow_thp_rehearsal,bench_pass_cycles,24575
 krakow_thp_rehearsal,bench_taps,24
 krakow_thp_rehearsal,cell_area_um2,10289.5
