@@ -5,6 +5,21 @@ Release 1.5.1 keeps release 1.5's change as the requirements keep an ECO. It cha
 
 Runs W3 and W4, the whole sign-offs of the two ECO levels at commit 17fca61 with ``--record``, ended ``SIGNOFF PASS krakow_thp_lock_result: 29 passed`` and ``SIGNOFF PASS krakow_thp_1g4_lock_result: 29 passed``, on the DEFs of release 1.5 (3ab2daa1 and 8ee8d228) with the design and bench read from the patched copy. Their figures equal release 1.5's runs W1 and W2: setup +158.8 and +114.7 ps, hold +9.8 and +7.3 ps, power 43.72 and 48.89 mW, mutants 96.7% and 95.0% with the same survivors (run record Release 1.5 as an ECO).
 
+The release commit is 06aab67. Run R8 ran in a clean clone of it with the locked limits beside it and nothing taken from git history. ``make finish`` gave release 1.4's DEFs (ec68e3b4 and 10dfc0d2, with the spares' base DEFs 97c28b8a and 9d5c0363) and then release 1.5's released DEFs (3ab2daa1 and 8ee8d228). ``make signoff`` of each grade, one grade after the other, ended:
+
+============================== ===================== ===================== ===================== =====================
+Level                          Verdict               Setup, SS             Hold, FF              Power, TT
+============================== ===================== ===================== ===================== =====================
+``krakow_thp_lock_result``     SIGNOFF PASS, 30      +158.8 ps             +9.8 ps               43.72 mW
+``krakow_thp``                 SIGNOFF PASS, 30      +158.8 ps             +9.8 ps               43.72 mW
+``krakow_thp_1g4_lock_result`` SIGNOFF PASS, 30      +114.7 ps             +7.3 ps               48.89 mW
+``krakow_thp_1g4``             SIGNOFF PASS, 30      +115.1 ps             +7.8 ps               48.89 mW
+============================== ===================== ===================== ===================== =====================
+
+The record was compared for all four levels, and every project check passed on the released layouts and function. In the same clone ``make handoff`` built 14 views a grade, ``make check-bad`` passed, ``make bench-base`` failed bench run lock on the frozen RTL in both simulators, and ``make gatesim-base`` failed bench run lock alone on each grade's frozen netlists, synthesized and final, first at ``ABORT at the end, d = 8: ACK ABORTED with every pair of the mask locked`` (79,664 ns at 889 ps, 64,640 ns at 714 ps). CI on a fresh clone of 06aab67 with an empty HOME ended 10 passed, 0 failed in 875 s.
+
+The layouts, verdicts and figures equal release 1.5's: the ECO levels give the figures of release 1.5's runs W1, W2 and R7, and the frozen levels those of release 1.4's run R6. The hand-off views equal R7's byte for byte but for the Liberty library names and the GDS's time stamps. The frozen 1.125 GHz level's mutants score 93.3%, because mutant 25 survived the bench there while the ECO levels set it aside by rule (Krakow-THP release 1.5, What is open).
+
 What moved where
 ----------------
 

@@ -52,6 +52,10 @@ R7  93eafca sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Th
 R7  93eafca sign-off  +114.7   0        +7.3 n/a      0     30,025     57,106 The LOCK answer (release run, 1.4 GHz)
 W3  17fca61 sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Release 1.5 as an ECO (krakow_thp_lock_result)
 W4  17fca61 sign-off  +114.7   0        +7.3 n/a      0     30,025     57,106 Release 1.5 as an ECO (krakow_thp_1g4_lock_result)
+R8  06aab67 sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Release 1.5 as an ECO (release run, krakow_thp_lock_result)
+R8  06aab67 sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Release 1.5 as an ECO (release run, krakow_thp)
+R8  06aab67 sign-off  +114.7   0        +7.3 n/a      0     30,025     57,106 Release 1.5 as an ECO (release run, krakow_thp_1g4_lock_result)
+R8  06aab67 sign-off  +115.1   0        +7.8 n/a      0     30,025     57,106 Release 1.5 as an ECO (release run, krakow_thp_1g4)
 === ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
@@ -105,3 +109,5 @@ W1 and W2 are the whole sign-offs of release 1.5's changed layouts, release 1.4'
 R7 is the release run of release 1.5: ``make finish THREADS=4`` for both grades, then ``make signoff THREADS=8`` for both grades one after the other, with ``make handoff`` and ``make check-bad`` beside the second, then ``make gatesim-base THREADS=8`` for both grades, in a clean clone of release commit 93eafca with the locked limits beside it, so the lock and record checks applied. It gave release 1.4's DEFs and the DEFs of W1 and W2, ``SIGNOFF PASS`` with 30 passed for both levels, and every project check passed (excerpt in ``r7_release_signoff_excerpt.txt``). CI on a fresh clone of 93eafca with an empty HOME ended 10 passed, 0 failed in 852 s.
 
 W3 and W4 are the whole sign-offs of the ECO levels of release 1.5.1, ``krakow_thp_lock_result`` and ``krakow_thp_1g4_lock_result``, with ``--record`` on commit 17fca61 in the working copy, on the layouts that ``make finish`` built from the frozen tree (DEFs of W1 and W2) and with the design and bench of the patched copy. Both ended ``SIGNOFF PASS`` with 29 passed, and they wrote the two levels' rows of the record (excerpts in ``w3_signoff_excerpt.txt`` and ``w4_signoff_excerpt.txt``). Their figures equal W1's and W2's.
+
+R8 is the release run of release 1.5.1: ``make finish THREADS=4`` for both grades, then ``make signoff THREADS=8`` for each grade one after the other, each running the ECO level's whole sign-off, the frozen design's and the project checks, with ``make handoff``, ``make check-bad``, ``make bench-base`` and ``make gatesim-base`` of both grades beside them on 3 threads, in a clean clone of release commit 06aab67 with the locked limits beside it, so the lock and record checks applied. It gave release 1.4's and release 1.5's DEFs and ``SIGNOFF PASS`` with 30 passed for all four levels (excerpt in ``r8_release_signoff_excerpt.txt``). CI on a fresh clone of 06aab67 with an empty HOME ended 10 passed, 0 failed in 875 s.

@@ -29,4 +29,4 @@ W4 is the same for level ``krakow_thp_1g4_lock_result`` on the same commit: ``SI
 
 CI on a fresh clone of 17fca61 with an empty HOME ended 10 passed, 0 failed in 1,006 s, with W3 running beside it on 8 threads.
 
-@@R8@@
+R8 is the release run of release 1.5.1, in a clean clone of release commit 06aab67 with the locked limits beside it. ``make finish THREADS=4`` for both grades gave the DEFs above. ``make signoff THREADS=8`` of the 1.125 GHz grade and then of the 1.4 GHz grade ran the ECO level's whole sign-off, the frozen design's and the project checks: ``SIGNOFF PASS`` with 30 passed for ``krakow_thp_lock_result``, ``krakow_thp``, ``krakow_thp_1g4_lock_result`` and ``krakow_thp_1g4``, the record compared (18 of 18 items each) and frozen 11, 3, 13 and 3 of as many items. Beside them, with 3 threads, ``make handoff`` built 14 views a grade, ``make check-bad`` passed, ``make bench-base`` passed (bench run lock failed on the frozen RTL in both simulators) and ``make gatesim-base`` passed on both grades (bench run lock alone failed on the frozen netlists, synthesized and final, at 79,664 ns and 64,640 ns). The frozen levels' figures are release 1.4's: setup +158.8 and +115.1 ps, hold +9.8 and +7.8 ps. The hand-off views equal those of R7 byte for byte but for the Liberty library names and the GDS's time stamps. CI on a fresh clone of 06aab67 with an empty HOME ended 10 passed, 0 failed in 875 s (excerpt in ``r8_release_signoff_excerpt.txt``).
