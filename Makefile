@@ -22,8 +22,24 @@ $(error GRADE=$(GRADE) is not one of the grades: $(GRADES))
 endif
 LEVEL           := $(grade_level_$(GRADE))
 CORE_CLK_PERIOD := $(grade_period_$(GRADE))
-BUILD           ?= $(grade_build_$(GRADE))
-export GRADE CORE_CLK_PERIOD
+
+# DERIVATIVES
+# DERIVATIVE=compact builds the compact derivative: the released function, which is the ECO's patched copy
+# below, laid out again in a smaller outline of its own. It is built at the 1.125 GHz grade and has its own
+# sign-off level, layout settings (flow/settings/compact), site maps and build folder.
+DERIVATIVES := compact
+ifneq ($(DERIVATIVE),)
+ifeq ($(filter $(DERIVATIVE),$(DERIVATIVES)),)
+$(error DERIVATIVE=$(DERIVATIVE) is not one of the derivatives: $(DERIVATIVES))
+endif
+ifneq ($(GRADE),1g125)
+$(error the derivative $(DERIVATIVE) is built at GRADE=1g125 only)
+endif
+LEVEL           := krakow_thp_$(DERIVATIVE)
+override SOURCE := eco
+endif
+BUILD           ?= $(if $(DERIVATIVE),build/$(DERIVATIVE),$(grade_build_$(GRADE)))
+export GRADE CORE_CLK_PERIOD DERIVATIVE
 
 # TAP COUNT
 # The frozen outline, the site map and the floorplan were derived at 24 taps, so
@@ -47,7 +63,7 @@ all: finish
 # ECO_SOURCE; the layout always starts from the frozen RTL's netlist. The paths stay relative to the project's
 # root in every grade, since the ECO's design descriptions in designs/ name them.
 ECO              := lock_result
-ECO_LEVEL        := $(LEVEL)_$(ECO)
+ECO_LEVEL        := $(if $(DERIVATIVE),$(LEVEL),$(LEVEL)_$(ECO))
 ECO_PATCHES      := eco/$(ECO)_rtl.patch eco/$(ECO)_bench.patch
 ECO_SOURCE       := build/eco_source/$(ECO)
 ECO_BENCH_SOURCE := build/eco_source/$(ECO)_bench
@@ -67,8 +83,13 @@ RTL_LIST   := $(SOURCE_DIR)/rtl/files.f
 BENCH_LIST := $(SOURCE_DIR)/tb/bench.f
 MODEL_LIST := $(SOURCE_DIR)/model/model.f
 
-# The layout's netlist: the frozen RTL's, synthesized at the grade's period.
-LAYOUT_NETLIST = $(BUILD)/synth$(TAPS_SUFFIX)/$(TOP).v
+# The layout's netlist: the frozen RTL's, synthesized at the grade's period, or the released function's
+# for a derivative.
+LAYOUT_NETLIST = $(if $(DERIVATIVE),$(SYNTH_DIR),$(BUILD)/synth$(TAPS_SUFFIX))/$(TOP).v
+
+# Each derivative has its own slice site map and spare sites, beside those of the released block.
+SITE_MAP    := flow/slice_sites$(DERIVATIVE:%=_%).txt
+SPARE_SITES := flow/spare_sites$(DERIVATIVE:%=_%).txt
 
 # TOOL AND STAGE RECIPES
 include tools/tools.mk

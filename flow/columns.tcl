@@ -89,6 +89,9 @@ proc free_x {x y width} {
 set row_dbu [expr {round(0.27 * $dbu)}]
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set centre_y [expr {$die_height / 2.0}]
+set core_box [$block getCoreArea]
+set core_y1 [expr {[$core_box yMin] / double($dbu)}]
+set core_y2 [expr {[$core_box yMax] / double($dbu)}]
 set layouts {}
 foreach {pair slices} $pair_slices {
   lassign $tile($pair) tile_x1 tile_y1 tile_x2 tile_y2
@@ -154,18 +157,34 @@ foreach {pair slices} $pair_slices {
   dict for {slice grouped} $slice_bands {
     foreach band $grouped { set per_band [expr {max($per_band, [llength $band])}] }
   }
-  if {[tcl::mathop::+ {*}$heights] > $room + $band_gap + 1e-6} {
-    error "the slice bands of pair $pair need [tcl::mathop::+ {*}$heights] um of the $room um between the SRAMs and the centre line"
-  }
   set slice_width [expr {$per_band * $column_pitch}]
-  set total_width [expr {[llength $slices] * ($slice_width + $slice_gap) - $slice_gap}]
-  set left [expr {($tile_x1 + $tile_x2 - $total_width) / 2.0}]
+  if {$slice_arrangement eq "stack"} {
+    # The stack grows from the core edge that the tile stands on, beside the tile on the side of the
+    # die's vertical centre line.
+    set stack_height [expr {[llength $slices] * [tcl::mathop::+ {*}$heights] + ([llength $slices] - 1) * $slice_gap}]
+    if {$stack_height > ($core_y2 - $core_y1) / 2.0 - $centre_gap + 1e-6} {
+      error "the slice stack of pair $pair needs $stack_height um, more than half the core height"
+    }
+    set total_width $slice_width
+    if {($tile_x1 + $tile_x2) / 2.0 < $die_width / 2.0} {
+      set left [expr {$tile_x2 + $macro_halo_x + $tile_gap}]
+    } else {
+      set left [expr {$tile_x1 - $macro_halo_x - $tile_gap - $slice_width}]
+    }
+  } else {
+    if {[tcl::mathop::+ {*}$heights] > $room + $band_gap + 1e-6} {
+      error "the slice bands of pair $pair need [tcl::mathop::+ {*}$heights] um of the $room um between the SRAMs and the centre line"
+    }
+    set total_width [expr {[llength $slices] * ($slice_width + $slice_gap) - $slice_gap}]
+    set left [expr {($tile_x1 + $tile_x2 - $total_width) / 2.0}]
+  }
   puts [format "columns: pair %d, %d bands of at most %d columns, %.2f um wide from %.2f" $pair [llength $heights] $per_band $total_width $left]
   dict set layouts $pair [list $north $left $total_width $slice_width $heights $band_bits $slice_bands]
 }
 
 # The two blocks on one edge move apart where they meet, within the core.
 foreach {west east} {0 2 1 3} {
+  if {$slice_arrangement eq "stack"} { break }
   if {![dict exists $layouts $west] || ![dict exists $layouts $east]} { continue }
   set west_left [lindex [dict get $layouts $west] 1]
   set east_left [lindex [dict get $layouts $east] 1]
@@ -186,13 +205,28 @@ set sites {}
 dict for {pair layout} $layouts {
   lassign $layout north slice_x total_width slice_width heights band_bits slice_bands
   lassign $tile($pair) tile_x1 tile_y1 tile_x2 tile_y2
+  set stack_offset 0.0
+  set slice_index 0
   dict for {slice grouped} $slice_bands {
     set offset 0.0
-    foreach band $grouped height $heights tallest $band_bits {
+    set band_heights $heights
+    set band_tallest $band_bits
+    # In a stack the second slice turns its bands round, so both tap bands face the gap between the slices.
+    if {$slice_arrangement eq "stack" && $slice_index % 2} {
+      set grouped [lreverse $grouped]
+      set band_heights [lreverse $heights]
+      set band_tallest [lreverse $band_bits]
+    }
+    foreach band $grouped height $band_heights tallest $band_tallest {
       set place 0
       foreach column $band {
         set x [expr {round(($slice_x + $place * $column_pitch) / 0.054) * $site_dbu}]
-        if {$north} {
+        if {$slice_arrangement eq "stack" && $north} {
+          set top [expr {$core_y2 - $stack_offset - $offset}]
+          set base_row [expr {int(floor(($top - $tallest * $bit_rows * 0.27) / 0.27))}]
+        } elseif {$slice_arrangement eq "stack"} {
+          set base_row [expr {int(ceil(($core_y1 + $stack_offset + $offset) / 0.27))}]
+        } elseif {$north} {
           set top [expr {$tile_y1 - $macro_halo_y - $tile_gap - $offset}]
           set base_row [expr {int(floor(($top - $tallest * $bit_rows * 0.27) / 0.27))}]
         } else {
@@ -211,7 +245,12 @@ dict for {pair layout} $layouts {
       }
       set offset [expr {$offset + $height}]
     }
-    set slice_x [expr {$slice_x + $slice_width + $slice_gap}]
+    if {$slice_arrangement eq "stack"} {
+      set stack_offset [expr {$stack_offset + $offset + $slice_gap}]
+    } else {
+      set slice_x [expr {$slice_x + $slice_width + $slice_gap}]
+    }
+    incr slice_index
   }
 }
 

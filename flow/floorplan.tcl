@@ -114,22 +114,39 @@ if {[array size sram] != 8} { error "found [array size sram] of the 8 SRAMs" }
 
 set tile_width [expr {2 * $macro_width + $channel_width}]
 
-# North tiles sit on the quarter lines. The south edge is shorter by the
-# keep-out, so its two tiles share the rest in three equal pockets.
+# In quarters, the north tiles sit on the quarter lines, and the south edge,
+# shorter by the keep-out, shares the rest in three equal pockets. In corners,
+# every tile stands in a corner of the core, the southeast one against the
+# keep-out, and its slices stand beside it.
 set south_pocket [expr {($keepout_x1 - $core_x1 - 2 * $tile_width) / 3.0}]
 set tile_boxes {}
 foreach {pair place} $tile_places {
   lassign $place half edge
   if {$edge eq "north"} {
-    set centre [expr {$half eq "west" ? $die_width / 4.0 : 3.0 * $die_width / 4.0}]
-    set left [expr {$centre - $tile_width / 2.0}]
     set bottom [snap_down [expr {$core_y2 - $macro_height}] $block_grid]
   } else {
-    set left [expr {$core_x1 + $south_pocket + ($half eq "west" ? 0 : $south_pocket + $tile_width)}]
     set bottom $core_y1
   }
-  set left [snap_down $left $site_width]
-  set right_x [snap_up [expr {$left + $macro_width + $channel_width}] $site_width]
+  if {$tile_arrangement eq "corners"} {
+    # The tiles end exactly at the core edge or the keep-out, so that no row piece is left beside them.
+    if {$half eq "west"} {
+      set left $core_x1
+    } elseif {$edge eq "north"} {
+      set left [expr {$core_x2 - $tile_width}]
+    } else {
+      set left [expr {$keepout_x1 - $tile_width}]
+    }
+    set right_x [expr {$left + $macro_width + $channel_width}]
+  } else {
+    if {$edge eq "north"} {
+      set centre [expr {$half eq "west" ? $die_width / 4.0 : 3.0 * $die_width / 4.0}]
+      set left [expr {$centre - $tile_width / 2.0}]
+    } else {
+      set left [expr {$core_x1 + $south_pocket + ($half eq "west" ? 0 : $south_pocket + $tile_width)}]
+    }
+    set left [snap_down $left $site_width]
+    set right_x [snap_up [expr {$left + $macro_width + $channel_width}] $site_width]
+  }
   place_macro -macro_name [$sram($pair,capture) getName] -location [list $left $bottom] -orientation MY -exact
   place_macro -macro_name [$sram($pair,rebuilt) getName] -location [list $right_x $bottom] -orientation R0 -exact
   foreach role {capture rebuilt} { $sram($pair,$role) setPlacementStatus FIRM }
@@ -147,7 +164,7 @@ set pockets [list \
   [expr {$keepout_x1 - [lindex $tile(3) 2] - $macro_halo_x}] \
   [expr {$channel_width - 2 * $macro_halo_x}]]
 foreach pocket $pockets {
-  if {$pocket < $pocket_min} { error [format "a pocket of %.2f um is left beside an SRAM" $pocket] }
+  if {$pocket > 1e-6 && $pocket < $pocket_min} { error [format "a pocket of %.2f um is left beside an SRAM" $pocket] }
 }
 
 # TAPS
@@ -193,7 +210,11 @@ proc place_edge {names edge from to} {
   }
 }
 
-place_edge $pins_west west $core_y1 $core_y2
+if {$tile_arrangement eq "corners"} {
+  place_edge $pins_west west [lindex $tile(1) 3] [lindex $tile(0) 1]
+} else {
+  place_edge $pins_west west $core_y1 $core_y2
+}
 place_edge $pins_north north [lindex $tile(0) 2] [lindex $tile(2) 0]
 place_edge $pins_south south [lindex $tile(1) 2] [lindex $tile(3) 0]
 

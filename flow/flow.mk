@@ -11,7 +11,7 @@ place_inputs     = flow/place.tcl flow/columns.tcl flow/scan.tcl flow/settings/p
 cts_inputs       = flow/cts.tcl flow/shift_hold.tcl flow/scan.tcl flow/settings/cts.tcl flow/settings/place.tcl \
                    flow/settings/scan.tcl $(wildcard tools/hooks/cts*.tcl)
 route_inputs     = flow/route.tcl flow/settings/route.tcl
-spares_inputs    = flow/spares.tcl flow/settings/spares.tcl flow/settings/route.tcl flow/spare_sites.txt
+spares_inputs    = flow/spares.tcl flow/settings/spares.tcl flow/settings/route.tcl $(SPARE_SITES)
 finish_inputs    = flow/finish.tcl
 eco_inputs       = flow/eco.tcl flow/settings/route.tcl flow/settings/eco.tcl $(wildcard flow/eco/*.tcl)
 
@@ -34,12 +34,13 @@ define content_hash
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-# A grade's own settings of a stage count among that stage's inputs.
-grade_settings = $(wildcard $(patsubst flow/settings/%,flow/settings/grade_$(GRADE)/%,$(filter flow/settings/%,$(1))))
+# A grade's or a derivative's own settings of a stage count among that stage's inputs.
+grade_settings = $(wildcard $(patsubst flow/settings/%,flow/settings/grade_$(GRADE)/%,$(filter flow/settings/%,$(1))) \
+                   $(if $(DERIVATIVE),$(patsubst flow/settings/%,flow/settings/$(DERIVATIVE)/%,$(filter flow/settings/%,$(1)))))
 
 define stage_rules
 $(FLOW_DIR)/$(1).hash: layout-taps $(if $($(1)_before),$(FLOW_DIR)/$($(1)_before).odb,$(LAYOUT_NETLIST)) FORCE
-	$$(call content_hash,$($(1)_inputs) $(call grade_settings,$($(1)_inputs)) $(FLOW_SCRIPTS) $(SDC_FUNC) $(wildcard constraints/*.sdc),$(if $($(1)_before),$(FLOW_DIR)/$($(1)_before).hash),GRADE=$(GRADE) CORE_CLK_PERIOD=$(CORE_CLK_PERIOD))
+	$$(call content_hash,$($(1)_inputs) $(call grade_settings,$($(1)_inputs)) $(FLOW_SCRIPTS) $(SDC_FUNC) $(wildcard constraints/*.sdc),$(if $($(1)_before),$(FLOW_DIR)/$($(1)_before).hash),GRADE=$(GRADE) CORE_CLK_PERIOD=$(CORE_CLK_PERIOD)$(if $(DERIVATIVE), DERIVATIVE=$(DERIVATIVE)))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
 	$$(call pnr_stage,$(1),$(if $($(1)_before),$(FLOW_DIR)/$($(1)_before).odb),$(SDC_FUNC))
@@ -59,8 +60,9 @@ layout-taps:
 # GDS
 # The finished layout is the frozen design's, release 1.4's. The released layout of each grade is that layout
 # with the grade's metal-only change of ECO lock_result (RELEASE_CHANGE) applied, in a folder of its own.
+# A derivative carries the released function in its netlist, so its finished layout is its released one.
 finish: $(FLOW_DIR)/final/$(TOP).gds
-	$(MAKE) --no-print-directory eco-metal-layout CHANGE=$(RELEASE_CHANGE)
+	$(if $(RELEASE_CHANGE),$(MAKE) --no-print-directory eco-metal-layout CHANGE=$(RELEASE_CHANGE))
 
 $(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/finish.odb flow/merge_gds.py
 	cd $(FLOW_DIR) && TOP=$(TOP) klayout -zz -rd def_file=final/$(TOP).def -rd gds_file=final/$(TOP).gds \
@@ -84,17 +86,21 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
 # shares it, so only the default grade writes it.
 flow-sitemap: $(FLOW_DIR)/place.odb
 	@test "$(GRADE)" = 1g125 || { echo "flow-sitemap: the site map is written by the default grade alone"; exit 1; }
-	cp $(FLOW_DIR)/slice_sites.txt flow/slice_sites.txt
+	cp $(FLOW_DIR)/slice_sites.txt $(SITE_MAP)
 
 # SPARE SITES
 # The spares' sites are planned on the fill of both grades' layouts before the spares enter, and the
 # plan is committed beside its generator, so that both grades take the same sites.
-SPARE_SETTINGS := flow/settings/floorplan.tcl flow/settings/spares.tcl
+SPARE_SETTINGS := flow/settings/floorplan.tcl flow/settings/spares.tcl \
+                  $(if $(DERIVATIVE),$(wildcard flow/settings/$(DERIVATIVE)/floorplan.tcl flow/settings/$(DERIVATIVE)/spares.tcl))
+
+# A derivative plans its spares on its own layout alone.
+SPARE_PLAN_DEFS = $(if $(DERIVATIVE),$(FLOW_DIR)/eco.def,$(foreach grade,$(GRADES),$(grade_build_$(grade))/flow/eco.def))
 
 spare-sites:
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory eco GRADE=$(grade) &&) true
-	$(PYTHON) scripts/spare_sites.py --def $(foreach grade,$(GRADES),$(grade_build_$(grade))/flow/eco.def) \
-	  --settings $(SPARE_SETTINGS) --platform $(PLATFORM_DIR) --output flow/spare_sites.txt
+	$(if $(DERIVATIVE),$(MAKE) --no-print-directory eco,$(foreach grade,$(GRADES),$(MAKE) --no-print-directory eco GRADE=$(grade) &&) true)
+	$(PYTHON) scripts/spare_sites.py --def $(SPARE_PLAN_DEFS) --settings $(SPARE_SETTINGS) \
+	  $(if $(DERIVATIVE),--derivative $(DERIVATIVE) )--platform $(PLATFORM_DIR) --output $(SPARE_SITES)
 
 # METAL-ONLY CHANGES
 # A change description in eco/ rewires spares of the finished layout, with results in a folder of its own.
@@ -103,9 +109,9 @@ CHANGE           ?= rehearsal
 CHANGE_DIR        = $(FLOW_DIR)/eco_metal/$(CHANGE)
 release_change_1g125 := lock_result
 release_change_1g4   := lock_result_1g4
-RELEASE_CHANGE    = $(release_change_$(GRADE))
-RELEASE_DIR       = $(FLOW_DIR)/eco_metal/$(RELEASE_CHANGE)
-RELEASE_DB        = $(RELEASE_DIR)/$(TOP).odb
+RELEASE_CHANGE    = $(if $(DERIVATIVE),,$(release_change_$(GRADE)))
+RELEASE_DIR       = $(if $(RELEASE_CHANGE),$(FLOW_DIR)/eco_metal/$(RELEASE_CHANGE),$(FLOW_DIR)/final)
+RELEASE_DB        = $(if $(RELEASE_CHANGE),$(RELEASE_DIR)/$(TOP).odb,$(FLOW_DIR)/finish.odb)
 
 # change_rules NAME: the rules of one change.
 define change_rules

@@ -2,19 +2,22 @@
 # Every view of the released layout (the frozen layout of release 1.4 with the grade's metal-only change) in one
 # folder, named for the level that signs it off, the grade's ECO level (krakow_thp_lock_result,
 # krakow_thp_1g4_lock_result). The cell is krakow_thp in every grade, and each Liberty library is named for the
-# level and corner.
+# level and corner. A derivative's views are those of its finished layout, named for its level, and have no
+# change note, since its function is in its netlist.
 HANDOFF_LEVEL ?= $(ECO_LEVEL)
 HANDOFF_DIR   ?= $(BUILD)/handoff
 HANDOFF_WORK   = $(FLOW_DIR)/handoff
 HANDOFF_MODES  = func shift
 HANDOFF_VIEWS  = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_LEVEL),.gds .lef _ss.lib _ff.lib .v _power.v .spef \
-                   $(HANDOFF_MODES:%=_%.sdc) _scan.txt _columns.tcl _slice_sites.txt _spares.txt _change.txt)
+                   $(HANDOFF_MODES:%=_%.sdc) _scan.txt _columns.tcl _slice_sites.txt _spares.txt \
+                   $(if $(RELEASE_CHANGE),_change.txt))
 
 .PHONY: handoff handoff-grade
 
-# Every grade's views, each in its own build folder; handoff-grade builds those of GRADE alone.
+# Every grade's views, each in its own build folder; handoff-grade builds those of GRADE alone, and a
+# derivative's handoff those of the derivative.
 handoff:
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory handoff-grade GRADE=$(grade) &&) true
+	$(if $(DERIVATIVE),$(MAKE) --no-print-directory handoff-grade,$(foreach grade,$(GRADES),$(MAKE) --no-print-directory handoff-grade GRADE=$(grade) &&) true)
 
 handoff-grade: $(HANDOFF_VIEWS)
 
@@ -62,19 +65,19 @@ $(HANDOFF_DIR)/$(HANDOFF_LEVEL)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_LEVEL)_func.sdc 
 
 # SCAN AND PLACEMENT
 $(HANDOFF_DIR)/$(HANDOFF_LEVEL)_scan.txt: $(RELEASE_DB) flow/handoff.tcl flow/scan.tcl flow/settings/scan.tcl \
-                                flow/slice_replay.tcl flow/slice_sites.txt
+                                flow/slice_replay.tcl $(SITE_MAP)
 	$(call handoff_step,scan,$(SDC_FUNC),handoff_scan)
 	$(call publish,$(HANDOFF_WORK)/$(TOP)_scan.txt)
 
 $(HANDOFF_DIR)/$(HANDOFF_LEVEL)_columns.tcl: flow/slice_replay.tcl $(HANDOFF_DIR)/$(HANDOFF_LEVEL)_scan.txt
 	$(call publish,$<)
 
-$(HANDOFF_DIR)/$(HANDOFF_LEVEL)_slice_sites.txt: flow/slice_sites.txt $(HANDOFF_DIR)/$(HANDOFF_LEVEL)_scan.txt
+$(HANDOFF_DIR)/$(HANDOFF_LEVEL)_slice_sites.txt: $(SITE_MAP) $(HANDOFF_DIR)/$(HANDOFF_LEVEL)_scan.txt
 	$(call publish,$<)
 
 # SPARE CELLS
 # The spare map is written only from a layout whose spares pass our spare check.
-$(HANDOFF_DIR)/$(HANDOFF_LEVEL)_spares.txt: $(RELEASE_DB) flow/spare_sites.txt scripts/check_spares.py
+$(HANDOFF_DIR)/$(HANDOFF_LEVEL)_spares.txt: $(RELEASE_DB) $(SPARE_SITES) scripts/check_spares.py
 	@mkdir -p $(HANDOFF_WORK)
 	$(call spares_check,$(RELEASE_DIR)/$(TOP).def) $(SPARES_CHANGE) --map $(HANDOFF_WORK)/$(TOP)_spares.txt
 	$(call publish,$(HANDOFF_WORK)/$(TOP)_spares.txt)

@@ -213,7 +213,7 @@ switch $::env(HANDOFF_STEP) {
     # The replay script must leave every slice register where the layout has it.
     set before {}
     foreach inst [$block getInsts] { dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]] }
-    set slice_site_map $flow_root/slice_sites.txt
+    set slice_site_map $flow_root/slice_sites[expr {$derivative ne "" ? "_$derivative" : ""}].txt
     source $flow_root/slice_replay.tcl
     set moved 0
     foreach inst [$block getInsts] {

@@ -5,6 +5,12 @@
 # clock tree, never the outline, floorplan, slice columns, power grid or scan.
 if {![info exists ::env(GRADE)]} { error "GRADE is not set: 1g125 or 1g4" }
 set grade $::env(GRADE)
+
+# DERIVATIVE
+# A derivative of the block (DERIVATIVE in the environment) has a layout of its own, and its
+# flow/settings/DERIVATIVE/NAME.tcl may change any stage's settings after the grade's.
+set derivative [expr {[info exists ::env(DERIVATIVE)] ? $::env(DERIVATIVE) : ""}]
+
 proc load_settings {name} {
   uplevel #0 [list source $::flow_root/settings/$name.tcl]
   set override $::flow_root/settings/grade_$::grade/$name.tcl
@@ -14,5 +20,12 @@ proc load_settings {name} {
     }
     uplevel #0 [list source $override]
     puts "settings: $name with the overrides of grade $::grade"
+  }
+  if {$::derivative ne ""} {
+    set override $::flow_root/settings/$::derivative/$name.tcl
+    if {[file exists $override]} {
+      uplevel #0 [list source $override]
+      puts "settings: $name with the overrides of derivative $::derivative"
+    }
   }
 }

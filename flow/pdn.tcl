@@ -5,7 +5,20 @@ load_settings pdn
 # current per um of rail.
 set core_box [$block getCoreArea]
 set core_area_um [expr {[$core_box dx] * [$core_box dy] / double($dbu * $dbu)}]
-set rail_current [expr {$block_power / $core_area_um * $row_pitch / $supply}]
+if {$rail_basis eq "rows"} {
+  # The rails feed the cells alone, over the rows, and each SRAM draws through its own pins.
+  set rail_area_um 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rail_area_um [expr {$rail_area_um + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+  }
+  set sram_count [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
+  set rail_power [expr {$block_power - $sram_count * $sram_power}]
+} else {
+  set rail_area_um $core_area_um
+  set rail_power $block_power
+}
+set rail_current [expr {$rail_power / $rail_area_um * $row_pitch / $supply}]
 set stack_pitch [expr {sqrt(8.0 * $rail_drop / ($rail_current * $rail_resistance))}]
 
 # STACK COLUMNS
@@ -62,6 +75,7 @@ add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $stack_cut_pitch
 pdngen
 
 set report [open $flow_dir/reports/pdn.txt w]
+puts $report [format "rail area         %10.1f um2 at %.4f W" $rail_area_um $rail_power]
 puts $report [format "rail current      %10.3g A/um" $rail_current]
 puts $report [format "stack pitch limit %10.2f um" $stack_pitch]
 puts $report [format "stack columns     %10d" [llength $columns]]

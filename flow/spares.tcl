@@ -11,14 +11,16 @@ file mkdir $flow_dir/base
 write_def $flow_dir/base/$::env(TOP).def
 
 # PLANNED SITES
+# A derivative has its own plan, on its own layout.
+set sites_file $flow_root/spare_sites[expr {$derivative ne "" ? "_$derivative" : ""}].txt
 set sites {}
-set handle [open $flow_root/spare_sites.txt]
+set handle [open $sites_file]
 while {[gets $handle line] >= 0} {
   if {[string match #* $line] || [string trim $line] eq ""} { continue }
   lappend sites $line
 }
 close $handle
-if {[llength $sites] == 0} { error "spares: no planned sites in $flow_root/spare_sites.txt" }
+if {[llength $sites] == 0} { error "spares: no planned sites in $sites_file" }
 
 # Cells by row, so that each site looks only at its own row.
 set row_cells {}

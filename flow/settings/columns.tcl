@@ -9,3 +9,4 @@ set band_gap 0.54                     ;# rows left between two bands of one slic
 set slice_gap 4.32                    ;# between the slices of one pair
 set tile_gap 1.08                     ;# between the SRAM halo and the first band
 set centre_gap 0.54                   ;# kept free on each side of the die centre line
+set slice_arrangement between         ;# between: slices between the SRAMs and the centre line; stack: beside the tile

@@ -12,6 +12,7 @@ set frozen_core {207.90 137.16}
 set sram_master fakeram_256x64
 set channel_width 17.28       ;# between the two SRAMs of a pair, pin edge to pin edge
 set pocket_min 14.0           ;# narrowest row piece that still gets taps
+set tile_arrangement quarters   ;# quarters: north tiles on the quarter lines; corners: tiles in the core's corners
 set macro_halo_x 1.08         ;# rows kept clear beside each SRAM
 set macro_halo_y 2.16         ;# and above and below it
 # pair {half edge}; capture goes west of rebuilt in every tile

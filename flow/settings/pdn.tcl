@@ -6,6 +6,7 @@ set ir_corner ss              ;# the corner whose cell power the IR analysis tak
 set rail_drop 0.0025          ;# V, a quarter of the 1% budget, taken along the rails
 set rail_resistance 27.9      ;# ohm/um, M1 and M2 rails in parallel
 set row_pitch 0.54            ;# um of rows that each rail feeds
+set rail_basis core            ;# core: the block's power over the core; rows: the cells' power over the rows
 
 # MESH
 # A stack is as wide as its M9 strap on every layer, and the deck allows M7
