@@ -2,6 +2,7 @@ import argparse
 import collections
 import re
 import sys
+import tomllib
 
 import layout
 from layout import CheckError, overlap
@@ -13,6 +14,7 @@ KEEPOUT = 30.0                    # um, square at the southeast corner
 KEEPOUT_LAYERS = {"M6", "V6", "M7"}
 CHANNEL_MIN = 15.0
 POCKET_MIN = 14.0
+HALO_X = 1.08                     # um, rows kept clear beside each SRAM
 EDGE_GAP_MAX = 2.16               # um, one block grid between an SRAM and its core edge
 STRAP_MAX = 2.0                   # um, longest supply shape on M3 to M7 that is only a stack landing
 SUPPLY_RAIL_LAYERS = {"M1", "M2"}
@@ -73,13 +75,27 @@ def transform(shape, x, y, orient):
 
 # OUTLINE AND UTILIZATION
 
-def check_outline(design, report):
+def check_outline(design, report, die_area_max):
     x1, y1, x2, y2 = design.die
     width, height = design.um(x2 - x1), design.um(y2 - y1)
     report.check(abs(width / height - ASPECT) <= 0.005 * ASPECT,
                  f"die {width:.3f} x {height:.3f} um, aspect {width / height:.4f} (3:2)")
-    report.check(abs(width - FROZEN_DIE[0]) < 0.001 and abs(height - FROZEN_DIE[1]) < 0.001,
-                 f"die {width:.3f} x {height:.3f} um against the frozen {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
+    if die_area_max is None:
+        report.check(abs(width - FROZEN_DIE[0]) < 0.001 and abs(height - FROZEN_DIE[1]) < 0.001,
+                     f"die {width:.3f} x {height:.3f} um against the frozen {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
+    else:
+        report.check(width * height <= die_area_max,
+                     f"die area {width * height:.1f} um2 (at most {die_area_max:.1f} um2 by the limits)")
+
+
+def derivative_limits(path):
+    # The die area goal of a derivative's sign-off limits.
+    with open(path, "rb") as handle:
+        limits = tomllib.load(handle)
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1 or "max" not in goals[0]:
+        raise CheckError(f"{path} has no single die_area_um2 goal with a max")
+    return float(goals[0]["max"])
 
 
 def keepout_box(design):
@@ -99,7 +115,7 @@ def spare_cells(path):
     return spares
 
 
-def check_utilization(floorplan, report, spares):
+def check_utilization(floorplan, report, spares, utilization_min):
     lef = floorplan.lef
     cell_area = 0.0
     macro_area = 0.0
@@ -132,8 +148,12 @@ def check_utilization(floorplan, report, spares):
     report.line(f"floorplan cells {cell_area:.1f} um2 with {len(spares)} spares of {spare_area:.1f} um2, "
                 f"SRAMs {macro_area:.1f} um2, {taps} taps left out, "
                 f"core {core_area:.1f} um2 less {keepout_in_core:.1f} um2 of keep-out")
-    report.check(utilization <= UTILIZATION_MAX,
-                 f"starting utilization {utilization:.2f} % (at most {UTILIZATION_MAX} %)")
+    if utilization_min is None:
+        report.check(utilization <= UTILIZATION_MAX,
+                     f"starting utilization {utilization:.2f} % (at most {UTILIZATION_MAX} %)")
+    else:
+        report.check(utilization >= utilization_min,
+                     f"starting utilization {utilization:.2f} % (at least {utilization_min} %)")
 
 
 # KEEP-OUT
@@ -287,8 +307,9 @@ def check_macros(design, report):
         beside = [other for other in obstacles if other != box and other[1] < box[3] and box[1] < other[3]]
         left = max([core[0]] + [other[2] for other in beside if other[2] <= box[0]])
         right = min([core[2]] + [other[0] for other in beside if other[0] >= box[2]])
+        # A gap within the SRAM halo leaves no row piece.
         for gap in (design.um(box[0] - left), design.um(right - box[2])):
-            if gap > 0 and (narrowest is None or gap < narrowest[0]):
+            if gap > HALO_X and (narrowest is None or gap < narrowest[0]):
                 narrowest = (gap, name)
     report.check(narrowest is None or narrowest[0] >= POCKET_MIN,
                  f"narrowest pocket or channel beside an SRAM {narrowest[0]:.2f} um ({narrowest[1]})"
@@ -530,6 +551,9 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--chains", help="where the traced chains are written")
     parser.add_argument("--spares", help="the planned spare sites")
+    parser.add_argument("--derivative-limits", help="a derivative's sign-off limits, whose die area goal replaces "
+                        "the frozen outline")
+    parser.add_argument("--utilization-min", type=float, help="a derivative's least starting utilization, percent")
     options = parser.parse_args()
 
     report = Report("check-floorplan")
@@ -537,10 +561,12 @@ def main():
         lef = layout.platform_lef(options.platform)
         design = layout.Def(options.def_file, lef)
         report.line(f"{options.def_file}: {len(design.components)} instances, {len(design.nets)} nets")
-        check_outline(design, report)
+        die_area_max = derivative_limits(options.derivative_limits) if options.derivative_limits else None
+        check_outline(design, report, die_area_max)
         spares = spare_cells(options.spares) if options.spares else {}
         if options.floorplan:
-            check_utilization(layout.Def(options.floorplan, lef, read_routes=False), report, spares)
+            check_utilization(layout.Def(options.floorplan, lef, read_routes=False), report, spares,
+                              options.utilization_min)
         check_keepout(design, report)
         check_pins(design, report)
         check_macros(design, report)
@@ -550,7 +576,7 @@ def main():
         if options.chains:
             write_chains(chains, options.chains)
         check_sites(design, report, options.sites)
-    except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
+    except (CheckError, OSError, ValueError, KeyError, IndexError, tomllib.TOMLDecodeError) as error:
         report.check(False, f"could not run: {error}")
     if report.failures:
         report.line(f"{len(report.failures)} checks failed")

@@ -2,7 +2,6 @@
 # Each check prints its figures and fails on a miss or when it cannot run.
 CHECKS_DIR      ?= $(BUILD)/checks
 PYTHON          ?= python3
-SITE_MAP        ?= flow/slice_sites.txt
 FLOORPLAN_DEF   ?= $(FLOW_DIR)/floorplan.def
 CHECK_PLACED    ?= $(FLOW_DIR)/placed.def
 CHECK_FINAL     ?= $(RELEASE_DIR)/$(TOP).def
@@ -21,14 +20,16 @@ $(CHECKS_DIR):
 # GRADE DESCRIPTIONS
 # Each grade other than the default has a design description written from design.json, committed in designs/,
 # and each grade has two more: LEVEL_lock_result.json reads the sources of the ECO's patched copy, and
-# LEVEL_release14.json those of the frozen RTL with the ECO's bench (tests/cases).
+# LEVEL_release14.json those of the frozen RTL with the ECO's bench (tests/cases). Each derivative's
+# description, krakow_thp_DERIVATIVE.json, reads the patched copy at the 1.125 GHz grade's period.
 DESIGN_BASE     ?= design.json
 DESIGN_GRADES    = $(filter-out 1g125,$(GRADES))
 grade_period_ns  = $(shell echo $(grade_period_$(1)) | awk '{ printf "%.3f", $$1 / 1000 }')
 grade_design     = $(PYTHON) scripts/grade_design.py --base $(DESIGN_BASE) --period-ns $(call grade_period_ns,$(1)) --output $(2) $(3)
 # design_variants GRADE: NAME:SOURCE words, SOURCE empty for the tree.
 design_variants  = $(if $(filter-out 1g125,$(1)),$(grade_level_$(1)):) $(grade_level_$(1))_$(ECO):$(ECO_SOURCE) \
-                   $(grade_level_$(1))_release14:$(ECO_BENCH_SOURCE)
+                   $(grade_level_$(1))_release14:$(ECO_BENCH_SOURCE) \
+                   $(if $(filter 1g125,$(1)),$(foreach derivative,$(DERIVATIVES),krakow_thp_$(derivative):$(ECO_SOURCE)))
 variant_name     = $(firstword $(subst :, ,$(1)))
 variant_source   = $(if $(word 2,$(subst :, ,$(1))),--source $(word 2,$(subst :, ,$(1))))
 
@@ -47,9 +48,12 @@ check-design-%: | $(CHECKS_DIR)
 	exit $$status
 
 # FLOORPLAN
-SPARE_SITES     ?= flow/spare_sites.txt
+# A derivative's outline is held to the die area goal of its limits and its starting utilization to at
+# least the share that its outline was derived for, where the released block keeps the frozen outline.
+DERIVATIVE_UTILIZATION := 65.0
+FLOORPLAN_LIMITS ?= $(if $(DERIVATIVE),--derivative-limits signoff/$(LEVEL).limits.toml --utilization-min $(DERIVATIVE_UTILIZATION))
 floorplan_check = $(PYTHON) scripts/check_floorplan.py --def $(1) --floorplan $(FLOORPLAN_DEF) \
-  --sites $(SITE_MAP) --spares $(SPARE_SITES) --platform $(PLATFORM_DIR) --chains $(2)
+  --sites $(SITE_MAP) --spares $(SPARE_SITES) --platform $(PLATFORM_DIR) --chains $(2) $(FLOORPLAN_LIMITS)
 
 check-floorplan: | $(CHECKS_DIR)
 	$(call floorplan_check,$(CHECK_PLACED),$(CHECKS_DIR)/chains_placed.txt)
@@ -130,9 +134,9 @@ check-scan: $(CELL_MODELS)
 
 # SPARE CELLS
 SPARES_DEF      ?= $(CHECK_FINAL)
-SPARES_CHANGE   ?= --change eco/$(RELEASE_CHANGE).txt
+SPARES_CHANGE   ?= $(if $(RELEASE_CHANGE),--change eco/$(RELEASE_CHANGE).txt)
 spares_check     = $(PYTHON) scripts/check_spares.py --def $(1) --sites $(SPARE_SITES) \
-  --settings flow/settings/floorplan.tcl flow/settings/spares.tcl --platform $(PLATFORM_DIR)
+  --settings $(SPARE_SETTINGS) --platform $(PLATFORM_DIR)
 
 check-spares:
 	@test -f $(SPARES_DEF) || { echo "check-spares: FAIL  no finished layout $(SPARES_DEF)"; exit 1; }
@@ -171,6 +175,11 @@ check-bad: $(CELL_MODELS) ci-place finish eco-source
 	    echo "check-bad: FAIL  check-floorplan passed on $$fault"; exit 1; fi; \
 	  grep -E "FAIL  .*$$pattern" $(BAD_DIR)/$$fault.log || { echo "check-bad: FAIL  $$fault not found"; exit 1; }; \
 	done
+	$(call expect_failure,$(BAD_DIR)/derivative_outline.log,FAIL  die area .* by the limits,\
+	  $(call floorplan_check,$(CHECK_PLACED),$(BAD_DIR)/derivative_outline.chains) \
+	  --derivative-limits signoff/krakow_thp_compact.limits.toml --utilization-min $(DERIVATIVE_UTILIZATION))
+	@grep -E 'FAIL  starting utilization .* \(at least' $(BAD_DIR)/derivative_outline.log || \
+	  { echo "check-bad: FAIL  the derivative's utilization bound passed on the released floorplan"; exit 1; }
 	$(PYTHON) scripts/break_layout.py slvt $(SLVT_DEF) $(BAD_DIR)/slvt.def
 	$(call expect_failure,$(BAD_DIR)/slvt.log,FAIL  SLVT,$(MAKE) --no-print-directory check-slvt SLVT_DEF=$(BAD_DIR)/slvt.def)
 	sed -f tests/cases/xprop_mgmt_link.sed rtl/mgmt_link.sv > $(BAD_DIR)/mgmt_link.sv

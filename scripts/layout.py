@@ -416,7 +416,10 @@ class Def:
                 values = words[index + 1:close]
                 x = last[0] if values[0] == "*" else int(values[0])
                 y = last[1] if values[1] == "*" else int(values[1])
-                points.append((x, y))
+                # A regular wire ends half its width past each point, a special wire at the point, unless the
+                # point gives its own extension.
+                extension = int(values[2]) if len(values) > 2 and re.fullmatch(r"\d+", values[2]) else None
+                points.append((x, y, extension))
                 last = [x, y]
                 index = close + 1
                 continue
@@ -437,9 +440,18 @@ class Def:
                 continue
             raise CheckError(f"{self.path}: unread route word '{word}' in net {net.name}")
         half = width // 2
-        for (x1, y1), (x2, y2) in zip(points, points[1:]):
-            net.shapes.append((layer, min(x1, x2) - half, min(y1, y2) - half,
-                               max(x1, x2) + half, max(y1, y2) + half, kind))
+        default = 0 if net.special else half
+        for (x1, y1, end1), (x2, y2, end2) in zip(points, points[1:]):
+            end1 = default if end1 is None else end1
+            end2 = default if end2 is None else end2
+            if (x1, y1) == (x2, y2):
+                net.shapes.append((layer, x1 - half, y1 - half, x1 + half, y1 + half, kind))
+            elif y1 == y2:
+                (low, low_end), (high, high_end) = sorted([(x1, end1), (x2, end2)])
+                net.shapes.append((layer, low - low_end, y1 - half, high + high_end, y1 + half, kind))
+            else:
+                (low, low_end), (high, high_end) = sorted([(y1, end1), (y2, end2)])
+                net.shapes.append((layer, x1 - half, low - low_end, x1 + half, high + high_end, kind))
         return index
 
     # GEOMETRY

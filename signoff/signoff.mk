@@ -3,19 +3,22 @@
 #   signoff/LEVEL.toml             the frozen design: release 1.4's RTL, bench and finished layout
 #   signoff/LEVEL_lock_result.toml ECO lock_result: the patched copy's RTL and bench, the released layout, and a
 #                                  [frozen] table against release 1.4's finished layout
+# and each derivative one, signoff/krakow_thp_DERIVATIVE.toml, which SIGNOFF_CONFIG and ECO_SIGNOFF_CONFIG both name.
 SIGNOFF_CONFIG     := signoff/$(LEVEL).toml
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_LEVEL).toml
 PLACED_DEF         ?= $(FLOW_DIR)/placed.def
 
 .PHONY: signoff signoff-eco signoff-frozen signoff-checks signoff-change signoff-early
-.PHONY: ci-lock ci-grades ci-grade-layouts ci-early ci-reset-entry ci-gating
+.PHONY: ci-lock ci-grades ci-grade-layouts ci-derivatives ci-early ci-reset-entry ci-gating
 
 # The ECO's whole sign-off, then the frozen design's, one after the other, then the project checks on the
 # released layout and the released function. Every part runs, and any failure fails the target.
+# A derivative has one level, whose configuration (signoff/krakow_thp_DERIVATIVE.toml) reads the patched copy
+# and the derivative's own layout, so its sign-off is that level's whole run and the project checks.
 signoff: finish synth eco-synth
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	$(if $(DERIVATIVE),,$(MAKE) --no-print-directory signoff-frozen || status=1;) \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	test $$status -eq 0
 
@@ -27,7 +30,7 @@ signoff-frozen:
 
 signoff-checks: eco-source
 	$(MAKE) --no-print-directory check-floorplan-final check-slvt check-clock check-xprop check-reset-entry check-gating \
-	  check-scan check-spares check-change-paths SOURCE=eco
+	  check-scan check-spares $(if $(RELEASE_CHANGE),check-change-paths) SOURCE=eco
 
 # A rehearsal of a metal-only change on the frozen layout has a configuration of its own, when it has one.
 CHANGE_CONFIG = signoff/$(LEVEL)_$(CHANGE).toml
@@ -43,7 +46,8 @@ signoff-early:
 # Every step runs even after a failure, so that one landing shows all that broke. A step that fails while
 # signoff/pending lists it by name is reported as open and does not fail the run. The function's checks run
 # on the released function (the patched copy), the layout's on the frozen RTL.
-CI_STEPS := ci-lock ci-grades check-designs ci-reset-entry ci-gating ci-place ci-equiv ci-early check-floorplan ci-grade-layouts
+CI_STEPS := ci-lock ci-grades check-designs ci-reset-entry ci-gating ci-place ci-equiv ci-early check-floorplan ci-grade-layouts \
+            ci-derivatives
 
 ci-lock: eco-source
 	signoff run -j $(THREADS) $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
@@ -57,6 +61,11 @@ ci-grades: eco-source
 ci-grade-layouts:
 	$(foreach grade,$(filter-out $(GRADE),$(GRADES)),$(MAKE) --no-print-directory ci-place ci-equiv ci-early check-floorplan \
 	  GRADE=$(grade) &&) true
+
+# Each derivative's own synthesis, placement, equivalence, early check and floorplan check.
+ci-derivatives:
+	$(foreach derivative,$(DERIVATIVES),$(MAKE) --no-print-directory ci-place ci-equiv ci-early check-floorplan \
+	  DERIVATIVE=$(derivative) &&) true
 
 ci-early:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci_early
