@@ -392,3 +392,43 @@ Release 1.5 removes the race of finding L6. The LOCK's answer is taken from the 
      - low
      - Release 1.5.1 keeps the change as an ECO. The tree's RTL, bench and model are release 1.4's again, byte for byte; the change is two patches in ``eco/`` that make applies to copies in the build folder; no netlist is committed and nothing in the build reads git history. Each grade's ECO has its own configuration and level (``krakow_thp_lock_result``, ``krakow_thp_1g4_lock_result``) with the grade's limits, a ``[frozen]`` table against release 1.4's DEF and its own goals, and the frozen design's configurations are release 1.4's (Krakow-THP plan, Release 1.5 change).
      - release run R8 of release 1.5.1: release 1.4's DEFs and then release 1.5's from the tree, SIGNOFF PASS for each grade's ECO and frozen design, ``make bench-base`` and ``make gatesim-base``
+
+Review of the compact derivative
+--------------------------------
+
+The compact derivative lays the released function out again in an outline for 65% starting utilization (Krakow-THP plan, Compact derivative). Its plan was read against the requirements and the released floorplan, with the outline recomputed from the formula, the tile and stack ranges added up along each edge, the pins counted against the edges between the tiles, the spare distances measured over the new core, and the stack pitch derived again. Reset, scan shift and the change from capture to pass were worked through the new floorplan, and no hazard of the floorplan was found there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - On a 7 by 5 grid 17 island centres fell into a tile or the keep-out, and the sites beside the north tiles lay 33.3 um from the nearest spare of a function, above the bound of 32 um. The centre at (179.82, 14.77) in the keep-out had no answer: 3 um west of the keep-out lies tile 3's halo, whose nearest edge leads back into the keep-out.
+     - high
+     - The derivative takes 8 by 5 islands. The spare planner moves a centre to the nearest point 3 um outside every SRAM halo and the keep-out, in up to three steps, and fails when it finds none.
+     - ``make spare-sites DERIVATIVE=compact`` (30.64 um at most); our spare check on the derivative's finished layout
+   * - C2
+     - The first outline, 467 rows, gave a die of 195.642 x 130.410 um, an aspect of 1.50021. With the 2.16 um margin only an even row count gives exactly 3:2. The floorplan check held the frozen outline and at most 56% at the start, which the derivative cannot meet.
+     - medium
+     - The core takes 466 rows and 3,535 sites, a die of 195.210 x 130.140 um (25,404.6 um2) at 65.39% to start, 66.03% with the spares. The floorplan check takes the die area goal from the derivative's limits and asks at least 65% at the start.
+     - our floorplan check on the derivative; ``make check-bad`` (the released floorplan against the derivative's bounds must fail)
+   * - C3
+     - The stack pitch spread the block's 0.120 W over the whole core, but the rails cover only the rows, 70% of the derivative's core, and the SRAMs draw through their own pins. At 13.67 um the rails would drop 0.29 to 0.36% instead of the 0.25% that the pitch was sized for.
+     - medium
+     - The derivative's power grid takes the cells' share, 96 mW, over the rows' 16,587 um2, which gives 4.46 uA per um and a pitch of 12.67 um. The released block keeps its grid, whose sign-off IR figure stands.
+     - the sign-off's IR check on the derivative
+   * - C4
+     - The plan understated the height between the SRAM halos and the centre line, named M5 to M7 for the crossing over the macro where only M6 runs horizontally, named the rebuilt macro for every pair, and put the capture unit's writes at most 40 um from the channels, where the east tiles are 150 to 160 um away.
+     - low
+     - The plan gives 17.0 and 18.8 um, the crossing on M6 over the inner macro of each tile, and the capture writes to the east tiles with about 70 ps of wire against about 340 ps of setup margin.
+     - the sign-off's setup at SS on the derivative (SRAM input paths)
+   * - C5
+     - The stack positions fell between sites, and the 72 management pins at 0.576 um take 41.5 um against the 29.0 um between the north stacks.
+     - low
+     - The column script puts every flop on a site and the site map holds those sites. The pins stand partly over the edges of the north stacks, which their wires reach on M5 and above.
+     - our floorplan check (4,160 slice registers on their sites, pins on their edges)

@@ -515,7 +515,7 @@ Compact derivative
 
 The quad-port PHY carries four instances of the block, so its area counts four times. The compact derivative closes release 1.5's function a second time, at 1.125 GHz, in a smaller 3:2 outline sized for 65% starting utilization instead of 53%. Its sign-off level is ``krakow_thp_compact``, with the limits of ``krakow_thp`` and a die area of at most 25,850 um2. The released block stays as it is, and make still builds its layouts exactly.
 
-The derivative takes its netlist from the patched copy of the frozen RTL (``make eco-source``), synthesized at 889 ps, and builds its own layout from that netlist. It has no metal-only change, since the function is in its RTL from the start.
+The derivative takes its netlist from the patched copy of the frozen RTL (``make eco-source``), synthesized at 889 ps, and builds its own layout from that netlist. It has no metal-only change, since the function is in its RTL from the start. It is chosen in make by ``DERIVATIVE=compact`` and has its own build folder (``build/compact``), layout settings (``flow/settings/compact``), slice site map, spare sites and sign-off configuration.
 
 =============================================== ===========================================================
 The derivative may differ in                    It keeps
@@ -534,59 +534,58 @@ settings
 Outline
 ~~~~~~~
 
-The outline follows from the formula under Floorplan with 0.65 in place of 0.53. The patched copy's netlist at 889 ps has 9,581.3 um2 of standard cells with scan flops counted, beside the SRAMs' 5,617.9 um2:
+The outline follows from the formula under Floorplan with 0.65 in place of 0.53. The patched copy's netlist at 889 ps has 9,581.3 um2 of standard cells with scan flops counted, beside the SRAMs' 5,617.9 um2. The formula gives a core of 24,158 um2, which rounds to 467 rows. With the 2.16 um margin only an even row count makes the die exactly 3:2 (a core of 40 + 7.5 n sites for n rows), so the core takes 466 rows:
 
 ============================================ ==================
 Quantity                                     Value
 ============================================ ==================
-core area, (cells + SRAMs) / 0.65 + keep-out 24,158 um2
-core, rows and sites rounded                 191.322 x 126.090 um
+core, rows and sites rounded                 190.890 x 125.820 um (3,535 sites by 466 rows)
 core margin                                  2.16 um
-die                                          195.642 x 130.410 um
-die area                                     25,513.7 um2
-starting utilization                         65.10%, 65.65% with the spares
+die                                          195.210 x 130.140 um
+die area                                     25,404.6 um2
+starting utilization                         65.39%, 66.03% with the spares
 keep-out's share of the core                 3.2% (2.7% in the released block)
 ============================================ ==================
 
-The die is 15% smaller than the released 30,024.9 um2 and leaves 336 um2 under the goal. The free area after the SRAMs, their halos and the keep-out is about 16,350 um2, so the cells fill 59% of it at the start against 46% in the released block. Global placement therefore aims at a density of 0.65, and the 15% that repair and the clock tree add brings the cells to about two thirds of the free area.
+The die is 15% smaller than the released 30,024.9 um2 and leaves 445 um2 under the goal. The free area after the SRAMs, their halos and the keep-out is about 16,250 um2, so the cells fill 59% of it at the start against 46% in the released block. The placement settings keep the released target density of 0.5, which the placer raises to the uniform density of the free area, 0.54, and the 15% that repair and the clock tree add brings the cells to about two thirds of the free area.
 
 Floorplan
 ~~~~~~~~~
 
-The released stack of tile, two slice bands and centre line does not fit the new height. Between a north SRAM's halo and the centre line there are 15.3 um, and 17.3 um on the south side, against the 22.7 um that a slice's two bands with their gaps need. Rotating the SRAMs would bring their M4 pins onto the macro's north or south edge, where the router would have to reach them against M4's direction, so they keep their orientation and every tile moves to a corner of the core instead:
+The released stack of tile, two slice bands and centre line does not fit the new height. Between a north SRAM's halo and the centre line there are 17.0 um, and 18.8 um on the south side. After the tile gap and the gap at the centre line that leaves 15.4 and 17.1 um, against the 22.7 um that a slice's two bands with their gaps need. Rotating the SRAMs would bring their M4 pins onto the macro's north or south edge, where the router would have to reach them against M4's direction, so they keep their orientation and every tile moves to a corner of the core instead:
 
 ============= ============== ==================== ===================================
 Pair          Tile corner    Tile x range (um)    Slice stack, x by y (um)
 ============= ============== ==================== ===================================
-0             northwest      2.16 to 52.88        55.04 to 83.12 by 78.57 to 128.25
-1             southwest      2.16 to 52.88        55.04 to 83.12 by 2.16 to 51.84
-2             northeast      142.76 to 193.48     112.52 to 140.60 by 78.57 to 128.25
-3             south, west of 113.84 to 164.56     83.60 to 111.68 by 2.16 to 51.84
+0             northwest      2.16 to 52.88        55.03 to 82.30 by 78.84 to 127.71
+1             southwest      2.16 to 52.88        55.03 to 82.30 by 2.16 to 51.03
+2             northeast      142.33 to 193.05     112.10 to 139.37 by 78.84 to 127.71
+3             south, west of 114.49 to 165.21     84.24 to 111.51 by 2.16 to 51.03
               the keep-out
 ============= ============== ==================== ===================================
 
-A tile keeps its two SRAMs, the capture macro mirrored on the west, and the channel of 17.28 um between their pin edges, which holds the staging registers and the hold buffers of the macro inputs. The north tiles stand 2.01 um below the core's north edge, as in the released block, and the south tiles on the core's south edge. The west tiles stand on the core's west edge, the northeast tile on its east edge, and the tile of pair 3 ends 1.08 um west of the keep-out, so every row piece beside an SRAM is either absent or wider than 14 um.
+The stack ranges are those of the flops on their sites. A tile keeps its two SRAMs, the capture macro mirrored on the west, and the channel of 17.28 um between their pin edges, which holds the staging registers and the hold buffers of the macro inputs. The north tiles stand 1.74 um below the core's north edge and the south tiles on the core's south edge. The west tiles stand on the core's west edge, the northeast tile on its east edge and the tile of pair 3 against the keep-out, so no row piece is left beside an SRAM on the outer side, and the pieces towards the die centre are wider than 14 um.
 
-Each pair's two slices stand one above the other beside its tile, on the side of the die's vertical centre line, from the core's north or south edge inwards. A slice keeps release 1.4's column geometry: 13 regressor columns of 16 bits and 12 tap columns with the accumulator of 24 bits, at a pitch of 2.16 um, bit k of a column two rows above bit k - 1, and a band gap of 0.54 um. The horizontal wiring in each row pair is therefore that of the released block, which routed. The two slices of a stack are 4.32 um apart with their tap bands towards that gap, so the error unit that drives all taps of the pair faces both tap bands across it. A stack is 28.08 um wide and 49.68 um tall.
+Each pair's two slices stand one above the other beside its tile, on the side of the die's vertical centre line, from the core's north or south edge inwards. A slice keeps release 1.4's column geometry: 13 regressor columns of 16 bits and 12 tap columns with the accumulator of 24 bits, at a pitch of 2.16 um, bit k of a column two rows above bit k - 1, and a band gap of 0.54 um. The horizontal wiring in each row pair is therefore that of the released block, which routed. The two slices of a stack are 4.32 um apart with their tap bands towards that gap, so the error unit that drives all taps of the pair faces both tap bands across it. A stack is 28.08 um wide and 49.68 um tall, and the column script puts every flop on a site.
 
-The south edge is the tightest. Beside the keep-out it leaves 163.48 um of core, and tile 1, its halo and gap, both stacks, the gap and halo to tile 3, tile 3 and its halo to the keep-out take all but 0.48 um, which is what separates the stacks of pairs 1 and 3. The north stacks leave 29.4 um between them for the packet units and FIFOs behind the management pins, and the stacks of the two edges leave a strip of 26.7 um across the middle of the die for the capture units, the error units, the replicas, the sequencer and the renormalizer.
+The south edge is the tightest. Beside the keep-out it leaves 163.05 um of core, and tile 1, its halo and gap, both stacks, the gap and halo to tile 3 and tile 3 take all but 1.13 um, which is what separates the stacks of pairs 1 and 3. The north stacks leave 29.0 um between them for the packet units and FIFOs behind the management pins, and the stacks of the two edges leave a strip of about 27 um across the middle of the die for the capture unit, the error units, the replicas, the sequencer and the renormalizer.
 
-The FFE pins stand on the west edge between the two west tiles, which leave 40.1 um there for 54 pins at 0.576 um (31.1 um). The management pins stand on the north edge between the north tiles, and the scan pins on the south edge between tiles 1 and 3.
+The FFE pins stand on the west edge between the two west tiles, which leave 40.1 um there (37.9 um between their halos) for 54 pins at 0.576 um (31.1 um). The 72 management pins stand on the north edge between the north tiles and take 41.5 um, so a few stand over the edges of the north stacks. The scan pins stand on the south edge between tiles 1 and 3.
 
 Paths
 ~~~~~
 
-A read lands in its staging register in the channel, and the next cycle's path runs from there to the regressor lines of the pair's two slices. In the released block the stack lay just inside the tile, and that path was at most about 30 um long. Beside the tile it crosses the rebuilt macro, 16.72 um wide, on M5 to M7, and is up to about 80 um long, which at the flow's wire values (32.3 ohm and 0.173 fF per um) and one buffer costs about 40 ps of a register-to-register path of 889 ps. The capture unit writes its SRAM from the middle strip, at most about 40 um from the channel's open end. The slice datapath, lock search, replica loop and renormalizer keep their released logic, and their wires shorten with the smaller die.
+A read lands in its staging register in the channel, and the next cycle's path runs from there to the regressor lines of the pair's two slices. In the released block the stack lay just inside the tile, and that path was at most about 30 um long. Beside the tile it crosses the inner macro, the rebuilt one in pairs 0 and 1 and the capture one in pairs 2 and 3, 16.72 um wide. The macro obstructs M1 to M4, so the horizontal part of the crossing is on M6, which has 656 tracks over the macro's 42 um. The path is up to about 80 um long, which at the flow's wire values (32.3 ohm and 0.173 fF per um) and one buffer costs about 40 ps of a register-to-register path of 889 ps. The capture unit lies behind the west pins, and its writes to the east tiles run 150 to 160 um, about 70 ps of wire against the SRAM inputs' setup margin of about 340 ps. The slice datapath, lock search, replica loop and renormalizer keep their released logic, and their wires shorten with the smaller die.
 
 Power grid
 ~~~~~~~~~~
 
-The rail current per um grows with the power over the smaller core: 0.120 W over 24,124 um2 at 0.54 um of rows a rail and 0.70 V gives 3.84 uA per um, and the stack pitch for a quarter of the 1% budget along the rails becomes 13.67 um, against 14.86 um in the released block. The power grid script derives it from the core, and every channel and pocket keeps its own stacks. The sign-off's IR figure remains an estimate.
+The rails feed only the rows, which cover about 70% of the derivative's core, and each SRAM draws through its own pins. The power grid script therefore takes the cells' share of the block's power, 0.120 W less the SRAMs' 24 mW, over the rows' area of 16,587 um2 at 0.54 um of rows a rail and 0.70 V, which gives 4.46 uA per um. The stack pitch for a quarter of the 1% budget along the rails is then 12.67 um, against 14.86 um in the released block, whose script spreads the whole power over the core. Every channel and pocket keeps its own stacks, and the sign-off's IR figure remains an estimate.
 
 Spares and scan
 ~~~~~~~~~~~~~~~
 
-The spare plan is the released one: 7 by 5 islands over the core, each island's cells placed on fill of the derivative's own routed layout, and at most 32 um from any site to the nearest spare of each function. The smaller core brings the islands to a pitch of 27.33 by 25.22 um. The derivative's spare sites and slice site map are files of their own. The scan chains are stitched as in the released block, by location and then by clock leaf.
+The spare plan is the released one, with its mix and its 32 um bound, and each island's cells stand on fill of the derivative's own routed layout. On a 7 by 5 grid 17 of the 35 centres fall into a tile or the keep-out, and the sites beside the north tiles then lie up to 33.3 um from a spare, so the derivative takes 8 by 5 islands at a pitch of 23.86 by 25.16 um. A centre inside an SRAM halo or the keep-out moves to the nearest point 3 um outside every such box, which at the southeast corner takes two steps. The derivative's spare sites and slice site map are files of their own. The scan chains are stitched as in the released block, by location and then by clock leaf.
 
 RTL freeze
 ----------
