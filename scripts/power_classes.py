@@ -9,6 +9,7 @@ from unit_map import buffer_of, unit_of
 
 SEQUENTIAL = re.compile(r"^(A?SYNC_)?S?DFF|^SDF|^DHL|^DLL")
 GATE = re.compile(r"^ICG")
+SPARE = re.compile(r"^spare_i\d+_")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 CLOCK_INPUTS = {"CLK", "A"}
 ACTIVITY = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
@@ -142,7 +143,7 @@ def classify(rows, rates, domain, carriers, owner, clocks, macro_mw):
     classes = collections.OrderedDict((name, [0.0, 0.0, 0]) for name in
                                       ["SRAM allowance", "SRAM Liberty"] +
                                       [f"flops clocked {label} of cycles" for _, label in BANDS] +
-                                      ["clock tree", "clock gates", "other logic"])
+                                      ["clock tree", "clock gates", "other logic", "spare cells"])
     busy = collections.defaultdict(lambda: [0.0, 0.0, 0])
     units = collections.defaultdict(lambda: [0.0, 0.0, 0])
     bands = collections.Counter()
@@ -161,6 +162,9 @@ def classify(rows, rates, domain, carriers, owner, clocks, macro_mw):
             continue
         if cell.startswith("fakeram"):
             kind = "SRAM Liberty"
+        elif SPARE.match(name):
+            # Spares and their tie cells are never clocked and leak alone.
+            kind = "spare cells"
         elif GATE.match(cell):
             kind = "clock gates"
         elif SEQUENTIAL.match(cell):
@@ -181,6 +185,8 @@ def classify(rows, rates, domain, carriers, owner, clocks, macro_mw):
         unit = "clock tree" if name in carriers else owner.get(name) or "other"
         if cell.startswith("fakeram"):
             unit = "SRAMs"
+        elif kind == "spare cells":
+            unit = "spares"
         if kind == f"flops clocked {BANDS[0][1]} of cycles":
             busy[unit][0] += dynamic
             busy[unit][1] += leakage
