@@ -63,6 +63,22 @@ krakow_thp_1g4_rehearsal_1g4,setup_slack_ns,0.115244
 krakow_thp_1g4_rehearsal_1g4,synth_cells,51150
 krakow_thp_1g4_rehearsal_1g4,timed_endpoints,80259
 krakow_thp_1g4_rehearsal_1g4,wire_length_um,384975
+krakow_thp_compact,bench_pass_cycles,24575
+krakow_thp_compact,bench_taps,24
+krakow_thp_compact,cell_area_um2,10306.7
+krakow_thp_compact,core_area_um2,24017.8
+krakow_thp_compact,die_area_um2,25404.6
+krakow_thp_compact,excepted_endpoints,364
+krakow_thp_compact,exceptions,7
+krakow_thp_compact,hold_slack_ns,0.009526
+krakow_thp_compact,max_delays_ns,0.889
+krakow_thp_compact,pass_cycles_per_tap,1023.96
+krakow_thp_compact,period_ns,0.889
+krakow_thp_compact,power_mw,44.2365
+krakow_thp_compact,setup_slack_ns,0.155594
+krakow_thp_compact,synth_cells,50345
+krakow_thp_compact,timed_endpoints,80259
+krakow_thp_compact,wire_length_um,367354
 krakow_thp_lock_result,bench_pass_cycles,24575
 krakow_thp_lock_result,bench_taps,24
 krakow_thp_lock_result,cell_area_um2,10289.5
