@@ -187,3 +187,44 @@ The scan map and the slice columns are the same files as release 1.4's in both g
 
 Release 1.5.1 keeps release 1.5's change as an ECO of the frozen design (Krakow-THP plan, Release 1.5 change) and changes no view's content but the Liberty library names. The views now carry the ECO levels' names, so the top renames its references to them: ``krakow_thp_lock_result`` for ``krakow_thp`` and ``krakow_thp_1g4_lock_result`` for ``krakow_thp_1g4``, the Liberty libraries included (``krakow_thp_lock_result_ss``). The RTL of the released block, which equivalence at the top reads against the netlist, is the tree's with the ECO's RTL patch applied (``make eco-source`` writes it to ``build/eco_source/lock_result/rtl``); the tree's ``rtl/`` alone is release 1.4's.
 
+
+Compact derivative
+------------------
+
+Release 1.6 adds the compact derivative, level ``krakow_thp_compact``: the released function of release 1.5 laid out again at 1.125 GHz in a smaller outline, for a quad-port PHY that wants the area of its four instances back (Krakow-THP plan, Compact derivative). It behaves at the ports as the released 1.125 GHz block does, has the same cell name, pins, layers and keep-out, and is timed to the same budgets. ``make handoff DERIVATIVE=compact`` builds its views into ``build/compact/handoff``, named for its level (``krakow_thp_compact.lef``, ``krakow_thp_compact_ss.lib`` and so on). They are the released block's views less the change note, since the derivative's function is in its netlist. Its figures below are read from those views and from run W5.
+
+========================================== =========================================== =============================================
+Figure                                     Released block (``krakow_thp_lock_result``) Derivative (``krakow_thp_compact``)
+========================================== =========================================== =============================================
+die                                        212.22 x 141.48 um (30,024.9 um2)           195.21 x 130.14 um (25,404.6 um2)
+keep-out                                   30 x 30 um at the southeast corner          30 x 30 um at the southeast corner
+FFE pins, west edge, y range               55.500 to 86.028 um                         48.924 to 79.452 um
+management pins, north edge, x range       85.644 to 126.540 um                        77.148 to 118.044 um
+scan pins, south edge, x range             82.956 to 101.388 um                        74.460 to 92.892 um
+pin pitch and layers                       0.576 um, M4 west, M5 north and south       0.576 um, M4 west, M5 north and south
+M9 power straps                            25 VDD and 25 VSS                           20 VDD and 21 VSS, at 12.67 um or less
+core_clk insertion, SS, min to max         145.5 to 228.3 ps                           138.8 to 215.1 ps
+core_clk insertion, FF, min to max         93.8 to 156.6 ps                            86.7 to 142.6 ps
+mgmt_clk insertion, SS, min to max         85.6 to 95.9 ps                             90.8 to 98.4 ps
+mgmt_clk insertion, FF, min to max         55.7 to 63.8 ps                             60.1 to 65.9 ps
+core_clk reference register                ``u_dsp.pair[0].u_slice0.``                 ``u_dsp.pair[0].u_replica.``
+                                           ``write_enable_q[4]$_DFF_P_/CLK``           ``g_coefficient[16].value_q[10]$_DFF_P_/CLK``
+core_clk mean arrival, SS and FF           230.2 and 151.9 ps                          212.6 and 138.4 ps
+mgmt_clk reference register                ``u_inbound_fifo.``                         ``u_inbound_fifo.``
+                                           ``storage_q[402]$_DFF_P_/CLK``              ``storage_q[54]$_DFF_P_/CLK``
+mgmt_clk mean arrival, SS and FF           109.6 and 66.7 ps                           110.6 and 68.4 ps
+FFE inputs, setup at SS and hold at FF (1) +259.5 and +18.1 ps                         +262.4 and +17.3 ps
+spare cells                                910 in 35 islands                           1,040 in 40 islands
+========================================== =========================================== =============================================
+
+(1) Our own timer on the extracted layout.
+
+The pin positions are read from the finished DEFs, in um from the die's lower left corner. The port budgets are those of the table under Timing at the pins, counted from the derivative's own reference registers. A top level that takes the derivative instead of the released block must change:
+
+- the footprint and placement: the outline is 17.01 um narrower and 11.34 um lower, and the keep-out stays 30 x 30 um at the southeast corner
+- its wires to the pins, which stand on the same edges in the same order at the same pitch, but 6.6 um lower on the west edge and 8.5 um further west on the north and south edges
+- its power grid's connection to the block, whose M9 straps stand at other positions and a closer pitch (the abstract gives them)
+- its clock tree balance, since the core_clk insertion is 6.7 to 13.2 ps shorter at SS and the mgmt_clk insertion up to 5.2 ps longer
+- every view, since the netlist, SPEF, Liberty, standalone SDC (other reference pins), scan map (another order and inversions in the chains) and spare map (40 islands) are the derivative's own
+
+The behaviour at the ports, the resets and their lengths, the scan ports and modes, the layers over the keep-out and the 1% IR budget of the block do not change.

@@ -56,6 +56,10 @@ R8  06aab67 sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Re
 R8  06aab67 sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Release 1.5 as an ECO (release run, krakow_thp)
 R8  06aab67 sign-off  +114.7   0        +7.3 n/a      0     30,025     57,106 Release 1.5 as an ECO (release run, krakow_thp_1g4_lock_result)
 R8  06aab67 sign-off  +115.1   0        +7.8 n/a      0     30,025     57,106 Release 1.5 as an ECO (release run, krakow_thp_1g4)
+C1  n/a     route     +140.9   0        +9.7 17 (7)   0     25,514     53,984 Compact derivative (first outline, flow's figures, scripts uncommitted)
+C2  c79e1ce finish    +150.1   0        +9.9 8 (8)    0     25,405     56,624 Compact derivative (flow's figures)
+C3  c329792 sign-off  +155.6   0        +9.5 8 (8)    0     25,405     56,624 Compact derivative (failed, record)
+W5  c329792 sign-off  +155.6   0        +9.5 8 (8)    0     25,405     56,624 Compact derivative (record)
 === ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
@@ -65,6 +69,10 @@ n/a marks a figure that the stage does not give or that was not recorded for tha
 (5) 7 gcell edges stay over the derated capacity after repair, and the detailed router ends with no violation.
 
 (6) 8 gcell edges stay over the derated capacity after repair, and the detailed router ends with no violation.
+
+(7) 17 gcell edges stay over the derated capacity after repair, all where a power stack crosses a slice stack, each with free tracks left, and the detailed router ends with no violation.
+
+(8) 8 gcell edges stay over the derated capacity after repair, each on a power stack and with free tracks left, and the detailed router ends with no violation.
 
 (1) Cell and SRAM area at synthesis, TAPS = 24, before the outline existed.
 
@@ -111,3 +119,5 @@ R7 is the release run of release 1.5: ``make finish THREADS=4`` for both grades,
 W3 and W4 are the whole sign-offs of the ECO levels of release 1.5.1, ``krakow_thp_lock_result`` and ``krakow_thp_1g4_lock_result``, with ``--record`` on commit 17fca61 in the working copy, on the layouts that ``make finish`` built from the frozen tree (DEFs of W1 and W2) and with the design and bench of the patched copy. Both ended ``SIGNOFF PASS`` with 29 passed, and they wrote the two levels' rows of the record (excerpts in ``w3_signoff_excerpt.txt`` and ``w4_signoff_excerpt.txt``). Their figures equal W1's and W2's.
 
 R8 is the release run of release 1.5.1: ``make finish THREADS=4`` for both grades, then ``make signoff THREADS=8`` for each grade one after the other, each running the ECO level's whole sign-off, the frozen design's and the project checks, with ``make handoff``, ``make check-bad``, ``make bench-base`` and ``make gatesim-base`` of both grades beside them on 3 threads, in a clean clone of release commit 06aab67 with the locked limits beside it, so the lock and record checks applied. It gave release 1.4's and release 1.5's DEFs and ``SIGNOFF PASS`` with 30 passed for all four levels (excerpt in ``r8_release_signoff_excerpt.txt``). CI on a fresh clone of 06aab67 with an empty HOME ended 10 passed, 0 failed in 875 s.
+
+C1 to C3 and W5 are the compact derivative's runs, level ``krakow_thp_compact`` (Compact derivative). C1 and C2 are its layout trials, each built with 4 threads through the flow, with the flow's own figures: C1 the first outline of 467 rows in the working copy, C2 the outline of 466 rows with the review's fixes, in the working copy that became commit c79e1ce. C3 is the whole sign-off of C2's layout with 8 threads, which passed every check but the record, and W5 the same with ``--record``, which wrote the level's rows and ended ``SIGNOFF PASS krakow_thp_compact: 29 passed``. C1's cells are those after routing, before the spares, and the others' the placed cells without fill, taps and decaps. C3's and W5's WNS and hold are the sign-off's.
