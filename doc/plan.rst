@@ -547,7 +547,7 @@ starting utilization                         65.39%, 66.03% with the spares
 keep-out's share of the core                 3.2% (2.7% in the released block)
 ============================================ ==================
 
-The die is 15% smaller than the released 30,024.9 um2 and leaves 445 um2 under the goal. The free area after the SRAMs, their halos and the keep-out is about 16,250 um2, so the cells fill 59% of it at the start against 46% in the released block. The placement settings keep the released target density of 0.5, which the placer raises to the uniform density of the free area, 0.54, and the 15% that repair and the clock tree add brings the cells to about two thirds of the free area.
+The die is 15% smaller than the released 30,024.9 um2 and leaves 445 um2 under the goal. The free area after the SRAMs, their halos and the keep-out is about 16,250 um2, so the cells fill 59% of it at the start against 46% in the released block. The placement settings keep the released target density of 0.5, which the placer raises to the uniform density of the free area, 0.54, and the 15% that repair and the clock tree add brings the cells to about two thirds of the free area. Our floorplan check holds the derivative's die to the die area goal of its limits and its starting utilization to at least 65%, with the spares counted, where the released block keeps the frozen outline and at most 56%.
 
 Floorplan
 ~~~~~~~~~
@@ -586,6 +586,8 @@ Spares and scan
 ~~~~~~~~~~~~~~~
 
 The spare plan is the released one, with its mix and its 32 um bound, and each island's cells stand on fill of the derivative's own routed layout. On a 7 by 5 grid 17 of the 35 centres fall into a tile or the keep-out, and the sites beside the north tiles then lie up to 33.3 um from a spare, so the derivative takes 8 by 5 islands at a pitch of 23.86 by 25.16 um. A centre inside an SRAM halo or the keep-out moves to the nearest point 3 um outside every such box, which at the southeast corner takes two steps. The derivative's spare sites and slice site map are files of their own. The scan chains are stitched as in the released block, by location and then by clock leaf.
+
+The placement, clock tree, routing and ECO stages take the 1.125 GHz grade's settings, repair margins included. Only the ECO round's DRC marker boxes, which name cells of the released layout, are cleared.
 
 RTL freeze
 ----------

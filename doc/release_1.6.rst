@@ -5,6 +5,20 @@ Release 1.6 adds the compact derivative of the released block, level ``krakow_th
 
 Run W5, the derivative's whole sign-off with ``--record`` on commit c329792, ended ``SIGNOFF PASS krakow_thp_compact: 29 passed``, and every project check passed on the same layout (run record Compact derivative).
 
+The release commit is 2b5c82a. Run R9 ran in a clean clone of it with the locked limits beside it. ``make finish`` gave the derivative's DEF 485ba0e0, the one that W5 signed off, and the grades' DEFs of release 1.5.1 (ec68e3b4 and 10dfc0d2, then 3ab2daa1 and 8ee8d228). ``make signoff`` of the derivative and of each grade, one after the other, ended:
+
+================================ ===================== ============= ============ ============ ===============
+Level                            Verdict               Setup, SS     Hold, FF     Power, TT    IR, VDD and VSS
+================================ ===================== ============= ============ ============ ===============
+``krakow_thp_compact``           SIGNOFF PASS, 30      +155.6 ps     +9.5 ps      44.24 mW     0.70%, 0.79%
+``krakow_thp_lock_result``       SIGNOFF PASS, 30      +158.8 ps     +9.8 ps      43.72 mW     0.67%, 0.67%
+``krakow_thp``                   SIGNOFF PASS, 30      +158.8 ps     +9.8 ps      43.72 mW     0.67%, 0.67%
+``krakow_thp_1g4_lock_result``   SIGNOFF PASS, 30      +114.7 ps     +7.3 ps      48.89 mW     0.83%, 0.76%
+``krakow_thp_1g4``               SIGNOFF PASS, 30      +115.1 ps     +7.8 ps      48.89 mW     0.83%, 0.76%
+================================ ===================== ============= ============ ============ ===============
+
+The record was compared for all five levels, and every project check passed on each layout and on the released function. In the same clone ``make handoff`` built 13 views of the derivative, equal to those of W5's layout but for the GDS's time stamps, and 14 of each grade, ``make check-bad`` passed with its new case of the released floorplan against the derivative's bounds, and ``make bench-base`` and ``make gatesim-base`` of both grades failed bench run lock on the frozen design as they must. CI on a fresh clone of 2b5c82a with an empty HOME ended 11 passed, 0 failed in 1,122 s (excerpt in ``runs/r9_release_signoff_excerpt.txt``).
+
 Outline and floorplan
 ---------------------
 

@@ -60,6 +60,11 @@ C1  n/a     route     +140.9   0        +9.7 17 (7)   0     25,514     53,984 Co
 C2  c79e1ce finish    +150.1   0        +9.9 8 (8)    0     25,405     56,624 Compact derivative (flow's figures)
 C3  c329792 sign-off  +155.6   0        +9.5 8 (8)    0     25,405     56,624 Compact derivative (failed, record)
 W5  c329792 sign-off  +155.6   0        +9.5 8 (8)    0     25,405     56,624 Compact derivative (record)
+R9  2b5c82a sign-off  +155.6   0        +9.5 8 (8)    0     25,405     56,624 Compact derivative (release run, krakow_thp_compact)
+R9  2b5c82a sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Compact derivative (release run, krakow_thp_lock_result)
+R9  2b5c82a sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Compact derivative (release run, krakow_thp)
+R9  2b5c82a sign-off  +114.7   0        +7.3 n/a      0     30,025     57,106 Compact derivative (release run, krakow_thp_1g4_lock_result)
+R9  2b5c82a sign-off  +115.1   0        +7.8 n/a      0     30,025     57,106 Compact derivative (release run, krakow_thp_1g4)
 === ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
@@ -121,3 +126,5 @@ W3 and W4 are the whole sign-offs of the ECO levels of release 1.5.1, ``krakow_t
 R8 is the release run of release 1.5.1: ``make finish THREADS=4`` for both grades, then ``make signoff THREADS=8`` for each grade one after the other, each running the ECO level's whole sign-off, the frozen design's and the project checks, with ``make handoff``, ``make check-bad``, ``make bench-base`` and ``make gatesim-base`` of both grades beside them on 3 threads, in a clean clone of release commit 06aab67 with the locked limits beside it, so the lock and record checks applied. It gave release 1.4's and release 1.5's DEFs and ``SIGNOFF PASS`` with 30 passed for all four levels (excerpt in ``r8_release_signoff_excerpt.txt``). CI on a fresh clone of 06aab67 with an empty HOME ended 10 passed, 0 failed in 875 s.
 
 C1 to C3 and W5 are the compact derivative's runs, level ``krakow_thp_compact`` (Compact derivative). C1 and C2 are its layout trials, each built with 4 threads through the flow, with the flow's own figures: C1 the first outline of 467 rows in the working copy, C2 the outline of 466 rows with the review's fixes, in the working copy that became commit c79e1ce. C3 is the whole sign-off of C2's layout with 8 threads, which passed every check but the record, and W5 the same with ``--record``, which wrote the level's rows and ended ``SIGNOFF PASS krakow_thp_compact: 29 passed``. C1's cells are those after routing, before the spares, and the others' the placed cells without fill, taps and decaps. C3's and W5's WNS and hold are the sign-off's.
+
+R9 is the release run of release 1.6: ``make finish THREADS=4`` of the derivative and both grades, then ``make signoff THREADS=8`` of the derivative and of each grade one after the other, in a clean clone of release commit 2b5c82a with the locked limits beside it, with ``make handoff`` of all three, ``make check-bad``, ``make bench-base`` and ``make gatesim-base`` of both grades beside them on 3 threads. All five levels ended ``SIGNOFF PASS`` with 30 passed and the record compared, on the DEFs of W5 and of release 1.5.1 (excerpt in ``r9_release_signoff_excerpt.txt``).

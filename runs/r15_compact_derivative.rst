@@ -74,4 +74,9 @@ The power is 0.52 mW above the released block's, almost all in the clock tree (5
 
 The floorplan check first failed on the finished layout with ``keep-out holds 1 supply shapes (VSS M9)``. The power grid had placed a small VSS stack at (173.0, 30.04 to 30.82) um for the rails of the first two rows above the keep-out, and our check drew special wires half their width past their end points, as for regular wires, which put the stack's M9 0.26 um into the keep-out. The GDS, which the merge writes from the same DEF, draws the stack flush from 30.04 um, and so do the power grid's own column straps, which end at 30.47 um. Our check now reads special wires with flush ends unless a point gives its extension. It still fails on every bad layout of ``make check-bad``, and it passes on the released layouts of both grades as before.
 
+Release run R9
+--------------
+
+R9 built the derivative and both grades in a clean clone of release commit 2b5c82a with the locked limits beside it, with 4 threads for the layouts and 8 for the sign-offs. The derivative's finished DEF came out as W5's (485ba0e0, with the spares' base DEF 862adb16), and the grades' DEFs as release 1.5.1's. ``make signoff DERIVATIVE=compact`` ended ``SIGNOFF PASS krakow_thp_compact: 30 passed`` with the record compared (18 of 18 items), and ``make signoff`` of each grade then passed its ECO level and its frozen level with 30 checks each. Every project check passed, ``make handoff DERIVATIVE=compact`` built 13 views, equal to those of the working copy's layout but for the GDS's time stamps, and ``make check-bad`` passed (excerpt in ``r9_release_signoff_excerpt.txt``). CI on a fresh clone of the same commit ended 11 passed, 0 failed in 1,122 s, its derivative step taking about 3.5 minutes.
+
 What stays open: the 8 edges over the derated capacity, which detailed routing cleared without a violation, and the power at the workload, 44.24 mW, which leaves 0.76 mW under the goal of 45.0 mW against 1.28 mW for the released block.
