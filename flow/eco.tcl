@@ -61,7 +61,7 @@ foreach layer {M6 M7} {
   lappend keepout_blocks [odb::dbObstruction_create $block [$tech findLayer $layer] \
     [expr {round($keepout_um * $dbu)}] 0 [[$block getDieArea] xMax] [expr {round($keepout_size * $dbu)}]]
 }
-detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer
 foreach obstruction $keepout_blocks { odb::dbObstruction_destroy $obstruction }
 
 # FILL

@@ -37,5 +37,5 @@ foreach layer {M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] \
     [expr {round($keepout_um * $dbu)}] 0 [[$block getDieArea] xMax] [expr {round($keepout_size * $dbu)}]
 }
-detailed_route -output_drc $change_dir/drc.rpt -bottom_routing_layer M1 -top_routing_layer $eco_top_layer
+detailed_route -output_drc $change_dir/drc.rpt -bottom_routing_layer $bottom_routing_layer -top_routing_layer $eco_top_layer
 write_def $::env(ROUTED_DEF)

@@ -1,6 +1,9 @@
 import argparse
 import collections
+import os
+import pathlib
 import re
+import subprocess
 import sys
 import tomllib
 
@@ -20,6 +23,8 @@ STRAP_MAX = 2.0                   # um, longest supply shape on M3 to M7 that is
 SUPPLY_RAIL_LAYERS = {"M1", "M2"}
 SUPPLY_MESH_LAYERS = {"M8", "M9"}
 STRAP_LAYERS = {"M3", "M4", "M5", "M6", "M7"}
+SIGNAL_LAYERS = (1, 7)            # signals route on M1 to M7; M8 and M9 carry power
+FLOW_ROOT = pathlib.Path(__file__).resolve().parent.parent / "flow"
 SRAM_MASTER = "fakeram_256x64"
 CORE_CHAINS = 15
 CHAIN_SPREAD = 0.05
@@ -335,6 +340,99 @@ def check_supply_layers(design, report):
     report.check(not straps, f"supply wires (um): {figures}; straps on M3 to M7: {sum(straps.values())}")
 
 
+# ROUTING LAYERS
+# Each stage script that routes names its layers through variables, which the flow's settings set for the
+# grade and derivative in the environment, as the stage loads them.
+
+SPACE = r"(?:[ \t]|\\\n)+"          # blanks and line continuations
+ROUTING_ARGUMENT = re.compile(rf"(-(?:top|bottom)_routing_layer){SPACE}(\S+)"
+                              rf"|set_routing_layers((?:{SPACE}-\w+{SPACE}\S+)+)"
+                              rf"|set_global_routing_layer_adjustment{SPACE}(\S+)")
+READ_LAYERS = """
+if {[catch {
+  set flow_root $env(CHECK_FLOW_ROOT)
+  source $flow_root/load_settings.tcl
+  set before [info globals]
+  foreach name $env(CHECK_SETTINGS) { load_settings $name }
+  foreach var [lsort -unique [concat $env(CHECK_VARIABLES) [info globals *_layer] [info globals *_layers]]] {
+    if {$var in $before && $var ni $env(CHECK_VARIABLES)} continue
+    puts [expr {[info exists ::$var] ? "layer\t$var\t[set ::$var]" : "unset\t$var"}]
+  }
+} message]} { puts stderr $message; exit 1 }
+"""
+
+
+def routing_arguments(text):
+    # (line, option, argument, kind) of every layer argument; a range for the global router, a layer otherwise.
+    text = re.sub(r"(^|;)[ \t]*#.*", r"\1", text, flags=re.MULTILINE)
+    found = []
+    for match in ROUTING_ARGUMENT.finditer(text):
+        number = text.count("\n", 0, match.start()) + 1
+        if match.group(1):
+            found.append((number, match.group(1), match.group(2), "layer"))
+        elif match.group(3):
+            found += [(number, option, argument, "range")
+                      for option, argument in re.findall(rf"(-\w+){SPACE}(\S+)", match.group(3))]
+        else:
+            found.append((number, "set_global_routing_layer_adjustment", match.group(4), "range"))
+    return found
+
+
+def layer_problem(value, kind):
+    numbers = re.fullmatch(r"M(\d+)-M(\d+)" if kind == "range" else r"M(\d+)", value)
+    if not numbers:
+        return f"is no {'range Mi-Mj' if kind == 'range' else 'single layer'}"
+    low, high = int(numbers.group(1)), int(numbers.group(numbers.lastindex))
+    if low > high:
+        return "runs downwards"
+    if low < SIGNAL_LAYERS[0] or high > SIGNAL_LAYERS[1]:
+        return f"leaves M{SIGNAL_LAYERS[0]} to M{SIGNAL_LAYERS[1]}"
+    return None
+
+
+def check_routing_layers(report, flow_root):
+    flow_root = pathlib.Path(flow_root)
+    grade, derivative = os.environ.get("GRADE"), os.environ.get("DERIVATIVE")
+    report.line(f"routing-layer settings of grade {grade}" + (f", derivative {derivative}" if derivative else "")
+                + f" under {flow_root}")
+    literal = []
+    stages = 0
+    for script in sorted(flow_root.rglob("*.tcl")):
+        if flow_root / "settings" in script.parents:
+            continue
+        text = script.read_text()
+        arguments = routing_arguments(text)
+        literal += [f"{flow_root.name}/{script.relative_to(flow_root)}:{number} {option} {argument}"
+                    for number, option, argument, kind in arguments if not re.fullmatch(r"\$\{?\w+\}?", argument)]
+        if not arguments:
+            continue
+        stages += 1
+        kinds = {argument.strip("${}"): kind for number, option, argument, kind in arguments
+                 if argument.startswith("$")}
+        settings = re.findall(r"^\s*load_settings\s+(\w+)", text, re.MULTILINE)
+        environment = dict(os.environ, CHECK_FLOW_ROOT=str(flow_root), CHECK_SETTINGS=" ".join(settings),
+                           CHECK_VARIABLES=" ".join(kinds))
+        run = subprocess.run(["tclsh"], input=READ_LAYERS, text=True, capture_output=True, env=environment)
+        values = [line.split("\t") for line in run.stdout.splitlines() if line.startswith(("layer\t", "unset\t"))]
+        problems = []
+        if run.returncode or not values:
+            problems.append("settings not read: " + (run.stderr.strip().splitlines() or ["no layer variables"])[0])
+        for fields in values:
+            if fields[0] == "unset":
+                problems.append(f"{fields[1]} is not set")
+                continue
+            kind = kinds.get(fields[1], "range" if fields[1].endswith("_layers") else "layer")
+            problem = layer_problem("\t".join(fields[2:]), kind)
+            if problem:
+                problems.append(f"{fields[1]} {fields[2]} {problem}")
+        figures = [", ".join(" ".join(fields[1:]) for fields in values)] if values else []
+        report.check(not problems, f"{script.stem} (settings {' '.join(settings) or 'none'}): "
+                     + "; ".join(figures + problems)
+                     + ("" if problems else f" within M{SIGNAL_LAYERS[0]} to M{SIGNAL_LAYERS[1]}"))
+    report.check(stages > 0 and not literal, f"{stages} stage scripts route, {len(literal)} layer arguments typed in them"
+                 + (f": {'; '.join(literal[:3])}" if literal else ""))
+
+
 # SCAN CHAINS
 
 class Netlist:
@@ -554,6 +652,7 @@ def main():
     parser.add_argument("--derivative-limits", help="a derivative's sign-off limits, whose die area goal replaces "
                         "the frozen outline")
     parser.add_argument("--utilization-min", type=float, help="a derivative's least starting utilization, percent")
+    parser.add_argument("--flow-root", default=FLOW_ROOT, help="the flow whose routing-layer settings are read")
     options = parser.parse_args()
 
     report = Report("check-floorplan")
@@ -571,7 +670,7 @@ def main():
         check_pins(design, report)
         check_macros(design, report)
         check_supply_layers(design, report)
-        report.line("signal layers are left to sign-off's routing check (top_layer M7)")
+        check_routing_layers(report, options.flow_root)
         chains = check_scan(design, report, spares)
         if options.chains:
             write_chains(chains, options.chains)

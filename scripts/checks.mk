@@ -180,6 +180,13 @@ check-bad: $(CELL_MODELS) ci-place finish eco-source
 	  --derivative-limits signoff/krakow_thp_compact.limits.toml --utilization-min $(DERIVATIVE_UTILIZATION))
 	@grep -E 'FAIL  starting utilization .* \(at least' $(BAD_DIR)/derivative_outline.log || \
 	  { echo "check-bad: FAIL  the derivative's utilization bound passed on the released floorplan"; exit 1; }
+	rm -rf $(BAD_DIR)/flow && cp -r flow $(BAD_DIR)/flow
+	sed -i 's/^set signal_layers M2-M7/set signal_layers M2-M8/' $(BAD_DIR)/flow/settings/route.tcl
+	sed -i 's/-top_routing_layer \$$top_routing_layer/-top_routing_layer M8/' $(BAD_DIR)/flow/route.tcl
+	$(call expect_failure,$(BAD_DIR)/routing_layers.log,FAIL  route .*signal_layers M2-M8 leaves M1 to M7,\
+	  $(call floorplan_check,$(CHECK_PLACED),$(BAD_DIR)/routing_layers.chains) --flow-root $(BAD_DIR)/flow)
+	@grep -E 'FAIL  .*typed in them: flow/route.tcl:[0-9]+ -top_routing_layer M8' $(BAD_DIR)/routing_layers.log || \
+	  { echo "check-bad: FAIL  a literal M8 in the routing stage passed the floorplan check"; exit 1; }
 	$(PYTHON) scripts/break_layout.py slvt $(SLVT_DEF) $(BAD_DIR)/slvt.def
 	$(call expect_failure,$(BAD_DIR)/slvt.log,FAIL  SLVT,$(MAKE) --no-print-directory check-slvt SLVT_DEF=$(BAD_DIR)/slvt.def)
 	sed -f tests/cases/xprop_mgmt_link.sed rtl/mgmt_link.sv > $(BAD_DIR)/mgmt_link.sv

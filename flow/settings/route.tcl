@@ -1,6 +1,8 @@
 # LAYERS
 set signal_layers M2-M7      ;# M1 is left to pin access
 set clock_layers M4-M7
+set bottom_routing_layer M1   ;# detailed routing of every stage
+set top_routing_layer M7      ;# M8 and M9 carry power
 set layer_adjustment 0.25
 set keepout_size 30.0         ;# um, southeast corner, as the floorplan has it
 
