@@ -141,21 +141,23 @@ Word Bits    Contents
 Commands
 --------
 
-STATUS and ABORT are served as soon as they are decoded, outside the queue. Every other command enters a queue of four and runs in arrival order, one at a time. When a command finds the queue full it is dropped and counted in the status, so the inbound stream is always consumed and STATUS and ABORT always get through. A LOAD_COEFF whose payload finds the single coefficient buffer still occupied by a waiting LOAD_COEFF is dropped and counted the same way.
+STATUS and ABORT are served as soon as they are decoded, outside the queue. Every other command waits in a queue of four, which it leaves when it starts, and runs in arrival order, one at a time. A command is judged against the queue when its last word arrives. When it finds the queue full it is dropped and counted in the status, so the inbound stream is always consumed and STATUS and ABORT always get through. A LOAD_COEFF whose payload finds the single coefficient buffer still occupied by a waiting LOAD_COEFF is dropped and counted the same way.
 
 Every queued command ends with one ACK, sent after all other packets of that command. While the engine is idle with an empty queue, a command starts at most 64 core_clk cycles after the last word of its packet is accepted.
+
+The other latencies follow from the two-stage synchronizers and the registers on each path. ABORT and STATUS act in the core within 8 core_clk cycles of the mgmt_clk edge that accepts their word. A queued command starts before the ACK of the command ahead of it appears at the port. A word that the core writes reaches a free port within 4 mgmt_clk cycles. While the outbound stream has room, EXPORT starts each COEFF packet within 24 K core_clk cycles of its own start or of the previous COEFF packet leaving the core, and the divider takes 21 K of them for each pair. A valid sample acts in its pair one core_clk cycle after the edge that samples it.
 
 CONFIG
    Checks and stores the configuration. ACK OK or BAD_ARG.
 
 LOCK
-   Starts the training generators of the pairs in the mask. For each such pair the lock state becomes searching, and its mismatch count and sample index are cleared. Without a seed, a pair loads its generator from 33 consecutive sign decisions of its samples. With a seed, the pair's generator starts from the given state at the pair's first valid sample after the command starts. The pair then correlates its sample values with the generator over windows of 256 valid samples, at the generator's phase and one and two steps later, and the next valid sample after each window decides. A window whose best correlation is one or two steps ahead, and strong enough, advances the generator by that step. When no phase passes, a seeded search slips the generator by one sample and an unseeded search loads 33 new signs. The Krakow-THP plan (Lock search) gives the rule, the numerics and the class of channels on which a pair locks only at the true phase, which includes 1, 0.75, 0.5. A seed may lie from 2 samples behind to 64 ahead of the pair's sample with index 0. A seeded pair fails when its 64 slips and advances are spent without a lock. A seeded lock at the true phase takes 257 valid samples and an unseeded one at least 804. Once a pair is locked, its mismatch count counts every later sample whose sign decision differs from the training bit. A pair's sample index is the number of its valid samples since the LOCK started, modulo 65,536, so the first valid sample after the start has index 0. LOCK ends when every pair in the mask is locked or failed, or when an ABORT is taken, and its answer follows the pairs of its mask. It ends with ABORTED when an ABORT left a pair of the mask unlocked, otherwise with LOCK_FAILED and the failed pairs in the detail when a pair of the mask failed, and otherwise with OK. An ABORT taken at the core_clk edge of the last pair's decision has priority over that decision, so the pair is left unlocked and the LOCK ends with ABORTED. An ABORT that reaches the engine after the last decision, the core_clk cycle after it included, finds the LOCK ended and is ignored with no answer, and a command that the queue starts after the LOCK runs as usual. An ABORT that reaches the engine in the core_clk cycle in which it takes the LOCK, or in the next, comes before the pairs start their search and is ignored as well, so the LOCK runs to its end. An unseeded LOCK on a silent pair then searches on, and the controller must send ABORT again while STATUS shows the pairs searching. Pairs outside the mask keep their state.
+   Starts the training generators of the pairs in the mask. For each such pair the lock state becomes searching, and its mismatch count and sample index are cleared. Without a seed, a pair loads its generator from 33 consecutive sign decisions of its samples. With a seed, the pair's generator starts from the given state at the pair's first valid sample after the command starts. The pair then correlates its sample values with the generator over windows of 256 valid samples, at the generator's phase and one and two steps later, and the next valid sample after each window decides. A window whose best correlation is one or two steps ahead, and strong enough, advances the generator by that step. When no phase passes, a seeded search slips the generator by one sample and an unseeded search loads 33 new signs. The Krakow-THP plan (Lock search) gives the rule, the numerics and the class of channels on which a pair locks only at the true phase, which includes 1, 0.75, 0.5. A seed may lie from 2 samples behind to 64 ahead of the pair's sample with index 0. A seeded pair fails when its 64 slips and advances are spent without a lock. A seeded lock at the true phase takes 257 valid samples and an unseeded one at least 804. Once a pair is locked, its mismatch count counts every later sample whose sign decision differs from the training bit. A pair's sample index is the number of its valid samples since the LOCK started, modulo 65,536, so the first valid sample after the start has index 0. A core reset clears every pair's sample index, which then counts valid samples as it does after a LOCK's start. LOCK ends when every pair in the mask is locked or failed, or when an ABORT is taken, and its answer follows the pairs of its mask. It ends with ABORTED when an ABORT left a pair of the mask unlocked, otherwise with LOCK_FAILED and the failed pairs in the detail when a pair of the mask failed, and otherwise with OK. An ABORT taken at the core_clk edge of the last pair's decision has priority over that decision, so the pair is left unlocked and the LOCK ends with ABORTED. An ABORT that reaches the engine after the last decision, the core_clk cycle after it included, finds the LOCK ended and is ignored with no answer, and a command that the queue starts after the LOCK runs as usual. An ABORT that reaches the engine in the core_clk cycle in which it takes the LOCK, or in the next, comes before the pairs start their search and is ignored as well, so the LOCK runs to its end. An unseeded LOCK on a silent pair then searches on, and the controller must send ABORT again while STATUS shows the pairs searching. Pairs outside the mask keep their state.
 
 CAPTURE
    Latches the window length L and clears the captured, trained, switched, coefficients-loaded and rebuilt flags. Without the switch bit, each pair's window starts at its first valid sample after the command starts. With the switch bit, it starts at the pair's first valid sample whose sample index equals the start index. The window holds the next L valid samples of each pair, together with each sample's training bit, and the K training bits that preceded the first sample are kept as the window's history. CAPTURE ends when every pair has L samples, with ACK OK. It then sets the captured flag, the trained flag when every pair was locked at the start of its window, and the switched flag when the switch bit was set and the window is trained.
 
 RUN
-   Runs N passes over the window (N from 1 to 65,535; 0 gives BAD_ARG). An accepted RUN clears the pass count in the status, and a rejected one leaves it. A RUN in training mode needs a trained window, and a RUN in data mode needs a switched window with no coefficient load since its capture. Otherwise the RUN ends at once with NO_WINDOW and the taps are unchanged. In data mode, when the rebuilt flag is clear, the first pass only rebuilds the transmitted sequence and sets the flag at its end. Every other pass adapts the taps. Each pass ends with one PASS packet. A pass never waits for the outbound stream once it has started, but the next pass starts only when its PASS packet has room, so backpressure can stretch the time between passes.
+   Runs N passes over the window (N from 1 to 65,535; 0 gives BAD_ARG). An accepted RUN clears the pass count in the status, and one that ends with BAD_ARG or NO_WINDOW leaves it. A RUN in training mode needs a trained window, and a RUN in data mode needs a switched window with no coefficient load since its capture. Otherwise the RUN ends at once with NO_WINDOW and the taps are unchanged. In data mode, when the rebuilt flag is clear, the first pass only rebuilds the transmitted sequence and sets the flag at its end. Every other pass adapts the taps. Each pass ends with one PASS packet. A pass never waits for the outbound stream once it has started, but the next pass starts only when its PASS packet has room, so backpressure can stretch the time between passes.
 
 INIT_TAPS
    Sets w_0 to 1.0 and every other tap to 0 on all pairs. ACK OK.
@@ -170,7 +172,7 @@ READ_TAPS
    Sends one TAPS packet per pair, pairs 0 to 3 in order, then ACK OK.
 
 STATUS
-   Sends one STATUS packet. It is placed at the next packet boundary of the outbound stream, so it never splits another packet. STATUS requests that arrive while one is still waiting are answered by that one packet.
+   Sends one STATUS packet. It is placed at the next packet boundary of the outbound stream, so it never splits another packet. STATUS requests that arrive before the waiting packet's first word has left the core are answered by that packet. A later request gets its own packet, even while the first still waits at the port.
 
 ABORT
    Ends a running LOCK, CAPTURE or RUN and has no other effect. An aborted LOCK leaves the pairs that were still searching unlocked. An aborted CAPTURE leaves no captured window. An aborted RUN stops at a symbol boundary. Its taps then hold the updates of every symbol whose update finished, and which symbol that is depends on when ABORT arrives. A pass that has already reached its last symbol finishes and sends its PASS packet, and the RUN then ends with ABORTED; the pass that was cut sends no PASS packet and is not counted. An aborted rebuild pass leaves the rebuilt flag clear, so the next data-mode RUN rebuilds first. The aborted command ends with ABORTED. ABORT while no such command runs is ignored and gets no answer.
@@ -192,7 +194,9 @@ ABORT after LOCK's last decision   ignored, also in the core_clk cycle after the
                                    from its pairs (OK or LOCK_FAILED)
 ABORT at LOCK's last decision      the deciding pair is left unlocked, and the LOCK ends with ABORTED
 ABORT as LOCK starts               ignored in the cycle in which the engine takes the LOCK and in the next
-two STATUS close together          one packet when the first has not gone out yet, otherwise two
+two STATUS close together          STATUS requests that arrive before the waiting packet's first word has
+                                   left the core are answered by that packet. A later request gets its own
+                                   packet, even while the first still waits at the port.
 full queue                         the new command is dropped and counted
 outbound backpressure              stalls EXPORT, READ_TAPS and the start of the next pass, never a pass
 ================================== ===========================================================================
@@ -206,15 +210,16 @@ Each domain has one active-low reset that is asynchronous at the pin and synchro
 Reset            Minimum low time                    Clears
 ================ =================================== ===========================================
 core_rst_n       40 core_clk cycles and 4 mgmt_clk   taps, configuration, generators, windows,
-                 cycles                              queue, command state, coefficient sets
+                 cycles                              queue, command state, coefficient sets,
+                                                     status counters
 mgmt_rst_n       8 mgmt_clk cycles                   stream state on the management side
 ================ =================================== ===========================================
 
 The minimum lengths follow from the synchronizers and the core's entry delay. A core reset request takes up to 3 core_clk cycles to be synchronized, and the core enters reset 16 cycles after that, so that the management side has closed ``mgmt_in_ready`` first. The synchronized request reaches the management side within one core_clk period, and ``mgmt_in_ready`` falls once it has passed two mgmt_clk stages there, so the last word is accepted at most 8 ns plus one core_clk period after the request: 8.9 ns against 16 x 0.889 = 14.2 ns in the 1.125 GHz grade, and 8.7 ns against 16 x 0.714 = 11.4 ns in the 1.4 GHz grade. The core then needs 8 more cycles in reset, with every clock gate forced open, for its pipelines and FIFO pointers to settle, and the management side must see the request for 4 mgmt_clk cycles. A management reset must hold for 8 mgmt_clk cycles so that the core, 3 cycles behind, sees it long enough to discard what the FIFOs hold.
 
-**Core reset alone.** Inbound words stop at once: ``mgmt_in_ready`` falls within 4 mgmt_clk cycles of ``core_rst_n`` falling, and it stays low until the core is out of reset again. Words accepted before that but not yet executed are discarded. The management side keeps its own packet state. If the discarded words ended inside a packet, it discards the rest of that packet up to and including its ``last`` word once it accepts words again. An outbound packet that the reset cuts is closed by one CUT word with ``mgmt_out_last`` set, after the word on the port has been taken. Outbound packets not yet started are discarded. The DSP state is cleared as the table gives, and the coefficient sets in force are zero.
+**Core reset alone.** Inbound words stop at once: ``mgmt_in_ready`` falls within 4 mgmt_clk cycles of ``core_rst_n`` falling, and it stays low until the core is out of reset again. Words accepted before that but not yet executed are discarded. The management side keeps its own packet state. If the discarded words ended inside a packet, it discards the rest of that packet up to and including its ``last`` word once it accepts words again, without counting it as malformed. An outbound packet that the reset cuts is closed by one CUT word with ``mgmt_out_last`` set, after the word on the port has been taken. Outbound packets not yet started are discarded. The DSP state is cleared as the table gives, and the coefficient sets in force are zero.
 
-**Management reset alone.** ``mgmt_in_ready`` and ``mgmt_out_valid`` fall within 3 mgmt_clk cycles of ``mgmt_rst_n`` falling, once the reset has passed its synchronizer, and stay low until it ends. The DSP state is kept, and a running command goes on. The core drops a partly received inbound packet, and words waiting in the inbound FIFO are discarded. The rest of an outbound packet that was being written when the reset began is discarded, and so is anything waiting in the outbound FIFO. A command whose answer was discarded still completes. After the reset the next inbound word starts a new packet.
+**Management reset alone.** ``mgmt_in_ready`` and ``mgmt_out_valid`` fall within 3 mgmt_clk cycles of ``mgmt_rst_n`` falling, once the reset has passed its synchronizer, and stay low until it ends. The DSP state and the status counters are kept, and a running command goes on. The core drops a partly received inbound packet without counting it as malformed, and words waiting in the inbound FIFO are discarded. The rest of an outbound packet that was being written when the reset began is discarded, and so is anything waiting in the outbound FIFO. A command whose answer was discarded still completes. After the reset the next inbound word starts a new packet.
 
 **Both together.** Everything is cleared. When the two resets overlap by at least 4 mgmt_clk cycles the FIFO pointers return to zero, and a shorter overlap leaves them equal, which is just as empty. The power-up reset holds both for their minimum lengths together.
 

@@ -209,7 +209,7 @@ A tap is written back four cycles after its read and is next read at least K/2 c
 
 pair_error adds the two slice sums when the last filter product has been accumulated, and forms e[n] about seven cycles after the filter phase ends. The update phase of slot n+1 applies e[n]. Because the next error is formed while that update phase runs, the error is double-buffered: the applied copy is loaded from the formed one at the start of each update phase. The error broadcast to the slices leaves a register, so its fanout costs no logic depth.
 
-Slot 0 of a pass has a filter phase only, since there is no earlier error. After the last slot one more update phase applies e[L-1], and the next pass starts its first filter phase right after it, because every tap that the filter reads has been written by then. A pass of back-to-back passes therefore takes exactly L K cycles. A rebuild pass takes L K cycles plus the replica's delay of K + 4 cycles.
+Slot 0 of a pass has a filter phase only, since there is no earlier error. After the last slot one more update phase applies e[L-1], and the next pass starts its first filter phase right after it, because every tap that the filter reads has been written by then. A pass of back-to-back passes therefore takes exactly L K cycles. A rebuild pass takes L K + 7 cycles: the replica delivers each symbol K + 4 cycles after its slot starts, and the last one is written 3 cycles after that.
 
 The replica uses one multiplier. In each slot it forms the older products rna(b_k v[n+1-k], 14) for k = 2 to K-1 of symbol n+1, and g z[n+1], while v[n] is being finished. The last product of the slot is b_1 v[n]. From v[n] through that product, the sum and the 16-bit truncation that is the wrap, to v[n+1] takes at most seven cycles, inside the K-cycle slot.
 
@@ -580,7 +580,7 @@ A read lands in its staging register in the channel, and the next cycle's path r
 Power grid
 ~~~~~~~~~~
 
-The rails feed only the rows, which cover about 70% of the derivative's core, and each SRAM draws through its own pins. The power grid script therefore takes the cells' share of the block's power, 0.120 W less the SRAMs' 24 mW, over the rows' area of 16,587 um2 at 0.54 um of rows a rail and 0.70 V, which gives 4.46 uA per um. The stack pitch for a quarter of the 1% budget along the rails is then 12.67 um, against 14.86 um in the released block, whose script spreads the whole power over the core. Every channel and pocket keeps its own stacks, and the sign-off's IR figure remains an estimate.
+The rails feed only the rows, which cover about 70% of the derivative's core, and each SRAM draws through its own pins. The power grid script therefore takes the cells' share of the block's power, 0.120 W less the SRAMs' 24 mW, over the rows' area of 16,587 um2 at 0.54 um of rows a rail and 0.70 V, which gives 4.46 uA per um. The script allows a drop of 2.5 mV along the rails, about 36% of the block's 1% share (7.0 mV at 0.70 V), which gives a stack pitch of 12.67 um, against 14.86 um in the released block, whose script spreads the whole power over the core. Every channel and pocket keeps its own stacks. The flow's IR analysis takes the cells' power at the SS corner and each SRAM at 3 mW, with the supply at 0.70 V, and the sign-off's IR figure remains an estimate.
 
 Spares and scan
 ~~~~~~~~~~~~~~~
