@@ -418,7 +418,7 @@ The compact derivative lays the released function out again in an outline for 65
      - The core takes 466 rows and 3,535 sites, a die of 195.210 x 130.140 um (25,404.6 um2) at 65.39% to start, 66.03% with the spares. The floorplan check takes the die area goal from the derivative's limits and asks at least 65% at the start.
      - our floorplan check on the derivative; ``make check-bad`` (the released floorplan against the derivative's bounds must fail)
    * - C3
-     - The stack pitch spread the block's 0.120 W over the whole core, but the rails cover only the rows, 70% of the derivative's core, and the SRAMs draw through their own pins. At 13.67 um the rails would drop 0.29 to 0.36% instead of the 0.25% that the pitch was sized for.
+     - The stack pitch spread the block's 0.120 W over the whole core, but the rails cover only the rows, 70% of the derivative's core, and the SRAMs draw through their own pins. At 13.67 um the rails would drop 2.9 to 3.6 mV (0.42 to 0.51% of 0.70 V) instead of the 2.5 mV (0.36%) that the pitch was sized for.
      - medium
      - The derivative's power grid takes the cells' share, 96 mW, over the rows' 16,587 um2, which gives 4.46 uA per um and a pitch of 12.67 um. The released block keeps its grid, whose sign-off IR figure stands.
      - the sign-off's IR check on the derivative
