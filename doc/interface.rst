@@ -141,7 +141,7 @@ Word Bits    Contents
 Commands
 --------
 
-STATUS and ABORT are served as soon as they are decoded, outside the queue. Every other command waits in a queue of four, which it leaves when it starts, and runs in arrival order, one at a time. A command is judged against the queue when its last word arrives. When it finds the queue full it is dropped and counted in the status, so the inbound stream is always consumed and STATUS and ABORT always get through. A LOAD_COEFF whose payload finds the single coefficient buffer still occupied by a waiting LOAD_COEFF is dropped and counted the same way.
+STATUS and ABORT are served as soon as they are decoded, outside the queue. Every other command waits in a queue of four, which it leaves when it starts, and runs in arrival order, one at a time. A command is judged against the queue when its last word arrives. When it finds the queue full it is dropped and counted in the status, so the inbound stream is always consumed and STATUS and ABORT always get through. A LOAD_COEFF is judged against the single coefficient buffer when its first payload word arrives. It is dropped and counted the same way when an earlier LOAD_COEFF still holds the buffer, which that one does until 2 core_clk cycles after it starts.
 
 Every queued command ends with one ACK, sent after all other packets of that command. While the engine is idle with an empty queue, a command starts at most 64 core_clk cycles after the last word of its packet is accepted.
 
@@ -175,7 +175,7 @@ STATUS
    Sends one STATUS packet. It is placed at the next packet boundary of the outbound stream, so it never splits another packet. STATUS requests that arrive before the waiting packet's first word has left the core are answered by that packet. A later request gets its own packet, even while the first still waits at the port.
 
 ABORT
-   Ends a running LOCK, CAPTURE or RUN and has no other effect. An aborted LOCK leaves the pairs that were still searching unlocked. An aborted CAPTURE leaves no captured window. An aborted RUN stops at a symbol boundary. Its taps then hold the updates of every symbol whose update finished, and which symbol that is depends on when ABORT arrives. A pass that has already reached its last symbol finishes and sends its PASS packet, and the RUN then ends with ABORTED; the pass that was cut sends no PASS packet and is not counted. An aborted rebuild pass leaves the rebuilt flag clear, so the next data-mode RUN rebuilds first. The aborted command ends with ABORTED. ABORT while no such command runs is ignored and gets no answer.
+   Ends a running LOCK, CAPTURE or RUN and has no other effect. An aborted LOCK leaves the pairs that were still searching unlocked. An aborted CAPTURE leaves no captured window. An aborted RUN stops at a symbol boundary. Its taps then hold the updates of every symbol whose update finished, and which symbol that is depends on when ABORT arrives. A pass that has already reached its last symbol finishes and sends its PASS packet, and the RUN then ends with ABORTED; the pass that was cut sends no PASS packet and is not counted. An aborted rebuild pass leaves the rebuilt flag clear, so the next data-mode RUN rebuilds first. The aborted command ends with ABORTED. ABORT while no such command runs is ignored and gets no answer. An ABORT that reaches the engine in the core_clk cycle in which it takes a CAPTURE, or in the next, is ignored as well, so the CAPTURE runs to its end. One that reaches it in the cycle in which it takes a RUN is ignored, and one in the next cycle ends the RUN before its first pass.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -194,6 +194,9 @@ ABORT after LOCK's last decision   ignored, also in the core_clk cycle after the
                                    from its pairs (OK or LOCK_FAILED)
 ABORT at LOCK's last decision      the deciding pair is left unlocked, and the LOCK ends with ABORTED
 ABORT as LOCK starts               ignored in the cycle in which the engine takes the LOCK and in the next
+ABORT as CAPTURE starts            ignored in the cycle in which the engine takes the CAPTURE and in the next
+ABORT as RUN starts                ignored in the cycle in which the engine takes the RUN; in the next it
+                                   ends the RUN with ABORTED before its first pass
 two STATUS close together          STATUS requests that arrive before the waiting packet's first word has
                                    left the core are answered by that packet. A later request gets its own
                                    packet, even while the first still waits at the port.

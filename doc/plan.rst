@@ -164,6 +164,13 @@ An ignored ABORT gets no answer, and it cannot reach a later command. It sets th
 
 A STATUS in these cycles gives the lock states as they stand when it is served: searching up to D, then locked or failed, or unlocked where an ABORT came at or before D. Its answer and the LOCK's ACK therefore always agree. A core reset in these cycles clears the pairs, the engine and the queue as the Krakow-THP interface (Resets) gives, and the LOCK's ACK is sent only if it went out before the reset.
 
+Ending a CAPTURE or a RUN
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With S the edge at which the pass sequencer takes the command, capture control starts a CAPTURE at S + 1, and its start has priority over an ABORT in the same cycle. The pass sequencer therefore records no ABORT at S + 1 either, and like the one at S, which finds it idle, that ABORT is ignored and the CAPTURE ends with OK and its window. From S + 2 on, an ABORT reaches capture control while it runs, and the CAPTURE ends two cycles later with ABORTED and no window. A RUN primes its memories at S + 1 and S + 2, so an ABORT at S + 1 ends it at the end of the priming, with no pass.
+
+An ABORT during a pass is acted on at the end of a slot. At the end of any slot before the last, the pass is cut: an adapt pass drains at once, and a rebuild pass first waits for the replica to write the symbols in flight. A cut pass sends no PASS packet and is not counted, and a cut rebuild pass leaves the rebuilt flag clear. Once a pass has reached its last slot it ends as usual, sends its PASS packet and is counted, a rebuild pass setting the rebuilt flag, and the RUN then drains and ends with ABORTED. The pass sequencer keeps a cut flag for this, since its aborted flag alone cannot tell a rebuild pass that an ABORT cut from one that it reached in its last slot.
+
 Throughput
 ~~~~~~~~~~
 
@@ -212,6 +219,8 @@ pair_error adds the two slice sums when the last filter product has been accumul
 Slot 0 of a pass has a filter phase only, since there is no earlier error. After the last slot one more update phase applies e[L-1], and the next pass starts its first filter phase right after it, because every tap that the filter reads has been written by then. A pass of back-to-back passes therefore takes exactly L K cycles. A rebuild pass takes L K + 7 cycles: the replica delivers each symbol K + 4 cycles after its slot starts, and the last one is written 3 cycles after that.
 
 The replica uses one multiplier. In each slot it forms the older products rna(b_k v[n+1-k], 14) for k = 2 to K-1 of symbol n+1, and g z[n+1], while v[n] is being finished. The last product of the slot is b_1 v[n]. From v[n] through that product, the sum and the 16-bit truncation that is the wrap, to v[n+1] takes at most seven cycles, inside the K-cycle slot.
+
+A LOAD_COEFF's payload goes into the single coefficient buffer of packet_rx as it arrives, and command_control copies the K values from it into the pair's replica, one a cycle, when the LOAD_COEFF starts. The buffer is claimed at the first payload word, when no earlier LOAD_COEFF holds it, and freed 2 cycles after a LOAD_COEFF starts, once the copy has read word 0. The copy reads a word in 2 cycles, and payload words arrive at most one per mgmt_clk cycle, at least 3 core_clk cycles apart at either grade, so the next payload can never overwrite a word before the copy has read it.
 
 Memories
 --------
@@ -426,15 +435,14 @@ tie low              TIELOx1                   5       the 51 tied inputs
 tie high             TIEHIx1                   1       none, output open
 ==================== ========================= ======= =========================================
 
-An island has 20 spare functions and 6 tie cells, 26 cells in 13.72 um of row (3.70 um2). The 35 islands hold 700 spare functions and 210 tie cells, 910 cells in 129.6 um2.
+An island has 20 spare functions and 6 tie cells, 26 cells in 13.72 um of row (3.70 um2). The 42 islands hold 840 spare functions and 252 tie cells, 1,092 cells in 155.5 um2.
 
 ================================== ================== ==================
 Quantity                           1.125 GHz grade    1.4 GHz grade
 ================================== ================== ==================
-placed cells of release 1.3        54,893             56,196
-spare functions, share of those    700, 1.28%         700, 1.25%
-with the tie cells                 910, 1.66%         910, 1.62%
-starting utilization               54.76% to 55.23%   55.18% to 55.65%
+placed cells before the spares     54,814             56,301
+spare functions, share of those    840, 1.53%         840, 1.49%
+with the tie cells                 1,092, 1.99%       1,092, 1.94%
 ================================== ================== ==================
 
 About 1% of the placed cells is the usual share, and ours is a little above it. A fix of one of the classes above takes three to eight gates and at most one or two flops, and every island can serve one such fix alone, so each part of the core can take at least two fixes within the distance bound before its islands run out. The share is above 1% because the distance bound, and not the count, sets the number of islands.
@@ -454,30 +462,30 @@ The spare flops are outside the chains, with SI, SE, D and CLK tied low. They ar
 Islands
 ~~~~~~~
 
-The grid has 7 columns and 5 rows over the core, at a pitch of 29.70 um by 27.43 um, with an island at the centre of each cell. A centre that falls into an SRAM with its halo or into the keep-out moves to 3 um outside the nearest of its edges. No spare stands in the keep-out, inside an SRAM halo or on a slice column's scripted site.
+The grid has 7 columns and 6 rows over the core, at a pitch of 29.70 um by 22.86 um, with an island at the centre of each cell. On 5 rows the worst distance came within tenths of a um of the bound where centres move out of the halos, and whether it held depended on the fill, so the grid takes a sixth row. A centre that falls into an SRAM with its halo or into the keep-out moves to 3 um outside the nearest of its edges. No spare stands in the keep-out, inside an SRAM halo or on a slice column's scripted site.
 
-A spare is placed on sites that hold fill in both grades' routed layouts, nearest to its island's centre first, with the flops and buffers ahead of the logic. Each island spreads up to 8.3 um around its centre where the fill is scattered. The planner measures, for each spare function, the Manhattan distance from every standard-cell site to the nearest island cell of that function, and the worst is 31.62 um (NOR3x2). The bound is 32 um.
+A spare is placed on sites that hold fill in both grades' routed layouts, nearest to its island's centre first, with the flops and buffers ahead of the logic. Each island spreads up to 8.3 um around its centre where the fill is scattered. The planner measures, for each spare function, the Manhattan distance from every standard-cell site to the nearest island cell of that function, and the worst is 29.43 um (XNOR2x2). The bound is 32 um.
 
 The bound follows from the cost of a detour at SS in the 1.4 GHz grade. A change that takes a spare at 32 um adds up to 64 um of wire, out to the island and back, each leg about 5.5 fF and 1 kohm with the flow's wire values (32.3 ohm and 0.173 fF per um). A driving x1 gate takes about 30 ps more into the outward leg, and the spare itself, in its x2 drive, takes 35 to 65 ps into the return leg (AOI21x1 and OAI21x1 about 57 ps), with a few ps of wire delay on each leg. A fix of one spare at the bound therefore adds about 75 to 100 ps, and a fix of two spares in one island about 130 ps. The 1.4 GHz grade's logic classes keep at least 114 ps at SS, so a fix of one spare fits at any distance, while a fix of two spares on a path with less than 130 ps must take an island nearer than the bound or drive the return leg with the island's BUFx4f. At 889 ps the classes keep at least 152 ps. A bound of 24 um would need about 60 islands.
 
 How the spares enter
 ~~~~~~~~~~~~~~~~~~~~
 
-The spares enter the routed layouts of release 1.3, in a stage of their own between the ECO round and finish. It takes the fill off each planned site, places the spares and tie cells there, connects the tie nets, fills what is left, routes and writes the layout. Every cell of release 1.3 keeps its place, and the tree, the hold repair, the slice columns and the scan chains keep their cells and connections. Placing the spares at fixed sites before placement would instead rebuild both grades from placement on and repeat their closure, with every figure moving and the 1.4 GHz grade's hold margin of 7.5 ps to be won again.
+The spares enter the routed layout, in a stage of their own between the ECO round and finish. It takes the fill off each planned site, places the spares and tie cells there, connects the tie nets, fills what is left, routes and writes the layout. Every cell of the routed layout keeps its place, and the tree, the hold repair, the slice columns and the scan chains keep their cells and connections. The sites are planned on the fill of both grades' routed layouts and committed, so a change of the netlist or of the layout before the spares plans them again (``make spare-sites``).
 
 The cost is the scattered islands and the tie wires. The router lays them among routed nets and moves some of those nets' wires, clock nets among them, to make room (frozen check, nets_rerouted). The flow's own timing moves by less than 1 ps, and the whole sign-off of each grade, in both modes and at both corners, judges the layout with spares. If it found a miss, the spare stage would route the tie nets with the other nets held.
 
-The stage first writes the layout as it found it, which is the release 1.3 DEF. The sign-off compares the final layout with it (frozen, with placement, pins and outline kept), so the sign-off itself shows that no cell of release 1.3 moved or went and that the outline and pins are the same.
+The stage first writes the layout as it found it. The sign-off compares the final layout with it (frozen, with placement, pins and outline kept), so the sign-off itself shows that no routed cell moved or went and that the outline and pins are the same.
 
 Budgets
 ~~~~~~~
 
-The spares change no signed-off cell. Their leakage counts in the sign-off's power at the workload. At TT the spares leak 2.2 uW together in the sign-off of each grade (runs P2 and M5), and the IR drop does not move. The 35 SLVT flops and 875 LVT cells leave the SLVT share about where it was (9.5% and 17.3% of placed cells). Starting utilization rises by 0.47 points in both grades and stays below our 56%, and our floorplan check counts the spares in it.
+The spares change no routed cell. Their leakage counts in the sign-off's power at the workload, about 2.2 uW at TT for 910 of them (runs P2 and M5), and the IR drop does not move. The 42 SLVT flops and 1,050 LVT cells leave the SLVT share about where it was. Starting utilization rises by about 0.55 points in both grades and stays below our 56%, and our floorplan check counts the spares in it.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A change is made by a scripted stage on a grade's routed database with spares, from a committed change description in ``eco/`` that names the spare cells, the pins to connect and the nets. The grades' netlists name their nets and gates differently, so a description serves one level, which it names on its first line, and the stage refuses it on the other grade. The stage connects the pins, breaks the ties of the spare inputs that it uses, ties the inputs of a cell that it takes out of use to the nearest spare tie net with room, and destroys the wires of every net that it touched. The router on its own also moves the wires of neighbouring nets and clock trunks to make room, whatever their wire type or dont-touch mark. The touched nets are therefore routed in a separate session that reads the patched DEF with every other net turned into special wiring of the same shapes, which the router treats as fixed metal. Only the new wires of the touched nets are read back into the database. The stage fails on any violation that the router leaves, and on any violation or open that a check of the whole layout then finds. It then fills, checks that every cell has its master, place and orientation of the start, and writes DEF, GDS, netlist and SPEF in a folder of its own. It never moves, adds or removes a cell, and it fails if the wiring of any net that it did not touch differs in the DEF from that of the start.
+A change is made by a scripted stage on a grade's routed database with spares (kept outside the build, see Release 1.5 change), from a committed change description in ``eco/`` that names the spare cells, the pins to connect and the nets. The grades' netlists name their nets and gates differently, so a description serves one level, which it names on its first line, and the stage refuses it on the other grade. The stage connects the pins, breaks the ties of the spare inputs that it uses, ties the inputs of a cell that it takes out of use to the nearest spare tie net with room, and destroys the wires of every net that it touched. The router on its own also moves the wires of neighbouring nets and clock trunks to make room, whatever their wire type or dont-touch mark. The touched nets are therefore routed in a separate session that reads the patched DEF with every other net turned into special wiring of the same shapes, which the router treats as fixed metal. Only the new wires of the touched nets are read back into the database. The stage fails on any violation that the router leaves, and on any violation or open that a check of the whole layout then finds. It then fills, checks that every cell has its master, place and orientation of the start, and writes DEF, GDS, netlist and SPEF in a folder of its own. It never moves, adds or removes a cell, and it fails if the wiring of any net that it did not touch differs in the DEF from that of the start.
 
 Its own sign-off configuration adds to the grade's limits a frozen check with base layers, pins and outline kept against the grade's layout with spares, and goals of no cell added, removed or moved. A register that a change moves onto a spare keeps its name on the flop that it left, whose inputs are tied, while the spare flop carries its function. The sign-off's proofs pair registers by name, so the change's configuration lists the moved register as one that the back end moved (``[[retimed]]``), and compares the netlist with a copy of the synthesized netlist in which that register's instance has the spare's name. The copy is written by the stage from the description's ``register`` lines, so the proof still covers every register and gate.
 
@@ -502,20 +510,14 @@ Island 17 lies about 20 um from the sequencer's result logic in both grades, ins
 
 The stage routes the touched nets alone, in a session in which every other net is held as special wiring, and it fails if any other net's wiring differs from the base (run record Spare cells). The change's wires stay on M1 to M4 (``eco_signal_layers`` and ``eco_top_layer`` in the spare settings). A touched net that already had wires on M5 loses them, as two of island 17's tie nets do in the 1.125 GHz grade, so the change costs M1 to M5 and V1 to V4 at most, and M6 and above keep their masks. Each grade's configuration holds the layers above its change to release 1.4's (``layers`` under ``[frozen]``). ``make masks`` compares the change's GDS with release 1.4's, layer by layer.
 
-Since release 1.5.1 the change is kept as the requirements keep an ECO. ``rtl/``, ``tb/`` and ``model/`` hold the frozen design of release 1.4, byte for byte, and make synthesizes each grade's netlist from them and builds release 1.4's layouts exactly (DEFs ec68e3b4 and 10dfc0d2). Release 1.5's change is two patches in ``eco/`` beside the change descriptions: ``lock_result_rtl.patch`` changes the RTL, and ``lock_result_bench.patch`` the testbench and the reference model, apart from the RTL so that the new bench runs on the frozen RTL too. ``make eco-source`` applies them with ``patch -p1`` to copies in the build folder, never to the tree: ``build/eco_source/lock_result`` with both patches, the released function, and ``build/eco_source/lock_result_bench`` with the bench patch alone. ``SOURCE=eco`` points the simulations, synthesis and RTL checks at the first copy, and the ECO's synthesized netlist of each grade goes to its own folder (``synth_lock_result``). The layouts always start from the frozen RTL's netlist, and ``make finish`` then applies each grade's change description. Nothing in the build reads git history, and no netlist is committed.
-
-Each grade's ECO has its own sign-off configuration and level, ``krakow_thp_lock_result`` and ``krakow_thp_1g4_lock_result``. It includes the grade's locked limits, reads the design and bench from the patched copy through a design description generated from ``design.json`` (``designs/``), and the files of the changed layout, and it has a ``[frozen]`` table against the grade's release 1.4 DEF (base layers, pins, outline, and the layers above the change) and the change's own targets as goals: no cell added, removed, resized or moved, and no net rerouted beyond the ones that the change touches (12 and 18). The frozen design's configurations, ``krakow_thp`` and ``krakow_thp_1g4``, are release 1.4's again and judge the frozen RTL, bench and layouts. ``make signoff`` runs, per grade, the ECO's whole sign-off, then the frozen design's, then the project checks on the released layout and function. The hand-off views carry the ECO's level name, since that level signs off the layout that they describe. Release 1.5 had changed the RTL in place and committed release 1.4's netlists instead, a deviation from the requirements that release 1.5.1 removes (design review, finding A8).
-
-The failing case stays rebuildable from the tree. ``make bench-base`` runs bench run lock of the patched bench on the frozen RTL in both simulators, where it must fail on the race, and ``make gatesim-base`` runs the sign-off's gate-level runs with the patched bench on the grade's frozen netlists, synthesized and final, where bench run lock alone must fail.
-
-Release 1.4's rehearsals and its scan-flop change carry release 1.4's function, which is again the tree's, and stay rebuildable on the frozen layout (``make eco-metal CHANGE=rehearsal``). Their sign-off configurations stay retired all the same. The change stage that builds them now is release 1.5's, which routes only the touched nets, so their layouts differ from the ones that release 1.4's run R6 signed off, and no whole sign-off of them has run since. Each would come back with a whole sign-off run and its own record rows; release 1.4's commit keeps the configurations.
+Release 1.7 takes the change into ``rtl/``, ``tb/`` and ``model/``, with fixes of its own at the command interface, and lays every level out again from the RTL. The metal-only change stage (``flow/eco_metal.tcl`` and ``flow/eco_route.tcl``), the change descriptions and patches in ``eco/``, the ECO levels' sign-off configurations and design descriptions, and the failing cases on release 1.4 (``tests/cases``) stay in the tree, outside the build and CI. They run at commit 2b5c82a, release 1.6, whose release run R9 ran them. A change description names the nets and gates of one netlist, so a metal-only change of the current layouts needs a description of its own and brings the stage back into the build.
 
 Compact derivative
 ------------------
 
-The quad-port PHY carries four instances of the block, so its area counts four times. The compact derivative closes release 1.5's function a second time, at 1.125 GHz, in a smaller 3:2 outline sized for 65% starting utilization instead of 53%. Its sign-off level is ``krakow_thp_compact``, with the limits of ``krakow_thp`` and a die area of at most 25,850 um2. The released block stays as it is, and make still builds its layouts exactly.
+The quad-port PHY carries four instances of the block, so its area counts four times. The compact derivative closes the block's function a second time, at 1.125 GHz, in a smaller 3:2 outline sized for 65% starting utilization instead of 53%. Its sign-off level is ``krakow_thp_compact``, with the limits of ``krakow_thp`` and a die area of at most 25,850 um2. The 1.125 GHz grade keeps its outline and floorplan.
 
-The derivative takes its netlist from the patched copy of the frozen RTL (``make eco-source``), synthesized at 889 ps, and builds its own layout from that netlist. It has no metal-only change, since the function is in its RTL from the start. It is chosen in make by ``DERIVATIVE=compact`` and has its own build folder (``build/compact``), layout settings (``flow/settings/compact``), slice site map, spare sites and sign-off configuration.
+The derivative synthesizes the RTL at 889 ps in its own build folder and builds its own layout from that netlist. It is chosen in make by ``DERIVATIVE=compact`` and has its own build folder (``build/compact``), layout settings (``flow/settings/compact``), slice site map, spare sites and sign-off configuration.
 
 =============================================== ===========================================================
 The derivative may differ in                    It keeps
@@ -534,7 +536,7 @@ settings
 Outline
 ~~~~~~~
 
-The outline follows from the formula under Floorplan with 0.65 in place of 0.53. The patched copy's netlist at 889 ps has 9,581.3 um2 of standard cells with scan flops counted, beside the SRAMs' 5,617.9 um2. The formula gives a core of 24,158 um2, which rounds to 467 rows. With the 2.16 um margin only an even row count makes the die exactly 3:2 (a core of 40 + 7.5 n sites for n rows), so the core takes 466 rows:
+The outline follows from the formula under Floorplan with 0.65 in place of 0.53. Release 1.5's netlist at 889 ps had 9,581.3 um2 of standard cells with scan flops counted, beside the SRAMs' 5,617.9 um2. The formula gives a core of 24,158 um2, which rounds to 467 rows. With the 2.16 um margin only an even row count makes the die exactly 3:2 (a core of 40 + 7.5 n sites for n rows), so the core takes 466 rows:
 
 ============================================ ==================
 Quantity                                     Value
@@ -585,7 +587,7 @@ The rails feed only the rows, which cover about 70% of the derivative's core, an
 Spares and scan
 ~~~~~~~~~~~~~~~
 
-The spare plan is the released one, with its mix and its 32 um bound, and each island's cells stand on fill of the derivative's own routed layout. On a 7 by 5 grid 17 of the 35 centres fall into a tile or the keep-out, and the sites beside the north tiles then lie up to 33.3 um from a spare, so the derivative takes 8 by 5 islands at a pitch of 23.86 by 25.16 um. A centre inside an SRAM halo or the keep-out moves to the nearest point 3 um outside every such box, which at the southeast corner takes two steps. The derivative's spare sites and slice site map are files of their own. The scan chains are stitched as in the released block, by location and then by clock leaf.
+The spare plan has the grades' mix and 32 um bound, and each island's cells stand on fill of the derivative's own routed layout. On a 7 by 5 grid 17 of the 35 centres fall into a tile or the keep-out, and the sites beside the north tiles then lie up to 33.3 um from a spare, so the derivative takes 8 by 5 islands at a pitch of 23.86 by 25.16 um. A centre inside an SRAM halo or the keep-out moves to the nearest point 3 um outside every such box, which at the southeast corner takes two steps. The derivative's spare sites and slice site map are files of their own. The scan chains are stitched as in the released block, by location and then by clock leaf.
 
 The placement, clock tree, routing and ECO stages take the 1.125 GHz grade's settings, repair margins included. Only the ECO round's DRC marker boxes, which name cells of the released layout, are cleared.
 
@@ -594,4 +596,4 @@ RTL freeze
 
 The RTL is frozen at commit fe7752c, with ``TAPS`` = 24. The frozen outline is a die of 212.22 x 141.48 um (30,024.9 um2) with a core of 207.90 x 137.16 um (28,515.6 um2), sized for 53% starting utilization as derived above. The sign-off limits hold it as a goal, a die area of at most 30,025 um2. Every later change of the RTL needs a reason from a sign-off report, a review finding or a failing test, and gets a review of its own when it changes the architecture. After the freeze, the top's default tap count moved into a macro that the testbench shares, because the sign-off command rejects a bench that overrides a parameter of the design. The netlist at 24 taps is the same.
 
-Release 1.1 changed the lock search, for the weakness of LOCK that release 1.0 listed, and the change had its own review (Krakow-THP design review, Review of the lock search). It keeps the frozen outline, which its netlist fills to 54.9% at the start (9,617.9 um2 of cells with scan flops counted), and the floorplan step now takes the frozen core instead of deriving one. Our floorplan check holds the die to the frozen outline and the starting utilization to at most 56%. Release 1.2 adds the clock gates given under Power and changes nothing at the ports. Its netlist fills the frozen outline to 54.76% at the start (9,573.4 um2 of cells with scan flops counted).
+Release 1.1 changed the lock search, for the weakness of LOCK that release 1.0 listed, and the change had its own review (Krakow-THP design review, Review of the lock search). It keeps the frozen outline, which its netlist fills to 54.9% at the start (9,617.9 um2 of cells with scan flops counted), and the floorplan step now takes the frozen core instead of deriving one. Our floorplan check holds the die to the frozen outline and the starting utilization to at most 56%. Release 1.2 adds the clock gates given under Power and changes nothing at the ports. Its netlist fills the frozen outline to 54.76% at the start (9,573.4 um2 of cells with scan flops counted). Release 1.7's fixes at the command interface (Ending a CAPTURE or a RUN, and the coefficient buffer under Units and pipeline) change no port and no architecture, and its netlist fills the frozen outline to 54.8% at the start, 55.36% with the spares.

@@ -55,18 +55,18 @@ $(foreach stage,$(FLOW_STAGES) eco spares,$(eval $(call stage_rules,$(stage))))
 layout-taps:
 	@test "$(TAPS)" = "$(LAYOUT_TAPS)" || { echo "layout: the outline and site map hold for TAPS=$(LAYOUT_TAPS) only, not TAPS=$(TAPS)"; exit 1; }
 
-.PHONY: $(FLOW_STAGES) eco spares spare-sites eco-metal eco-metal-layout masks ci-place flow-pictures flow-sitemap layout-taps
+.PHONY: $(FLOW_STAGES) eco spares spare-sites ci-place flow-pictures flow-sitemap layout-taps
 
 # GDS
-# The finished layout is the frozen design's, release 1.4's. The released layout of each grade is that layout
-# with the grade's metal-only change of ECO lock_result (RELEASE_CHANGE) applied, in a folder of its own.
-# A derivative carries the released function in its netlist, so its finished layout is its released one.
 finish: $(FLOW_DIR)/final/$(TOP).gds
-	$(if $(RELEASE_CHANGE),$(MAKE) --no-print-directory eco-metal-layout CHANGE=$(RELEASE_CHANGE))
 
 $(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/finish.odb flow/merge_gds.py
 	cd $(FLOW_DIR) && TOP=$(TOP) klayout -zz -rd def_file=final/$(TOP).def -rd gds_file=final/$(TOP).gds \
 	  -r $(abspath flow/merge_gds.py) > merge_gds.log 2>&1 || { tail -5 merge_gds.log; exit 1; }
+
+# The finished layout is the one that is signed off and handed over.
+RELEASE_DIR = $(FLOW_DIR)/final
+RELEASE_DB  = $(FLOW_DIR)/finish.odb
 
 # CONTINUOUS INTEGRATION
 # Through placement, then the checks; writes placed.def and placed.v.
@@ -101,55 +101,6 @@ spare-sites:
 	$(if $(DERIVATIVE),$(MAKE) --no-print-directory eco,$(foreach grade,$(GRADES),$(MAKE) --no-print-directory eco GRADE=$(grade) &&) true)
 	$(PYTHON) scripts/spare_sites.py --def $(SPARE_PLAN_DEFS) --settings $(SPARE_SETTINGS) \
 	  $(if $(DERIVATIVE),--derivative $(DERIVATIVE) )--platform $(PLATFORM_DIR) --output $(SPARE_SITES)
-
-# METAL-ONLY CHANGES
-# A change description in eco/ rewires spares of the finished layout, with results in a folder of its own.
-# RELEASE_CHANGE is the released change of each grade; CHANGE names any other, such as a rehearsal.
-CHANGE           ?= rehearsal
-CHANGE_DIR        = $(FLOW_DIR)/eco_metal/$(CHANGE)
-release_change_1g125 := lock_result
-release_change_1g4   := lock_result_1g4
-RELEASE_CHANGE    = $(if $(DERIVATIVE),,$(release_change_$(GRADE)))
-RELEASE_DIR       = $(if $(RELEASE_CHANGE),$(FLOW_DIR)/eco_metal/$(RELEASE_CHANGE),$(FLOW_DIR)/final)
-RELEASE_DB        = $(if $(RELEASE_CHANGE),$(RELEASE_DIR)/$(TOP).odb,$(FLOW_DIR)/finish.odb)
-
-# change_rules NAME: the rules of one change.
-define change_rules
-$(FLOW_DIR)/eco_metal/$(1)/inputs.hash: $(FLOW_DIR)/finish.odb FORCE
-	$$(call content_hash,flow/eco_metal.tcl flow/eco_route.tcl scripts/eco_wiring.py flow/settings/route.tcl \
-	  flow/settings/spares.tcl flow/settings/eco_metal.tcl eco/$(1).txt $(wildcard tools/hooks/eco_metal*.tcl) \
-	  $(FLOW_SCRIPTS) $(SDC_FUNC) $(wildcard constraints/*.sdc),$(FLOW_DIR)/finish.hash,GRADE=$(GRADE) CORE_CLK_PERIOD=$(CORE_CLK_PERIOD))
-
-$(FLOW_DIR)/eco_metal/$(1)/$(TOP).def: $(FLOW_DIR)/eco_metal/$(1)/inputs.hash
-	@test -f eco/$(1).txt || { echo "eco-metal: no change description eco/$(1).txt"; exit 1; }
-	$$(call pnr_script,flow/eco_metal.tcl,$(FLOW_DIR)/finish.odb,$(SDC_FUNC),$(FLOW_DIR)/eco_metal/$(1)/eco_metal.log,\
-	  CHANGE_FILE=$(abspath eco/$(1).txt) CHANGE_DIR=$(abspath $(FLOW_DIR)/eco_metal/$(1)) LEVEL=$(LEVEL) PYTHON=$$(PYTHON))
-
-$(FLOW_DIR)/eco_metal/$(1)/$(TOP).odb $(FLOW_DIR)/eco_metal/$(1)/$(TOP).v $(FLOW_DIR)/eco_metal/$(1)/$(TOP).spef: \
-  $(FLOW_DIR)/eco_metal/$(1)/$(TOP).def
-
-$(FLOW_DIR)/eco_metal/$(1)/$(TOP).gds: $(FLOW_DIR)/eco_metal/$(1)/$(TOP).def flow/merge_gds.py
-	cd $(FLOW_DIR)/eco_metal/$(1) && TOP=$(TOP) klayout -zz -rd def_file=$(TOP).def -rd gds_file=$(TOP).gds \
-	  -r $(abspath flow/merge_gds.py) > merge_gds.log 2>&1 || { tail -5 merge_gds.log; exit 1; }
-endef
-$(foreach change,$(sort $(CHANGE) $(RELEASE_CHANGE)),$(eval $(call change_rules,$(change))))
-
-# A change of no function is proved against the netlist of the layout that it starts from, with each
-# moved register named as its spare.
-$(CHANGE_DIR)/reference.v: $(LAYOUT_NETLIST) eco/$(CHANGE).txt scripts/eco_reference.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/eco_reference.py --change eco/$(CHANGE).txt --netlist $(LAYOUT_NETLIST) --output $@
-
-eco-metal-layout: $(CHANGE_DIR)/$(TOP).gds
-
-eco-metal: $(CHANGE_DIR)/$(TOP).gds $(CHANGE_DIR)/reference.v
-
-# MASKS
-PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
-# The drawn layers in which a change's GDS differs from the finished layout's, by shape count.
-masks: $(CHANGE_DIR)/$(TOP).gds $(FLOW_DIR)/final/$(TOP).gds
-	$(PYTHON_KLAYOUT) scripts/compare_masks.py --base $(FLOW_DIR)/final/$(TOP).gds --changed $(CHANGE_DIR)/$(TOP).gds \
-	  --report $(CHANGE_DIR)/masks.txt
 
 # CELL GROUPS
 # The cells that each stage has added, by the pins that they serve.

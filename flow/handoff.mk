@@ -1,16 +1,12 @@
 # HAND-OFF VIEWS
-# Every view of the released layout (the frozen layout of release 1.4 with the grade's metal-only change) in one
-# folder, named for the level that signs it off, the grade's ECO level (krakow_thp_lock_result,
-# krakow_thp_1g4_lock_result). The cell is krakow_thp in every grade, and each Liberty library is named for the
-# level and corner. A derivative's views are those of its finished layout, named for its level, and have no
-# change note, since its function is in its netlist.
-HANDOFF_LEVEL ?= $(ECO_LEVEL)
+# Every view of the finished layout in one folder, named for the level that signs it off. The cell is
+# krakow_thp in every grade and derivative, and each Liberty library is named for the level and corner.
+HANDOFF_LEVEL ?= $(LEVEL)
 HANDOFF_DIR   ?= $(BUILD)/handoff
 HANDOFF_WORK   = $(FLOW_DIR)/handoff
 HANDOFF_MODES  = func shift
 HANDOFF_VIEWS  = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_LEVEL),.gds .lef _ss.lib _ff.lib .v _power.v .spef \
-                   $(HANDOFF_MODES:%=_%.sdc) _scan.txt _columns.tcl _slice_sites.txt _spares.txt \
-                   $(if $(RELEASE_CHANGE),_change.txt))
+                   $(HANDOFF_MODES:%=_%.sdc) _scan.txt _columns.tcl _slice_sites.txt _spares.txt)
 
 .PHONY: handoff handoff-grade
 
@@ -79,18 +75,5 @@ $(HANDOFF_DIR)/$(HANDOFF_LEVEL)_slice_sites.txt: $(SITE_MAP) $(HANDOFF_DIR)/$(HA
 # The spare map is written only from a layout whose spares pass our spare check.
 $(HANDOFF_DIR)/$(HANDOFF_LEVEL)_spares.txt: $(RELEASE_DB) $(SPARE_SITES) scripts/check_spares.py
 	@mkdir -p $(HANDOFF_WORK)
-	$(call spares_check,$(RELEASE_DIR)/$(TOP).def) $(SPARES_CHANGE) --map $(HANDOFF_WORK)/$(TOP)_spares.txt
+	$(call spares_check,$(RELEASE_DIR)/$(TOP).def) --map $(HANDOFF_WORK)/$(TOP)_spares.txt
 	$(call publish,$(HANDOFF_WORK)/$(TOP)_spares.txt)
-
-# METAL-ONLY CHANGE
-# The changed masks, the spares taken and the nets routed again, for the top level.
-$(RELEASE_DIR)/masks.txt: $(RELEASE_DIR)/$(TOP).gds $(FLOW_DIR)/final/$(TOP).gds scripts/compare_masks.py
-	$(PYTHON_KLAYOUT) scripts/compare_masks.py --base $(FLOW_DIR)/final/$(TOP).gds --changed $(RELEASE_DIR)/$(TOP).gds \
-	  --report $@ > $(RELEASE_DIR)/masks.log 2>&1 || { tail -5 $(RELEASE_DIR)/masks.log; exit 1; }
-
-$(HANDOFF_DIR)/$(HANDOFF_LEVEL)_change.txt: $(RELEASE_DIR)/masks.txt eco/$(RELEASE_CHANGE).txt scripts/change_note.py
-	@mkdir -p $(HANDOFF_WORK)
-	$(PYTHON) scripts/change_note.py --change eco/$(RELEASE_CHANGE).txt --touched $(RELEASE_DIR)/touched_nets.txt \
-	  --masks $< --output $(HANDOFF_WORK)/$(TOP)_change.txt
-	$(call publish,$(HANDOFF_WORK)/$(TOP)_change.txt)
-

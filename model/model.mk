@@ -1,6 +1,6 @@
 # REFERENCE MODEL SELF-TEST
-MODEL_BUILD = $(BUILD)/model$(if $(SOURCE),_$(ECO))$(TAPS_SUFFIX)
+MODEL_BUILD = $(BUILD)/model$(TAPS_SUFFIX)
 
-model: $(SOURCE_READY)
+model:
 	mkdir -p $(MODEL_BUILD)
 	$(call simulate,$(MODEL_LIST),thp_model_selftest,1,,$(MODEL_BUILD)/selftest.log,TAPS=$(TAPS))

@@ -285,8 +285,12 @@ module command_control #(
                 start_q <= 1'b1;
                 state_q <= ENGINE;
               end
+              // The buffer is free for the next payload from the cycle after the
+              // copy's first read. Payload words come at least three cycles apart, and the
+              // copy reads a word in two, so it stays ahead of any overwrite.
               OP_LOAD_COEFF: begin
                 load_index_q <= '0;
+                buffer_release_q <= 1'b1;
                 state_q <= LOAD;
               end
               OP_EXPORT: begin
@@ -308,7 +312,6 @@ module command_control #(
           coeff_write_q <= 1'b1;
           load_index_q <= load_index_q + 6'd1;
           if (load_index_q == 6'(TAPS - 1)) begin
-            buffer_release_q <= 1'b1;
             state_q <= LOAD_START;
           end
         end

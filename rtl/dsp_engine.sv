@@ -49,6 +49,7 @@ module dsp_engine #(parameter int TAPS = 32) (
   logic                  lock_abort;
   logic                  lock_done;
   logic [3:0]            lock_failed;
+  logic                  lock_aborted;
   logic                  capture_start;
   logic                  capture_switch;
   logic [15:0]           capture_index;
@@ -108,6 +109,7 @@ module dsp_engine #(parameter int TAPS = 32) (
     .lock_abort       (lock_abort),
     .lock_done        (lock_done),
     .lock_failed      (lock_failed),
+    .lock_aborted     (lock_aborted),
     .capture_start    (capture_start),
     .capture_switch   (capture_switch),
     .capture_index    (capture_index),
@@ -158,6 +160,7 @@ module dsp_engine #(parameter int TAPS = 32) (
     .lock_abort      (lock_abort),
     .lock_done       (lock_done),
     .lock_failed     (lock_failed),
+    .lock_aborted    (lock_aborted),
     .lock_state      (lock_state),
     .mismatch_count  (mismatch_count),
     .capture_start   (capture_start),

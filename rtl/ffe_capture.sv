@@ -13,6 +13,7 @@ module ffe_capture #(parameter int TAPS = 32) (
   input  logic              lock_abort,
   output logic              lock_done,
   output logic [3:0]        lock_failed,
+  output logic              lock_aborted,
   output logic [7:0]        lock_state,
   output logic [63:0]       mismatch_count,
   input  logic              capture_start,
@@ -71,6 +72,9 @@ module ffe_capture #(parameter int TAPS = 32) (
 
   assign lock_done = lock_done_q;
   assign lock_failed = lock_mask_q & pair_failed;
+  // A pair of the mask that is neither locked nor failed when the LOCK ends was
+  // left unlocked by an ABORT, which ended the search.
+  assign lock_aborted = ~&pair_settled;
 
   // CAPTURE CONTROL
   logic        capture_running_q;

@@ -128,10 +128,12 @@ module packet_rx #(
       header_q <= {word_q[31:24], word_q[20:0]};
       expected_q <= payload_words;
       count_q <= '0;
-      buffer_own_q <= !buffer_full_q;
     end else if (payload_word) begin
       count_q <= count_next;
     end
+
+    if (payload_word && count_q == 0)
+      buffer_own_q <= !buffer_full_q;
 
     if (payload_word && count_q == 0)
       seed_low_q <= word_q;
@@ -142,9 +144,12 @@ module packet_rx #(
 
   // COEFFICIENT BUFFER
   logic [31:0] buffer [WORDS];
+  logic        buffer_take;
   logic        buffer_write;
 
-  assign buffer_write = payload_word && buffer_own_q && header_q[28:21] == OP_LOAD_COEFF;
+  // A LOAD_COEFF takes the buffer at its first payload word if no LOAD_COEFF waits in the queue.
+  assign buffer_take = count_q == 0 ? !buffer_full_q : buffer_own_q;
+  assign buffer_write = payload_word && buffer_take && header_q[28:21] == OP_LOAD_COEFF;
 
   for (genvar i = 0; i < WORDS; i++) begin : g_buffer
     logic        buffer_clk;

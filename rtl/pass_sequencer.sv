@@ -33,6 +33,7 @@ module pass_sequencer #(parameter int TAPS = 32) (
   output logic                        lock_abort,
   input  logic                        lock_done,
   input  logic [3:0]                  lock_failed,
+  input  logic                        lock_aborted,
   output logic                        capture_start,
   output logic                        capture_switch,
   output logic [15:0]                 capture_index,
@@ -94,6 +95,7 @@ module pass_sequencer #(parameter int TAPS = 32) (
   // STATE
   state_t                state_q;
   logic                  aborted_q;
+  logic                  cut_q;          // pass left before its last symbol
   logic [3:0]            mask_q;
   logic                  seeded_q;
   logic                  switch_q;
@@ -137,7 +139,7 @@ module pass_sequencer #(parameter int TAPS = 32) (
   assign next_symbol   = symbol_q + 11'd1;
   assign next_is_tail  = next_symbol == length_q;
   assign pass_end      = (state_q == SLOT && last_index && !filter_phase_q && tail)
-                       || (state_q == REBUILD_WAIT && rebuild_complete && !aborted_q)
+                       || (state_q == REBUILD_WAIT && rebuild_complete && !cut_q)
                        || state_q == PASS_WAIT;
   assign lock_mask_bad = header[19:16] == 4'd0 || (header[20] && (header[19:16] & (header[19:16] - 4'd1)) != 4'd0);
 
@@ -146,6 +148,7 @@ module pass_sequencer #(parameter int TAPS = 32) (
     if (rst) begin
       state_q         <= IDLE;
       aborted_q       <= 1'b0;
+      cut_q           <= 1'b0;
       mask_q          <= '0;
       seeded_q        <= 1'b0;
       switch_q        <= 1'b0;
@@ -182,12 +185,15 @@ module pass_sequencer #(parameter int TAPS = 32) (
       tap_init_q      <= 1'b0;
 
       // The drain follows INIT_TAPS or the last pass, which ABORT no longer ends.
-      if (abort && state_q != IDLE && state_q != DRAIN)
+      // Capture control starts in the first CAPTURE_WAIT cycle and takes no ABORT
+      // then, so the sequencer ignores that one too.
+      if (abort && state_q != IDLE && state_q != DRAIN && !capture_start_q)
         aborted_q <= 1'b1;
 
       unique case (state_q)
         IDLE: begin
           aborted_q <= 1'b0;
+          cut_q     <= 1'b0;
           result_q  <= RESULT_OK;
           detail_q  <= '0;
           if (start) begin
@@ -250,11 +256,14 @@ module pass_sequencer #(parameter int TAPS = 32) (
           end
         end
 
+        // The answer follows the pairs of the mask, not the aborted flag: an
+        // ABORT that comes after the last pair's decision finds the LOCK ended
+        // and changes nothing (Krakow-THP design review, finding L6).
         LOCK_WAIT: begin
           if (lock_done) begin
             state_q <= IDLE;
             done_q  <= 1'b1;
-            if (aborted_q)
+            if (lock_aborted)
               result_q <= RESULT_ABORTED;
             else if ((lock_failed & mask_q) != 4'd0) begin
               result_q <= RESULT_LOCK_FAILED;
@@ -308,6 +317,7 @@ module pass_sequencer #(parameter int TAPS = 32) (
                 state_q <= REBUILD_WAIT;
               else if (aborted_q && !next_is_tail) begin
                 state_q <= rebuild_pass_q ? REBUILD_WAIT : DRAIN;
+                cut_q   <= 1'b1;
                 drain_q <= '0;
               end else
                 filter_phase_q <= !next_is_tail;
@@ -315,8 +325,10 @@ module pass_sequencer #(parameter int TAPS = 32) (
           end
         end
 
+        // A pass that reached its last symbol ends below and is counted even
+        // when an ABORT came during its last slots.
         REBUILD_WAIT: begin
-          if (rebuild_complete && aborted_q) begin
+          if (rebuild_complete && cut_q) begin
             state_q <= DRAIN;
             drain_q <= '0;
           end

@@ -10,42 +10,31 @@ CLOCK_DB        ?= $(firstword $(wildcard $(RELEASE_DB) $(FLOW_DIR)/route.odb) $
 CLOCK_SPEF      ?= $(if $(filter $(RELEASE_DB),$(CLOCK_DB)),$(wildcard $(RELEASE_DIR)/$(TOP).spef),$(if $(filter %route.odb,$(CLOCK_DB)),$(wildcard $(FLOW_DIR)/route.spef)))
 
 .PHONY: designs check-designs checks check-floorplan check-floorplan-final check-slvt check-clock check-xprop check-reset-entry
-.PHONY: check-gating check-scan check-spares check-change-paths check-bad
+.PHONY: check-gating check-scan check-spares check-bad
 
-checks: check-floorplan check-slvt check-clock check-xprop check-reset-entry check-gating check-scan check-spares check-change-paths
+checks: check-floorplan check-slvt check-clock check-xprop check-reset-entry check-gating check-scan check-spares
 
 $(CHECKS_DIR):
 	@mkdir -p $@
 
 # GRADE DESCRIPTIONS
-# Each grade other than the default has a design description written from design.json, committed in designs/,
-# and each grade has two more: LEVEL_lock_result.json reads the sources of the ECO's patched copy, and
-# LEVEL_release14.json those of the frozen RTL with the ECO's bench (tests/cases). Each derivative's
-# description, krakow_thp_DERIVATIVE.json, reads the patched copy at the 1.125 GHz grade's period.
+# Each grade other than the default has a design description written from design.json at its period,
+# committed in designs/. The derivatives take design.json as it is.
 DESIGN_BASE     ?= design.json
 DESIGN_GRADES    = $(filter-out 1g125,$(GRADES))
 grade_period_ns  = $(shell echo $(grade_period_$(1)) | awk '{ printf "%.3f", $$1 / 1000 }')
-grade_design     = $(PYTHON) scripts/grade_design.py --base $(DESIGN_BASE) --period-ns $(call grade_period_ns,$(1)) --output $(2) $(3)
-# design_variants GRADE: NAME:SOURCE words, SOURCE empty for the tree.
-design_variants  = $(if $(filter-out 1g125,$(1)),$(grade_level_$(1)):) $(grade_level_$(1))_$(ECO):$(ECO_SOURCE) \
-                   $(grade_level_$(1))_release14:$(ECO_BENCH_SOURCE) \
-                   $(if $(filter 1g125,$(1)),$(foreach derivative,$(DERIVATIVES),krakow_thp_$(derivative):$(ECO_SOURCE)))
-variant_name     = $(firstword $(subst :, ,$(1)))
-variant_source   = $(if $(word 2,$(subst :, ,$(1))),--source $(word 2,$(subst :, ,$(1))))
+grade_design     = $(PYTHON) scripts/grade_design.py --base $(DESIGN_BASE) --period-ns $(call grade_period_ns,$(1)) --output $(2)
 
 designs:
-	$(foreach grade,$(GRADES),$(foreach variant,$(call design_variants,$(grade)),\
-	  $(call grade_design,$(grade),designs/$(call variant_name,$(variant)).json,$(call variant_source,$(variant))) &&)) true
+	$(foreach grade,$(DESIGN_GRADES),$(call grade_design,$(grade),designs/$(grade_level_$(grade)).json) &&) true
 
-check-designs: $(addprefix check-design-,$(GRADES))
+check-designs: $(addprefix check-design-,$(DESIGN_GRADES))
 
 check-design-%: | $(CHECKS_DIR)
-	@status=0; $(foreach variant,$(call design_variants,$*),\
-	$(call grade_design,$*,$(CHECKS_DIR)/$(call variant_name,$(variant)).json,$(call variant_source,$(variant))) || status=1; \
-	if cmp -s designs/$(call variant_name,$(variant)).json $(CHECKS_DIR)/$(call variant_name,$(variant)).json; then \
-	  echo "check-designs: pass  designs/$(call variant_name,$(variant)).json"; else \
-	  echo "check-designs: FAIL  designs/$(call variant_name,$(variant)).json is not what $(DESIGN_BASE) gives at $(call grade_period_ns,$*) ns"; status=1; fi;) \
-	exit $$status
+	@$(call grade_design,$*,$(CHECKS_DIR)/$(grade_level_$*).json) || exit 1; \
+	if cmp -s designs/$(grade_level_$*).json $(CHECKS_DIR)/$(grade_level_$*).json; then \
+	  echo "check-designs: pass  designs/$(grade_level_$*).json"; else \
+	  echo "check-designs: FAIL  designs/$(grade_level_$*).json is not what $(DESIGN_BASE) gives at $(call grade_period_ns,$*) ns"; exit 1; fi
 
 # FLOORPLAN
 # A derivative's outline is held to the die area goal of its limits and its starting utilization to at
@@ -82,7 +71,7 @@ XPROP_NETLIST ?= $(SYNTH_NETLIST)
 XPROP_CLOCK    = -G CORE_HALF=$(shell expr $(CORE_CLK_PERIOD) / 2)
 XPROP_RTL     ?= $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(RTL_LIST) 2>/dev/null | grep -v '^[-+]')
 
-check-xprop: $(CELL_MODELS) $(SOURCE_READY)
+check-xprop: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/xprop
 	@test -n "$(XPROP_RTL)" || { echo "check-xprop: FAIL  no RTL file list"; exit 1; }
 	printf '%s\n' $(XPROP_RTL) tb/fakeram_256x64.sv tb/cells/icg_cell.sv $(XPROP_BENCH) > $(CHECKS_DIR)/xprop/rtl.f
@@ -100,7 +89,7 @@ RESET_ENTRY_RTL   ?= $(XPROP_RTL)
 
 check-reset-entry: $(addprefix check-reset-entry-,$(GRADES))
 
-check-reset-entry-%: $(SOURCE_READY)
+check-reset-entry-%:
 	@mkdir -p $(CHECKS_DIR)/reset_entry
 	@test -n "$(RESET_ENTRY_RTL)" || { echo "check-reset-entry: FAIL  no RTL file list"; exit 1; }
 	printf '%s\n' $(RESET_ENTRY_RTL) tb/fakeram_256x64.sv tb/cells/icg_cell.sv $(RESET_ENTRY_BENCH) > $(CHECKS_DIR)/reset_entry/rtl_$*.f
@@ -112,7 +101,7 @@ check-reset-entry-%: $(SOURCE_READY)
 GATING_CHECK := tests/gating/replica_gate_check.sv
 GATING_RTL   ?= $(XPROP_RTL)
 
-check-gating: $(SOURCE_READY)
+check-gating:
 	@mkdir -p $(CHECKS_DIR)/gating
 	@test -n "$(GATING_RTL)" || { echo "check-gating: FAIL  no RTL file list"; exit 1; }
 	{ printf '%s\n' $(GATING_RTL); grep -v '^-f' $(BENCH_LIST); echo $(GATING_CHECK); } > $(CHECKS_DIR)/gating/bench.f
@@ -134,22 +123,13 @@ check-scan: $(CELL_MODELS)
 
 # SPARE CELLS
 SPARES_DEF      ?= $(CHECK_FINAL)
-SPARES_CHANGE   ?= $(if $(RELEASE_CHANGE),--change eco/$(RELEASE_CHANGE).txt)
+SPARES_CHANGE   ?=
 spares_check     = $(PYTHON) scripts/check_spares.py --def $(1) --sites $(SPARE_SITES) \
   --settings $(SPARE_SETTINGS) --platform $(PLATFORM_DIR)
 
 check-spares:
 	@test -f $(SPARES_DEF) || { echo "check-spares: FAIL  no finished layout $(SPARES_DEF)"; exit 1; }
 	$(call spares_check,$(SPARES_DEF)) $(SPARES_CHANGE)
-
-# CHANGED PATHS
-# The worst setup and hold through each spare that the released change took, at SS and at FF, each corner
-# in a session of its own, on the change's layout and extraction.
-CHANGE_PATHS_FILE ?= eco/$(RELEASE_CHANGE).txt
-
-check-change-paths: | $(CHECKS_DIR)
-	$(foreach corner,ss ff,$(call check_layout_session,scripts/change_paths.tcl,$(RELEASE_DB),$(CHECKS_DIR)/change_paths_$(corner).log,\
-	  CORNERS=$(corner) CHANGE_FILE=$(abspath $(CHANGE_PATHS_FILE)) CHANGE_SPEF=$(abspath $(RELEASE_DIR)/$(TOP).spef)) &&) true
 
 # FAILURE RUNS
 # Each check runs on a copy with one known fault and must fail with the
@@ -165,7 +145,7 @@ define expect_failure
 endef
 
 # The bad inputs are copies of the placement and the finished layout, so both are built first.
-check-bad: $(CELL_MODELS) ci-place finish eco-source
+check-bad: $(CELL_MODELS) ci-place finish
 	@mkdir -p $(BAD_DIR)
 	@for entry in $(LAYOUT_FAULTS); do \
 	  fault=$${entry%%:*}; pattern=$${entry#*:}; \
@@ -217,20 +197,7 @@ check-bad: $(CELL_MODELS) ci-place finish eco-source
 	$(PYTHON) scripts/break_layout.py spare-take $(SPARES_DEF) $(BAD_DIR)/spare_bound.def --change tests/cases/spare_bound.txt
 	$(call expect_failure,$(BAD_DIR)/spare_bound.log,check-spares: FAIL .*nor3 [0-9.]+ um with spare_bound taken,\
 	  $(MAKE) --no-print-directory check-spares SPARES_DEF=$(BAD_DIR)/spare_bound.def \
-	  SPARES_CHANGE="--change eco/$(RELEASE_CHANGE).txt tests/cases/spare_bound.txt")
-	printf 'level $(LEVEL)\nconnect spare_i12_nand2_0 Y unused\n' > $(BAD_DIR)/change_paths.txt
-	$(call expect_failure,$(BAD_DIR)/change_paths.log,check-change-paths: FAIL  no setup path,$(MAKE) --no-print-directory \
-	  check-change-paths CHECKS_DIR=$(BAD_DIR) CHANGE_PATHS_FILE=$(BAD_DIR)/change_paths.txt)
-	$(PYTHON) scripts/break_layout.py wire $(CHECK_FINAL) $(BAD_DIR)/wire.def
-	$(call expect_failure,$(BAD_DIR)/held_nets.log,nets changed that the change did not touch,\
-	  $(PYTHON) scripts/eco_wiring.py compare --base $(CHECK_FINAL) --result $(BAD_DIR)/wire.def --expect /dev/null)
-	$(call expect_failure,$(BAD_DIR)/eco_level.log,eco-metal: the description is written for krakow_thp,\
-	  $(MAKE) --no-print-directory eco-metal GRADE=1g4 CHANGE=rehearsal)
-	$(call expect_failure,$(BAD_DIR)/eco_source.log,eco-source: eco/$(ECO)_rtl.patch does not apply,\
-	  $(MAKE) --no-print-directory $(BAD_DIR)/eco_source/ready ECO_SOURCE=$(BAD_DIR)/eco_source \
-	  ECO_PATCHES="eco/$(ECO)_rtl.patch eco/$(ECO)_rtl.patch")
-	$(call expect_failure,$(BAD_DIR)/bench_base.log,bench-base: FAIL  bench run lock passed on the frozen RTL,\
-	  $(MAKE) --no-print-directory bench-base ECO_BENCH_SOURCE=$(ECO_SOURCE) BENCH_BASE_DIR=$(BAD_DIR)/bench_base)
+	  SPARES_CHANGE="--change tests/cases/spare_bound.txt")
 	@echo "check-bad: every check failed on its bad input"
 
 # SETUP BY CLASS
@@ -249,7 +216,7 @@ path-classes: | $(CHECKS_DIR)
 
 # POWER BY CLASS AND UNIT
 # A report, not a check: it reads the power and activity of the last whole sign-off run.
-POWER_RUN  ?= $(BUILD)/signoff/$(ECO_LEVEL)
+POWER_RUN  ?= $(BUILD)/signoff/$(LEVEL)
 POWER_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
               asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef)
 SRAM_MW    ?= 3

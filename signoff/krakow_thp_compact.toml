@@ -1,12 +1,10 @@
-# The compact derivative: release 1.5's function, which is the patched copy of the frozen RTL (make eco-source),
-# laid out again in an outline of its own at the 1.125 GHz grade's period, with the limits of krakow_thp and a
-# smaller die area goal.
+# The compact derivative: the block's function laid out again in an outline of its own at the 1.125 GHz
+# grade's period, with the limits of krakow_thp and a smaller die area goal.
 include = "signoff/krakow_thp_compact.limits.toml"
-# Generated from design.json by scripts/grade_design.py, with core_clk at 889 ps and the sources of the patched copy.
-design = "designs/krakow_thp_compact.json"
+design = "design.json"
 
 [files]
-synth = "build/compact/synth_lock_result/krakow_thp.v"
+synth = "build/compact/synth/krakow_thp.v"
 def = "build/compact/flow/final/krakow_thp.def"
 gds = "build/compact/flow/final/krakow_thp.gds"
 

@@ -7,12 +7,10 @@ set eco_setup_margin 125     ;# ps
 set eco_hold_margin 10       ;# ps
 
 # DRC MARKERS
-# Boxes in um around the V0.M1.AUX.3 markers of the sign-off DRC on the layout
-# of release 1.2, at the places of their cells before this round.
+# Boxes in um around the V0.M1.AUX.3 markers of the sign-off DRC on the finished layout, at the places of
+# their cells before this round.
 set marker_boxes {
-  {116.925 97.865 116.943 97.883}
-  {155.628 92.736 155.646 92.754}
-  {98.280 36.576 98.298 36.594 flip}
+  {11.664 89.766 11.682 89.784}
 }
 
 # OUTBOUND FIFO CROSSING

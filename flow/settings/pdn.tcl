@@ -1,9 +1,9 @@
 # SUPPLY
-set supply 0.70               ;# V, typical corner of the IR check
+set supply 0.70               ;# V, nominal supply that the IR analysis applies to the SS corner's power
 set block_power 0.120         ;# W, logic estimate plus eight SRAMs at 3 mW
 set sram_power 0.003          ;# W, each SRAM
 set ir_corner ss              ;# the corner whose cell power the IR analysis takes
-set rail_drop 0.0025          ;# V, a quarter of the 1% budget, taken along the rails
+set rail_drop 0.0025          ;# V, along the rails, about 36% of the block's 1% share (7.0 mV)
 set rail_resistance 27.9      ;# ohm/um, M1 and M2 rails in parallel
 set row_pitch 0.54            ;# um of rows that each rail feeds
 set rail_basis core            ;# core: the block's power over the core; rows: the cells' power over the rows

@@ -1,5 +1,7 @@
 # ISLANDS
-set spare_grid {7 5}                ;# columns and rows of islands over the core
+# A 7 by 5 grid keeps only tenths of a um under the bound where centres move out of the halos, and the
+# fill decides whether it holds, so the grid takes a sixth row.
+set spare_grid {7 6}                ;# columns and rows of islands over the core
 set spare_clearance 3.0             ;# um outside an SRAM halo or the keep-out, for a centre that falls inside
 set spare_bound 32.0                ;# um from any standard-cell site to the nearest spare of each function
 set spare_reach 10.8                ;# um from its centre that an island may spread over fill
