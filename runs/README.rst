@@ -3,69 +3,78 @@ Runs
 
 Every run that decided something, with the stage it reached. Slack is at SS with 5% OCV and the constraints of mode func, hold is the worst of SS and FF, and overflow is the global router's after its repair. Area is the die. The last column names the record of each decision by its title.
 
-=== ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
-Run Commit  Stage     WNS (ps) TNS (ps) Hold Overflow DRC   Area (um2) Cells  Record
-=== ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
-S1  05fda9a synthesis 0 (est.) 0        n/a  n/a      n/a   13,819 (1) 50,859 First synthesis
-T0  70efaea route     +35.9    0        +6.0 n/a      n/a   n/a        54,819 RTL timing fixes
-T1  3372d2f route     +84.7    0        +6.3 n/a      n/a   n/a        56,500 RTL timing fixes
-F1  1f06114 sign-off  +92.5    0        +8.1 0 (2)    5,323 30,025     54,035 First sign-off runs
-F2  eeebb5d sign-off  +72.2    0        +7.8 0 (2)    1     30,025     53,779 First sign-off runs
-F3  99bb8cc sign-off  +72.4    0        +7.7 0 (2)    1     30,025     54,076 First sign-off runs
-F4  ce0b34b sign-off  +72.4    0        +7.7 0 (2)    0     30,025     54,076 First sign-off runs
-F5  ce0b34b sign-off  +72.4    0        +7.7 0 (2)    0     30,025     54,076 First sign-off runs
-G1  487ae61 sign-off  +120.4   0        +8.0 0 (3)    0     30,025     50,376 Closure of congestion, hold buffers and cell count (failed, bench)
-G2  487ae61 sign-off  +120.4   0        +8.0 0 (3)    0     30,025     50,376 Closure of congestion, hold buffers and cell count
-R1  14d2754 sign-off  +120.4   0        +8.0 0 (3)    0     30,025     50,376 Closure of congestion, hold buffers and cell count (release run)
-H1  6008c4a sign-off  +147.8   0        +9.9 0 (4)    0     30,025     n/a    Lock phase (failed, record)
-H2  605cbf0 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Lock phase
-R2  e99cc95 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Lock phase (release run)
-J1  89e7c62 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 ABORT at LOCK's end
-J2  0bc381c sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Pre-cursors
-K1  ad45435 sign-off  +149.1   0        +8.7 0 (4)    0     30,025     55,965 Power at the workload (failed, power goal)
-L1  455084f sign-off  +143.0   0        +9.8 n/a      2     30,025     55,128 Power at the workload (failed, drc and record)
-L2  caaf1a2 sign-off  +158.4   0        +9.9 7 (5)    0     30,025     54,893 Power at the workload
-R3  2579aee sign-off  +158.4   0        +9.9 7 (5)    0     30,025     54,893 Power at the workload (release run)
-M1  bd75978 sign-off  +125.9   0        +9.4 n/a      0     30,025     56,776 The 1.4 GHz grade (failed, record; our clock check failed)
-M2  1187d88 sign-off  +123.9   0        +4.6 n/a      0     30,025     56,333 The 1.4 GHz grade (record written and set aside)
-M3  e41b114 sign-off  +118.9   0        +9.4 n/a      0     30,025     56,365 The 1.4 GHz grade (record written and set aside)
-M4  9a80aa3 sign-off  +114.2   0        +7.5 8 (6)    0     30,025     56,196 The 1.4 GHz grade
-N1  bb45b16 sign-off  +158.4   0        +9.9 7 (5)    0     30,025     54,893 The 1.4 GHz grade (1.125 GHz grade after the grade scripts)
-R4  ebdba5a sign-off  +158.4   0        +9.9 7 (5)    0     30,025     54,893 The 1.4 GHz grade (release run, 1.125 GHz grade)
-R4  ebdba5a sign-off  +114.2   0        +7.5 8 (6)    0     30,025     56,196 The 1.4 GHz grade (release run, 1.4 GHz grade)
-P1  b4f3d46 sign-off  +158.8   0        +9.8 n/a      7     30,025     n/a    Spare cells (failed, drc; spare scripts uncommitted)
-P2  2deb67d sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Spare cells (1.125 GHz grade with spares)
-M5  02f6871 sign-off  +115.1   0        +7.8 n/a      0     30,025     57,106 Spare cells (1.4 GHz grade with spares)
-R5  9f536ac sign-off  +158.7   0        +9.8 n/a      0     30,025     55,803 Spare cells (rehearsal of a metal-only change)
-Q1  78a687b sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Spare cells (clean clone, 1.125 GHz grade)
-Q1  78a687b sign-off  +115.1   0        +7.8 n/a      0     30,025     57,106 Spare cells (clean clone, 1.4 GHz grade)
-Q1  78a687b sign-off  +158.7   0        +9.8 n/a      0     30,025     55,803 Spare cells (clean clone, rehearsal)
-M6  e91609c sign-off  +115.2   0        +7.3 n/a      0     30,025     57,106 Spare cells (rehearsal on the 1.4 GHz grade)
-R6  28a9bd5 sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Spare cells (release run, 1.125 GHz grade)
-R6  28a9bd5 sign-off  +115.1   0        +7.8 n/a      0     30,025     57,106 Spare cells (release run, 1.4 GHz grade)
-R6  28a9bd5 sign-off  +158.7   0        +9.8 n/a      0     30,025     55,803 Spare cells (release run, rehearsal)
-R6  28a9bd5 sign-off  +115.2   0        +7.3 n/a      0     30,025     57,106 Spare cells (release run, 1.4 GHz rehearsal)
-P3  5959017 sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Spare cells (a flop added to a chain)
-W1  10d0678 sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 The LOCK answer
-W2  5b0f8be sign-off  +114.7   0        +7.3 n/a      0     30,025     57,106 The LOCK answer (1.4 GHz)
-R7  93eafca sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 The LOCK answer (release run)
-R7  93eafca sign-off  +114.7   0        +7.3 n/a      0     30,025     57,106 The LOCK answer (release run, 1.4 GHz)
-W3  17fca61 sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Release 1.5 as an ECO (krakow_thp_lock_result)
-W4  17fca61 sign-off  +114.7   0        +7.3 n/a      0     30,025     57,106 Release 1.5 as an ECO (krakow_thp_1g4_lock_result)
-R8  06aab67 sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Release 1.5 as an ECO (release run, krakow_thp_lock_result)
-R8  06aab67 sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Release 1.5 as an ECO (release run, krakow_thp)
-R8  06aab67 sign-off  +114.7   0        +7.3 n/a      0     30,025     57,106 Release 1.5 as an ECO (release run, krakow_thp_1g4_lock_result)
-R8  06aab67 sign-off  +115.1   0        +7.8 n/a      0     30,025     57,106 Release 1.5 as an ECO (release run, krakow_thp_1g4)
-C1  n/a     route     +140.9   0        +9.7 17 (7)   0     25,514     53,984 Compact derivative (first outline, flow's figures, scripts uncommitted)
-C2  c79e1ce finish    +150.1   0        +9.9 8 (8)    0     25,405     56,624 Compact derivative (flow's figures)
-C3  c329792 sign-off  +155.6   0        +9.5 8 (8)    0     25,405     56,624 Compact derivative (failed, record)
-W5  c329792 sign-off  +155.6   0        +9.5 8 (8)    0     25,405     56,624 Compact derivative (record)
-R9  2b5c82a sign-off  +155.6   0        +9.5 8 (8)    0     25,405     56,624 Compact derivative (release run, krakow_thp_compact)
-R9  2b5c82a sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Compact derivative (release run, krakow_thp_lock_result)
-R9  2b5c82a sign-off  +158.8   0        +9.8 n/a      0     30,025     55,803 Compact derivative (release run, krakow_thp)
-R9  2b5c82a sign-off  +114.7   0        +7.3 n/a      0     30,025     57,106 Compact derivative (release run, krakow_thp_1g4_lock_result)
-R9  2b5c82a sign-off  +115.1   0        +7.8 n/a      0     30,025     57,106 Compact derivative (release run, krakow_thp_1g4)
-=== ======= ========= ======== ======== ==== ======== ===== ========== ====== ===================================================
+=== ======= ========= ======== ======== ===== ======== ===== ========== ====== ===================================================
+Run Commit  Stage     WNS (ps) TNS (ps) Hold  Overflow DRC   Area (um2) Cells  Record
+=== ======= ========= ======== ======== ===== ======== ===== ========== ====== ===================================================
+S1  05fda9a synthesis 0 (est.) 0        n/a   n/a      n/a   13,819 (1) 50,859 First synthesis
+T0  70efaea route     +35.9    0        +6.0  n/a      n/a   n/a        54,819 RTL timing fixes
+T1  3372d2f route     +84.7    0        +6.3  n/a      n/a   n/a        56,500 RTL timing fixes
+F1  1f06114 sign-off  +92.5    0        +8.1  0 (2)    5,323 30,025     54,035 First sign-off runs
+F2  eeebb5d sign-off  +72.2    0        +7.8  0 (2)    1     30,025     53,779 First sign-off runs
+F3  99bb8cc sign-off  +72.4    0        +7.7  0 (2)    1     30,025     54,076 First sign-off runs
+F4  ce0b34b sign-off  +72.4    0        +7.7  0 (2)    0     30,025     54,076 First sign-off runs
+F5  ce0b34b sign-off  +72.4    0        +7.7  0 (2)    0     30,025     54,076 First sign-off runs
+G1  487ae61 sign-off  +120.4   0        +8.0  0 (3)    0     30,025     50,376 Closure of congestion, hold buffers and cell count (failed, bench)
+G2  487ae61 sign-off  +120.4   0        +8.0  0 (3)    0     30,025     50,376 Closure of congestion, hold buffers and cell count
+R1  14d2754 sign-off  +120.4   0        +8.0  0 (3)    0     30,025     50,376 Closure of congestion, hold buffers and cell count (release run)
+H1  6008c4a sign-off  +147.8   0        +9.9  0 (4)    0     30,025     n/a    Lock phase (failed, record)
+H2  605cbf0 sign-off  +149.1   0        +8.7  0 (4)    0     30,025     55,965 Lock phase
+R2  e99cc95 sign-off  +149.1   0        +8.7  0 (4)    0     30,025     55,965 Lock phase (release run)
+J1  89e7c62 sign-off  +149.1   0        +8.7  0 (4)    0     30,025     55,965 ABORT at LOCK's end
+J2  0bc381c sign-off  +149.1   0        +8.7  0 (4)    0     30,025     55,965 Pre-cursors
+K1  ad45435 sign-off  +149.1   0        +8.7  0 (4)    0     30,025     55,965 Power at the workload (failed, power goal)
+L1  455084f sign-off  +143.0   0        +9.8  n/a      2     30,025     55,128 Power at the workload (failed, drc and record)
+L2  caaf1a2 sign-off  +158.4   0        +9.9  7 (5)    0     30,025     54,893 Power at the workload
+R3  2579aee sign-off  +158.4   0        +9.9  7 (5)    0     30,025     54,893 Power at the workload (release run)
+M1  bd75978 sign-off  +125.9   0        +9.4  n/a      0     30,025     56,776 The 1.4 GHz grade (failed, record; our clock check failed)
+M2  1187d88 sign-off  +123.9   0        +4.6  n/a      0     30,025     56,333 The 1.4 GHz grade (record written and set aside)
+M3  e41b114 sign-off  +118.9   0        +9.4  n/a      0     30,025     56,365 The 1.4 GHz grade (record written and set aside)
+M4  9a80aa3 sign-off  +114.2   0        +7.5  8 (6)    0     30,025     56,196 The 1.4 GHz grade
+N1  bb45b16 sign-off  +158.4   0        +9.9  7 (5)    0     30,025     54,893 The 1.4 GHz grade (1.125 GHz grade after the grade scripts)
+R4  ebdba5a sign-off  +158.4   0        +9.9  7 (5)    0     30,025     54,893 The 1.4 GHz grade (release run, 1.125 GHz grade)
+R4  ebdba5a sign-off  +114.2   0        +7.5  8 (6)    0     30,025     56,196 The 1.4 GHz grade (release run, 1.4 GHz grade)
+P1  b4f3d46 sign-off  +158.8   0        +9.8  n/a      7     30,025     n/a    Spare cells (failed, drc; spare scripts uncommitted)
+P2  2deb67d sign-off  +158.8   0        +9.8  n/a      0     30,025     55,803 Spare cells (1.125 GHz grade with spares)
+M5  02f6871 sign-off  +115.1   0        +7.8  n/a      0     30,025     57,106 Spare cells (1.4 GHz grade with spares)
+R5  9f536ac sign-off  +158.7   0        +9.8  n/a      0     30,025     55,803 Spare cells (rehearsal of a metal-only change)
+Q1  78a687b sign-off  +158.8   0        +9.8  n/a      0     30,025     55,803 Spare cells (clean clone, 1.125 GHz grade)
+Q1  78a687b sign-off  +115.1   0        +7.8  n/a      0     30,025     57,106 Spare cells (clean clone, 1.4 GHz grade)
+Q1  78a687b sign-off  +158.7   0        +9.8  n/a      0     30,025     55,803 Spare cells (clean clone, rehearsal)
+M6  e91609c sign-off  +115.2   0        +7.3  n/a      0     30,025     57,106 Spare cells (rehearsal on the 1.4 GHz grade)
+R6  28a9bd5 sign-off  +158.8   0        +9.8  n/a      0     30,025     55,803 Spare cells (release run, 1.125 GHz grade)
+R6  28a9bd5 sign-off  +115.1   0        +7.8  n/a      0     30,025     57,106 Spare cells (release run, 1.4 GHz grade)
+R6  28a9bd5 sign-off  +158.7   0        +9.8  n/a      0     30,025     55,803 Spare cells (release run, rehearsal)
+R6  28a9bd5 sign-off  +115.2   0        +7.3  n/a      0     30,025     57,106 Spare cells (release run, 1.4 GHz rehearsal)
+P3  5959017 sign-off  +158.8   0        +9.8  n/a      0     30,025     55,803 Spare cells (a flop added to a chain)
+W1  10d0678 sign-off  +158.8   0        +9.8  n/a      0     30,025     55,803 The LOCK answer
+W2  5b0f8be sign-off  +114.7   0        +7.3  n/a      0     30,025     57,106 The LOCK answer (1.4 GHz)
+R7  93eafca sign-off  +158.8   0        +9.8  n/a      0     30,025     55,803 The LOCK answer (release run)
+R7  93eafca sign-off  +114.7   0        +7.3  n/a      0     30,025     57,106 The LOCK answer (release run, 1.4 GHz)
+W3  17fca61 sign-off  +158.8   0        +9.8  n/a      0     30,025     55,803 Release 1.5 as an ECO (krakow_thp_lock_result)
+W4  17fca61 sign-off  +114.7   0        +7.3  n/a      0     30,025     57,106 Release 1.5 as an ECO (krakow_thp_1g4_lock_result)
+R8  06aab67 sign-off  +158.8   0        +9.8  n/a      0     30,025     55,803 Release 1.5 as an ECO (release run, krakow_thp_lock_result)
+R8  06aab67 sign-off  +158.8   0        +9.8  n/a      0     30,025     55,803 Release 1.5 as an ECO (release run, krakow_thp)
+R8  06aab67 sign-off  +114.7   0        +7.3  n/a      0     30,025     57,106 Release 1.5 as an ECO (release run, krakow_thp_1g4_lock_result)
+R8  06aab67 sign-off  +115.1   0        +7.8  n/a      0     30,025     57,106 Release 1.5 as an ECO (release run, krakow_thp_1g4)
+C1  n/a     route     +140.9   0        +9.7  17 (7)   0     25,514     53,984 Compact derivative (first outline, flow's figures, scripts uncommitted)
+C2  c79e1ce finish    +150.1   0        +9.9  8 (8)    0     25,405     56,624 Compact derivative (flow's figures)
+C3  c329792 sign-off  +155.6   0        +9.5  8 (8)    0     25,405     56,624 Compact derivative (failed, record)
+W5  c329792 sign-off  +155.6   0        +9.5  8 (8)    0     25,405     56,624 Compact derivative (record)
+R9  2b5c82a sign-off  +155.6   0        +9.5  8 (8)    0     25,405     56,624 Compact derivative (release run, krakow_thp_compact)
+R9  2b5c82a sign-off  +158.8   0        +9.8  n/a      0     30,025     55,803 Compact derivative (release run, krakow_thp_lock_result)
+R9  2b5c82a sign-off  +158.8   0        +9.8  n/a      0     30,025     55,803 Compact derivative (release run, krakow_thp)
+R9  2b5c82a sign-off  +114.7   0        +7.3  n/a      0     30,025     57,106 Compact derivative (release run, krakow_thp_1g4_lock_result)
+R9  2b5c82a sign-off  +115.1   0        +7.8  n/a      0     30,025     57,106 Compact derivative (release run, krakow_thp_1g4)
+E1  n/a     eco       +140.0   0        +9.8  7 (9)    0     30,025     54,814 Command interface (new RTL, spares refused the old sites; scripts uncommitted)
+E2  n/a     finish    +139.9   0        +9.8  7 (9)    0     30,025     55,654 Command interface (7 by 6 spare grid; scripts uncommitted)
+E2  n/a     finish    +116.1   0        +9.6  11 (9)   0     30,025     57,141 Command interface (1.4 GHz; scripts uncommitted)
+E2  n/a     finish    +152.3   0        +10.0 16 (9)   0     25,405     55,330 Command interface (compact; scripts uncommitted)
+V1  n/a     sign-off  +147.6   0        +9.4  7 (9)    1     30,025     n/a    Command interface (failed, drc; no bench, mutants or power)
+E3  ae5dc46 finish    +138.6   0        +9.8  7 (9)    0     30,025     55,653 Command interface (1.125 GHz after the DRC marker box)
+W6  c139d63 sign-off  +145.2   0        +9.4  7 (9)    0     30,025     55,997 Command interface (record)
+W7  c139d63 sign-off  +121.8   0        +5.5  11 (9)   0     30,025     57,485 Command interface (record, 1.4 GHz)
+W8  c139d63 sign-off  +157.3   0        +9.9  16 (9)   0     25,405     55,662 Command interface (record, compact)
+=== ======= ========= ======== ======== ===== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
 
@@ -78,6 +87,8 @@ n/a marks a figure that the stage does not give or that was not recorded for tha
 (7) 17 gcell edges stay over the derated capacity after repair, all where a power stack crosses a slice stack, each with free tracks left, and the detailed router ends with no violation.
 
 (8) 8 gcell edges stay over the derated capacity after repair, each on a power stack and with free tracks left, and the detailed router ends with no violation.
+
+(9) 7, 11 and 16 gcell edges stay over the derated capacity after repair in the 1.125 GHz grade, the 1.4 GHz grade and the compact derivative, each with free tracks left, and the detailed router ends with no violation.
 
 (1) Cell and SRAM area at synthesis, TAPS = 24, before the outline existed.
 
@@ -128,3 +139,5 @@ R8 is the release run of release 1.5.1: ``make finish THREADS=4`` for both grade
 C1 to C3 and W5 are the compact derivative's runs, level ``krakow_thp_compact`` (Compact derivative). C1 and C2 are its layout trials, each built with 4 threads through the flow, with the flow's own figures: C1 the first outline of 467 rows in the working copy, C2 the outline of 466 rows with the review's fixes, in the working copy that became commit c79e1ce. C3 is the whole sign-off of C2's layout with 8 threads, which passed every check but the record, and W5 the same with ``--record``, which wrote the level's rows and ended ``SIGNOFF PASS krakow_thp_compact: 29 passed``. C1's cells are those after routing, before the spares, and the others' the placed cells without fill, taps and decaps. C3's and W5's WNS and hold are the sign-off's.
 
 R9 is the release run of release 1.6: ``make finish THREADS=4`` of the derivative and both grades, then ``make signoff THREADS=8`` of the derivative and of each grade one after the other, in a clean clone of release commit 2b5c82a with the locked limits beside it, with ``make handoff`` of all three, ``make check-bad``, ``make bench-base`` and ``make gatesim-base`` of both grades beside them on 3 threads. All five levels ended ``SIGNOFF PASS`` with 30 passed and the record compared, on the DEFs of W5 and of release 1.5.1 (excerpt in ``r9_release_signoff_excerpt.txt``).
+
+E1 to E3 are the layouts of release 1.7's RTL, with release 1.5's change in it and the three mends at the command interface (Command interface). E1 reached the ECO round of all three levels and stopped at the spare stage, whose committed sites release 1.3's fill had set. E2 ran to GDS on the sites planned again on a 7 by 6 grid. V1 ran the sign-off of E2's 1.125 GHz layout without the bench, mutants and power and failed the DRC on one V0.M1.AUX.3 marker, which E3 mended with the ECO round's marker box. W6, W7 and W8 are the whole sign-offs of the three levels with ``--record`` on commit c139d63, each ``SIGNOFF PASS`` with 29 passed, with every project check passing on the same layouts (excerpts in ``w6_signoff_excerpt.txt``, ``w7_signoff_excerpt.txt`` and ``w8_signoff_excerpt.txt``). Their WNS, hold and cell counts are the sign-off command's, and E1 to E3's the flow's.
