@@ -13,6 +13,8 @@ The RTL in ``rtl/`` now holds release 1.5's change as well, and every level is l
 
 Runs W6, W7 and W8, the whole sign-offs of the three levels with ``--record`` on commit c139d63, each ended ``SIGNOFF PASS`` with 29 passed, and every project check passed on the same layouts (run record Command interface).
 
+The release commit is 01ad032. Run R10 built all three levels in a clean clone of commit 01ad032 with the locked limits beside it, to the DEFs that W6 to W8 signed off (fde3bb9c, bc6a5314 and 5f726e1f). ``make signoff DERIVATIVE=compact``, ``make signoff`` and ``make signoff GRADE=1g4``, one after the other, ended ``SIGNOFF PASS krakow_thp_compact: 30 passed``, ``SIGNOFF PASS krakow_thp: 30 passed`` and ``SIGNOFF PASS krakow_thp_1g4: 30 passed``, with the record compared and the same figures, and every project check passed on each layout. In the same clone ``make handoff`` built 13 views of each level, equal to those of the W runs' layouts but for the GDS's time stamps, and ``make check-bad`` passed (excerpt in ``runs/r10_release_signoff_excerpt.txt``). CI on a fresh clone of c139d63 with an empty HOME ended 11 passed, 0 failed in 1,142 s.
+
 Layouts
 -------
 

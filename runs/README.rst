@@ -74,6 +74,9 @@ E3  ae5dc46 finish    +138.6   0        +9.8  7 (9)    0     30,025     55,653 C
 W6  c139d63 sign-off  +145.2   0        +9.4  7 (9)    0     30,025     55,997 Command interface (record)
 W7  c139d63 sign-off  +121.8   0        +5.5  11 (9)   0     30,025     57,485 Command interface (record, 1.4 GHz)
 W8  c139d63 sign-off  +157.3   0        +9.9  16 (9)   0     25,405     55,662 Command interface (record, compact)
+R10 01ad032 sign-off  +157.3   0        +9.9  16 (9)   0     25,405     55,662 Command interface (release run, krakow_thp_compact)
+R10 01ad032 sign-off  +145.2   0        +9.4  7 (9)    0     30,025     55,997 Command interface (release run, krakow_thp)
+R10 01ad032 sign-off  +121.8   0        +5.5  11 (9)   0     30,025     57,485 Command interface (release run, krakow_thp_1g4)
 === ======= ========= ======== ======== ===== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
@@ -141,3 +144,5 @@ C1 to C3 and W5 are the compact derivative's runs, level ``krakow_thp_compact`` 
 R9 is the release run of release 1.6: ``make finish THREADS=4`` of the derivative and both grades, then ``make signoff THREADS=8`` of the derivative and of each grade one after the other, in a clean clone of release commit 2b5c82a with the locked limits beside it, with ``make handoff`` of all three, ``make check-bad``, ``make bench-base`` and ``make gatesim-base`` of both grades beside them on 3 threads. All five levels ended ``SIGNOFF PASS`` with 30 passed and the record compared, on the DEFs of W5 and of release 1.5.1 (excerpt in ``r9_release_signoff_excerpt.txt``).
 
 E1 to E3 are the layouts of release 1.7's RTL, with release 1.5's change in it and the three mends at the command interface (Command interface). E1 reached the ECO round of all three levels and stopped at the spare stage, whose committed sites release 1.3's fill had set. E2 ran to GDS on the sites planned again on a 7 by 6 grid. V1 ran the sign-off of E2's 1.125 GHz layout without the bench, mutants and power and failed the DRC on one V0.M1.AUX.3 marker, which E3 mended with the ECO round's marker box. W6, W7 and W8 are the whole sign-offs of the three levels with ``--record`` on commit c139d63, each ``SIGNOFF PASS`` with 29 passed, with every project check passing on the same layouts (excerpts in ``w6_signoff_excerpt.txt``, ``w7_signoff_excerpt.txt`` and ``w8_signoff_excerpt.txt``). Their WNS, hold and cell counts are the sign-off command's, and E1 to E3's the flow's.
+
+R10 is the release run of release 1.7: ``make finish THREADS=4`` of the three levels, then ``make signoff THREADS=8`` of the derivative and of each grade one after the other, in a clean clone of release commit 01ad032 with the locked limits beside it, with ``make handoff`` of all three and ``make check-bad`` beside them on 3 threads. All three levels ended ``SIGNOFF PASS`` with 30 passed and the record compared, on the DEFs of W6 to W8 (excerpt in ``r10_release_signoff_excerpt.txt``).

@@ -117,3 +117,16 @@ The 1.4 GHz grade's VDD drop is 1.03%, 7.2 mV, against the 1% that the block kee
 The worst node is a clock leaf buffer at the west end of a row segment that starts beside pair 2's rebuilt SRAM, 5.5 um of rail from the nearest stack of its net, and only 8 nodes lie above 0.9%. The 1.125 GHz grade drops 0.53% and 0.58% on the same grid, so the cause is where the tree builder put that buffer, not the grid's pitch. It stays open, since a stack at each row segment's end beside a tile needs both grades laid out again, and the integration notes give the top 0.97% for that grade.
 
 Every project check passed on the three layouts: floorplan and routing-layer settings, SLVT 10.1%, 14.7% and 8.4%, clock skew 18.0, 19.9 and 16.4 ps, insertion 279.3, 247.7 and 251.3 ps, SRAM aim 34.1, 20.7 and 33.0 ps, X after reset, reset entry at both periods, gating, scan shift of 16 chains and spares. ``make check-bad`` passed on commit c139d63 with its new routing-layer case.
+
+Release run R10
+---------------
+
+R10 is the release run of release 1.7, in a clean clone of release commit 01ad032 with the locked limits beside it. ``make finish THREADS=4`` of the three levels side by side gave the DEFs of W6 to W8 (fde3bb9c, bc6a5314 and 5f726e1f). ``make signoff THREADS=8`` of the derivative, of the 1.125 GHz grade and of the 1.4 GHz grade, one after the other, ran each level's whole sign-off and the project checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS krakow_thp_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS krakow_thp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS krakow_thp_1g4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record was compared for all three levels (18 of 18 items each), with setup, hold and power equal to W6 to W8's, and every project check passed. Beside them, on 3 threads, ``make handoff`` built 13 views of each level, equal to those of the W runs' layouts but for the GDS's time stamps, and ``make check-bad`` passed (excerpt in ``r10_release_signoff_excerpt.txt``). The run took 72 minutes.
