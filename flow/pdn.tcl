@@ -45,6 +45,71 @@ foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
   }
 }
 
+# ROW ENDS
+# A rail ends at a macro's halo, at the keep-out or at the core's edge, and is
+# fed from one side only between its end and the first stack. Each row piece
+# therefore gets a column flush with each of its ends, so that both stacks of
+# that column land within column_width of the end. Ends of pieces in other
+# bands that fall within one column and its spacing share the column that lies
+# inside both pieces, and an interval column that would crowd an end column
+# gives way to it. pdngen cuts a strap that comes within the wide-strap spacing
+# of the keep-out's obstruction, so a column beside the keep-out keeps that
+# clearance.
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set half_column [expr {(2 * $m9_width + $m9_spacing) / 2.0}]
+set column_gap [expr {2 * $half_column + $m9_spacing}]
+set pieces {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend pieces [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+}
+set pieces [lsort -unique $pieces]
+set end_columns {}
+foreach piece $pieces {
+  lassign $piece x1 x2
+  set east [expr {min($x2, $core_x2 - $m9_width / 2.0)}]
+  if {abs($x2 - $keepout_west) < $site_width} { set east [expr {min($east, $keepout_west - $keepout_clearance)}] }
+  lappend end_columns [list [expr {$x1 + $half_column}] west] [list [expr {$east - $half_column}] east]
+}
+set end_columns [lsort -real -index 0 [lsort -unique $end_columns]]
+set anchors {}
+foreach end $end_columns {
+  lassign $end x side
+  if {[llength $anchors]} {
+    lassign [lindex $anchors end] last last_side
+    if {$x - $last < $column_gap} {
+      if {$side eq $last_side && $side eq "west"} { lset anchors end [list $x $side] }
+      if {$side ne $last_side} { error "pdn: row ends at [format %.3f $last] and [format %.3f $x] um face each other within one column" }
+      continue
+    }
+  }
+  lappend anchors [list $x $side]
+}
+set anchors [lmap anchor $anchors {lindex $anchor 0}]
+set columns [concat $anchors [lmap x $columns {
+  expr {[llength [lmap a $anchors {expr {abs($a - $x) < $column_gap ? $a : [continue]}}]] ? [continue] : $x}
+}]]
+set columns [lsort -real $columns]
+
+# Within each row piece no two stacks that feed it stand further apart than the pitch.
+set filled {}
+foreach piece $pieces {
+  lassign $piece x1 x2
+  set inside [lmap x $columns {expr {$x - $half_column >= $x1 - 1e-6 && $x + $half_column <= $x2 + 1e-6 ? $x : [continue]}}]
+  foreach left [lrange $inside 0 end-1] right [lrange $inside 1 end] {
+    set count [expr {int(ceil(($right - $left) / $stack_pitch))}]
+    for {set index 1} {$index < $count} {incr index} {
+      lappend filled [expr {$left + $index * ($right - $left) / $count}]
+    }
+  }
+}
+set columns [lsort -real -unique [concat $columns $filled]]
+foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+  if {$right - $left < $column_gap - 1e-6} {
+    error "pdn: columns at [format %.3f $left] and [format %.3f $right] um are closer than [format %.2f $column_gap] um"
+  }
+}
+
 # GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -56,8 +121,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 set column_width [expr {2 * $m9_width + $m9_spacing}]
 foreach x $columns {
+  # The offset places the first strap's centre line, while pdngen checks it as
+  # the column's west edge against the core's width; the east end column
+  # therefore keeps half a strap from the core's east edge.
   add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch [expr {2 * ($core_x2 - $core_x1)}] \
-    -offset [expr {$x - $core_x1 - $column_width / 2.0}] -number_of_straps 1
+    -offset [expr {$x - $core_x1 - $column_width / 2.0 + $m9_width / 2.0}] -number_of_straps 1
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
@@ -80,4 +148,6 @@ puts $report [format "rail current      %10.3g A/um" $rail_current]
 puts $report [format "stack pitch limit %10.2f um" $stack_pitch]
 puts $report [format "stack columns     %10d" [llength $columns]]
 puts $report "column centres    [lmap x $columns {format %.2f $x}]"
+puts $report "row end columns   [lmap x $anchors {format %.2f $x}]"
+puts $report "filled columns    [lmap x [lsort -real -unique $filled] {format %.2f $x}]"
 close $report

@@ -13,6 +13,7 @@ FAULTS = {
     "chain": "one flop's scan input cut from its chain",
     "site": "one slice register moved by one site",
     "strap": "a VDD strap added on M4",
+    "row-end": "the M2 to M3 vias of the VDD column nearest the core's west edge taken out",
     "slvt": "a third of the LVT cells renamed to SLVT",
     "scan-netlist": "one flop's scan input tied low in the netlist",
     "spare": "one spare NAND2 input taken off its tie and put on a functional net",
@@ -116,7 +117,20 @@ def break_def(lines, fault, chains, sites, change=None):
             if "+ ROUTED" in lines[index]:
                 lines.insert(index + 1, f"      NEW M4 24 + SHAPE STRIPE ( 20000 60000 ) ( 80000 60000 )\n")
                 return lines
-    if fault == "slvt":
+    if fault == "row-end":
+        start, end = section(lines, "SPECIALNETS")
+        net = next(index for index in range(start, end) if re.match(r"\s*- VDD\b", lines[index]))
+        last = next((index for index in range(net + 1, end) if re.match(r"\s*- ", lines[index])), end)
+        columns = [int(match.group(1)) for index in range(net, last)
+                   for match in [re.search(r"\sM9 \d+ \+ SHAPE STRIPE \( (-?\d+) -?\d+ \) \( \1 ", lines[index])] if match]
+        if columns:
+            x = min(columns)
+            stack = re.compile(rf"\s(?:NEW|ROUTED) M2 \d+ \+ SHAPE STRIPE \( {x} -?\d+ \) VIA23\w*\s*$")
+            kept = [line for line in lines[net:last] if not stack.search(line)]
+            if len(kept) < last - net:
+                lines[net:last] = kept
+                return lines
+
         start, end = section(lines, "COMPONENTS")
         count = 0
         for index in range(start, end):

@@ -8,7 +8,7 @@ import sys
 import tomllib
 
 import layout
-from layout import CheckError, overlap
+from layout import CheckError, ROW_HEIGHT_UM, overlap
 
 ASPECT = 1.5
 FROZEN_DIE = (212.22, 141.48)     # um, the outline frozen with the RTL
@@ -19,6 +19,8 @@ CHANNEL_MIN = 15.0
 POCKET_MIN = 14.0
 HALO_X = 1.08                     # um, rows kept clear beside each SRAM
 EDGE_GAP_MAX = 2.16               # um, one block grid between an SRAM and its core edge
+ROW_END_REACH = 3.0               # um, from a rail's end to the far side of its first stack
+STRAP_CLEARANCE = 0.6             # um, kept between a strap and the keep-out, over M9's wide spacing
 STRAP_MAX = 2.0                   # um, longest supply shape on M3 to M7 that is only a stack landing
 SUPPLY_RAIL_LAYERS = {"M1", "M2"}
 SUPPLY_MESH_LAYERS = {"M8", "M9"}
@@ -338,6 +340,54 @@ def check_supply_layers(design, report):
                 straps[layer] += 1
     figures = ", ".join(f"{layer} {lengths[layer]:.0f}" for layer in sorted(lengths))
     report.check(not straps, f"supply wires (um): {figures}; straps on M3 to M7: {sum(straps.values())}")
+
+
+# ROW ENDS
+# A rail ends at a macro's halo, at the keep-out or at the core's edge, and the flow puts a column of
+# stacks flush with each end. Every rail of every row piece is therefore fed by a stack of its net within
+# ROW_END_REACH of each end. The one rail that may not be is the rail just above the keep-out: no strap
+# comes within STRAP_CLEARANCE of the keep-out, so a piece of that rail over the keep-out's width has no
+# stack of its own, and the sign-off's IR analysis judges its drop.
+
+def check_row_ends(design, report):
+    stacks = collections.defaultdict(list)      # (net, rail y) -> [(x1, x2)] of the M2 to M3 cuts
+    for name in ("VDD", "VSS"):
+        net = design.special_nets.get(name)
+        if net is None:
+            raise CheckError(f"no special net {name}")
+        for layer, x1, y1, x2, y2, kind in net.shapes:
+            if layer == "V2":
+                stacks[(name, (y1 + y2) // 2)].append((x1, x2))
+    keepout = keepout_box(design)
+    clearance = round(STRAP_CLEARANCE * design.units)
+    height = round(ROW_HEIGHT_UM * design.units)
+    worst, misses, exempt, rails = None, [], 0, 0
+    for name, x, y, orient, count, step in design.rows:
+        x2 = x + count * step
+        for rail in (y, y + height):
+            nets = [net for net in ("VDD", "VSS") if stacks.get((net, rail))]
+            if len(nets) != 1:
+                misses.append(f"{name} rail {design.um(rail):.3f} um has stacks of {len(nets)} nets")
+                continue
+            net = nets[0]
+            inside = [(a, b) for a, b in stacks[(net, rail)] if a >= x and b <= x2]
+            for side, end in (("west", x), ("east", x2)):
+                if keepout[3] <= rail < keepout[3] + clearance and end > keepout[0]:
+                    exempt += 1
+                    continue
+                rails += 1
+                reach = min((abs(end - (b if side == "west" else a)) for a, b in inside), default=None)
+                reach_um = design.um(reach) if reach is not None else float("inf")
+                if worst is None or reach_um > worst[0]:
+                    worst = (reach_um, f"{name} {net} {side} end {design.um(end):.3f} um")
+                if reach_um > ROW_END_REACH:
+                    misses.append(f"{name} {net} {side} end {design.um(end):.3f} um: "
+                                  + (f"first stack {reach_um:.2f} um in" if reach is not None else "no stack"))
+    if worst is None:
+        raise CheckError("no rail with stacks")
+    report.check(not misses, f"{rails} rail ends have a stack within {ROW_END_REACH} um, farthest "
+                             f"{worst[0]:.2f} um ({worst[1]}); {exempt} on the rail above the keep-out left out"
+                 + (f"; {len(misses)} do not (first {misses[0]})" if misses else ""))
 
 
 # ROUTING LAYERS
@@ -670,6 +720,7 @@ def main():
         check_pins(design, report)
         check_macros(design, report)
         check_supply_layers(design, report)
+        check_row_ends(design, report)
         check_routing_layers(report, options.flow_root)
         chains = check_scan(design, report, spares)
         if options.chains:

@@ -135,7 +135,7 @@ check-spares:
 # Each check runs on a copy with one known fault and must fail with the
 # expected finding. The real inputs are left as they are.
 BAD_DIR := $(CHECKS_DIR)/bad
-LAYOUT_FAULTS := keepout:keep-out.*holds pin:pins macro:pair chain:chains.traced site:slice.registers strap:supply.wires
+LAYOUT_FAULTS := keepout:keep-out.*holds pin:pins macro:pair chain:chains.traced site:slice.registers strap:supply.wires row-end:rail.ends
 
 # expect_failure LOG PATTERN COMMAND
 define expect_failure

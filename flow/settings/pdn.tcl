@@ -19,4 +19,5 @@ set m8_width 0.08
 set m8_pitch 21.6             ;# a multiple of two rows
 set m8_offset 10.935          ;# centre of the first ground strap, mid-row
 set m8_spacing [expr {2.7 - 0.08}]
+set keepout_clearance 0.6     ;# um, over the 0.5 um M9 spacing of a wide strap on a long run, which pdngen cuts at
 set stack_cut_pitch 0.130     ;# V6 and V8 at the deck's spacing; M5 and M7 pads no even multiple of their widths
