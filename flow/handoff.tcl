@@ -21,6 +21,13 @@ switch $::env(HANDOFF_STEP) {
     foreach corner $corners {
       puts $figures [format "slack %s setup %.3f hold %.3f" $corner [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
     }
+    # The FFE inputs' own margins, since the top level times its equalizer wiring against them.
+    set ffe_ports [get_ports {ffe_sample* ffe_valid*}]
+    foreach corner $corners {
+      set setup [find_timing_paths -from $ffe_ports -path_delay max -scene $corner]
+      set hold [find_timing_paths -from $ffe_ports -path_delay min -scene $corner]
+      puts $figures [format "ffe %s setup %s hold %s" $corner [sta::format_time [$setup slack] 3] [sta::format_time [$hold slack] 3]]
+    }
     foreach clock [all_clocks] {
       set name [get_name $clock]
       set reference [dict get [at_mean_arrival $name] -reference_pin]

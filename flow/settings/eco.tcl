@@ -11,6 +11,8 @@ set eco_hold_margin 10       ;# ps
 # their cells before this round.
 set marker_boxes {
   {11.664 89.766 11.682 89.784}
+  {97.920 37.116 97.938 37.134 flip}
+  {97.917 47.105 97.935 47.123 flip}
 }
 
 # OUTBOUND FIFO CROSSING
