@@ -1,6 +1,3 @@
 # DRC MARKERS
 # The grades' marker boxes name cells of their own layouts.
-set marker_boxes {
-  {27.285 87.875 27.303 87.893 flip}
-  {179.460 36.036 179.478 36.054 flip}
-}
+set marker_boxes {}
