@@ -33,8 +33,8 @@ First review
    * - R4
      - The block's grid was sized for the whole 2%, but the PHY's grid adds its own drop.
      - medium
-     - Sign-off limit stays at 2%. The stack pitch is sized for 1% at the block, and the integration notes give the share.
-     - sign-off ir (0.68% in run F2)
+     - The sign-off limit holds the block to its 1% per rail, and the integration notes give the top the other 1%. The stack pitch is sized for 1%, and every row piece has a stack column at each end.
+     - sign-off ir at 1% (runs W9 to W11); our floorplan check (rail ends)
    * - R5
      - The decision assumed a main cursor of 1.0, so a 5% error moved decisions across a boundary.
      - medium

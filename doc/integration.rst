@@ -3,7 +3,7 @@ Krakow-THP integration notes
 
 Krakow-THP is delivered as a hard block for the quad-port PHY, one instance per port. These notes give what the top level needs to place, power, clock and time it. The behaviour at the ports is in the Krakow-THP interface.
 
-The block comes in two speed grades, 1.125 GHz (level ``krakow_thp``) and 1.4 GHz (level ``krakow_thp_1g4``) for the PHY's faster port variant (Krakow-THP plan, Speed grades), and as a compact derivative at 1.125 GHz (level ``krakow_thp_compact``), which has a section of its own below. The two grades have the same cell name, pins, layers, outline and power pins, and behave alike at the ports, so the top level places either grade in the same footprint. They differ in their timing views, constraints, netlists, parasitics, scan maps and power, which each grade's hand-off gives, and the section Speed grades below lists what differs at the pins. In release 1.7 every level is laid out from the RTL, and the figures below are read from release 1.7's views and finished layouts. Power, IR drop and the sign-off's slack come from the whole sign-off runs W6 (1.125 GHz), W7 (1.4 GHz) and W8 (compact derivative).
+The block comes in two speed grades, 1.125 GHz (level ``krakow_thp``) and 1.4 GHz (level ``krakow_thp_1g4``) for the PHY's faster port variant (Krakow-THP plan, Speed grades), and as a compact derivative at 1.125 GHz (level ``krakow_thp_compact``), which has a section of its own below. The two grades have the same cell name, pins, layers, outline and power pins, and behave alike at the ports, so the top level places either grade in the same footprint. They differ in their timing views, constraints, netlists, parasitics, scan maps and power, which each grade's hand-off gives, and the section Speed grades below lists what differs at the pins. In release 1.8 every level is laid out again from the same RTL and netlists on a new power grid, and the figures below are read from release 1.8's views and finished layouts. Power, IR drop and the sign-off's slack come from the whole sign-off runs W10 (1.125 GHz), W12 (1.4 GHz) and W13 (compact derivative).
 
 Hand-off views
 --------------
@@ -59,25 +59,26 @@ The netlist in the hand-off is written from the finished database, so it holds t
 Placement at the top
 --------------------
 
-- The FFE pins are on the west edge, where the equalizer abuts. The management stream and mgmt_clk are on the north edge. The scan pins are on the south edge, west of the keep-out.
+- The FFE pins are on the west edge, where the equalizer abuts, with core_clk and core_rst_n just north of them. The management stream and mgmt_clk are on the north edge. The scan pins are on the south edge, west of the keep-out.
 - The 30 x 30 um keep-out at the block's southeast corner is reserved for the port's process and temperature monitor, which the top level places beside the analog front end. No cell of the block is placed there, and only M6 and M7 signal routes of the block may cross it. The signed-off layouts have none, so the abstract has no obstruction over the keep-out on any layer. Its outline still covers the corner, since the kit's technology defines no overlap layer to cut it, and the monitor is placed over that part of the outline.
 - The block uses M1 to M7 for signals. M8 and M9 carry the block's power mesh, and the top level must not route signals on them over the block. The abstract obstructs only the straps on M8 and M9, so the top level keeps its signals off these layers with a routing blockage over the block.
 
 Power
 -----
 
-The block's power pins are its M9 straps, VDD and VSS, 25 of each in both grades. The top level's grid joins them from above. At the sign-off workload at TT the block draws 43.79 mW from VDD in the 1.125 GHz grade (run W6) and 49.55 mW in the 1.4 GHz grade (run W7). The sign-off command puts 25.3 mW of it in the eight SRAMs in both grades, which is the 3 mW that the plan counts for each and 1.3 mW of their Liberty power, most of it leakage, since each SRAM's clock runs only in the cycles in which it is enabled. The workload is the block's peak, because the four instances of the PHY train together at link-up. Between retrainings the SRAM clocks and most gated registers stop, which the sign-off workload does not measure.
+The block's power pins are its M9 straps, VDD and VSS, 31 of each in both grades and 27 VDD and 28 VSS in the derivative. The grid has a stack column flush with each end of every row piece and fills the gaps between them up to the stack pitch, so the straps of a rail stand 3.70 to 13.08 um apart in the grades and 3.34 to 12.32 um apart in the derivative. The abstract gives their positions. One of the derivative's VSS pins is a stack only 0.78 um tall just above the keep-out, 2.39 um from the next VSS strap. The top level's grid joins the straps from above.
 
-The sign-off limit on static IR drop is 2% of the supply per rail, and that limit covers the drop of the PHY's grid and the block's together. We size the block's own grid for 1% from its M9 straps to the cells, and the top level keeps the other 1% from its bumps to those straps. Every SRAM is counted at 3 mW, because the macro views carry no power, so every IR figure of the block is an estimate.
+At the sign-off workload at TT the block draws the power in the table below from VDD. The sign-off command puts 25.3 mW of it in the eight SRAMs, which is the 3 mW that the plan counts for each and 1.3 mW of their Liberty power, most of it leakage, since each SRAM's clock runs only in the cycles in which it is enabled. The workload is the block's peak, because the four instances of the PHY train together at link-up. Between retrainings the SRAM clocks and most gated registers stop, which the sign-off workload does not measure.
 
-=================== ============ ============
-Grade               VDD          VSS
-=================== ============ ============
-1.125 GHz (run W6)  0.53%        0.58%
-1.4 GHz (run W7)    1.03%        0.94%
-=================== ============ ============
+The requirements limit the static IR drop to 2% of the supply per rail, and that limit covers the drop of the PHY's grid and the block's together. The block holds 1% per rail from its M9 straps to the cells in every level, which its sign-off limit checks, and the top level keeps the other 1% from its bumps to the straps. Every SRAM is counted at 3 mW, because the macro views carry no power, so every power and IR figure of the block is an estimate.
 
-The 1.4 GHz grade's VDD drop of 1.03% is above the block's 1% share. Its worst point is one clock leaf buffer at the west end of a short row segment beside the halo of pair 2's rebuilt SRAM, at (186.6, 95.3) um, where VDD drops 7.2 mV. In that grade the top level must therefore hold its own VDD drop, from its bumps to the block's straps, to 0.97%. Its VSS share and both shares in the 1.125 GHz grade stay at 1%.
+============================================ ==== ====================== ================ ===============
+Level                                        Run  Power at the workload  IR drop, VDD     IR drop, VSS
+============================================ ==== ====================== ================ ===============
+1.125 GHz grade (``krakow_thp``)             W10  43.81 mW               0.56%            0.44%
+1.4 GHz grade (``krakow_thp_1g4``)           W12  49.65 mW               0.62%            0.60%
+compact derivative (``krakow_thp_compact``)  W13  43.94 mW               0.56%            0.60%
+============================================ ==== ====================== ================ ===============
 
 Clocks and resets
 -----------------
@@ -85,21 +86,12 @@ Clocks and resets
 - core_clk (889 ps, or 714 ps in the 1.4 GHz grade) and mgmt_clk (4 ns) are asynchronous. The block's only crossings are its two FIFOs and the reset notices, bounded inside the block to one core_clk period of the grade.
 - Both resets are asynchronous at the pins and must be held for the minimum lengths that the interface gives, with both clocks running. The power-up reset holds both together.
 
-The clock insertion delay below is the 1.125 GHz grade's, read from its Liberty views at a transition of 20 ps at the clock pin, rising edge, in ps. The top level balances its tree against it. The other levels' delays are under Speed grades and Compact derivative.
-
-========= ============ ============ ============ ============
-Clock     SS, min      SS, max      FF, min      FF, max
-========= ============ ============ ============ ============
-core_clk  177.9        246.6        119.3        166.3
-mgmt_clk  86.7         95.3         56.8         62.7
-========= ============ ============ ============ ============
-
-The minimum of core_clk is at the SRAM clock gates, which clock their macros about 60 ps ahead of the registers on purpose.
+The Liberty views carry the clock insertion delay on the clock pins, and the top level balances its tree against that of the level it takes. The tables under Speed grades and Compact derivative give each level's delays, read at a transition of 20 ps at the clock pin, rising edge. The minimum of core_clk is at the SRAM clock gates, which clock their macros about 60 ps ahead of the registers on purpose.
 
 Timing at the pins
 ------------------
 
-Port budgets count from the mean arrival of the clock at the block's registers, so the top level must account for the block's insertion delay, which the Liberty views give. The standalone SDC resolves that reference as a ``-reference_pin``, the clock pin of the register nearest the mean at SS and FF at once. In the 1.125 GHz grade this is ``u_dsp.pair[0].u_replica.accumulator_q[6]$_DFF_P_/CLK`` for core_clk and ``u_inbound_fifo.storage_q[423]$_DFF_P_/CLK`` for mgmt_clk. With the constraints' driving cell on the clock port, the mean is 251.2 ps (core_clk) and 103.7 ps (mgmt_clk) at SS, and 163.8 ps and 64.3 ps at FF.
+Port budgets count from the mean arrival of the clock at the block's registers, so the top level must account for the block's insertion delay, which the Liberty views give. The standalone SDC resolves that reference as a ``-reference_pin``, the clock pin of the register nearest the mean at SS and FF at once, with the constraints' driving cell on the clock port. The tables under Speed grades and Compact derivative name each level's reference registers and give their mean arrivals.
 
 ================================================================ ========== ======= ============= ==============
 Ports                                                            Clock      Mode    Input, ps     Output, ps
@@ -121,42 +113,40 @@ Scan
 
 The block has 16 chains. Chains 0 to 14 are on core_clk and chain 15 on mgmt_clk. scan_en is timed in mode shift at 10 ns on both clocks. The clock gates pass the clock whenever scan_en is high.
 
-Chains 0 to 14 hold 1,001 flops each, chain 7 one fewer, and chain 15 holds 611, in every level. The chains are stitched again by clock leaf after the tree is built, so the order of the flops follows the layout, and each level's scan map gives it. Every flop drives QN alone, so each one inverts, and every scan output carries the inverted state of its chain's last flop. In the 1.125 GHz grade, chains 0, 1, 2 and 11 hold 6, 4, 10 and 8 inverters besides, chains 10, 12 and 13 hold 2 each, and the others none. The scan map gives each chain's ports, length and inversion count, and its flops in shift order with the inversions ahead of each one's state.
+Chains 0 to 14 hold 1,001 flops each, chain 7 one fewer, and chain 15 holds 611, in every level. The chains are stitched again by clock leaf after the tree is built, so the order of the flops follows the layout, and each level's scan map gives it. Every flop drives QN alone, so each one inverts, and every scan output carries the inverted state of its chain's last flop. In the 1.125 GHz grade, chains 0, 1 and 8 hold 2 inverters each besides, and the others none. The scan map gives each chain's ports, length and inversion count, and its flops in shift order with the inversions ahead of each one's state.
 
 Speed grades
 ------------
 
-The table gives what differs at the pins between the grades, read from release 1.7's views. Power is at the sign-off workload at TT, and the IR drop is per rail, both estimates.
+The table gives what differs at the pins between the grades, read from release 1.8's views.
 
-========================================== ===================================== =====================================
-Figure                                     1.125 GHz (``krakow_thp``)             1.4 GHz (``krakow_thp_1g4``)
-========================================== ===================================== =====================================
-core_clk in func                           889 ps                                714 ps
-core_clk scan ports in func                0 to 222.25 ps                        0 to 178.5 ps
-crossings and resets bounded to            889 ps                                714 ps
-FFE and management port budgets            as in the table above                 as in the table above
-core_clk insertion, SS, min to max         177.9 to 246.6 ps                     141.7 to 219.7 ps
-core_clk insertion, FF, min to max         119.3 to 166.3 ps                     95.2 to 152.7 ps
-mgmt_clk insertion, SS, min to max         86.7 to 95.3 ps                       88.4 to 100.5 ps
-mgmt_clk insertion, FF, min to max         56.8 to 62.7 ps                       57.8 to 67.5 ps
-core_clk reference register                ``u_dsp.pair[0].u_replica.``          ``u_packet_rx.``
-                                           ``accumulator_q[6]$_DFF_P_/CLK``      ``abort_q$_DFF_P_/CLK``
-core_clk mean arrival, SS and FF           251.2 and 163.8 ps                    221.7 and 147.6 ps
-mgmt_clk reference register                ``u_inbound_fifo.``                   ``u_mgmt_link.``
-                                           ``storage_q[423]$_DFF_P_/CLK``        ``out_data_q[29]$_DFFE_PP_/CLK``
-mgmt_clk mean arrival, SS and FF           103.7 and 64.3 ps                     109.4 and 67.3 ps
-FFE inputs, setup slack at SS (1)          +245.9 ps                             +132.3 ps
-FFE inputs, hold slack at FF (1)           +18.0 ps                              +7.5 ps
-worst setup at SS, sign-off                +145.2 ps (run W6)                    +121.8 ps (run W7)
-worst hold at FF, sign-off                 +9.4 ps (run W6)                      +5.5 ps (run W7)
-power at the workload                      43.79 mW                              49.55 mW
-static IR drop, VDD and VSS                0.53% and 0.58%                       1.03% and 0.94%
-scan chain inversions beyond the flops     0 to 10 in a chain                    2 to 16 in a chain
-========================================== ===================================== =====================================
+======================================= =================================== ================================
+Figure                                  1.125 GHz (``krakow_thp``)          1.4 GHz (``krakow_thp_1g4``)
+======================================= =================================== ================================
+core_clk in func                        889 ps                              714 ps
+core_clk scan ports in func             0 to 222.25 ps                      0 to 178.5 ps
+crossings and resets bounded to         889 ps                              714 ps
+FFE and management port budgets         as in the table above               as in the table above
+core_clk insertion, SS, min to max      174.8 to 243.6 ps                   141.8 to 218.4 ps
+core_clk insertion, FF, min to max      116.3 to 164.2 ps                   95.3 to 151.3 ps
+mgmt_clk insertion, SS, min to max      86.6 to 95.7 ps                     88.6 to 100.5 ps
+mgmt_clk insertion, FF, min to max      56.8 to 63.1 ps                     57.9 to 67.5 ps
+core_clk reference register             ``u_dsp.pair[3].u_slice1.``         ``u_dsp.pair[1].u_replica.``
+                                        ``regressor_q[6][11]$_DFF_P_/CLK``  ``older_q[9][1]$_DFF_P_/CLK``
+core_clk mean arrival, SS and FF        247.4 and 160.3 ps                  220.6 and 146.0 ps
+mgmt_clk reference register             ``u_inbound_fifo.``                 ``u_mgmt_link.``
+                                        ``storage_q[438]$_DFF_P_/CLK``      ``out_data_q[17]$_DFFE_PP_/CLK``
+mgmt_clk mean arrival, SS and FF        103.8 and 64.4 ps                   109.6 and 67.4 ps
+FFE inputs, setup slack at SS (1)       +242.9 ps                           +131.9 ps
+FFE inputs, hold slack at FF (1)        +18.9 ps                            +5.1 ps
+worst setup at SS, sign-off             +147.9 ps (run W10)                 +117.0 ps (run W12)
+worst hold at FF, sign-off              +9.0 ps (run W10)                   +5.7 ps (run W12)
+scan chain inversions beyond the flops  0 to 2 in a chain                   2 to 16 in a chain
+======================================= =================================== ================================
 
-(1) Our own timer on each level's finished layout with its extraction, at SS and FF together with the functional constraints, as the hand-off's SDC check reads them. ``make path-classes`` loads SS alone, which chooses the reference register at SS alone, and it reads the 1.4 GHz grade's FFE setup 1.2 ps lower.
+(1) Written by the hand-off's constraints step from our own timer on each level's finished layout with its extraction and the hand-off's functional constraints, whose reference registers are chosen at SS and FF together. ``make path-classes``, which reads the tree's constraints at SS alone, reads the FFE setup 0.5 ps higher in the 1.4 GHz grade.
 
-The insertion delays are read from each grade's Liberty views at a transition of 20 ps at the clock pin, rising edge. The 1.4 GHz grade's FFE inputs keep the 355 ps budget of the equalizer at 714 ps, so the top level must hold its FFE wiring to the same budget as for the slower grade, and their hold at FF has 7.5 ps to spare. The top level's share of the IR budget on VDD is smaller in the faster grade (Power above). The scan chains have the same ports and lengths in both grades, but their order and inversions follow each layout, so the test patterns come from each grade's own scan map.
+The 1.4 GHz grade's FFE inputs keep the 355 ps budget of the equalizer at 714 ps, so the top level must hold its FFE wiring to the same budget as for the slower grade. The scan chains have the same ports and lengths in both grades, but their order and inversions follow each layout, so the test patterns come from each grade's own scan map.
 
 Spare cells
 -----------
@@ -177,64 +167,61 @@ Equivalence at the top should read the fix's hand-off netlist. A register that a
 Compact derivative
 ------------------
 
-The compact derivative, level ``krakow_thp_compact``, is the block's function laid out at 1.125 GHz in a smaller outline, for a quad-port PHY that wants the area of its four instances back (Krakow-THP plan, Compact derivative). It behaves at the ports as the 1.125 GHz grade does, has the same cell name, pins, layers and keep-out, and is timed to the same budgets. ``make handoff DERIVATIVE=compact`` builds its 13 views into ``build/compact/handoff``, named for its level (``krakow_thp_compact.lef``, ``krakow_thp_compact_ss.lib`` and so on). Its figures below are read from those views and its finished DEF, and the power, IR drop and sign-off slack from run W8.
+The compact derivative, level ``krakow_thp_compact``, is the block's function laid out at 1.125 GHz in a smaller outline, for a quad-port PHY that wants the area of its four instances back (Krakow-THP plan, Compact derivative). It behaves at the ports as the 1.125 GHz grade does, has the same cell name, pins, layers and keep-out, and is timed to the same budgets. ``make handoff DERIVATIVE=compact`` builds its 13 views into ``build/compact/handoff``, named for its level (``krakow_thp_compact.lef``, ``krakow_thp_compact_ss.lib`` and so on). Its figures below are read from those views and its finished DEF, and the sign-off slack from run W13.
 
-========================================== =========================================== =============================================
-Figure                                     1.125 GHz grade (``krakow_thp``)            Derivative (``krakow_thp_compact``)
-========================================== =========================================== =============================================
-die                                        212.22 x 141.48 um (30,024.9 um2)           195.21 x 130.14 um (25,404.6 um2)
-keep-out                                   30 x 30 um at the southeast corner          30 x 30 um at the southeast corner
-FFE pins, west edge, y range               55.500 to 86.028 um                         48.924 to 79.452 um
-management pins, north edge, x range       85.644 to 126.540 um                        77.148 to 118.044 um
-scan pins, south edge, x range             82.956 to 101.388 um                        74.460 to 92.892 um
-pin pitch and layers                       0.576 um, M4 west, M5 north and south       0.576 um, M4 west, M5 north and south
-M9 power straps                            25 VDD and 25 VSS                           20 VDD and 21 VSS, at 12.67 um or less
-core_clk insertion, SS, min to max         177.9 to 246.6 ps                           154.4 to 226.2 ps
-core_clk insertion, FF, min to max         119.3 to 166.3 ps                           96.6 to 148.6 ps
-mgmt_clk insertion, SS, min to max         86.7 to 95.3 ps                             94.6 to 103.6 ps
-mgmt_clk insertion, FF, min to max         56.8 to 62.7 ps                             61.9 to 69.1 ps
-core_clk reference register                ``u_dsp.pair[0].u_replica.``                ``u_packet_rx.g_buffer[11].``
-                                           ``accumulator_q[6]$_DFF_P_/CLK``            ``buffer_q[3]$_DFF_P_/CLK``
-core_clk mean arrival, SS and FF           251.2 and 163.8 ps                          224.6 and 144.3 ps
-mgmt_clk reference register                ``u_inbound_fifo.``                         ``u_inbound_fifo.``
-                                           ``storage_q[423]$_DFF_P_/CLK``              ``storage_q[77]$_DFF_P_/CLK``
-mgmt_clk mean arrival, SS and FF           103.7 and 64.3 ps                           114.4 and 71.0 ps
-FFE inputs, setup at SS and hold at FF (1) +245.9 and +18.0 ps                         +231.6 and +30.3 ps
-worst setup at SS and hold at FF, sign-off +145.2 and +9.4 ps (run W6)                 +157.3 and +9.9 ps (run W8)
-power at the workload                      43.79 mW                                    43.79 mW
-static IR drop, VDD and VSS                0.53% and 0.58%                             0.59% and 0.62%
-scan chain inversions beyond the flops     0 to 10 in a chain                          0 to 20 in a chain
-spare cells                                1,092 in 42 islands                         1,040 in 40 islands
-========================================== =========================================== =============================================
+=========================================== ============================================ ===========================================
+Figure                                      1.125 GHz grade (``krakow_thp``)             Derivative (``krakow_thp_compact``)
+=========================================== ============================================ ===========================================
+die                                         212.22 x 141.48 um (30,024.9 um2)            195.21 x 130.14 um (25,404.6 um2)
+keep-out                                    30 x 30 um at the southeast corner           30 x 30 um at the southeast corner
+west edge pins, y range                     55.500 to 86.028 um                          48.924 to 79.452 um
+management pins, north edge, x range        85.644 to 126.540 um                         77.148 to 118.044 um
+scan pins, south edge, x range              82.956 to 101.388 um                         74.460 to 92.892 um
+pin pitch and layers                        0.576 um, M4 west, M5 north and south        0.576 um, M4 west, M5 north and south
+M9 power straps                             31 VDD and 31 VSS                            27 VDD and 28 VSS
+M9 strap spacing on each rail               3.70 to 13.08 um                             3.34 to 12.32 um (1)
+core_clk insertion, SS, min to max          174.8 to 243.6 ps                            150.0 to 232.3 ps
+core_clk insertion, FF, min to max          116.3 to 164.2 ps                            96.6 to 153.1 ps
+mgmt_clk insertion, SS, min to max          86.6 to 95.7 ps                              94.8 to 103.4 ps
+mgmt_clk insertion, FF, min to max          56.8 to 63.1 ps                              62.1 to 68.9 ps
+core_clk reference register                 ``u_dsp.pair[3].u_slice1.``                  ``u_dsp.pair[2].u_slice0.``
+                                            ``regressor_q[6][11]$_DFF_P_/CLK``           ``regressor_q[7][6]$_DFF_P_/CLK``
+core_clk mean arrival, SS and FF            247.4 and 160.3 ps                           230.4 and 148.4 ps
+mgmt_clk reference register                 ``u_inbound_fifo.``                          ``u_inbound_fifo.``
+                                            ``storage_q[438]$_DFF_P_/CLK``               ``storage_q[434]$_DFF_P_/CLK``
+mgmt_clk mean arrival, SS and FF            103.8 and 64.4 ps                            114.0 and 70.8 ps
+FFE inputs, setup at SS and hold at FF (2)  +242.9 and +18.9 ps                          +234.0 and +16.3 ps
+worst setup at SS and hold at FF, sign-off  +147.9 and +9.0 ps (run W10)                 +145.9 and +7.8 ps (run W13)
+scan chain inversions beyond the flops      0 to 2 in a chain                            0 to 28 in a chain
+spare cells                                 1,092 in 42 islands                          1,040 in 40 islands
+=========================================== ============================================ ===========================================
 
-(1) Our own timer on the extracted layout, as under Speed grades.
+(1) Apart from the derivative's short VSS stack above the keep-out (Power above).
 
-The pin positions are read from the finished DEFs, in um from the die's lower left corner. The port budgets are those of the table under Timing at the pins, counted from the derivative's own reference registers. A top level that takes the derivative instead of the 1.125 GHz grade must change:
+(2) Our own timer on the extracted layout, as under Speed grades.
+
+The pin positions are read from the finished DEFs, in um from the die's lower left corner. The strap spacing is between neighbouring straps of one rail, centre to centre. The port budgets are those of the table under Timing at the pins, counted from the derivative's own reference registers. A top level that takes the derivative instead of the 1.125 GHz grade must change:
 
 - the footprint and placement, since the outline is 17.01 um narrower and 11.34 um lower, and the keep-out stays 30 x 30 um at the southeast corner
 - its wires to the pins, which stand on the same edges in the same order at the same pitch, but 6.6 um lower on the west edge and 8.5 um further west on the north and south edges
-- its power grid's connection to the block, whose 20 VDD and 21 VSS straps stand at other positions and a closer pitch (the abstract gives them)
-- its clock tree balance, since the core_clk insertion is 17.7 to 23.5 ps shorter and the mgmt_clk insertion 5.1 to 8.3 ps longer at SS and FF
+- its power grid's connection to the block, whose 27 VDD and 28 VSS straps stand at other positions and a closer spacing (the abstract gives them)
+- its clock tree balance, since the core_clk insertion is 11.1 to 24.8 ps shorter and the mgmt_clk insertion 5.3 to 8.1 ps longer at SS and FF
 - every view, since the netlist, SPEF, Liberty, standalone SDC (other reference registers), scan map (another order and inversions in the chains) and spare map (40 islands) are the derivative's own
 
-The behaviour at the ports, the resets and their lengths, the scan ports and modes, the layers over the keep-out and the 1% IR budget of the block do not change.
+The behaviour at the ports, the resets and their lengths, the scan ports and modes, the layers over the keep-out and the block's 1% share of the IR limit do not change.
 
-Release 1.7
+Release 1.8
 -----------
 
-Nothing changes at the pins. The cell, pin names and positions, layers, outline, keep-out, power straps and port budgets of every level are those of release 1.6. Three behaviours at the command interface change, as the Krakow-THP interface gives them under Commands and its entry ABORT, and the Krakow-THP plan under Ending a CAPTURE or a RUN:
+Nothing changes at the signal pins or in behaviour. The cell, signal pin names and positions, port budgets, outline, keep-out and layers of every level are those of release 1.7, and so are the RTL and the synthesized netlists. The power grid now has a stack column flush with each end of every row piece, beside an SRAM halo, the keep-out or the core's edge, so the M9 straps move and grow in number, to 31 VDD and 31 VSS in each grade instead of 25 of each, and to 27 VDD and 28 VSS in the derivative instead of 20 and 21. The top level's grid connection must therefore be taken again from the new abstract. The top level keeps 1% of the IR limit in every level again (Power above).
 
-- A LOAD_COEFF is judged against the coefficient buffer when its first payload word arrives, and a started one frees the buffer 2 core_clk cycles after it starts.
-- An ABORT that reaches the engine in the core_clk cycle after it takes a CAPTURE is ignored, so the CAPTURE ends with OK and its window.
-- A rebuild pass that an ABORT reaches in its last slot finishes, sends its PASS packet, is counted and sets the rebuilt flag, and the RUN then ends with ABORTED.
+Every level is laid out again, so a top level that used release 1.7's views must take again:
 
-Release 1.5's change to the LOCK's answer after an ABORT (Krakow-THP plan, Ending a LOCK) is now part of the RTL of every level, in place of the metal-only change on release 1.4's layouts that releases 1.5 to 1.6 delivered. A top level that used release 1.6's views must take again:
+- the GDS and the abstract
+- the netlists and the SPEF, since the clock trees, repair buffers and routing follow the new layouts
+- the Liberty views, for the new insertion delays of its clock tree balance
+- the standalone SDC of both modes, whose reference registers changed for both clocks in every level
+- the scan map, whose chains keep their ports and lengths while their order and inversions follow the new layouts, so the test patterns are generated again
+- the spare map, whose sites were planned again on the new layouts with the same instance names, cells and islands, so that 210 of the grades' 1,092 spares moved by up to 7.7 um and 321 of the derivative's 1,040 by up to 5.5 um
 
-- every view of every level, since each level is laid out anew (GDS, abstract, netlists, SPEF, Liberty views, standalone SDC, scan map, slice columns and spare map), with the slice registers on the same sites as before
-- the grades' views under the level names, renaming its references from ``krakow_thp_lock_result`` to ``krakow_thp`` and from ``krakow_thp_1g4_lock_result`` to ``krakow_thp_1g4``, the Liberty libraries included (``krakow_thp_1g4_ss``), while the derivative keeps its name
-- the block's RTL of release 1.7 for equivalence at the top, which holds release 1.5's change itself, so the patched copy that releases 1.5.1 and 1.6 needed is gone
-- the new insertion delays for its clock tree balance, and the new reference pins of the standalone SDC, which changed for both clocks in every level
-- the new scan map, whose chain lengths, order and inversions differ, so the test patterns are generated again
-- the new spare map, with 42 islands in each grade and new sites in the derivative
-
-The change note of releases 1.5 to 1.6 has no successor, because the views hold no metal-only change.
+The slice site map and its placement script are the same as release 1.7's, and the slice registers stand on the same sites. A top level that took release 1.7's views needs no change in behaviour.

@@ -265,7 +265,17 @@ Each slice has two bands of columns. The 13 regressor columns of 16 bits form th
 
 The standard cells take about 38% of the core that the SRAMs and the keep-out leave. Global placement aims at a density of 0.5, so the cells spread over most of the core, and the edge bands carry logic too. The placer sees the router's capacity, derated by a quarter on every signal layer, when it judges congestion.
 
-Signals route on M1 to M7 and clocks on M4 to M7. Power is on M1 and M2 rails and an M8 and M9 mesh joined by via stacks, with no straps on M3 to M7. Every SRAM channel and every pocket beside a macro or the keep-out gets its own VDD and VSS stacks. The block's power pins are its M9 straps. The sign-off limit is 2% per rail, and the PHY's grid adds its own drop, so the stack pitch is sized for 1% at the block. Each SRAM counts 3 mW, and IR figures are estimates.
+Signals route on M1 to M7 and clocks on M4 to M7. Power is on M1 and M2 rails and an M8 and M9 mesh joined by via stacks, with no straps on M3 to M7. The block's power pins are its M9 straps. The limit of the requirements is 2% of the supply per rail, and the PHY's grid adds its own drop to the block's, so the block keeps 1% per rail from its straps to the cells, which its sign-off limit holds in every grade and in the derivative, and the top level keeps the other 1% from its bumps to the straps. The stack pitch is sized for that 1%. Each SRAM counts 3 mW, and IR figures are estimates.
+
+A rail is fed only where a stack lands on it, so the stack columns follow the row pieces. Every SRAM channel and every pocket beside a macro or the keep-out gets its own VDD and VSS stacks, and every row piece has a column flush with each of its ends, where it meets a macro's halo, the keep-out or the core's edge. Between two stacks a rail draws from both sides, but at its end it draws from one, so a few um of rail there, with a clock buffer at the end, drop more than the middle of a pitch does. Ends of pieces in different bands that lie within one column and its spacing share the column that stands inside both pieces, and a column beside the keep-out keeps 0.6 um from it, over the 0.5 um that M9 needs from the keep-out's obstruction beside a wide strap. Within a piece no two columns stand further apart than the stack pitch. The floorplan check holds every rail end of every row piece to a stack of its net within 3 um. The rail just above the keep-out is the one exception: no strap comes near enough to the keep-out to land on it, so over the keep-out's width it is fed along the rail from the west, and only the sign-off's IR analysis judges it. The whole sign-offs of the current layouts give the drops:
+
+======================= ================= ================= ==============
+Level                   VDD               VSS               Run
+======================= ================= ================= ==============
+1.125 GHz grade         0.56%             0.44%             W10
+1.4 GHz grade           0.62%             0.60%             W12
+compact derivative      0.56%             0.60%             W13
+======================= ================= ================= ==============
 
 The outline is derived from the synthesized netlist at ``TAPS`` = 24, with each flop counted at the area of the scan flop that replaces it:
 
@@ -380,7 +390,7 @@ The SRAM clock pins keep their aim 60 ps ahead of the registers' mean arrival, w
 Power and IR
 ~~~~~~~~~~~~
 
-The power goal is the 1.125 GHz grade's goal times 889/714, the same energy over the workload's core_clk cycles. That ratio also scales the SRAMs' allowance of 24 mW, which does not move with the clock. Scaling the dynamic part of release 1.2's Liberty power (18.5 of its 19.7 mW, the rest leakage) by the same ratio gives 23.0 mW, and with the leakage and the allowance about 48.3 mW. The faster grade's extra SLVT cells and buffers add to that. The IR drop rises with the power, against the block's share of 1% and the limit of 2% per rail. The grade draws 48.89 mW at the workload and drops 0.82% on VDD (run M4), against 43.72 mW and 0.67% in the 1.125 GHz grade.
+The power goal is the 1.125 GHz grade's goal times 889/714, the same energy over the workload's core_clk cycles. That ratio also scales the SRAMs' allowance of 24 mW, which does not move with the clock. Scaling the dynamic part of release 1.2's Liberty power (18.5 of its 19.7 mW, the rest leakage) by the same ratio gives 23.0 mW, and with the leakage and the allowance about 48.3 mW. The faster grade's extra SLVT cells and buffers add to that. The IR drop rises with the power, against the block's share of 1% per rail, and Floorplan gives each level's drop.
 
 Checks
 ~~~~~~
@@ -582,14 +592,14 @@ A read lands in its staging register in the channel, and the next cycle's path r
 Power grid
 ~~~~~~~~~~
 
-The rails feed only the rows, which cover about 70% of the derivative's core, and each SRAM draws through its own pins. The power grid script therefore takes the cells' share of the block's power, 0.120 W less the SRAMs' 24 mW, over the rows' area of 16,587 um2 at 0.54 um of rows a rail and 0.70 V, which gives 4.46 uA per um. The script allows a drop of 2.5 mV along the rails, about 36% of the block's 1% share (7.0 mV at 0.70 V), which gives a stack pitch of 12.67 um, against 14.86 um in the released block, whose script spreads the whole power over the core. Every channel and pocket keeps its own stacks. The flow's IR analysis takes the cells' power at the SS corner and each SRAM at 3 mW, with the supply at 0.70 V, and the sign-off's IR figure remains an estimate.
+The rails feed only the rows, which cover about 70% of the derivative's core, and each SRAM draws through its own pins. The power grid script therefore takes the cells' share of the block's power, 0.120 W less the SRAMs' 24 mW, over the rows' area of 16,587 um2 at 0.54 um of rows a rail and 0.70 V, which gives 4.46 uA per um. The script allows a drop of 2.5 mV along the rails, about 36% of the block's 1% share (7.0 mV at 0.70 V), which gives a stack pitch of 12.67 um, against 14.86 um in the released block, whose script spreads the whole power over the core. Every channel and pocket keeps its own stacks, and every row piece a column at each end, as in the grades. The flow's IR analysis takes the cells' power at the SS corner and each SRAM at 3 mW, with the supply at 0.70 V, and the sign-off's IR figure remains an estimate.
 
 Spares and scan
 ~~~~~~~~~~~~~~~
 
 The spare plan has the grades' mix and 32 um bound, and each island's cells stand on fill of the derivative's own routed layout. On a 7 by 5 grid 17 of the 35 centres fall into a tile or the keep-out, and the sites beside the north tiles then lie up to 33.3 um from a spare, so the derivative takes 8 by 5 islands at a pitch of 23.86 by 25.16 um. A centre inside an SRAM halo or the keep-out moves to the nearest point 3 um outside every such box, which at the southeast corner takes two steps. The derivative's spare sites and slice site map are files of their own. The scan chains are stitched as in the released block, by location and then by clock leaf.
 
-The placement, clock tree, routing and ECO stages take the 1.125 GHz grade's settings, repair margins included. Only the ECO round's DRC marker boxes, which name cells of the released layout, are cleared.
+The placement, routing and ECO stages take the 1.125 GHz grade's settings, repair margins included, and the ECO round has DRC marker boxes of its own, which name cells of the derivative's layout. The clock tree takes the 1.4 GHz grade's SRAM settings, a reach of 150 um through a BUFx12f tap buffer, with the tap buffers at one driver on rows 2.16 um apart, because within 110 um the derivative's tree leaves the SRAMs of pairs 0 and 2 no net early enough for their aim (Speed grades, Timing).
 
 RTL freeze
 ----------

@@ -77,6 +77,23 @@ W8  c139d63 sign-off  +157.3   0        +9.9  16 (9)   0     25,405     55,662 C
 R10 01ad032 sign-off  +157.3   0        +9.9  16 (9)   0     25,405     55,662 Command interface (release run, krakow_thp_compact)
 R10 01ad032 sign-off  +145.2   0        +9.4  7 (9)    0     30,025     55,997 Command interface (release run, krakow_thp)
 R10 01ad032 sign-off  +121.8   0        +5.5  11 (9)   0     30,025     57,485 Command interface (release run, krakow_thp_1g4)
+I1  n/a     eco       +146.2   0        +9.4  1 (10)   0     30,025     54,819 The block's share of the IR limit (first end columns; scripts uncommitted)
+I1  n/a     eco       +116.5   0        +7.3  3 (10)   0     30,025     56,305 The block's share of the IR limit (1.4 GHz; scripts uncommitted)
+I1  n/a     eco       +137.4   0        +9.6  9 (10)   0     25,405     54,506 The block's share of the IR limit (compact; scripts uncommitted)
+I2  1e957e7 finish    +139.2   0        +7.2  1 (10)   0     30,025     55,606 The block's share of the IR limit
+I2  1e957e7 finish    +111.6   0        +8.4  3 (10)   0     30,025     57,166 The block's share of the IR limit (1.4 GHz)
+I2  1e957e7 finish    +137.3   0        +9.6  9 (10)   0     25,405     55,306 The block's share of the IR limit (compact)
+W9  1e957e7 sign-off  +117.0   0        +6.3  3 (10)   0     30,025     57,510 The block's share of the IR limit (record, 1.4 GHz; layout replaced)
+V2  1e957e7 sign-off  +147.4   0        +9.1  1 (10)   2     30,025     55,950 The block's share of the IR limit (failed, drc)
+V3  1e957e7 sign-off  +145.2   0        +9.2  9 (10)   2     25,405     55,638 The block's share of the IR limit (failed, drc; compact)
+V4  n/a     sign-off  n/a      n/a      n/a   n/a      1     30,025     n/a    The block's share of the IR limit (failed, drc; DRC alone)
+V5  3d97356 sign-off  n/a      n/a      n/a   n/a      0     25,405     n/a    The block's share of the IR limit (compact; DRC alone)
+W10 d20a19a sign-off  +147.9   0        +9.0  1 (10)   0     30,025     55,925 The block's share of the IR limit (record)
+W11 3d97356 sign-off  +144.0   0        +9.2  9 (10)   0     25,405     55,638 The block's share of the IR limit (record, compact; our clock check failed)
+W12 3d97356 sign-off  +117.0   0        +5.7  3 (10)   0     30,025     57,510 The block's share of the IR limit (record, 1.4 GHz)
+V6  db573cf sign-off  n/a      n/a      n/a   n/a      1     25,405     n/a    The block's share of the IR limit (failed, drc; compact, DRC alone)
+V7  02a70f1 sign-off  n/a      n/a      n/a   n/a      0     25,405     n/a    The block's share of the IR limit (compact; DRC alone)
+W13 02a70f1 sign-off  +145.9   0        +7.8  5 (11)   0     25,405     55,473 The block's share of the IR limit (record, compact)
 === ======= ========= ======== ======== ===== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
@@ -92,6 +109,10 @@ n/a marks a figure that the stage does not give or that was not recorded for tha
 (8) 8 gcell edges stay over the derated capacity after repair, each on a power stack and with free tracks left, and the detailed router ends with no violation.
 
 (9) 7, 11 and 16 gcell edges stay over the derated capacity after repair in the 1.125 GHz grade, the 1.4 GHz grade and the compact derivative, each with free tracks left, and the detailed router ends with no violation.
+
+(10) 1, 3 and 9 gcell edges stay over the derated capacity after repair in the 1.125 GHz grade, the 1.4 GHz grade and the compact derivative, each with free tracks left, and the detailed router ends with no violation.
+
+(11) 5 gcell edges stay over the derated capacity after repair in the compact derivative with the 1.4 GHz grade's SRAM settings of its clock tree, each with free tracks left, and the detailed router ends with no violation.
 
 (1) Cell and SRAM area at synthesis, TAPS = 24, before the outline existed.
 
@@ -146,3 +167,5 @@ R9 is the release run of release 1.6: ``make finish THREADS=4`` of the derivativ
 E1 to E3 are the layouts of release 1.7's RTL, with release 1.5's change in it and the three mends at the command interface (Command interface). E1 reached the ECO round of all three levels and stopped at the spare stage, whose committed sites release 1.3's fill had set. E2 ran to GDS on the sites planned again on a 7 by 6 grid. V1 ran the sign-off of E2's 1.125 GHz layout without the bench, mutants and power and failed the DRC on one V0.M1.AUX.3 marker, which E3 mended with the ECO round's marker box. W6, W7 and W8 are the whole sign-offs of the three levels with ``--record`` on commit c139d63, each ``SIGNOFF PASS`` with 29 passed, with every project check passing on the same layouts (excerpts in ``w6_signoff_excerpt.txt``, ``w7_signoff_excerpt.txt`` and ``w8_signoff_excerpt.txt``). Their WNS, hold and cell counts are the sign-off command's, and E1 to E3's the flow's.
 
 R10 is the release run of release 1.7: ``make finish THREADS=4`` of the three levels, then ``make signoff THREADS=8`` of the derivative and of each grade one after the other, in a clean clone of release commit 01ad032 with the locked limits beside it, with ``make handoff`` of all three and ``make check-bad`` beside them on 3 threads. All three levels ended ``SIGNOFF PASS`` with 30 passed and the record compared, on the DEFs of W6 to W8 (excerpt in ``r10_release_signoff_excerpt.txt``).
+
+I1 and I2 are the layouts of the power grid with a stack column at each end of every row piece (The block's share of the IR limit). I1 reached the ECO round of all three levels with the first form of the script, and I2 ran to GDS on commit 1e957e7. Their WNS, hold and cells are the flow's, with the cells of I1 before the spares and those of I2 after them. W9 is the whole sign-off of I2's 1.4 GHz layout with ``--record``, which passed, and whose layout was replaced when the 1.125 GHz grade's ECO round moved the spare plan (excerpt in ``w9_signoff_excerpt.txt``). V2 and V3, the whole sign-offs of I2's 1.125 GHz and compact layouts, failed the DRC alone, on two V0.M1.AUX.3 markers each, and V4 to V7 are DRC-only runs of the layouts with the ECO round's marker boxes in their successive forms. W10 to W13 are the whole sign-offs with ``--record`` of the layouts that followed (excerpts in ``w10_signoff_excerpt.txt`` to ``w13_signoff_excerpt.txt``). W11 passed, but our clock check failed on its layout, and W13 signs off the derivative's layout after the change of its clock tree. Their WNS, hold and cells are the sign-off command's.

@@ -1,36 +1,36 @@
 name,figure,value
 krakow_thp,bench_pass_cycles,24575
 krakow_thp,bench_taps,24
-krakow_thp,cell_area_um2,10291.4
+krakow_thp,cell_area_um2,10292.7
 krakow_thp,core_area_um2,28515.6
 krakow_thp,die_area_um2,30024.9
 krakow_thp,excepted_endpoints,364
 krakow_thp,exceptions,7
-krakow_thp,hold_slack_ns,0.009418
+krakow_thp,hold_slack_ns,0.009031
 krakow_thp,max_delays_ns,0.889
 krakow_thp,pass_cycles_per_tap,1023.96
 krakow_thp,period_ns,0.889
-krakow_thp,power_mw,43.7853
-krakow_thp,setup_slack_ns,0.14523
+krakow_thp,power_mw,43.806
+krakow_thp,setup_slack_ns,0.14787
 krakow_thp,synth_cells,50410
 krakow_thp,timed_endpoints,80264
-krakow_thp,wire_length_um,386170
+krakow_thp,wire_length_um,388004
 krakow_thp_1g4,bench_pass_cycles,24571
 krakow_thp_1g4,bench_taps,24
-krakow_thp_1g4,cell_area_um2,10495.2
+krakow_thp_1g4,cell_area_um2,10490.6
 krakow_thp_1g4,core_area_um2,28515.6
 krakow_thp_1g4,die_area_um2,30024.9
 krakow_thp_1g4,excepted_endpoints,364
 krakow_thp_1g4,exceptions,7
-krakow_thp_1g4,hold_slack_ns,0.005476
+krakow_thp_1g4,hold_slack_ns,0.005734
 krakow_thp_1g4,max_delays_ns,0.714
 krakow_thp_1g4,pass_cycles_per_tap,1023.79
 krakow_thp_1g4,period_ns,0.714
-krakow_thp_1g4,power_mw,49.5523
-krakow_thp_1g4,setup_slack_ns,0.121782
+krakow_thp_1g4,power_mw,49.6521
+krakow_thp_1g4,setup_slack_ns,0.117026
 krakow_thp_1g4,synth_cells,51463
 krakow_thp_1g4,timed_endpoints,80264
-krakow_thp_1g4,wire_length_um,386711
+krakow_thp_1g4,wire_length_um,386972
 krakow_thp_1g4_lock_result,bench_pass_cycles,24571
 krakow_thp_1g4_lock_result,bench_taps,24
 krakow_thp_1g4_lock_result,cell_area_um2,10437.8
@@ -65,20 +65,20 @@ krakow_thp_1g4_rehearsal_1g4,timed_endpoints,80259
 krakow_thp_1g4_rehearsal_1g4,wire_length_um,384975
 krakow_thp_compact,bench_pass_cycles,24575
 krakow_thp_compact,bench_taps,24
-krakow_thp_compact,cell_area_um2,10290.8
+krakow_thp_compact,cell_area_um2,10271.4
 krakow_thp_compact,core_area_um2,24017.8
 krakow_thp_compact,die_area_um2,25404.6
 krakow_thp_compact,excepted_endpoints,364
 krakow_thp_compact,exceptions,7
-krakow_thp_compact,hold_slack_ns,0.009894
+krakow_thp_compact,hold_slack_ns,0.007801
 krakow_thp_compact,max_delays_ns,0.889
 krakow_thp_compact,pass_cycles_per_tap,1023.96
 krakow_thp_compact,period_ns,0.889
-krakow_thp_compact,power_mw,43.7919
-krakow_thp_compact,setup_slack_ns,0.157287
+krakow_thp_compact,power_mw,43.9442
+krakow_thp_compact,setup_slack_ns,0.145949
 krakow_thp_compact,synth_cells,50410
 krakow_thp_compact,timed_endpoints,80264
-krakow_thp_compact,wire_length_um,367971
+krakow_thp_compact,wire_length_um,368784
 krakow_thp_lock_result,bench_pass_cycles,24575
 krakow_thp_lock_result,bench_taps,24
 krakow_thp_lock_result,cell_area_um2,10289.5
