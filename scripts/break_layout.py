@@ -130,7 +130,7 @@ def break_def(lines, fault, chains, sites, change=None):
             if len(kept) < last - net:
                 lines[net:last] = kept
                 return lines
-
+    if fault == "slvt":
         start, end = section(lines, "COMPONENTS")
         count = 0
         for index in range(start, end):
