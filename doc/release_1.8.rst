@@ -12,6 +12,8 @@ Two more changes follow from the new layouts:
 
 Runs W10, W12 and W13, the whole sign-offs of the three levels with ``--record`` on commits d20a19a, 3d97356 and 02a70f1, each ended ``SIGNOFF PASS`` with 29 passed, and every project check passed on the same layouts (run record The block's share of the IR limit).
 
+The release commit is 341bc35. Run R11, the release run, built all three levels in a clean clone of commit 7807dc2 with the locked limits beside it, to the DEFs that W10, W12 and W13 signed off (aee81771, 3c9498fb and 721790ca). ``make signoff GRADE=1g4``, ``make signoff`` and ``make signoff DERIVATIVE=compact``, one after the other, ended ``SIGNOFF PASS krakow_thp_1g4: 30 passed``, ``SIGNOFF PASS krakow_thp: 30 passed`` and ``SIGNOFF PASS krakow_thp_compact: 30 passed``, with the record compared and the same figures, and every project check passed on each layout. In the same clone ``make handoff`` built 13 views of each level. ``make check-bad`` failed there on its SLVT case, whose condition line the commit that added the rail-end case had dropped, so commit 341bc35 restores that line and changes nothing else, and ``make check-bad`` passed in a clean clone of it (excerpt in ``runs/r11_release_signoff_excerpt.txt``). CI on a fresh clone of 7807dc2 with an empty HOME ended 11 passed, 0 failed in 1,416 s, beside R11. Later commits change only documents.
+
 Layouts
 -------
 

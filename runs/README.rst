@@ -94,6 +94,9 @@ W12 3d97356 sign-off  +117.0   0        +5.7  3 (10)   0     30,025     57,510 T
 V6  db573cf sign-off  n/a      n/a      n/a   n/a      1     25,405     n/a    The block's share of the IR limit (failed, drc; compact, DRC alone)
 V7  02a70f1 sign-off  n/a      n/a      n/a   n/a      0     25,405     n/a    The block's share of the IR limit (compact; DRC alone)
 W13 02a70f1 sign-off  +145.9   0        +7.8  5 (11)   0     25,405     55,473 The block's share of the IR limit (record, compact)
+R11 7807dc2 sign-off  +117.0   0        +5.7  3 (10)   0     30,025     57,510 The block's share of the IR limit (release run, krakow_thp_1g4)
+R11 7807dc2 sign-off  +147.9   0        +9.0  1 (10)   0     30,025     55,925 The block's share of the IR limit (release run, krakow_thp)
+R11 7807dc2 sign-off  +145.9   0        +7.8  5 (11)   0     25,405     55,473 The block's share of the IR limit (release run, krakow_thp_compact)
 === ======= ========= ======== ======== ===== ======== ===== ========== ====== ===================================================
 
 n/a marks a figure that the stage does not give or that was not recorded for that run.
@@ -169,3 +172,5 @@ E1 to E3 are the layouts of release 1.7's RTL, with release 1.5's change in it a
 R10 is the release run of release 1.7: ``make finish THREADS=4`` of the three levels, then ``make signoff THREADS=8`` of the derivative and of each grade one after the other, in a clean clone of release commit 01ad032 with the locked limits beside it, with ``make handoff`` of all three and ``make check-bad`` beside them on 3 threads. All three levels ended ``SIGNOFF PASS`` with 30 passed and the record compared, on the DEFs of W6 to W8 (excerpt in ``r10_release_signoff_excerpt.txt``).
 
 I1 and I2 are the layouts of the power grid with a stack column at each end of every row piece (The block's share of the IR limit). I1 reached the ECO round of all three levels with the first form of the script, and I2 ran to GDS on commit 1e957e7. Their WNS, hold and cells are the flow's, with the cells of I1 before the spares and those of I2 after them. W9 is the whole sign-off of I2's 1.4 GHz layout with ``--record``, which passed, and whose layout was replaced when the 1.125 GHz grade's ECO round moved the spare plan (excerpt in ``w9_signoff_excerpt.txt``). V2 and V3, the whole sign-offs of I2's 1.125 GHz and compact layouts, failed the DRC alone, on two V0.M1.AUX.3 markers each, and V4 to V7 are DRC-only runs of the layouts with the ECO round's marker boxes in their successive forms. W10 to W13 are the whole sign-offs with ``--record`` of the layouts that followed (excerpts in ``w10_signoff_excerpt.txt`` to ``w13_signoff_excerpt.txt``). W11 passed, but our clock check failed on its layout, and W13 signs off the derivative's layout after the change of its clock tree. Their WNS, hold and cells are the sign-off command's.
+
+R11 is the release run of release 1.8: ``make finish THREADS=4`` of the three levels, then ``make signoff THREADS=8`` of the 1.4 GHz grade, the 1.125 GHz grade and the derivative one after the other, in a clean clone of commit 7807dc2 with the locked limits beside it, with ``make handoff`` of all three beside them on 3 threads. All three levels ended ``SIGNOFF PASS`` with 30 passed and the record compared, on the DEFs of W10, W12 and W13. ``make check-bad`` failed there on its SLVT case and passed in a clean clone of commit 341bc35, which restores that case (excerpt in ``r11_release_signoff_excerpt.txt``).

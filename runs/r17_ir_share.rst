@@ -113,10 +113,31 @@ Every level now drops at most 0.62% on a rail. The worst nodes:
 
 In both grades the worst VDD node is a clock leaf buffer 0.6 um from the west end of pair 0's north channel, beside that end's stack column, and W12's worst VSS node lies in the middle band east of pair 2's tile. The 1.4 GHz grade's VDD drop fell from 7.2 to 4.37 mV. The 1.4 GHz grade's least hold margin is now the FFE input ffe_valid[2] into the capture unit at FF, +5.7 ps (W7: +5.5 ps on a scan hop), and its worst setup path lies in a slice multiplier of pair 1. The derivative draws 43.94 mW at the workload, 0.12 mW more than W11's layout with the earlier tree, and 1.06 mW under its goal.
 
-Every project check passed on the three final layouts: floorplan with every rail end fed within 3 um (farthest 2.35 um in the grades and 1.95 um in the derivative), SLVT 9.8%, 15.8% and 11.8%, clock skew 18.0, 20.5 and 15.8 ps, insertion 276.0, 246.6 and 258.0 ps, SRAM aim 34.8, 21.9 and 16.4 ps (W10, W12 and W13), X after reset, reset entry at both periods, gating, scan shift of 16 chains and spares. The 1.125 GHz grade's worst SRAM lands 0.2 ps inside its 35 ps window, which stays open. ``make check-bad`` passes with its new rail-end case (release run below).
+Every project check passed on the three final layouts: floorplan with every rail end fed within 3 um (farthest 2.35 um in the grades and 1.95 um in the derivative), SLVT 9.8%, 15.8% and 11.8%, clock skew 18.0, 20.5 and 15.8 ps, insertion 276.0, 246.6 and 258.0 ps, SRAM aim 34.8, 21.9 and 16.4 ps (W10, W12 and W13), X after reset, reset entry at both periods, gating, scan shift of 16 chains and spares. The 1.125 GHz grade's worst SRAM lands 0.2 ps inside its 35 ps window, which stays open. ``make check-bad`` passes with its new rail-end case at commit 341bc35 (release run below).
+
+Release run R11
+---------------
+
+R11 is the release run of release 1.8, in a clean clone of commit 7807dc2 with the locked limits beside it. ``make finish THREADS=4`` of the three levels side by side gave the DEFs of W10, W12 and W13 (aee81771, 3c9498fb and 721790ca). ``make signoff THREADS=8`` of the 1.4 GHz grade, of the 1.125 GHz grade and of the derivative, one after the other, ran each level's whole sign-off and the project checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS krakow_thp_1g4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS krakow_thp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS krakow_thp_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record was compared for all three levels, with setup, hold and power equal to W10, W12 and W13's, and every project check passed. Beside them, on 3 threads, ``make handoff`` built 13 views of each level, and ``make check-bad`` failed:
+
+.. code-block:: text
+
+   python3 scripts/break_layout.py slvt build/flow/final/krakow_thp.def build/checks/bad/slvt.def
+   break_layout: fault slvt found nothing to change
+
+Commit 1e957e7, which added the rail-end case, had dropped the SLVT case's condition line, so that case fell through. Commit 341bc35 restores the line and changes nothing else, and ``make check-bad THREADS=3`` in a clean clone of it passed, every check failing on its bad input. The run took 93 minutes (excerpt in ``r11_release_signoff_excerpt.txt``). CI on a fresh clone of 7807dc2 with an empty HOME ended 11 passed, 0 failed in 1,416 s, beside R11.
 
 What was not checked
 --------------------
 
 - The drop of the rail just above the keep-out is judged only by the sign-off's IR analysis, since no strap can reach it.
 - The tree-stage judgement of I1 and I2 took release 1.7's instance powers, and its script is not kept. Only the sign-off runs' figures are the layouts' own.
+- R11's ``make check-bad`` ran at commit 341bc35 in a clean clone of its own, not in the clone of 7807dc2 that ran the sign-offs.
